@@ -1,0 +1,58 @@
+# SYNTHESIS
+SYNTH_THREADS ?= 4
+
+# $(call synthesize,TOP,SDC,SOURCES,MACRO_LIBS,BLACKBOXES,KEEP_HIERARCHY,OUT)
+define synthesize
+	@mkdir -p $(7)
+	SYNTH_TOP=$(1) SYNTH_SDC=$(2) SYNTH_SOURCES="$(3)" SYNTH_MACRO_LIBS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_KEEP_HIERARCHY=$(6) SYNTH_OUT=$(7) SYNTH_THREADS=$(SYNTH_THREADS) \
+	gatesyn tools/synth.tcl > $(7)/synth.log 2>&1 || { tail -20 $(7)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[012]' $(7)/synth.log
+endef
+
+# PLACE AND ROUTE
+PNR_THREADS ?= 4
+
+# $(call run_stage,LEVEL,STAGE). A stage fails on an SDC command whose objects are not found or that does nothing.
+define run_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	laypnr -threads $(PNR_THREADS) -exit flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/logs/$(2).log
+endef
+
+# EQUIVALENCE
+EQ_THREADS ?= 4
+EQ_LIBS = $(LIBERTY_SS)
+
+# $(call equivalence,TOP,NETLIST,SOURCES,HINTS,DIR). The checker refuses paths through a link and inputs in its
+# own folder, so it runs in the real folder with the inputs one level down. Scan is held off and its outputs are
+# taken off both sides.
+define equivalence
+	rm -rf $(5) && mkdir -p $(5)/ref $(5)/net
+	gatesyn ref --top $(1) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $(5)/ref/$(1).ref.v $(3) \
+		> $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py $(2) $(5)/net/$(1).v scan_out
+	cp -r $(4) $(5)/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['ref/$(1).ref.v', 'ref/$(1).ref.v.boxes']"; \
+	  echo "  - ['net/$(1).v', 'ref/$(1).ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(EQ_LIBS)))']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_smp, clk_ring]"; \
+	  echo "control_rule: off"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['hints']"; \
+	  echo "threads: $(EQ_THREADS)"; \
+	  echo "budget_wall_s: 1800"; } > $(5)/job.yaml
+	cd $$(realpath $(5)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
+
+comma := ,
+space := $(empty) $(empty)

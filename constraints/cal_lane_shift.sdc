@@ -1,0 +1,12 @@
+# CLOCKS
+create_clock -name clk_smp -period 10000 [get_ports clk_smp]
+create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift holds scan_en high, so the scan flops take SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] cal_lane_io.sdc]

@@ -1,0 +1,30 @@
+# FLOORPLAN
+# Four lanes with 5 um channels between them and at the west, east and north edges, over a band 49 um tall for the
+# SRAMs and the top logic, with a 5 um channel between band and lanes. The die is about 305 x 154 um.
+set lane_channel 5.0
+set band_height 49.0
+set core_margin 1.08
+set top_routing_layer M7
+
+set pins_south {clk_smp rst_smp_n in_data[*] in_valid[*] trim_data[*] clk_trim_out}
+set pins_north {out_data[*] out_valid[*]}
+set pins_west {clk_ring rst_ring_n ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}
+set pins_east {scan_en scan_in[*] scan_out[*]}
+set pin_centre_south clk_smp
+
+# Macro keep-out, for the fakeram pin buffers and the macro grid
+set macro_halo 2.0
+
+# POWER GRID
+# M6 and M7 straps join the lanes' M5 pins, and an M8 and M9 mesh is fed under the pads at a 16 um pitch.
+set strap_pitch 5.4
+set mesh_pitch 16.0
+
+# PLACEMENT
+set placement_density 0.60
+
+# SCAN
+# Chains 64 to 69 take the top's clk_smp flops, with the trim registers behind their gate, and chains 70 and 71 the
+# clk_ring flops. About 2,800 and 770 flops keep every chain under 500.
+set scan_chains {clk_smp {64 69} clk_ring {70 71}}
+set scan_max_length 500

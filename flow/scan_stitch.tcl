@@ -1,0 +1,290 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build/place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_en [$block findNet scan_en]
+if {$scan_en eq "NULL"} {
+    set scan_en [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_en
+}
+
+# Walks a clock net back to its port and returns the port with the first regional gate on the way. Regional gates
+# are the RTL's clock_gate wrappers (cell u_icg). Gates that synthesis inferred sit in the same balanced tree as
+# their neighbours, so they do not start a region of their own.
+proc clock_root {net} {
+    set region root
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return [list [[lindex [$net getBTerms] 0] getName] $region]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            if {$region eq "root" && [string match *u_icg [$inst getName]]} {
+                set region [$inst getName]
+            }
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "clock net [$net getName] is driven by [$inst getName] ($master)"
+        }
+    }
+}
+
+proc unit_location {unit} {
+    set box [[lindex $unit 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc new_net {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# Disconnects a tie cell's load and removes the cell once nothing else hangs on its output.
+proc drop_tie_load {iterm} {
+    set net [$iterm getNet]
+    $iterm disconnect
+    if {$net eq "NULL"} return
+    set loads 0
+    set ties {}
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            lappend ties [$other getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {!$loads && ![llength [$net getBTerms]]} {
+        foreach tie $ties {
+            odb::dbInst_destroy $tie
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
+# CLOCK GATE TEST ENABLES
+# Clock gates from synthesis come with SE tied low. In shift every gate must be open, so SE goes to scan_en.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    if {[$se getNet] ne $scan_en} {
+        drop_tie_load $se
+        $se connect $scan_en
+    }
+}
+
+# FLOPS BY CLOCK
+# Synchroniser stages stay together and in order, so that every stage but the last feeds only the next one and no
+# chain ends inside a synchroniser.
+set units {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [clock_root [[$inst findITerm CLK] getNet]] clock region
+    if {[regexp {^(.*)stage\\?\[(\d+)\\?\](.*)$} [$inst getName] -> prefix stage suffix]} {
+        dict set synchronisers $clock "$prefix@$region" $stage $inst
+    } else {
+        dict lappend units $clock [list [list $inst] $region]
+    }
+}
+if {[info exists synchronisers]} {
+    dict for {clock groups} $synchronisers {
+        dict for {key stages} $groups {
+            set flops {}
+            foreach stage [lsort -integer [dict keys $stages]] {
+                lappend flops [dict get $stages $stage]
+            }
+            dict lappend units $clock [list $flops [lindex [split $key @] end]]
+        }
+    }
+}
+
+# CHAINS
+file mkdir $build/reports
+set chain_report [open $build/reports/scan_chains.rpt w]
+puts $chain_report "chain clock flops lockups first last"
+set core [$block getCoreArea]
+set band [expr {10 * $dbu}]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
+set lockup_count 0
+foreach {clock span} $scan_chains {
+    lassign $span first_chain last_chain
+    set chain_count [expr {$last_chain - $first_chain + 1}]
+    if {![dict exists $units $clock]} {
+        error "no flops found on $clock for chains $first_chain to $last_chain"
+    }
+
+    # Region by region, a snake over 10 um bands, bottom to top, then cut into pieces of equal length.
+    set keyed {}
+    foreach unit [dict get $units $clock] {
+        lassign [unit_location [lindex $unit 0]] x y
+        set row [expr {($y - [$core yMin]) / $band}]
+        lappend keyed [list [lindex $unit 1] $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    set ordered {}
+    set flop_total 0
+    foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+        lappend ordered [lindex $item 3]
+        incr flop_total [llength [lindex $item 3 0]]
+    }
+    set per_chain [expr {double($flop_total) / $chain_count}]
+    if {$per_chain > $scan_max_length} {
+        error "$clock has $flop_total flops for $chain_count chains, over $scan_max_length a chain"
+    }
+    set assigned {}
+    set done 0
+    foreach unit $ordered {
+        set size [llength [lindex $unit 0]]
+        set slot [expr {min($chain_count - 1, int(($done + $size / 2.0) / $per_chain))}]
+        dict lappend assigned [expr {$first_chain + $slot}] $unit
+        incr done $size
+    }
+
+    dict for {chain chain_units} $assigned {
+        set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+        set net [$scan_in_port getNet]
+        if {$net eq "NULL"} {
+            set net [new_net $block "scan_in\[$chain\]"]
+            $scan_in_port connect $net
+        }
+        set length 0
+        set lockups 0
+        set previous_region ""
+        set previous_flop ""
+        set first_flop [lindex $chain_units 0 0 0]
+        foreach unit $chain_units {
+            lassign $unit flops region
+
+            # A chain that passes from one regional clock gate to another, or to the root, gets a latch that is
+            # open while the launching clock is low, so that the two branches may differ by up to half a period.
+            if {$previous_region ne "" && $region ne $previous_region} {
+                set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockup_count]
+                $latch setLocation {*}[$previous_flop getLocation]
+                $latch setPlacementStatus PLACED
+                [$latch findITerm D] connect $net
+                [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+                set net [new_net $block scan_lockup_${lockup_count}_q]
+                [$latch findITerm Q] connect $net
+                incr lockup_count
+                incr lockups
+            }
+
+            foreach flop $flops {
+                [$flop findITerm SE] connect $scan_en
+                [$flop findITerm SI] connect $net
+                set qn [$flop findITerm QN]
+                set net [$qn getNet]
+                if {$net eq "NULL"} {
+                    set net [new_net $block "[$flop getName]_scan"]
+                    $qn connect $net
+                }
+                set previous_flop $flop
+                incr length
+            }
+            set previous_region $region
+        }
+
+        # The RTL ties each scan output low. The tie cell goes, and a buffer beside the last flop drives the port, so
+        # that the functional net of that flop does not carry the wire to the edge.
+        set out_buffer [odb::dbInst_create $block $leaf_master scan_out_buffer_$chain]
+        $out_buffer setLocation {*}[$previous_flop getLocation]
+        $out_buffer setPlacementStatus PLACED
+        [$out_buffer findITerm A] connect $net
+        set net [new_net $block scan_out_buffer_$chain]
+        [$out_buffer findITerm Y] connect $net
+        set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
+        set old_net [$scan_out_port getNet]
+        if {$old_net ne "NULL"} {
+            $scan_out_port disconnect
+            set drivers_only [expr {![llength [$old_net getBTerms]]}]
+            foreach iterm [$old_net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    set drivers_only 0
+                }
+            }
+            if {$drivers_only} {
+                foreach iterm [$old_net getITerms] {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+                odb::dbNet_destroy $old_net
+            }
+        }
+        $scan_out_port connect $net
+        puts $chain_report "$chain $clock $length $lockups [$first_flop getName] [$previous_flop getName]"
+    }
+}
+close $chain_report
+
+# SCAN ENABLE TREE
+# Each 10 um tile gets a BUFx4 for its scan enable pins, each column of tiles a BUFx12f, and a root BUFx12f by the
+# port drives the columns.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set tile [expr {10 * $dbu}]
+set tiles {}
+foreach iterm [$scan_en getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set column [expr {([$box xMin] - [$core xMin]) / $tile}]
+    set row [expr {([$box yMin] - [$core yMin]) / $tile}]
+    dict lappend tiles $column $row $iterm
+}
+set root [odb::dbInst_create $block $trunk_master scan_en_root]
+set root_net [new_net $block scan_en_root]
+set port_box [lindex [[$block findBTerm scan_en] getBPins] 0]
+set port_box [$port_box getBBox]
+$root setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$trunk_master getWidth])}] \
+    [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [$trunk_master getHeight])}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $scan_en
+[$root findITerm Y] connect $root_net
+dict for {column rows} $tiles {
+    set column_name scan_en_column_$column
+    set column_net [new_net $block $column_name]
+    set column_buffer [odb::dbInst_create $block $trunk_master $column_name]
+    set x [expr {[$core xMin] + $column * $tile + $tile / 2}]
+    $column_buffer setLocation $x [expr {([$core yMin] + [$core yMax]) / 2}]
+    $column_buffer setPlacementStatus PLACED
+    [$column_buffer findITerm A] connect $root_net
+    [$column_buffer findITerm Y] connect $column_net
+    set by_row {}
+    foreach {row iterm} $rows {
+        dict lappend by_row $row $iterm
+    }
+    dict for {row iterms} $by_row {
+        set leaf_name scan_en_tile_${column}_$row
+        set leaf_net [new_net $block $leaf_name]
+        set leaf [odb::dbInst_create $block $leaf_master $leaf_name]
+        $leaf setLocation $x [expr {[$core yMin] + $row * $tile + $tile / 2}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm A] connect $column_net
+        [$leaf findITerm Y] connect $leaf_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+    }
+}
+
+global_connect
+
+write_db $build/scan_stitch.odb
+write_def $build/scan_stitch.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build/scan_stitch.v
+
+# The chains are in, so every endpoint must now be timed.
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] checks.tcl]

@@ -1,0 +1,88 @@
+{
+ "top": "cal_lane",
+ "files": [
+  "rtl/common/clock_buffer.sv",
+  "rtl/common/clock_gate.sv",
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sync_bit.sv",
+  "rtl/ring/ring_node.sv",
+  "rtl/ring/lane_regs.sv",
+  "rtl/ring/lane_ring.sv",
+  "rtl/lane/lane_correct.sv",
+  "rtl/lane/lane_diff.sv",
+  "rtl/lane/lane_epoch.sv",
+  "rtl/lane/lane_jitter.sv",
+  "rtl/lane/lane_lms.sv",
+  "rtl/lane/lane_product.sv",
+  "rtl/lane/cal_lane.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_smp",
+   "period_ns": 0.94118,
+   "target_ns": 0.94118
+  },
+  {
+   "port": "clk_ring",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_smp",
+  "active": "high",
+  "sync": true
+ },
+ "more_resets": [
+  {
+   "port": "rst_ring",
+   "active": "high",
+   "sync": true
+  }
+ ],
+ "bench": {
+  "top": "cal_top_tb",
+  "files": [
+   "rtl/ring/top_regs.sv",
+   "rtl/ring/ring_top.sv",
+   "rtl/top/capture.sv",
+   "rtl/top/estimate_log.sv",
+   "rtl/top/hist_buffer.sv",
+   "rtl/top/in_stage.sv",
+   "rtl/top/jitter_divider.sv",
+   "rtl/top/sequencer.sv",
+   "rtl/top/top_clocks.sv",
+   "rtl/top/trim_regs.sv",
+   "rtl/top/cal_top.sv",
+   "tb/cal_top_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_lane0",
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/datapath.rst",
+ "model": "model/lane_model.py",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/cal_lane_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": null,
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

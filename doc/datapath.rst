@@ -1,0 +1,612 @@
+Lane datapath
+=============
+
+Each ``cal_lane`` corrects the four samples of its converter on every lane clock
+and learns the four sub-ADC skews from the background chirp while it does so.
+Sample ``n = 4m + k`` of word ``m`` comes from sub-ADC ``k`` and sits in
+``in_data[12k+11:12k]``. The lane differentiates the word stream to get the slope
+at every sample, subtracts the skew estimate times the slope, and feeds the
+corrected samples to two error filters. The loop error drives a normalized LMS
+update of the four estimates every clock. The jitter error, taken for one sample
+per clock in rotation, is squared and summed per sub-ADC together with the slope
+power of the same samples, and the top divides the two sums.
+
+The Python model in ``model/lane_model.py`` is the bit-exact reference for
+everything below. Where this note and the model disagree, the model is wrong
+and both are fixed together.
+
+Number formats
+--------------
+
+Every value is two's complement unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - bits
+     - unit
+     - range and rule
+   * - sample ``x``, corrected sample ``y``
+     - 12
+     - LSB
+     - ``y`` rounded half up and saturated
+   * - slope ``s``
+     - 16
+     - 1/2 LSB per sample period
+     - never above 13,555 in magnitude, so no saturation is needed
+   * - jitter sample ``yj``
+     - 16
+     - 1/16 LSB
+     - rounded half up, saturated
+   * - loop error ``e``
+     - 16
+     - LSB
+     - exact, at most 32,762 in magnitude
+   * - raw gradient ``e*s``
+     - 32
+     - LSB^2 / 2 per sample period
+     - exact
+   * - normalized gradient ``g``
+     - 20
+     - 2^-15 sample period
+     - floor shift, saturated
+   * - update term ``u``
+     - 38
+     - 2^-32 sample period
+     - exact
+   * - skew accumulator ``a``
+     - 33
+     - 2^-32 sample period
+     - 16 integer and 17 fraction bits, held as the estimate plus half an LSB
+   * - skew estimate ``est``
+     - 16
+     - 2^-15 sample period (7.18 fs)
+     - upper 16 bits of ``a``
+   * - jitter error ``ej``
+     - 16
+     - 2^-8 LSB
+     - rounded half up, saturated
+   * - error power, slope power
+     - 48
+     - 2^-16 LSB^2, 1/4 LSB^2 per period^2
+     - error power held at zero or above
+
+The sample period ``Ts`` is 235.29 ps (4.25 GS/s), so +5 ps is an estimate of 696.
+
+Pipeline
+--------
+
+Edges are counted in lane clocks from the edge at which the lane input register
+takes word ``m`` (edge 0). A register listed at edge ``i`` holds word ``m``'s
+value after edge ``i``. Every register moves on every lane clock. The valid bit
+travels with its word to ``out_valid``, and the counted flag ``c(m)`` travels
+with it from edge 4 to the accumulators.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - content for word m
+   * - -1
+     - top staging register (``u_in_stage``)
+     - ``in_data``, ``in_valid`` from the block pins
+   * - 0
+     - lane input register
+     - word m, or zero when ``in_valid`` is low or the lane is in reset
+   * - 1, 2
+     - sample history
+     - words m+1 and m+2 arrive, which the differentiator looks ahead to
+   * - 3
+     - differentiator stage 1
+     - differences ``x[n+j] - x[n-j]`` for the four phases
+   * - 4
+     - differentiator stage 2
+     - four partial sums of CSD terms per phase, counted flag ``c(m)``
+   * - 5
+     - differentiator stage 3
+     - slope ``s`` of the four samples
+   * - 6
+     - correction stage 1
+     - ``s * est_hi`` and ``s * est_lo`` (the estimate split into bytes), sample
+   * - 7
+     - correction stage 2
+     - ``y`` and ``yj``
+   * - 8
+     - output register
+     - ``out_data = y``, ``out_valid``; ``y(m+1)`` is in stage 2
+   * - 9
+     - loop error
+     - ``e`` of the four samples
+   * - 10
+     - product stage 1, ``cap_*``, epoch counter, jitter stage 1
+     - partial ``e*s``; ``cap_err = e``, ``cap_slope = s``; rotation ``r(m)``
+       and epoch end; the jitter window of sample ``4m + r`` and the selected slope
+   * - 11
+     - product stage 2, jitter stage 2
+     - ``e*s``, slope square stage 1, four partial sums of the jitter taps
+   * - 12
+     - normalization, jitter stage 3
+     - ``g``; ``ej``; slope square
+   * - 13
+     - mean and ``mu``, square stage 1
+     - update terms ``u``
+   * - 14
+     - skew accumulators, square stage 2
+     - new ``a`` and ``est``; ``ej*ej``
+   * - 15 (T)
+     - power accumulators, hold registers
+     - sums; at an epoch end ``est_skew``, ``fig_epoch`` and the hold registers
+   * - T+1
+     - total slope power
+     - sum of the four slope-power hold registers
+   * - T+2
+     - normalization shift
+     - shift and the primed flag of the ended epoch
+
+A word appears on ``out_data`` eight lane clocks after the lane took it, and
+nine clocks after the top's staging register took it from the pins.
+
+Differentiator
+--------------
+
+The slope is an antisymmetric FIR of ``DIFF_TAPS = 2M + 1`` taps,
+
+    s[n] = floor((sum over j = 1..M of h_j * (x[n+j] - x[n-j]) + 2^10) / 2^11)
+
+with ``h_j`` in units of 2^-12, so ``s`` is twice the derivative in LSB per
+sample period. The taps are a least-squares fit of the relative error of
+``2 * sum h_j sin(j w)`` to ``w`` over 0 to 0.05 M of the sample rate, rounded to
+12 fraction bits. In-band gain error is below 0.1% for every length.
+The look-ahead is two words for every length, so the loop count does not
+depend on ``DIFF_TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DIFF_TAPS
+     - h_1 .. h_M
+     - CSD terms
+   * - 7
+     - 3162, -689, 89
+     - 15
+   * - 9
+     - 3412, -964, 225, -28
+     - 14
+   * - 11
+     - 3594, -1200, 391, -95, 12
+     - 17
+   * - 13
+     - 3736, -1409, 574, -204, 54, -8
+     - 20
+   * - 15
+     - 3852, -1597, 770, -357, 145, -46, 8
+     - 24
+
+The CSD digits of the planned length (11) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j
+     - h_j
+     - digits
+   * - 1
+     - 3594
+     - +2^12 -2^9 +2^3 +2^1
+   * - 2
+     - -1200
+     - -2^10 -2^8 +2^6 +2^4
+   * - 3
+     - 391
+     - +2^9 -2^7 +2^3 -2^0
+   * - 4
+     - -95
+     - -2^7 +2^5 +2^0
+   * - 5
+     - 12
+     - +2^4 -2^2
+
+The pre-subtraction halves the constant multiplications. The four phases use
+different differences, so no term is common to two phases beyond it. Stage 2
+deals the CSD terms to four partial sums in turn, so that no tree holds more
+than a quarter of them, and stage 3 adds the four with the rounding constant.
+
+Correction
+----------
+
+For each sub-ADC,
+
+    t = 2^16 * x - est * s
+    y  = sat12(floor((t + 2^15) / 2^16))
+    yj = sat16(floor((t + 2^11) / 2^12))
+
+``y`` goes to ``out_data`` and the loop error. ``yj`` keeps four more bits for
+the jitter error, so that rounding of the correction does not add to its floor.
+The 16x16 product is split on the estimate: stage 1 forms ``s * est[15:8]``
+(signed) and ``s * est[7:0]`` (unsigned), and stage 2 adds both with the sample
+in one tree.
+
+Loop error
+----------
+
+The error of sub-ADC ``k`` compares its corrected sample with a four-point
+interpolation from its neighbours,
+
+    e[n] = 6 y[n] - 4 (y[n-1] + y[n+1]) + y[n-2] + y[n+2]
+
+which is six times the leave-one-out error of a cubic through the four
+neighbours. The neighbours of samples 2 and 3 reach into word ``m+1``, so the
+error waits one clock for ``y(m+1)``.
+
+We use this form and not the plain average of the two nearest neighbours
+(the architecture plan, section Lane datapath). The three-point error keeps the
+chirp's curvature, and the slope that multiplies it is taken from skewed
+samples, so the two correlate and the estimates settle away from the injected
+skews. In the model, +5, -3, -1, -1 ps settled at +5.12, -3.35, -0.33, -1.43 ps
+with the three-point error, and within 0.15 ps with this one. The latency is the
+same and the cost is a few adders per sub-ADC.
+
+LMS update
+----------
+
+Every clock, for each sub-ADC,
+
+    g_k = sat20(e_k * s_k * 2^shift)          (floor for a negative shift)
+    u_k = (4 g_k - (g_0 + g_1 + g_2 + g_3)) * 2^(15 - cfg_mu_shift)
+    a_k = a_k + u_k                            (all four, or none)
+    est_k = floor(a_k / 2^17)
+
+``shift = 15 + log2 L - n`` comes from the last epoch with nonzero slope power
+(see Epoch), where ``n`` is the position of the leading one of that epoch's total
+slope power and ``L`` that epoch's length. It is limited to 19, which changes no
+result because any nonzero product then saturates ``g``. Its lower end is -24.
+
+``mu = 2^-cfg_mu_shift``, and every value 0 to 15 is legal. ``u_k`` equals
+``mu * (4 g_k - sum g) / 4`` in units of 2^-32 periods, exactly, because the
+accumulators carry 2 + 15 fraction bits. The four ``u_k`` sum to zero, so the
+four accumulators always sum to exactly four times the half-LSB bias (the
+estimates' exact sum is zero). An RTL assertion checks this on every clock.
+
+An update is applied only when all of these hold:
+
+* ``c(m)`` is set for the word,
+* the lane is primed, which is the case from two clocks after the first epoch
+  end with nonzero slope power,
+* ``cfg_freeze`` is low,
+* every ``a_k + u_k`` fits in 33 bits.
+
+If one sum would leave the 33-bit range, the update of all four is dropped.
+Because ``a`` holds the estimate plus half an LSB, its upper 16 bits are the
+rounded estimate, and no rounding adder is needed.
+
+With the four-point error a residual skew vector ``r`` gives
+``g = 3 (r_k - 2/3 (r_k-1 + r_k+1) + 1/3 r_k+2)`` on average, times 1 to 2 for the
+power-of-two normalization. The fastest mode gains ``16 mu`` per clock at most.
+The loop stayed stable down to ``cfg_mu_shift = 6`` in the model. We use 8 for
+epochs of 2^8 and 10 for longer epochs, and 10 is the suggested reset value.
+
+Epoch and counting
+------------------
+
+A word counts when it and the three words before and after it were valid, which
+covers every differentiator, loop error and jitter window of the word for all
+tap counts. Only counted words advance the epoch counter, add to the
+accumulators and update the estimates. An epoch is ``L = 2^log2L`` counted
+words.
+
+``log2L`` is taken from ``cfg_epoch_log2``, limited to 8..16, while the lane is
+in reset and at every epoch end. A change in mid-epoch is therefore applied
+from the next epoch on. The ended epoch's ``log2L`` is kept with its hold
+registers and used, with the ``n`` of the same epoch, for the shift.
+
+The counter's two low bits give the rotation ``r``, so each sub-ADC gets
+exactly ``L/4`` jitter samples per epoch. At edge 15 of a counted word, the
+squared jitter error and the squared slope of sample ``4m + r`` are added to
+error power ``E_r`` and slope power ``S_r``. On the epoch's last word, at the
+same edge:
+
+* the hold registers take ``max(0, E_k)`` and ``S_k`` including that word,
+* ``est_skew`` takes the estimates in effect at that edge,
+* the 16-bit epoch count (``st_epoch``, and ``fig_epoch`` as its low byte)
+  increments,
+* ``S_k`` is cleared and ``E_k`` is set to ``-JIT_FLOOR * L_next / 4``, the
+  quantization floor of the next epoch.
+
+``fig_epoch`` therefore changes on exactly the edge on which ``est_skew`` and
+the hold registers change. One clock later the total ``S_0 + S_1 + S_2 + S_3``
+is registered, and one clock after that the shift and the primed flag are
+loaded, if the total is not zero. A zero total leaves the previous shift, and
+before the first nonzero total no update is made.
+
+Sums of 2^16 words of full-scale terms need 46 bits, so no 48-bit sum can wrap.
+
+Jitter error and figure
+-----------------------
+
+The jitter error of sample ``n = 4m + r`` uses the five corrected samples on
+each side,
+
+    ej = sat16(floor((2^16 yj[n] - sum a_i (yj[n+i] + yj[n-i]) + 2^11) / 2^12))
+
+with the leave-one-out Lagrange taps ``a_i`` in units of 2^-16, adjusted so that
+``2 * sum a_i = 2^16`` exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - a_i
+     - digits
+   * - 1
+     - 54614
+     - +2^16 -2^13 -2^11 -2^9 -2^7 -2^5 -2^3 -2^1
+   * - 2
+     - -31208
+     - -2^15 +2^11 -2^9 +2^5 -2^3
+   * - 3
+     - 11703
+     - +2^14 -2^12 -2^9 -2^6 -2^3 -2^0
+   * - 4
+     - -2601
+     - -2^11 -2^9 -2^5 -2^3 -2^0
+   * - 5
+     - 260
+     - +2^8 +2^2
+
+The chirp's interpolation residual is below 1.5e-5 of its amplitude up to 0.1 of
+the sample rate. One interpolator and one squarer serve the four sub-ADCs in
+turn. Stage 2 forms one partial sum for the centre and ``a_1``, one each for
+``a_2`` and ``a_3`` and one for ``a_4`` and ``a_5``. The slope of the same sample
+is selected at edge 10 and squared on its own multiplier, so ``E_k`` and ``S_k``
+count the same ``L/4`` samples. The lane has ten multipliers: four for the
+correction, four for ``e*s`` and the two squarers. No per-clock ``s*s`` or ``e*s``
+sum is kept beside these, because nothing reads it. The skew accumulators
+integrate ``e*s`` and the rotation sums hold each sub-ADC's slope power.
+
+The quantization floor removed per sample is ``JIT_FLOOR = 15951`` in units of
+2^-16 LSB^2. It is ``2^16 (1 + sum over i of a_i^2) (1/12 + 1/3072)``, the
+converter's uniform quantization plus the 1/16 LSB rounding of ``yj``, both
+through the interpolator.
+
+The top's divider computes, for each sub-ADC,
+
+    q = 0xFFFF                                  if S = 0
+    q = min(0xFFFF, floor(E * 2^16 / S))        otherwise
+
+from ``E = fig_err_pow`` and ``S = fig_slope_pow``. ``q`` is the squared effective
+jitter in units of (2^-15 Ts)^2, so ``sigma_eff = 7.18 fs * sqrt(q)`` and the
+top of the range, 0xFFFF, is 1.84 ps.
+
+``sigma_eff`` mixes the sub-ADC's own jitter with that of the neighbours in the
+interpolator: ``sigma_eff_k^2 = sum over j of M[k][j] sigma_j^2`` with the
+circulant matrix below. Its eigenvalues are 2.909, 0.550 (twice) and 0.004, so
+the mean and the two slow patterns can be solved for the single jitters, but the
+alternating pattern (sub-ADCs 0 and 2 against 1 and 3) cannot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset (j - k) mod 4
+     - 0
+     - 1
+     - 2
+     - 3
+   * - M[k][j]
+     - 1.0032
+     - 0.7264
+     - 0.4535
+     - 0.7264
+
+Ports and timing
+----------------
+
+The ring ports, resets and register map are specified in the interface note.
+The datapath ports behave as follows, in lane clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - timing
+     - content
+   * - ``in_data``, ``in_valid``
+     - taken at edge 0
+     - ignored while the lane's own reset copy is high, which is the clock after
+       ``rst_smp`` is high
+   * - ``out_data``, ``out_valid``
+     - edge 8
+     - ``y`` of word m, sub-ADC k in ``[12k+11:12k]``
+   * - ``cap_err``, ``cap_slope``
+     - edge 10
+     - ``e`` and ``s`` of word m, sub-ADC k in ``[16k+15:16k]``, every clock
+   * - ``est_skew``, ``st_skew``
+     - epoch end (T)
+     - estimates held at the last epoch end
+   * - ``fig_epoch``, ``st_epoch``
+     - epoch end (T)
+     - low byte and full count of completed epochs
+   * - ``fig_err_pow``, ``fig_slope_pow``
+     - one clock after ``fig_sel``
+     - hold registers of sub-ADC ``fig_sel`` through a registered 4:1 mux
+
+``fig_sel`` drives the select of that mux directly, so the outputs show the
+selected sub-ADC on the first lane edge after ``fig_sel`` changes. The hold
+registers change only at epoch ends, at least 256 counted clocks apart, and the
+top keeps the lane clock running until its divider has read all four figures.
+
+Loop count
+----------
+
+A sample's error reaches its own sub-ADC's corrected output as follows. The
+counts are registers between the block's input and output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+     - clocks
+   * - staging register in the top
+     - -1
+     - 1
+   * - lane input register and look-ahead to word m+2
+     - 0 to 2
+     - 3
+   * - differentiator
+     - 3 to 5
+     - 3
+   * - correction
+     - 6, 7
+     - 2
+   * - loop error, waiting for y(m+1)
+     - 8, 9
+     - 2
+   * - error times slope
+     - 10, 11
+     - 2
+   * - normalization shift
+     - 12
+     - 1
+   * - four-way mean and ``mu``
+     - 13
+     - 1
+   * - skew accumulator
+     - 14
+     - 1
+   * - correction with the new estimate and output register
+     - 15 to 17
+     - 3
+   * - total
+     -
+     - 19
+
+A sample taken by the top's staging register at edge ``c`` first changes a
+corrected output of its own sub-ADC at edge ``c + 18``, which is 19 registers.
+The one clock of reserve against the limit of 20 is kept. A lane that has just
+been woken counts the same, because the staging register holds the first word
+while the gate opens.
+
+Reset and idle
+--------------
+
+``rst_smp`` and ``rst_ring`` each pass a local flop before use. While the local
+copy of ``rst_smp`` is high, the lane input register takes zeros and every
+control register, counter, accumulator, hold register and estimate takes its
+reset value (estimates zero, ``log2L`` from ``cfg_epoch_log2``, not primed). The
+data pipeline has no reset and is flushed by the zeros, so ``rst_smp`` must be
+held for at least 16 lane clocks. The lane is then in the model's initial state.
+
+After the last valid word, no lane register changes after 17 more lane clocks
+(measured in the model over bursts of several lengths and epoch phases). The top
+may stop the lane clock after that, and the outputs that follow are the same as
+if the clock had kept running. With the staging register, the clock must run
+for at least 18 clocks after ``in_valid`` was last high at the block pins.
+
+Model results
+-------------
+
+The chirp sweeps linearly from 0.02 to 0.10 of the sample rate and back every
+1,024 samples, so every epoch holds whole sweeps. Each sub-ADC samples at
+``n + skew_k`` with Gaussian jitter, and the result is rounded to 12 bits. The
+figures below come from ``python3 model/lane_study.py`` (seed 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setting
+     - result
+   * - convergence
+     - +5, -3, -1, -1 ps, jitter 100 to 400 fs, chirp 1,024 LSB, L = 2^10, mu 2^-10
+     - within 0.15 ps of the injected skews from epoch 3 on
+   * - short epochs
+     - same, L = 2^8, mu 2^-8
+     - within 0.11 ps at epoch 2, then within 0.19 ps
+   * - jitter figure
+     - 100, 200, 300, 400 fs, L = 2^16
+     - ``sigma_eff`` within 5.2% of the value the mixing predicts
+   * - low jitter
+     - 100 fs on all four, chirp 2,047 LSB, L = 2^16
+     - ``sigma_eff`` 8% to 19% high, from the residual skew of about 0.1 ps
+   * - first epoch, full scale
+     - chirp 2,047 LSB, L = 2^10
+     - shift loaded after clock 1,043 (-5), first update at clock 1,046
+   * - longest epoch, full scale
+     - chirp 2,047 LSB, L = 2^16
+     - largest slope power 35 bits, error power 39 bits, total 37 bits of 48
+   * - drift
+     - 10^6 clocks, L = 2^10, mu 2^-10
+     - accumulator sum exactly zero on every clock, estimate sum within 1 LSB
+
+Lane test
+---------
+
+``tests/lane/lane_tb.sv`` drives one lane's slice of a case in
+``tests/cases`` through ``cal_lane``, writes the configuration over the ring
+first, and compares every valid ``out_data`` word, and at every epoch end
+``est_skew`` and both powers of all four sub-ADCs, with the model. The zero-sum
+assertion is live throughout. It runs from the repository root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module lane_tb -Mdir build/lane/vl \
+       rtl/common/*.sv rtl/ring/*.sv rtl/lane/*.sv tests/lane/lane_tb.sv
+   build/lane/vl/Vlane_tb +case=workload +lane=0
+
+The simulator takes the same files with ``sim/cells/asap7_cells.sv`` in front
+and ``--top lane_tb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lanes
+     - result in both simulators
+   * - ``workload``
+     - 0 to 3
+     - 9,562 outputs and 37 epochs per lane, no difference
+   * - ``gaps``
+     - 0 to 3
+     - 2,813 to 2,903 outputs and 10 or 11 epochs per lane, no difference
+
+The four-state simulator was run on lanes 0 and 3 of each case, and Verilator
+on all eight.
+
+Synthesis
+---------
+
+Cell counts of ``cal_lane`` with its ring node and register block, from the SS
+libraries (LVT and RVT), the functional constraints and registers kept by name.
+The timing figure is the synthesis estimate of the layout at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DIFF_TAPS
+     - cells
+     - registers
+     - area (um^2)
+     - slack (ps)
+   * - 7
+     - 27,484
+     - 4,464
+     - 3,370.6
+     - +3
+   * - 11
+     - 27,955
+     - 4,508
+     - 3,434.9
+     - +8
+   * - 15
+     - 28,958
+     - 4,652
+     - 3,577.2
+     - +4
+
+Each step of two taps moves the lane by about 370 cells, far less than the plan
+expected, because the differences are formed before the constant
+multiplications. The latest paths are the first stage of the ``e*s`` products
+and the mean stage, so the margin left for placement is small. These counts are
+before scan, clock tree and repair.

@@ -1,0 +1,423 @@
+Ports and registers
+===================
+
+The engine is seen from outside as three clock domains. Samples enter and corrected samples leave on
+clk_smp (1.0625 GHz), the trim codes leave on clk_trim (clk_smp divided by 8, forwarded on
+``clk_trim_out``), and every setting and reading goes through the register ring on clk_ring (100 MHz,
+asynchronous to the other two). The ring passes through node 0 in the top and nodes 1 to 4 in lanes 0
+to 3. Reads are answered at once from clk_ring copies. Writes reach the clk_smp registers through one
+request and acknowledge handshake per node, and the copies are refreshed when the acknowledge returns.
+
+The datapath itself (loop, corrected samples, epochs and the jitter figure's formula) is specified in
+doc/datapath.rst.
+
+An edge count "edge n after X" counts rising edges of the named clock, starting at 1 with the first edge
+after X changed. A pin that changes within a setup window of an edge can add one edge to every count that
+starts from a pin.
+
+
+Ports
+-----
+
+cal_top
+~~~~~~~
+
+Converter c uses ``in_data[48c+47:48c]`` and ``out_data[48c+47:48c]``, with sample k (sub-ADC k, in
+time order) in bits ``12k+11:12k``. Sub-ADC index i = 4c + k uses ``trim_data[10i+9:10i]``.
+
+==============  ===  =====  ========  =================================  ==========================
+port            dir  width  clock     timing                             value in and after reset
+==============  ===  =====  ========  =================================  ==========================
+clk_smp         in   1                1.0625 GHz (941.176 ps)
+rst_smp_n       in   1      async     active low, minimum 50 ns
+in_data         in   192    clk_smp   input delay 330 ps                 ignored while rst_smp
+in_valid        in   4      clk_smp   input delay 330 ps                 ignored while rst_smp
+out_data        out  192    clk_smp   output delay 490 ps                not defined while out_valid is 0
+out_valid       out  4      clk_smp   output delay 490 ps                0
+trim_data       out  160    clk_trim  output delay 3.8 ns                0x200 per field from the first clk_trim edge
+clk_trim_out    out  1      clk_trim  forwarded clk_trim                 low, no edges while rst_smp
+clk_ring        in   1                100 MHz, asynchronous
+rst_ring_n      in   1      async     active low, minimum 60 ns
+ring_in_data    in   48     clk_ring  input delay 4.5 ns                 dropped while rst_ring
+ring_in_valid   in   1      clk_ring  input delay 4.5 ns                 dropped while rst_ring
+ring_out_data   out  48     clk_ring  output delay 4.5 ns                0
+ring_out_valid  out  1      clk_ring  output delay 4.5 ns                0
+scan_en         in   1      shift     0 in function mode
+scan_in         in   72     shift     bits 16c+15:16c to lane c
+scan_out        out  72     shift                                        0 in the RTL
+==============  ===  =====  ========  =================================  ==========================
+
+Resets of the two domains are independent. Which outputs each reset touches is given under Resets.
+
+cal_lane
+~~~~~~~~
+
+Every lane output comes from a flop, and every input goes to a flop, except that the ring inputs pass the
+node's address match and answer multiplexer first. The lane's own clk_smp is the top's gated branch.
+``rst_smp`` and ``rst_ring`` are synchronous, active high, already synchronised and registered in the top.
+
+==============  ===  =====  ========  =========================================  =======================
+port            dir  width  clock     timing                                     value after reset
+==============  ===  =====  ========  =========================================  =======================
+clk_smp         in   1                gated lane clock
+clk_ring        in   1                ring clock
+rst_smp         in   1      clk_smp   into a local flop
+rst_ring        in   1      clk_ring  into a local flop
+in_data         in   48     clk_smp   from the top's staging register
+in_valid        in   1      clk_smp   from the top's staging register
+out_data        out  48     clk_smp   from the output register                   not defined while out_valid is 0
+out_valid       out  1      clk_smp   from the output register                   0
+cap_err         out  64     clk_smp   error of sub-ADC k in [16k+15:16k]         see doc/datapath.rst
+cap_slope       out  64     clk_smp   slope of sub-ADC k in [16k+15:16k]         see doc/datapath.rst
+est_skew        out  64     clk_smp   estimates held at the last epoch end       0
+fig_sel         in   2      clk_smp   sub-ADC whose powers are shown
+fig_err_pow     out  48     clk_smp   one lane clock after fig_sel               0
+fig_slope_pow   out  48     clk_smp   one lane clock after fig_sel               0
+fig_epoch       out  8      clk_smp   changes with est_skew at an epoch end      0
+ring_in_data    in   48     clk_ring  from the previous node's register
+ring_in_valid   in   1      clk_ring  from the previous node's register
+ring_out_data   out  48     clk_ring  node register                              0 while rst_ring
+ring_out_valid  out  1      clk_ring  node register                              0 while rst_ring
+ring_busy       out  1      clk_ring  from a flop, see Pause and wake            1 while rst_ring
+scan_en         in   1      shift
+scan_in         in   16     shift
+scan_out        out  16     shift                                                0 in the RTL
+==============  ===  =====  ========  =========================================  =======================
+
+
+Register ring
+-------------
+
+Ring word
+~~~~~~~~~
+
+A word is 48 bits with a separate valid bit. The host fills in command, node, address and, for a write,
+data, and sends status 0.
+
+=======  ==========  ==========================================================
+bits     field       values
+=======  ==========  ==========================================================
+47:46    command     0 none, 1 read, 2 write, 3 reserved
+45:43    node        0 top, 1 to 4 lanes 0 to 3
+42:35    address     register address within the node
+34:32    status      set by the addressed node, see below
+31:0     data        write data, or read data in the answer
+=======  ==========  ==========================================================
+
+======  ============  =======================================================================
+status  name          meaning
+======  ============  =======================================================================
+0       not answered  no node took the word (no such node, or command 0)
+1       OK            read data is valid, or the write was accepted
+2       BUSY          the node could not take the command now, and nothing changed
+3       ERROR         no such register, read-only, write-only, reserved command or illegal value
+======  ============  =======================================================================
+
+Path and latency
+~~~~~~~~~~~~~~~~
+
+The ring runs from ``ring_in`` through node 0, lanes 0 to 3 (nodes 1 to 4) and a return register in the
+top to ``ring_out``. Each node and the return register is one clk_ring register, so a word sampled from
+``ring_in`` on clk_ring edge n is sampled from ``ring_out`` on edge n+6. Node k answers on edge n+k.
+The ring takes one word every cycle, and words never overtake each other.
+
+The four lanes are one hardened block, so they cannot hold different node numbers. Every lane answers
+words for node 1 and passes every word on with its node field less one, and the top's return register
+adds four back. A word therefore leaves the ring with the header it was sent with.
+
+A node acts on a word only if it is valid, carries the node's number and a status of 0. Every other word
+passes on unanswered, so the host can tell an answered word from one that found no node. As seen at
+``ring_out``, an answer differs from the word sent only in its status field and, for a successful read,
+its data field.
+
+How a node answers
+~~~~~~~~~~~~~~~~~~
+
+Each register is one of three kinds:
+
+- clk_smp register. The value lives in the node's clk_smp logic and has a clk_ring copy. Reads return the
+  copy, writes go through the handshake.
+- Snapshot register. A read-only clk_ring copy of a clk_smp status value, refreshed by the handshake.
+- Ring register. A read-only clk_ring flop that is always current (NODE_STATUS).
+
+A read of a ring register is always answered OK. A read of a copy is answered OK with the copy, or BUSY
+while the copies are not valid (see Resets). A write to a clk_smp register or a command register is
+accepted, and answered OK, only when no handshake is open and the copies are valid. Otherwise it is
+answered BUSY and changes nothing. An address with no register, a write to a read-only register, a read
+of SNAPSHOT, command 3 and the illegal values named in the register tables are answered ERROR whatever
+the node's state. Unused data bits read as 0 and are ignored on writes.
+
+Handshake
+~~~~~~~~~
+
+An accepted write raises the node's request, which the clk_smp side sees through a 2-stage synchroniser.
+The clk_smp side takes the held address and data once, executes the command and then raises its
+acknowledge. The ring side sees the acknowledge through its own 2-stage synchroniser, loads every copy of
+the node from the clk_smp side in one cycle and drops the request. The clk_smp side then drops the
+acknowledge, and the handshake is closed when the ring side sees it low. A command executes exactly once
+per request.
+
+Counted from the clk_ring edge A at which a node answered OK:
+
+- the clk_smp register holds the new value (and the snapshot is taken) within 12 clk_smp cycles after A,
+  also when the lane was paused,
+- the copies show it from edge A+5 at the latest,
+- the node accepts its next write from edge A+9 at the latest.
+
+On node 0 a READBACK write keeps the handshake open until the data is fetched (see Capture and
+readback).
+
+
+Register map
+------------
+
+Addresses 0x1E and 0x1F have the same meaning in every node. Reset values are those of the clk_smp
+register and are read after the reload that follows a reset.
+
+Node 0 (top)
+~~~~~~~~~~~~
+
+===========  ==============  ======  =========  ========  =====================================================
+address      name            access  reset      kind      fields and effect
+===========  ==============  ======  =========  ========  =====================================================
+0x00..0x0F   TRIM0..TRIM15   RW      0x200      clk_smp   [9:0] code of sub-ADC i = address, on trim_data[10i+9:10i]
+0x10         RUN             RW      0x0        clk_smp   [3:0] keep the clock of lane c running (force_run)
+0x11         CAPTURE         RW      0x0        clk_smp   [3:0] lanes of the last capture started; a write starts one
+0x12         READBACK        RW      0x000      clk_smp   [11:8] select, [7:0] word address; a write starts a readback
+0x18         READBACK_LOW    R       0x0        snapshot  readback word [31:0]
+0x19         READBACK_HIGH   R       0x0        snapshot  readback word [63:32]
+0x1E         SNAPSHOT        W       none       command   any write takes a status snapshot
+0x1F         NODE_STATUS     R       0x0        ring      [0] handshake open, [1] copies not valid, [2] readback ready
+0x20..0x2F   JITTER0..15     R       0x0        snapshot  [15:0] jitter figure, [23:16] its epoch tag; index i = address - 0x20
+0x30         CAPTURE_STATUS  R       0x0        snapshot  [0] capture busy, [3:1] log queue level, [4] log overflow, [14:8] log write pointer
+===========  ==============  ======  =========  ========  =====================================================
+
+Illegal values, answered ERROR: CAPTURE with lanes 0, READBACK with select 9 to 15, and READBACK with
+select 8 and a word address above 127.
+
+Nodes 1 to 4 (lanes 0 to 3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========  ============  ======  ======  ========  =========================================================
+address      name          access  reset   kind      fields and effect
+===========  ============  ======  ======  ========  =========================================================
+0x00         CONFIG        RW      0x08A0  clk_smp   [0] freeze (cfg_freeze), [7:4] mu shift (cfg_mu_shift), [12:8] epoch length log2 (cfg_epoch_log2)
+0x1E         SNAPSHOT      W       none    command   any write takes a status snapshot
+0x1F         NODE_STATUS   R       0x0     ring      [0] handshake open, [1] copies not valid
+0x20..0x23   SKEW0..SKEW3  R       0x0     snapshot  [15:0] skew estimate of sub-ADC k = address - 0x20, two's complement, sign-extended to [31:16]
+0x24         EPOCH         R       0x0     snapshot  [15:0] epoch count of the lane
+===========  ============  ======  ======  ========  =========================================================
+
+CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. An epoch length log2 outside 8 to 16
+is answered ERROR. Every mu shift from 0 to 15 is legal. The meaning of the fields, and the epoch end at
+which a new epoch length is applied, are given in doc/datapath.rst.
+
+NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
+the reload's included, is open. An idle node with valid copies reads 0x0.
+
+
+Operation
+---------
+
+Writes and reads
+~~~~~~~~~~~~~~~~
+
+The host sends a write and looks at the answer. OK means the write will take effect within the bounds
+under Handshake. It can read the register back once the handshake has closed (NODE_STATUS bit 0 low),
+and the read then returns the written value. A read is answered in the same pass and never waits for
+clk_smp, so it also works while a lane clock is stopped.
+
+Status snapshots
+~~~~~~~~~~~~~~~~
+
+Status values change on clk_smp at any time, so they are read through a snapshot. A write to SNAPSHOT
+copies the node's status values into its clk_smp snapshot registers, and the handshake then carries them
+into the copies. Snapshot registers return the last snapshot until the next one, and the reset value
+after rst_smp. The host waits for the handshake to close before reading them.
+
+- Lanes: est_skew into SKEW0 to SKEW3 and the full epoch count into EPOCH, taken in one clock, so the
+  four estimates belong to one epoch and sum to zero.
+- Node 0: the sixteen jitter figures with their epoch tags, the capture busy flag, the log queue level,
+  the log overflow flag and the log write pointer.
+
+Trim
+~~~~
+
+TRIMi holds the code of sub-ADC i = 4 * lane + k. ``trim_data`` changes only on clk_trim edges, that is
+on ``clk_trim_out`` rising edges, which come every 8 clk_smp cycles. Each edge copies all sixteen codes,
+so a written code reaches ``trim_data[10i+9:10i]`` on the first clk_trim edge after the clk_smp register
+was written, at most 20 clk_smp cycles after the node's OK.
+
+clk_trim has no edges while rst_smp is asserted. The first edge after a reset comes exactly 8 clk_smp
+cycles after the synchronised rst_smp falls, which is clk_smp edge 11 after ``rst_smp_n`` rises
+(3 synchroniser stages and 8), and then every 8 cycles. That edge puts the reset code 0x200 on every
+field.
+
+Capture and readback
+~~~~~~~~~~~~~~~~~~~~
+
+A write of a lane mask to CAPTURE starts a capture of those lanes. For 256 consecutive clk_smp cycles
+each named lane's ``cap_err`` and ``cap_slope`` words are written into its two history buffers, word a
+holding the clock a of the capture. The lanes' clocks run for the whole capture. CAPTURE_STATUS bit 0 is
+high while a capture runs. A start written while a capture runs is ignored, and CAPTURE keeps the lanes
+of the running capture.
+
+Buffers are read one 64-bit word at a time:
+
+1. Write READBACK with the select and the word address. Select 0 to 3 reads the error buffer of lane 0
+   to 3, 4 to 7 the slope buffer of lane 0 to 3, and 8 the estimate log.
+2. Poll NODE_STATUS until bit 2 (readback ready) is 1. The write cleared it.
+3. Read READBACK_LOW and READBACK_HIGH.
+
+The node's handshake stays open until the word has been fetched, so other writes to node 0 answer BUSY
+meanwhile. A fetch from a history buffer waits until a running capture has finished, and a fetch from
+the log waits until the log queue is empty. When neither is pending the ready bit is set within 8
+clk_ring cycles after the OK. The data stays in READBACK_LOW and READBACK_HIGH until the next readback.
+
+Estimate log
+~~~~~~~~~~~~
+
+At every epoch end of a lane, that lane's ``est_skew`` (sub-ADC k in bits 16k+15:16k) is pushed as one
+64-bit word into a four-entry queue, which writes one word per clk_smp cycle into the 128-entry log at
+the write pointer and then advances the pointer, wrapping from 127 to 0. Words are written in order of
+arrival, and lanes ending an epoch on the same clock are queued in lane order. The word carries no lane
+number. With equal epoch lengths in all lanes, started together, entry 4e + c belongs to lane c.
+
+When the queue is full, the newest word is dropped and the sticky overflow flag is set. It is cleared
+only by rst_smp. The write pointer points at the next entry to be written.
+
+Jitter figures
+~~~~~~~~~~~~~~
+
+JITTERi holds the figure of sub-ADC i = 4 * lane + k as computed by the top's divider after that lane's
+epoch end, and the low 8 bits of the lane's epoch count at which its powers were taken. The figure's
+formula and scale are given in doc/datapath.rst, section Jitter figure.
+
+Pause and wake
+~~~~~~~~~~~~~~
+
+A lane's clock runs while any of these hold: its ``in_valid``, its pipeline not yet drained, its
+``ring_busy``, rst_smp, a capture of that lane, a divider read of that lane, or its RUN bit. Otherwise
+the clock stops, with ``out_valid`` low and the pipeline empty.
+
+``ring_busy`` is high while the lane's handshake is open, while its copies are reloaded and while
+rst_ring is asserted. The top synchronises it and keeps the lane clock running, so a write to a paused
+lane completes within the bounds under Handshake.
+
+
+Requests that meet
+------------------
+
+Where two requests meet on one register or resource, the outcome is:
+
+- Two writes to one register. If the second reaches the node while the first's handshake is open, it is
+  answered BUSY and changes nothing. Otherwise both take effect in ring order, and the register holds
+  the second value.
+- A write while a handshake of the node is open, to any of its registers, is answered BUSY and changes
+  nothing. Writes to different nodes are independent, and the order in which they take effect is free.
+- A read while a handshake of the same node is open returns the copy. It holds the value before the
+  write until the copies are loaded at the end of the handshake, and the new value from then on.
+- A readback while a capture runs waits until the capture has finished, and only then fetches the word.
+  The ready bit shows when the word is in READBACK_LOW and READBACK_HIGH.
+- A log readback while log words are queued waits until the queue has drained.
+- A pause during a capture. The lane's clock keeps running until the capture ends.
+- A wake in the cycle a pause takes effect. ``in_valid`` goes straight into the gate's enable flop, so
+  the gate reopens on the next clock, and the top's staging register keeps the first sample. No sample
+  is lost.
+- A ring write to a paused lane. ``ring_busy`` keeps the lane clock on until the handshake closes. The
+  value is in effect within 12 clk_smp cycles after the OK, and the copy shows it from edge A+5.
+- A status read returns the last snapshot, however old. A read in the same pass as the SNAPSHOT write
+  returns the previous snapshot.
+- A capture start and a readback cannot meet, because the readback keeps node 0 busy.
+
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_ring_n`` are asynchronous and active low. Each passes a synchroniser in its own
+domain (three stages on clk_smp, two on clk_ring), then a registered copy per lane in the top and a local
+flop in the lane, and is used synchronously. Both clocks must run while either reset is asserted.
+
+rst_smp_n alone
+~~~~~~~~~~~~~~~
+
+Every clk_smp register returns to its reset value: CONFIG, TRIM, RUN, CAPTURE, READBACK, the snapshot
+registers, the datapath, the capture and log control, the divider and the trim divider. The clk_ring
+side of every node keeps running:
+
+- It sees rst_smp through a 2-stage synchroniser, clears any open request and answers BUSY for every
+  clk_smp and snapshot register. Its copies are not valid from then on.
+- When rst_smp has ended, it reloads its copies through one handshake and answers BUSY until that is
+  done. A read then returns the reset value.
+- A write answered OK shortly before rst_smp, or in the first 4 clk_ring cycles after ``rst_smp_n``
+  falls, is lost with every other clk_smp value.
+- ``in_valid`` is ignored while rst_smp is asserted. Samples are taken again from clk_smp edge 5 after
+  ``rst_smp_n`` rises.
+
+rst_ring_n alone
+~~~~~~~~~~~~~~~~
+
+Every ring register, request and ``ring_busy`` returns to its reset value, and the ring drops the words
+it holds. The clk_smp registers keep their values, and so does a readback that is being fetched.
+
+- ``ring_busy`` is held high, so every lane's clk_smp side sees its request fall and drops a pending
+  acknowledge.
+- When rst_ring has ended, each node waits until its synchronised acknowledge is low, then reloads its
+  copies through one handshake and answers BUSY until that is done. A read then returns the value in
+  effect. On node 0 the reload also brings back the readback ready bit and data, and it waits for a
+  fetch that was still running.
+- Words are taken again from clk_ring edge 5 after ``rst_ring_n`` rises. A write whose answer had not
+  reached ``ring_out`` when ``rst_ring_n`` fell has either executed once or not at all, and the host reads
+  the register to know which. A write whose OK had reached ``ring_out`` has executed once.
+
+Both together
+~~~~~~~~~~~~~
+
+Every register returns to its reset value, and the outcome is that of rst_smp_n alone followed by the
+reload. The reload starts when the later of the two has ended.
+
+After either reset, a read of a clk_smp or snapshot register is answered BUSY, or OK with the value in
+effect, and every write is answered BUSY, or OK and executed exactly once. Counted at ``ring_in`` from
+the rising edge of the reset pin, reads are answered OK again from clk_ring edge 11, and writes are
+accepted again from clk_ring edge 14.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must be long enough to clear every pipeline and to close every handshake that it cuts. The
+pin-to-flop delays are equal for the assertion and the release, so they do not count, except one cycle
+of synchroniser uncertainty.
+
+rst_smp_n must stay low for at least 50 ns (54 clk_smp cycles, 5 clk_ring cycles):
+
+================================================================  ===========  ==========
+step                                                              clk_smp      clk_ring
+================================================================  ===========  ==========
+rst_smp through the node's 2-stage synchroniser, one for phase                 3
+request cleared                                                                1
+request low at the first clk_smp stage before the release         2
+lane gate opening, which shortens the lane's copy of rst_smp      3
+synchroniser uncertainty at the pin                               1
+total                                                             6 (5.6 ns)   4 (40 ns)
+================================================================  ===========  ==========
+
+The total is 45.6 ns, or 46.0 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The lane
+pipeline (flushed by 16 lane clocks, doc/datapath.rst), the trim divider's counter (1 cycle) and the
+3-stage clk_smp synchroniser are cleared well within this. The trim divider's first edge comes after the
+reset and does not lengthen it.
+
+rst_ring_n must stay low for at least 60 ns (6 clk_ring cycles, 64 clk_smp cycles):
+
+================================================================  ===========  ==========
+step                                                              clk_smp      clk_ring
+================================================================  ===========  ==========
+ring registers, request and ring_busy take their reset values                  1
+top synchronises ring_busy and opens the lane clock               5
+lane sees the request low and drops the acknowledge               4
+(together less than one clk_ring cycle)                                        1
+acknowledge low through the 2-stage synchroniser, one for phase                3
+synchroniser uncertainty at the pin                                            1
+total                                                                          6 (60 ns)
+================================================================  ===========  ==========
+
+When both are asserted together, each must meet its own minimum.

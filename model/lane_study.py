@@ -1,0 +1,189 @@
+import argparse
+import copy
+import sys
+import time
+
+import numpy as np
+
+from converter import Chirp, Converter, SAMPLE_PERIOD
+from lane_model import (ACC_HALF, JIT_TAPS, POW_BITS, Config, LaneModel, jitter_figure)
+
+SKEW_PS = (5.0, -3.0, -1.0, -1.0)
+JITTER_FS = (100.0, 200.0, 300.0, 400.0)
+SKEW_TOLERANCE_PS = 0.15
+UNIT_PS = SAMPLE_PERIOD * 1e12 / 32768
+
+
+def mixing_matrix():
+    """Effective jitter of each sub-ADC's figure as a mix of the four jitters."""
+    taps = np.array(JIT_TAPS, dtype=np.float64) / 65536.0
+    matrix = np.eye(4)
+    for k in range(4):
+        for i, a in enumerate(taps, start=1):
+            matrix[k, (k + i) % 4] += a * a
+            matrix[k, (k - i) % 4] += a * a
+    return matrix
+
+
+def predicted_figures(jitter_fs):
+    sigma2 = (np.array(jitter_fs) * 1e-15 / SAMPLE_PERIOD) ** 2
+    return mixing_matrix() @ sigma2 * 2 ** 30
+
+
+def run(lane, converter, clocks, on_epoch=None, valid=None, block=4096):
+    last = lane.epoch_count
+    done = 0
+    while done < clocks:
+        count = min(block, clocks - done)
+        words = converter.words(count)
+        for i in range(count):
+            v = 1 if valid is None else valid(done + i)
+            lane.step([int(x) for x in words[i]], v)
+            if lane.epoch_count != last:
+                last = lane.epoch_count
+                if on_epoch:
+                    on_epoch(lane)
+        done += count
+
+
+def to_ps(values):
+    return [v * UNIT_PS for v in values]
+
+
+def study_converge(log2, mu, amplitude, epochs, seed):
+    print(f"converge: L = 2^{log2}, mu = 2^-{mu}, chirp {amplitude:.0f} LSB, "
+          f"skews {SKEW_PS} ps, jitter {JITTER_FS} fs")
+    lane = LaneModel(11, Config(mu_shift=mu, epoch_log2=log2))
+    converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=amplitude), seed=seed)
+    rows = []
+    run(lane, converter, epochs << log2, on_epoch=lambda l: rows.append(to_ps(l.hold_skew)))
+    settled = None
+    for index, row in enumerate(rows, start=1):
+        error = max(abs(a - b) for a, b in zip(row, SKEW_PS))
+        print(f"  epoch {index:2d}  est_skew ps " + " ".join(f"{v:7.3f}" for v in row)
+              + f"  worst error {error:.3f}")
+        if error <= SKEW_TOLERANCE_PS:
+            settled = settled or index
+        else:
+            settled = None
+    print(f"  within {SKEW_TOLERANCE_PS} ps from epoch {settled} on")
+    return settled
+
+
+def study_jitter(log2, amplitude, epochs, seed, jitter=JITTER_FS):
+    print(f"jitter: L = 2^{log2}, chirp {amplitude:.0f} LSB, jitter {jitter} fs")
+    lane = LaneModel(11, Config(mu_shift=10, epoch_log2=10))
+    converter = Converter(SKEW_PS, jitter, Chirp(amplitude=amplitude), seed=seed)
+    run(lane, converter, 8 << 10)
+    lane.config.epoch_log2 = log2
+    run(lane, converter, 2 << 10)
+    predicted = predicted_figures(jitter)
+    figures = []
+    run(lane, converter, epochs << log2,
+        on_epoch=lambda l: figures.append([jitter_figure(l.hold_err[k], l.hold_slope[k])
+                                           for k in range(4)]))
+    figures = np.array(figures[1:], dtype=np.float64)
+    print("  predicted q " + " ".join(f"{v:8.0f}" for v in predicted))
+    worst = 0.0
+    for row in figures:
+        ratio = np.sqrt(row / predicted)
+        worst = max(worst, float(np.max(np.abs(ratio - 1))))
+        print("  measured  q " + " ".join(f"{v:8.0f}" for v in row)
+              + "   sigma ratio " + " ".join(f"{v:5.3f}" for v in ratio))
+    print(f"  worst sigma error {100 * worst:.1f} %")
+    return worst
+
+
+def study_first_epoch(seed):
+    print("first epoch after reset: chirp 2047 LSB, L = 2^10, mu = 2^-10")
+    lane = LaneModel(11, Config(mu_shift=10, epoch_log2=10))
+    converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=2047.0), seed=seed)
+    history = []
+    for clock in range(4 << 10):
+        lane.step([int(x) for x in converter.words(1)[0]], 1)
+        history.append((lane.estimates(), lane.primed, lane.shift))
+    first_move = next(i for i, h in enumerate(history) if any(h[0]))
+    primed_at = next(i for i, h in enumerate(history) if h[1])
+    print(f"  normalization ready after clock {primed_at}, shift {history[primed_at][2]}")
+    print(f"  first estimate change after clock {first_move}")
+    print("  estimates after four epochs, ps " + " ".join(f"{v:.3f}" for v in to_ps(lane.estimates())))
+
+
+def study_longest_epoch(seed):
+    print("longest epoch: chirp 2047 LSB, L = 2^16, three epochs")
+    lane = LaneModel(11, Config(mu_shift=12, epoch_log2=16))
+    converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=2047.0), seed=seed)
+    peaks = {"slope": 0, "err": 0, "total": 0}
+
+    def note(l):
+        peaks["slope"] = max(peaks["slope"], max(l.hold_slope))
+        peaks["err"] = max(peaks["err"], max(l.hold_err))
+
+    run(lane, converter, 3 << 16, on_epoch=note)
+    peaks["total"] = lane.power_total
+    for name, value in peaks.items():
+        print(f"  largest {name:5s} power {value:.3e}  bits {value.bit_length()} of {POW_BITS}")
+
+
+def study_drift(clocks, seed):
+    print(f"drift: {clocks} clocks, L = 2^10, mu = 2^-10, sum checked every clock")
+    lane = LaneModel(11, Config(mu_shift=10, epoch_log2=10))
+    converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=1024.0), seed=seed)
+    worst = {"acc": 0, "est": 0}
+    start = time.time()
+    done = 0
+    while done < clocks:
+        count = min(4096, clocks - done)
+        words = converter.words(count)
+        for i in range(count):
+            lane.step([int(x) for x in words[i]], 1)
+            worst["acc"] = max(worst["acc"], abs(sum(lane.skew_acc) - 4 * ACC_HALF))
+            worst["est"] = max(worst["est"], abs(sum(lane.estimates())))
+        done += count
+    print(f"  largest |sum of accumulators| {worst['acc']}, largest |sum of estimates| "
+          f"{worst['est']} LSB, final ps " + " ".join(f"{v:.3f}" for v in to_ps(lane.estimates()))
+          + f"  ({time.time() - start:.0f} s)")
+
+
+def registers(lane):
+    return {name: value for name, value in vars(lane).items() if name != "config"}
+
+
+def study_drain(seed):
+    print("drain: clocks after the last valid word until no register changes")
+    lane = LaneModel(11, Config(mu_shift=8, epoch_log2=8))
+    converter = Converter(SKEW_PS, JITTER_FS, Chirp(), seed=seed)
+    worst = 0
+    for burst in (300, 511, 512, 513, 700):
+        run(lane, converter, burst)
+        last_change = 0
+        previous = copy.deepcopy(registers(lane))
+        for clock in range(1, 60):
+            lane.step([0, 0, 0, 0], 0)
+            state = registers(lane)
+            if state != previous:
+                last_change = clock
+            previous = copy.deepcopy(state)
+        worst = max(worst, last_change)
+        print(f"  burst of {burst} clocks: last change {last_change} clocks after the last valid word")
+    print(f"  stationary after {worst} clocks")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Convergence, jitter, range and drift runs of the lane model.")
+    parser.add_argument("--quick", action="store_true", help="shorter drift run")
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+    study_converge(10, 10, 1024.0, 12, args.seed)
+    study_converge(8, 8, 1024.0, 24, args.seed)
+    study_jitter(16, 1024.0, 4, args.seed)
+    study_jitter(16, 2047.0, 3, args.seed, jitter=(100.0, 100.0, 100.0, 100.0))
+    study_first_epoch(args.seed)
+    study_longest_epoch(args.seed)
+    study_drain(args.seed)
+    study_drift(100_000 if args.quick else 1_000_000, args.seed)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

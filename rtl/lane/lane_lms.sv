@@ -1,0 +1,137 @@
+// Normalized zero-sum LMS update of the four skew estimates.
+module lane_lms (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic [127:0]       gradient,        // e*s of the four sub-ADCs, 32 bits each
+  input  logic               counted,         // the gradient's word counts
+  input  logic               primed,
+  input  logic signed [5:0]  shift,
+  input  logic               freeze,
+  input  logic [3:0]         mu_shift,
+  output logic [63:0]        estimate
+);
+
+  localparam int G_BITS = 20;
+  localparam int D_BITS = 23;
+  localparam int U_BITS = 38;
+  localparam int ACC_BITS = 33;
+  localparam int ACC_FRAC = 17;
+  localparam logic signed [ACC_BITS-1:0] HALF = 33'sd65536;
+
+  logic signed [31:0]          raw [4];
+  logic signed [51:0]          scaled [4];
+  logic signed [G_BITS-1:0]    normalized [4];
+  logic                        norm_permit;
+  logic signed [D_BITS-1:0]    total;
+  logic signed [D_BITS-1:0]    difference [4];
+  logic signed [U_BITS-1:0]    update [4];
+  logic                        update_permit;
+  logic signed [U_BITS:0]      trial [4];
+  logic                        trial_fits;
+  logic signed [ACC_BITS-1:0]  accumulator [4];
+  logic signed [ACC_BITS+1:0]  accumulator_sum;
+  logic                        sum_checked;
+
+  // NORMALIZATION SHIFT
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      raw[k] = gradient[32 * k +: 32];
+      if (shift >= 0) begin
+        scaled[k] = 52'(raw[k]) <<< shift;
+      end else begin
+        scaled[k] = 52'(raw[k]) >>> (-shift);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (scaled[k] > 52'sd524287) begin
+        normalized[k] <= 20'sd524287;
+      end else if (scaled[k] < -52'sd524288) begin
+        normalized[k] <= -20'sd524288;
+      end else begin
+        normalized[k] <= scaled[k][G_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      norm_permit <= 1'b0;
+    end else begin
+      norm_permit <= counted && primed;
+    end
+  end
+
+  // FOUR-WAY MEAN AND STEP SIZE
+  always_comb begin
+    total = D_BITS'(normalized[0]) + D_BITS'(normalized[1]) + D_BITS'(normalized[2]) + D_BITS'(normalized[3]);
+    for (int k = 0; k < 4; k++) begin
+      difference[k] = (D_BITS'(normalized[k]) <<< 2) - total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      update[k] <= U_BITS'(difference[k]) <<< (4'd15 - mu_shift);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_permit <= 1'b0;
+    end else begin
+      update_permit <= norm_permit && !freeze;
+    end
+  end
+
+  // SKEW ACCUMULATORS
+  // All four take the update or none does, so their sum never moves.
+  always_comb begin
+    trial_fits = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      trial[k] = (U_BITS + 1)'(accumulator[k]) + (U_BITS + 1)'(update[k]);
+      if ((trial[k] > 39'sd4294967295) || (trial[k] < -39'sd4294967296)) begin
+        trial_fits = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        accumulator[k] <= HALF;
+      end
+    end else if (update_permit && trial_fits) begin
+      for (int k = 0; k < 4; k++) begin
+        accumulator[k] <= trial[k][ACC_BITS-1:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      estimate[16 * k +: 16] = accumulator[k][ACC_BITS-1:ACC_FRAC];
+    end
+  end
+
+  // ZERO-SUM CHECK
+  assign accumulator_sum = (ACC_BITS + 2)'(accumulator[0]) + (ACC_BITS + 2)'(accumulator[1])
+                         + (ACC_BITS + 2)'(accumulator[2]) + (ACC_BITS + 2)'(accumulator[3]);
+
+  // The check starts with the first reset, before which the accumulators hold no defined value.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && sum_checked) begin
+      assert (accumulator_sum == 35'sd262144)
+        else $error("skew accumulators do not sum to zero");
+    end
+  end
+
+endmodule

@@ -16,6 +16,8 @@
   "rtl/lane/lane_jitter.sv",
   "rtl/lane/lane_lms.sv",
   "rtl/lane/lane_product.sv",
+  "rtl/lane/lane_square.sv",
+  "rtl/lane/lane_sum.sv",
   "rtl/lane/cal_lane.sv",
   "rtl/top/capture.sv",
   "rtl/top/estimate_log.sv",

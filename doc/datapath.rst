@@ -7,9 +7,12 @@ Sample ``n = 4m + k`` of word ``m`` comes from sub-ADC ``k`` and sits in
 ``in_data[12k+11:12k]``. The lane differentiates the word stream to get the slope
 at every sample, subtracts the skew estimate times the slope, and feeds the
 corrected samples to two error filters. The loop error drives a normalized LMS
-update of the four estimates every clock. The jitter error, taken for one sample
-per clock in rotation, is squared and summed per sub-ADC together with the slope
-power of the same samples, and the top divides the two sums.
+update of the four estimates every clock. Error times slope and slope squared
+are summed per sub-ADC over every epoch, held at its end and readable over the
+ring, and the held slope power normalizes the next epoch's updates. The jitter
+error, taken for one sample per clock in rotation, is squared and summed per
+sub-ADC together with the slope power of the same samples, and the top divides
+the two sums.
 
 The Python model in ``model/lane_model.py`` is the bit-exact reference for
 everything below. Where this note and the model disagree, the model is wrong
@@ -47,6 +50,18 @@ Every value is two's complement unless the table says otherwise.
      - 32
      - LSB^2 / 2 per sample period
      - exact
+   * - slope square ``s*s``
+     - 28, unsigned
+     - 1/4 LSB^2 per period^2
+     - exact, squared from 14 bits of ``|s|``
+   * - gradient sum ``G_k``
+     - 48
+     - as ``e*s``
+     - exact, at most 2^44.7 in magnitude
+   * - slope power sum ``P_k``
+     - 48, unsigned
+     - as ``s*s``
+     - exact, below 2^43.5
    * - normalized gradient ``g``
      - 20
      - 2^-15 sample period
@@ -67,7 +82,7 @@ Every value is two's complement unless the table says otherwise.
      - 16
      - 2^-8 LSB
      - rounded half up, saturated
-   * - error power, slope power
+   * - jitter error power, rotated slope power
      - 48
      - 2^-16 LSB^2, 1/4 LSB^2 per period^2
      - error power held at zero or above
@@ -114,33 +129,37 @@ with it from edge 4 to the accumulators.
      - correction stage 2
      - ``y`` and ``yj``
    * - 8
-     - output register
-     - ``out_data = y``, ``out_valid``; ``y(m+1)`` is in stage 2
+     - output register, early error sums
+     - ``out_data = y``, ``out_valid``; the first three terms of each ``e``;
+       ``y(m+1)`` is in stage 2
    * - 9
      - loop error
      - ``e`` of the four samples
    * - 10
      - product stage 1, ``cap_*``, epoch counter, jitter stage 1
      - partial ``e*s``; ``cap_err = e``, ``cap_slope = s``; rotation ``r(m)``
-       and epoch end; the jitter window of sample ``4m + r`` and the selected slope
+       and epoch end; the jitter window of sample ``4m + r``
    * - 11
-     - product stage 2, jitter stage 2
-     - ``e*s``, slope square stage 1, four partial sums of the jitter taps
+     - product stage 2, square input, jitter stage 2
+     - ``e*s``; ``|s|`` of a counted word, else zero; four partial sums of the
+       jitter taps
    * - 12
-     - normalization, jitter stage 3
-     - ``g``; ``ej``; slope square
+     - normalization, square stage 1, jitter stage 3
+     - ``g``; two partial sums of each ``s*s``; ``ej``; ``e*s`` of a counted
+       word, else zero
    * - 13
-     - mean and ``mu``, square stage 1
-     - update terms ``u``
+     - mean and ``mu``, square stage 2, jitter square stage 1
+     - update terms ``u``; ``s*s``; ``e*s`` delayed
    * - 14
-     - skew accumulators, square stage 2
-     - new ``a`` and ``est``; ``ej*ej``
+     - skew accumulators, lower halves, jitter square stage 2
+     - new ``a`` and ``est``; bits 23:0 of ``G_k`` and ``P_k`` with their
+       carries; ``ej*ej``; ``s*s`` of the rotated sample
    * - 15 (T)
-     - power accumulators, hold registers
-     - sums; at an epoch end ``est_skew``, ``fig_epoch`` and the hold registers
+     - upper halves, power accumulators, hold registers
+     - sums; at an epoch end ``est_skew``, ``fig_epoch`` and every hold register
    * - T+1
      - total slope power
-     - sum of the four slope-power hold registers
+     - sum of the four ``P_k`` hold registers
    * - T+2
      - normalization shift
      - shift and the primed flag of the ended epoch
@@ -240,6 +259,14 @@ which is six times the leave-one-out error of a cubic through the four
 neighbours. The neighbours of samples 2 and 3 reach into word ``m+1``, so the
 error waits one clock for ``y(m+1)``.
 
+That clock is used for the sum. At edge 8 the first three terms,
+``y[n-2] - 4 y[n-1] + 6 y[n]``, are summed from words ``m-1`` and ``m``, and at
+edge 9 the last two are added to that partial sum. Every sum is exact in 16
+bits. In one stage the six operands ended in a 16-bit ripple chain, which the
+first placement of the lane found 8 ps short at SS. The split leaves three
+operands in the stage that takes ``y(m+1)`` and four in the stage before it,
+costs 16 flops and adds no clock to the loop.
+
 We use this form and not the plain average of the two nearest neighbours
 (the architecture plan, section Lane datapath). The three-point error keeps the
 chirp's curvature, and the slope that multiplies it is taken from skewed
@@ -258,10 +285,21 @@ Every clock, for each sub-ADC,
     a_k = a_k + u_k                            (all four, or none)
     est_k = floor(a_k / 2^17)
 
-``shift = 15 + log2 L - n`` comes from the last epoch with nonzero slope power
-(see Epoch), where ``n`` is the position of the leading one of that epoch's total
-slope power and ``L`` that epoch's length. It is limited to 19, which changes no
-result because any nonzero product then saturates ``g``. Its lower end is -24.
+``shift = 17 + log2 L - n`` comes from the last epoch with nonzero slope power
+(see Epoch and counting). ``n`` is the position of the leading one of the total
+``P_0 + P_1 + P_2 + P_3`` of that epoch's held slope power sums, and ``L`` is that
+epoch's length. The total holds ``4L`` squares, so its leading one lies two
+places above that of ``L`` mean squares, and the offset of 17 (15 + 2) keeps
+``g`` in units of 2^-15 sample periods. The shift is limited to 19, which
+changes no result because any nonzero product then saturates ``g``. Its lower
+end is -12, for full-scale slopes on every sample.
+
+We normalize on these full sums and not on the rotated slope power of the
+jitter figure. The full sums take every counted sample, so their total moves
+little from epoch to epoch (0.03% in the convergence run below, against 20% for
+the rotated sum, which takes one sample a clock and beats against the chirp
+sweep). A total close to a power of two then changes the gain less often. The
+model runs below give the same figures with either total.
 
 ``mu = 2^-cfg_mu_shift``, and every value 0 to 15 is legal. ``u_k`` equals
 ``mu * (4 g_k - sum g) / 4`` in units of 2^-32 periods, exactly, because the
@@ -301,26 +339,44 @@ in reset and at every epoch end. A change in mid-epoch is therefore applied
 from the next epoch on. The ended epoch's ``log2L`` is kept with its hold
 registers and used, with the ``n`` of the same epoch, for the shift.
 
+Every counted word adds its four products to the epoch sums at edge 15,
+
+    G_k = sum of e_k * s_k        P_k = sum of s_k * s_k
+
+over the ``L`` counted words of the epoch, where ``e_k * s_k`` is the raw
+gradient that the LMS update takes at edge 11. A word that does not count adds
+zero. Each sum is added in two 24-bit halves, the lower one at edge 14 and the
+upper one, with the lower half's carry, at edge 15, so neither stage carries
+across 48 bits.
+
 The counter's two low bits give the rotation ``r``, so each sub-ADC gets
 exactly ``L/4`` jitter samples per epoch. At edge 15 of a counted word, the
 squared jitter error and the squared slope of sample ``4m + r`` are added to
-error power ``E_r`` and slope power ``S_r``. On the epoch's last word, at the
+error power ``E_r`` and slope power ``S_r``. The squared slope is the ``s*s``
+of sub-ADC ``r`` that also goes to ``P_r``. On the epoch's last word, at the
 same edge:
 
-* the hold registers take ``max(0, E_k)`` and ``S_k`` including that word,
+* the hold registers take ``max(0, E_k)``, ``S_k``, ``G_k`` and ``P_k``
+  including that word,
 * ``est_skew`` takes the estimates in effect at that edge,
 * the 16-bit epoch count (``st_epoch``, and ``fig_epoch`` as its low byte)
   increments,
-* ``S_k`` is cleared and ``E_k`` is set to ``-JIT_FLOOR * L_next / 4``, the
-  quantization floor of the next epoch.
+* ``S_k``, ``G_k`` and ``P_k`` are cleared and ``E_k`` is set to
+  ``-JIT_FLOOR * L_next / 4``, the quantization floor of the next epoch.
 
 ``fig_epoch`` therefore changes on exactly the edge on which ``est_skew`` and
-the hold registers change. One clock later the total ``S_0 + S_1 + S_2 + S_3``
+the hold registers change. One clock later the total ``P_0 + P_1 + P_2 + P_3``
 is registered, and one clock after that the shift and the primed flag are
 loaded, if the total is not zero. A zero total leaves the previous shift, and
 before the first nonzero total no update is made.
 
-Sums of 2^16 words of full-scale terms need 46 bits, so no 48-bit sum can wrap.
+The held ``G_k`` and ``P_k`` leave the lane only through the status snapshot of
+the ring (registers GRADIENT and SLOPE_POWER in the interface note), so that
+the per-epoch gradient and slope power of every sub-ADC can be read.
+
+Sums of 2^16 words of full-scale terms need at most 46 bits (``P_k`` 44,
+``G_k`` 46 with its sign, the total of the four ``P_k`` 46), so no 48-bit sum
+can wrap.
 
 Jitter error and figure
 -----------------------
@@ -358,12 +414,12 @@ with the leave-one-out Lagrange taps ``a_i`` in units of 2^-16, adjusted so that
 The chirp's interpolation residual is below 1.5e-5 of its amplitude up to 0.1 of
 the sample rate. One interpolator and one squarer serve the four sub-ADCs in
 turn. Stage 2 forms one partial sum for the centre and ``a_1``, one each for
-``a_2`` and ``a_3`` and one for ``a_4`` and ``a_5``. The slope of the same sample
-is selected at edge 10 and squared on its own multiplier, so ``E_k`` and ``S_k``
-count the same ``L/4`` samples. The lane has ten multipliers: four for the
-correction, four for ``e*s`` and the two squarers. No per-clock ``s*s`` or ``e*s``
-sum is kept beside these, because nothing reads it. The skew accumulators
-integrate ``e*s`` and the rotation sums hold each sub-ADC's slope power.
+``a_2`` and ``a_3`` and one for ``a_4`` and ``a_5``. The square of the
+same sample's slope is picked from the four ``s*s`` at edge 14, so ``E_k`` and
+``S_k`` count the same ``L/4`` samples. The lane has thirteen multipliers: four
+for the correction, four for ``e*s``, four squarers for ``s*s`` and the jitter
+squarer. Each ``s*s`` squarer takes ``|s|`` in 14 bits and forms every cross
+product once, which makes it about a third smaller than a 16x16 multiplier.
 
 The quantization floor removed per sample is ``JIT_FLOOR = 15951`` in units of
 2^-16 LSB^2. It is ``2^16 (1 + sum over i of a_i^2) (1/12 + 1/3072)``, the
@@ -427,6 +483,10 @@ The datapath ports behave as follows, in lane clocks.
    * - ``fig_epoch``, ``st_epoch``
      - epoch end (T)
      - low byte and full count of completed epochs
+   * - ``st_gradient``, ``st_slope_power``
+     - epoch end (T)
+     - held ``G_k`` and ``P_k``, sub-ADC k in ``[48k+47:48k]``, to the lane
+       registers only
    * - ``fig_err_pow``, ``fig_slope_pow``
      - one clock after ``fig_sel``
      - hold registers of sub-ADC ``fig_sel`` through a registered 4:1 mux
@@ -486,7 +546,8 @@ A sample taken by the top's staging register at edge ``c`` first changes a
 corrected output of its own sub-ADC at edge ``c + 18``, which is 19 registers.
 The one clock of reserve against the limit of 20 is kept. A lane that has just
 been woken counts the same, because the staging register holds the first word
-while the gate opens.
+while the gate opens. The epoch sums branch off after edge 11 and are not part
+of the loop.
 
 Reset and idle
 --------------
@@ -496,7 +557,10 @@ copy of ``rst_smp`` is high, the lane input register takes zeros and every
 control register, counter, accumulator, hold register and estimate takes its
 reset value (estimates zero, ``log2L`` from ``cfg_epoch_log2``, not primed). The
 data pipeline has no reset and is flushed by the zeros, so ``rst_smp`` must be
-held for at least 16 lane clocks. The lane is then in the model's initial state.
+held for at least 16 lane clocks. The halves of ``G_k`` and ``P_k`` are cleared
+through their restart path, which needs their gated terms to be zero, and they
+are from the sixth clock of the reset on. The lane is then in the model's
+initial state.
 
 After the last valid word, no lane register changes after 17 more lane clocks
 (measured in the model over bursts of several lengths and epoch phases). The top
@@ -520,10 +584,12 @@ figures below come from ``python3 model/lane_study.py`` (seed 7).
      - result
    * - convergence
      - +5, -3, -1, -1 ps, jitter 100 to 400 fs, chirp 1,024 LSB, L = 2^10, mu 2^-10
-     - within 0.15 ps of the injected skews from epoch 3 on
+     - within 0.15 ps of the injected skews from epoch 3 on; total of the
+       ``P_k`` within 0.03% over the epochs, leading one always 30
    * - short epochs
      - same, L = 2^8, mu 2^-8
-     - within 0.11 ps at epoch 2, then within 0.19 ps
+     - within 0.11 ps at epoch 2, then within 0.19 ps; total of the ``P_k``
+       within 0.06%, leading one always 28
    * - jitter figure
      - 100, 200, 300, 400 fs, L = 2^16
      - ``sigma_eff`` within 5.2% of the value the mixing predicts
@@ -535,7 +601,8 @@ figures below come from ``python3 model/lane_study.py`` (seed 7).
      - shift loaded after clock 1,043 (-5), first update at clock 1,046
    * - longest epoch, full scale
      - chirp 2,047 LSB, L = 2^16
-     - largest slope power 35 bits, error power 39 bits, total 37 bits of 48
+     - largest of 48 bits: ``S_k`` 35, ``E_k`` 39, ``P_k`` 37, ``|G_k|`` 33,
+       total of the ``P_k`` 39
    * - drift
      - 10^6 clocks, L = 2^10, mu 2^-10
      - accumulator sum exactly zero on every clock, estimate sum within 1 LSB
@@ -545,14 +612,17 @@ Lane test
 
 ``tests/lane/lane_tb.sv`` drives one lane's slice of a case in
 ``tests/cases`` through ``cal_lane``, writes the configuration over the ring
-first, and compares every valid ``out_data`` word, and at every epoch end
-``est_skew`` and both powers of all four sub-ADCs, with the model. The zero-sum
-assertion is live throughout. It runs from the repository root:
+first, and compares every valid ``out_data`` word with the model. At every
+epoch end it compares ``est_skew``, both jitter powers and the held ``G_k`` and
+``P_k`` of all four sub-ADCs, and two clocks later the normalization shift
+computed from the expected ``P_k``. After the last epoch it takes a status
+snapshot over the ring and reads SKEW, EPOCH, GRADIENT and SLOPE_POWER. The
+zero-sum assertion is live throughout. It runs from the repository root:
 
 .. code-block:: sh
 
-   verilator --binary --timing -j 4 --top-module lane_tb -Mdir build/lane/vl \
-       rtl/common/*.sv rtl/ring/*.sv rtl/lane/*.sv tests/lane/lane_tb.sv
+   verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module lane_tb \
+       -Mdir build/lane/vl rtl/common/*.sv rtl/ring/*.sv rtl/lane/*.sv tests/lane/lane_tb.sv
    build/lane/vl/Vlane_tb +case=workload +lane=0
 
 The simulator takes the same files with ``sim/cells/asap7_cells.sv`` in front
@@ -566,20 +636,27 @@ and ``--top lane_tb``.
      - result in both simulators
    * - ``workload``
      - 0 to 3
-     - 9,562 outputs and 37 epochs per lane, no difference
+     - 9,562 outputs and 37 epochs per lane, no difference, snapshot read back
    * - ``gaps``
      - 0 to 3
-     - 2,813 to 2,903 outputs and 10 or 11 epochs per lane, no difference
+     - 2,813 to 2,903 outputs and 10 or 11 epochs per lane, no difference,
+       snapshot read back
 
-The four-state simulator was run on lanes 0 and 3 of each case, and Verilator
-on all eight.
+Both simulators were run on all eight. Lane 1 of the ``gaps`` case has a chirp
+of 880 LSB, for which the rotated and the full slope power give different
+shifts in six of its ten epochs. Its outputs therefore tell the two
+normalizations apart, and with the expected values of the rotated one the
+bench reports 147 wrong outputs.
 
 Synthesis
 ---------
 
-Cell counts of ``cal_lane`` with its ring node and register block, from the SS
-libraries (LVT and RVT), the functional constraints and registers kept by name.
-The timing figure is the synthesis estimate of the layout at SS.
+Cell counts of ``cal_lane`` with its ring node and register block, from the
+project's synthesis script at SS (LVT flops, LVT, RVT and SLVT logic, hierarchy
+and register names kept, clock gating inferred) and the functional constraints.
+The slack is the synthesis estimate of the layout at SS. The synthesis recovers
+area until that estimate is nearly used up, so the slack says little about the
+margin.
 
 .. list-table::
    :header-rows: 1
@@ -590,23 +667,57 @@ The timing figure is the synthesis estimate of the layout at SS.
      - area (um^2)
      - slack (ps)
    * - 7
-     - 27,484
-     - 4,464
-     - 3,370.6
-     - +3
+     - 30,199
+     - 6,776
+     - 4,552.0
+     - +2
    * - 11
-     - 27,955
-     - 4,508
-     - 3,434.9
-     - +8
+     - 30,604
+     - 6,880
+     - 4,632.3
+     - +2
    * - 15
-     - 28,958
-     - 4,652
-     - 3,577.2
-     - +4
+     - 31,636
+     - 6,984
+     - 4,769.6
+     - +1
 
-Each step of two taps moves the lane by about 370 cells, far less than the plan
-expected, because the differences are formed before the constant
-multiplications. The latest paths are the first stage of the ``e*s`` products
-and the mean stage, so the margin left for placement is small. These counts are
-before scan, clock tree and repair.
+Before the epoch sums were added, the same script gave 24,405 cells, 4,725
+registers and 3,582.9 um^2 at 11 taps. The increase of 6,199 cells is spread as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+   * - eight epoch sums with hold registers (``lane_sum``)
+     - +2,776
+     - +840
+   * - four ``s*s`` squarers (``lane_square``)
+     - +1,629
+     - +336
+   * - snapshot and ring copies of the sums (``lane_regs``)
+     - +1,583
+     - +768
+   * - delays of ``e*s`` and ``|s|``, early error sums (``cal_lane``)
+     - +660
+     - +260
+   * - rotated slope squarer removed
+     - -651
+     - -81
+   * - ring node, epoch unit and the rest
+     - +202
+     - +32
+
+The lane is now 16% to 22% above the 26,000 cells of the plan, whatever the tap
+count, and its synthesized area has grown by 29%, so the floorplan has to be
+derived again from the new count. Each step of two taps moves the lane by 200
+to 520 cells.
+
+In a timing of the netlists as written (wires by fan-out, no repair), the
+stage into the loop error went from -25.8 ps to +21.3 ps with the split sum, and
+its new first stage shows +4.9 ps. The epoch sums end at -18 ps in that timing,
+well inside the -81 ps of the worst path, the first stage of the ``e*s``
+products. These counts are before scan, clock tree and repair.

@@ -198,15 +198,19 @@ select 8 and a word address above 127.
 Nodes 1 to 4 (lanes 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===========  ============  ======  ======  ========  =========================================================
-address      name          access  reset   kind      fields and effect
-===========  ============  ======  ======  ========  =========================================================
-0x00         CONFIG        RW      0x08A0  clk_smp   [0] freeze (cfg_freeze), [7:4] mu shift (cfg_mu_shift), [12:8] epoch length log2 (cfg_epoch_log2)
-0x1E         SNAPSHOT      W       none    command   any write takes a status snapshot
-0x1F         NODE_STATUS   R       0x0     ring      [0] handshake open, [1] copies not valid
-0x20..0x23   SKEW0..SKEW3  R       0x0     snapshot  [15:0] skew estimate of sub-ADC k = address - 0x20, two's complement, sign-extended to [31:16]
-0x24         EPOCH         R       0x0     snapshot  [15:0] epoch count of the lane
-===========  ============  ======  ======  ========  =========================================================
+===========  ==================  ======  ======  ========  ======================================================
+address      name                access  reset   kind      fields and effect
+===========  ==================  ======  ======  ========  ======================================================
+0x00         CONFIG              RW      0x08A0  clk_smp   [0] freeze (cfg_freeze), [7:4] mu shift (cfg_mu_shift), [12:8] epoch length log2 (cfg_epoch_log2)
+0x1E         SNAPSHOT            W       none    command   any write takes a status snapshot
+0x1F         NODE_STATUS         R       0x0     ring      [0] handshake open, [1] copies not valid
+0x20..0x23   SKEW0..SKEW3        R       0x0     snapshot  [15:0] skew estimate of sub-ADC k = address - 0x20, two's complement, sign-extended to [31:16]
+0x24         EPOCH               R       0x0     snapshot  [15:0] epoch count of the lane
+0x30 + 2k    GRADIENT_LOWk       R       0x0     snapshot  [31:0] bits 31:0 of the gradient sum of sub-ADC k
+0x31 + 2k    GRADIENT_HIGHk      R       0x0     snapshot  [15:0] bits 47:32 of the gradient sum, sign-extended to [31:16]
+0x38 + 2k    SLOPE_POWER_LOWk    R       0x0     snapshot  [31:0] bits 31:0 of the slope power sum of sub-ADC k
+0x39 + 2k    SLOPE_POWER_HIGHk   R       0x0     snapshot  [15:0] bits 47:32 of the slope power sum, [31:16] zero
+===========  ==================  ======  ======  ========  ======================================================
 
 CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. An epoch length log2 outside 8 to 16
 is answered ERROR. Every mu shift from 0 to 15 is legal. The meaning of the fields, and the epoch end at
@@ -214,6 +218,11 @@ which a new epoch length is applied, are given in doc/datapath.rst.
 
 NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
 the reload's included, is open. An idle node with valid copies reads 0x0.
+
+The gradient sum of sub-ADC k (k = 0 to 3) is the sum of e*s over the counted words of the last ended
+epoch, a 48-bit two's complement value, and its slope power sum the sum of s*s, a 48-bit unsigned value
+(``G_k`` and ``P_k`` in the datapath note, section Epoch and counting, where their units are given). Each
+is read as two words, HIGH * 2^32 + LOW, and both words come from the same snapshot.
 
 
 Operation
@@ -235,8 +244,9 @@ copies the node's status values into its clk_smp snapshot registers, and the han
 into the copies. Snapshot registers return the last snapshot until the next one, and the reset value
 after rst_smp. The host waits for the handshake to close before reading them.
 
-- Lanes: est_skew into SKEW0 to SKEW3 and the full epoch count into EPOCH, taken in one clock, so the
-  four estimates belong to one epoch and sum to zero.
+- Lanes: est_skew into SKEW0 to SKEW3, the full epoch count into EPOCH and the held epoch sums into
+  GRADIENT and SLOPE_POWER, all taken in one clock, so every value belongs to the same epoch and the four
+  estimates sum to zero.
 - Node 0: the sixteen jitter figures with their epoch tags, the capture busy flag, the log queue level,
   the log overflow flag and the log write pointer.
 

@@ -23,7 +23,7 @@ GAPS = {
     "clocks": 3000,
     "skew_ps": [(3, -1, -1, -1), (0, 0, 0, 0), (-4, 4, -4, 4), (8, -8, 2, -2)],
     "jitter_fs": [(200, 200, 200, 200), (100, 100, 100, 100), (400, 300, 200, 100), (250, 250, 250, 250)],
-    "amplitude": [1024, 512, 1024, 2047],
+    "amplitude": [1024, 880, 1024, 2047],
 }
 
 
@@ -62,7 +62,8 @@ def run_lane(words, valid):
         if lane.epoch_count != last:
             last = lane.epoch_count
             figures = [jitter_figure(lane.hold_err[k], lane.hold_slope[k]) for k in range(4)]
-            epochs.append((figures, list(lane.hold_skew), list(lane.hold_slope), list(lane.hold_err)))
+            epochs.append((figures, list(lane.hold_skew), list(lane.hold_slope), list(lane.hold_err),
+                           list(lane.hold_grad), list(lane.hold_square)))
     return outputs, epochs
 
 
@@ -99,11 +100,14 @@ def generate(name, case, seed, folder, command):
         write(os.path.join(folder, f"{name}_out_lane{lane}.hex"),
               [f"{pack(o, 12):012x}" for o in outputs], command)
         lines = []
-        for figures, skew, slope_pow, err_pow in epochs:
+        sums = []
+        for figures, skew, slope_pow, err_pow, gradient, slope_power in epochs:
             value = (pack(err_pow, 48) | (pack(slope_pow, 48) << 192)
                      | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
             lines.append(f"{value:0128x}")
+            sums.append(f"{pack(gradient, 48) | (pack(slope_power, 48) << 192):096x}")
         write(os.path.join(folder, f"{name}_epoch_lane{lane}.hex"), lines, command)
+        write(os.path.join(folder, f"{name}_sums_lane{lane}.hex"), sums, command)
         print(f"{name} lane {lane}: {len(outputs)} outputs, {len(epochs)} epochs")
     lines = []
     for clock in range(clocks):

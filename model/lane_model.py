@@ -24,6 +24,7 @@ G_BITS = 20
 POW_BITS = 48
 SHIFT_MIN = -31
 SHIFT_MAX = 19
+SHIFT_OFFSET = 17           # 15 + 2, because the slope power holds 4L squares
 EPOCH_LOG2_MIN = 8
 EPOCH_LOG2_MAX = 16
 
@@ -122,8 +123,10 @@ class LaneModel:
         self.y = [list(zero4) for _ in range(3)]           # y(m+1), y(m), y(m-1)
         self.yj = [list(zero4) for _ in range(5)]          # yj(m+2) .. yj(m-2)
         self.error = list(zero4)
-        self.es = [list(zero4), list(zero4)]
-        self.ss = [list(zero4), list(zero4)]
+        self.es = [list(zero4), list(zero4)]              # e*s, edges 10 and 11
+        self.es_term = [list(zero4) for _ in range(3)]     # counted e*s, edges 12 to 14
+        self.square_in = list(zero4)                       # counted s, edge 11
+        self.ss = [list(zero4) for _ in range(3)]          # s*s, edges 12 to 14
         self.g = list(zero4)
         self.norm_permit = 0
         self.update = list(zero4)
@@ -143,7 +146,7 @@ class LaneModel:
         self.jit_raw = 0
         self.jit_err = 0
         self.jit_sq = [0, 0]
-        self.slope_sel = [0, 0, 0]
+        self.slope_sel = 0
         # accumulators and hold registers
         self.log2_sum = log2
         self.err_acc = [-(JIT_FLOOR << (log2 - 2))] * 4
@@ -153,6 +156,10 @@ class LaneModel:
         self.hold_skew = [0] * 4
         self.hold_log2 = log2
         self.epoch_count = 0
+        self.grad_acc = [0] * 4
+        self.square_acc = [0] * 4
+        self.hold_grad = [0] * 4
+        self.hold_square = [0] * 4
         self.norm_pending = [0, 0]
         self.power_total = 0
         self.shift = 0
@@ -172,6 +179,8 @@ class LaneModel:
             "fig_slope_pow": self.fig_slope,
             "fig_epoch": self.epoch_count & 0xFF,
             "st_epoch": self.epoch_count,
+            "st_gradient": list(self.hold_grad),
+            "st_slope_power": list(self.hold_square),
             "cap_err": list(self.cap_err),
             "cap_slope": list(self.cap_slope),
         }
@@ -214,9 +223,14 @@ class LaneModel:
                  for k in range(4)]
 
         # PRODUCTS
+        # e*s is the LMS gradient at edge 11. The squares are taken from the slope at edge 11, so that both
+        # reach the epoch sums together at edge 15.
         s_err = self.slopes[EDGE_ERROR - 3]
         es = [[self.error[k] * s_err[k] for k in range(4)], self.es[0]]
-        ss = [[s_err[k] * s_err[k] for k in range(4)], self.ss[0]]
+        es_counted = self.es[1] if self.counted[EDGE_PRODUCT - 4] else [0, 0, 0, 0]
+        es_term = [list(es_counted)] + self.es_term[:2]
+        square_in = list(self.cap_slope) if self.counted[EDGE_COUNT - 4] else [0, 0, 0, 0]
+        ss = [[v * v for v in self.square_in]] + self.ss[:2]
 
         # NORMALIZATION AND UPDATE
         g = [normalize(self.es[1][k], self.shift) for k in range(4)]
@@ -254,8 +268,7 @@ class LaneModel:
             raw -= a * self.jit_window[i]
         jit_err = sat((self.jit_raw + (1 << 11)) >> 12, 16)
         jit_sq = [self.jit_err * self.jit_err, self.jit_sq[0]]
-        r2 = self.jit_tags[1][1]
-        slope_sel = [self.ss[1][r2]] + self.slope_sel[:2]
+        slope_sel = self.ss[1][self.jit_tags[3][1]]
 
         # ACCUMULATORS AND HOLD REGISTERS
         c5, r5, end5 = self.jit_tags[4]
@@ -263,26 +276,33 @@ class LaneModel:
         slope_acc = list(self.slope_acc)
         if c5:
             err_acc[r5] += self.jit_sq[1]
-            slope_acc[r5] += self.slope_sel[2]
+            slope_acc[r5] += self.slope_sel
+        grad_acc = [self.grad_acc[k] + self.es_term[2][k] for k in range(4)]
+        square_acc = [self.square_acc[k] + self.ss[2][k] for k in range(4)]
         hold_err, hold_slope, hold_skew = self.hold_err, self.hold_slope, self.hold_skew
+        hold_grad, hold_square = self.hold_grad, self.hold_square
         log2_sum, hold_log2, epoch_count = self.log2_sum, self.hold_log2, self.epoch_count
         if end5:
             hold_err = [max(0, v) for v in err_acc]
             hold_slope = list(slope_acc)
             hold_skew = list(est)
+            hold_grad = grad_acc
+            hold_square = square_acc
             hold_log2 = self.log2_sum
             log2_sum = self.log2_count
             err_acc = [-(JIT_FLOOR << (self.log2_count - 2))] * 4
             slope_acc = [0] * 4
+            grad_acc = [0] * 4
+            square_acc = [0] * 4
             epoch_count = (self.epoch_count + 1) & 0xFFFF
 
         # NORMALIZATION SHIFT FROM THE ENDED EPOCH
         norm_pending = [end5, self.norm_pending[0]]
-        power_total = sum(self.hold_slope)
+        power_total = sum(self.hold_square)
         shift, primed = self.shift, self.primed
         if self.norm_pending[1] and self.power_total != 0:
             n_lead = leading_one(self.power_total)
-            shift = max(SHIFT_MIN, min(SHIFT_MAX, 15 + self.hold_log2 - n_lead))
+            shift = max(SHIFT_MIN, min(SHIFT_MAX, SHIFT_OFFSET + self.hold_log2 - n_lead))
             primed = 1
 
         # FIGURE MUX
@@ -303,6 +323,8 @@ class LaneModel:
         self.cap_slope = list(s_err)
         self.error = error
         self.es = es
+        self.es_term = es_term
+        self.square_in = square_in
         self.ss = ss
         self.g = g
         self.norm_permit = norm_permit
@@ -327,6 +349,10 @@ class LaneModel:
         self.hold_log2 = hold_log2
         self.log2_sum = log2_sum
         self.epoch_count = epoch_count
+        self.grad_acc = grad_acc
+        self.square_acc = square_acc
+        self.hold_grad = hold_grad
+        self.hold_square = hold_square
         self.norm_pending = norm_pending
         self.power_total = power_total
         self.shift = shift
@@ -357,6 +383,10 @@ class LaneModel:
         self.hold_skew = [0] * 4
         self.hold_log2 = log2
         self.epoch_count = 0
+        self.grad_acc = [0] * 4
+        self.square_acc = [0] * 4
+        self.hold_grad = [0] * 4
+        self.hold_square = [0] * 4
         self.norm_pending = [0, 0]
         self.shift = 0
         self.primed = 0
@@ -366,9 +396,13 @@ class LaneModel:
             assert fits(v, POW_BITS), "error power out of range"
         for v in self.slope_acc + self.hold_slope:
             assert 0 <= v < (1 << POW_BITS), "slope power out of range"
+        for v in self.grad_acc + self.hold_grad:
+            assert fits(v, POW_BITS), "gradient sum out of range"
+        for v in self.square_acc + self.hold_square:
+            assert 0 <= v < (1 << POW_BITS), "slope power sum out of range"
         assert self.power_total < (1 << POW_BITS)
         for v in self.slopes[0]:
-            assert fits(v, 16), "slope out of range"
+            assert abs(v) < (1 << 14), "slope out of range"
         for v in self.es[0]:
             assert fits(v, 32)
         for v in self.update:

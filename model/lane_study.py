@@ -56,7 +56,13 @@ def study_converge(log2, mu, amplitude, epochs, seed):
     lane = LaneModel(11, Config(mu_shift=mu, epoch_log2=log2))
     converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=amplitude), seed=seed)
     rows = []
-    run(lane, converter, epochs << log2, on_epoch=lambda l: rows.append(to_ps(l.hold_skew)))
+    powers = []
+
+    def note(l):
+        rows.append(to_ps(l.hold_skew))
+        powers.append(sum(l.hold_square))
+
+    run(lane, converter, epochs << log2, on_epoch=note)
     settled = None
     for index, row in enumerate(rows, start=1):
         error = max(abs(a - b) for a, b in zip(row, SKEW_PS))
@@ -67,6 +73,8 @@ def study_converge(log2, mu, amplitude, epochs, seed):
         else:
             settled = None
     print(f"  within {SKEW_TOLERANCE_PS} ps from epoch {settled} on")
+    print(f"  slope power total {min(powers):.4e} to {max(powers):.4e}, "
+          f"leading one {min(powers).bit_length() - 1} to {max(powers).bit_length() - 1}")
     return settled
 
 
@@ -113,16 +121,18 @@ def study_longest_epoch(seed):
     print("longest epoch: chirp 2047 LSB, L = 2^16, three epochs")
     lane = LaneModel(11, Config(mu_shift=12, epoch_log2=16))
     converter = Converter(SKEW_PS, JITTER_FS, Chirp(amplitude=2047.0), seed=seed)
-    peaks = {"slope": 0, "err": 0, "total": 0}
+    peaks = {"rotated s*s": 0, "ej*ej": 0, "s*s": 0, "|e*s|": 0, "total s*s": 0}
 
     def note(l):
-        peaks["slope"] = max(peaks["slope"], max(l.hold_slope))
-        peaks["err"] = max(peaks["err"], max(l.hold_err))
+        peaks["rotated s*s"] = max(peaks["rotated s*s"], max(l.hold_slope))
+        peaks["ej*ej"] = max(peaks["ej*ej"], max(l.hold_err))
+        peaks["s*s"] = max(peaks["s*s"], max(l.hold_square))
+        peaks["|e*s|"] = max(peaks["|e*s|"], max(abs(v) for v in l.hold_grad))
+        peaks["total s*s"] = max(peaks["total s*s"], sum(l.hold_square))
 
     run(lane, converter, 3 << 16, on_epoch=note)
-    peaks["total"] = lane.power_total
     for name, value in peaks.items():
-        print(f"  largest {name:5s} power {value:.3e}  bits {value.bit_length()} of {POW_BITS}")
+        print(f"  largest {name:11s} sum {value:.3e}  bits {value.bit_length()} of {POW_BITS}")
 
 
 def study_drift(clocks, seed):

@@ -49,20 +49,26 @@ module cal_lane #(
   logic [63:0]  estimate;
 
   logic [47:0]  corrected;            // edge 7
-  logic [47:0]  corrected_delay [8:9];
+  logic [47:0]  corrected_delay;      // edge 8
   logic [63:0]  jitter_sample;        // edge 7
   logic [63:0]  jitter_delay [8:11];
 
-  logic signed [11:0] neighbour [8];
-  logic signed [15:0] loop_error [4];  // edge 9
+  logic signed [11:0] early_row [6];  // y(m-1) samples 2, 3 and y(m)
+  logic signed [11:0] late_row [5];   // y(m) samples 1 to 3 and y(m+1) samples 0, 1
+  logic signed [15:0] error_early [4];  // edge 8
+  logic signed [15:0] loop_error [4];   // edge 9
   logic [127:0] gradient;             // edge 11
+  logic [127:0] gradient_delay [12:13];
+  logic [15:0]  slope_magnitude [4];
+  logic [13:0]  square_input [4];     // edge 11
+  logic [27:0]  square [4];           // edge 13
+  logic [127:0] square_term;
 
   logic [1:0]   rotation;
-  logic signed [15:0] slope_selected;
-  logic signed [31:0] slope_square;
-  logic [31:0]  slope_square_delay [13:14];
   logic [15:0]  jitter_error;
   logic signed [31:0] jitter_square;
+  logic [191:0] hold_gradient;
+  logic [191:0] hold_square;
 
   logic signed [5:0] shift;
   logic         primed;
@@ -166,26 +172,37 @@ module cal_lane #(
   end
 
   // LOOP ERROR
+  // The first three terms of each error lie in words m-1 and m and are summed one clock early, so the stage
+  // that waits for y(m+1) adds only the last two. All five in that stage missed the clock after placement.
   always_ff @(posedge clk_smp) begin
-    corrected_delay[8] <= corrected;
-    corrected_delay[9] <= corrected_delay[8];
+    corrected_delay <= corrected;
   end
 
   always_comb begin
-    neighbour[0] = corrected_delay[9][24 +: 12];
-    neighbour[1] = corrected_delay[9][36 +: 12];
+    early_row[0] = corrected_delay[24 +: 12];
+    early_row[1] = corrected_delay[36 +: 12];
     for (int k = 0; k < 4; k++) begin
-      neighbour[2 + k] = corrected_delay[8][12 * k +: 12];
+      early_row[2 + k] = corrected[12 * k +: 12];
     end
-    neighbour[6] = corrected[0 +: 12];
-    neighbour[7] = corrected[12 +: 12];
   end
 
   always_ff @(posedge clk_smp) begin
     for (int k = 0; k < 4; k++) begin
-      loop_error[k] <= 16'sd6 * 16'(neighbour[k + 2])
-                     - 16'sd4 * (16'(neighbour[k + 1]) + 16'(neighbour[k + 3]))
-                     + 16'(neighbour[k]) + 16'(neighbour[k + 4]);
+      error_early[k] <= 16'(early_row[k]) - 16'sd4 * 16'(early_row[k + 1]) + 16'sd6 * 16'(early_row[k + 2]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      late_row[i] = corrected_delay[12 * (i + 1) +: 12];
+    end
+    late_row[3] = corrected[0 +: 12];
+    late_row[4] = corrected[12 +: 12];
+  end
+
+  always_ff @(posedge clk_smp) begin
+    for (int k = 0; k < 4; k++) begin
+      loop_error[k] <= error_early[k] - 16'sd4 * 16'(late_row[k]) + 16'(late_row[k + 1]);
     end
   end
 
@@ -223,7 +240,45 @@ module cal_lane #(
     .estimate(estimate)
   );
 
-  // JITTER ERROR AND SLOPE OF THE ROTATED SAMPLE
+  // SLOPE SQUARES
+  // cap_slope doubles as the slope's edge-10 register. The squares are taken two clocks after the
+  // gradient, so that both reach the epoch sums on the same clock. A slope never exceeds 13,555 in
+  // magnitude, so 14 bits of it are squared.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (cap_slope[16 * k + 15]) begin
+        slope_magnitude[k] = -cap_slope[16 * k +: 16];
+      end else begin
+        slope_magnitude[k] = cap_slope[16 * k +: 16];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    for (int k = 0; k < 4; k++) begin
+      square_input[k] <= counted[10] ? slope_magnitude[k][13:0] : '0;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_square
+    lane_square #(
+      .BITS(14)
+    ) u_square (
+      .clk   (clk_smp),
+      .value (square_input[k]),
+      .square(square[k])
+    );
+
+    assign square_term[32 * k +: 32] = {4'd0, square[k]};
+  end
+
+  // GRADIENT FOR THE EPOCH SUMS
+  always_ff @(posedge clk_smp) begin
+    gradient_delay[12] <= counted[11] ? gradient : '0;
+    gradient_delay[13] <= gradient_delay[12];
+  end
+
+  // JITTER ERROR
   always_ff @(posedge clk_smp) begin
     jitter_delay[8] <= jitter_sample;
     for (int i = 9; i <= 11; i++) begin
@@ -248,33 +303,15 @@ module cal_lane #(
     .product(jitter_square)
   );
 
-  always_ff @(posedge clk_smp) begin
-    slope_selected <= slope_delay[9][16 * rotation +: 16];
-  end
-
-  lane_product #(
-    .A_BITS(16),
-    .B_BITS(16)
-  ) u_slope_square (
-    .clk    (clk_smp),
-    .a      (slope_selected),
-    .b      (slope_selected),
-    .product(slope_square)
-  );
-
-  always_ff @(posedge clk_smp) begin
-    slope_square_delay[13] <= slope_square;
-    slope_square_delay[14] <= slope_square_delay[13];
-  end
-
-  // EPOCH, POWERS AND FIGURES
+  // EPOCH, SUMS AND FIGURES
   lane_epoch u_epoch (
     .clk          (clk_smp),
     .rst          (rst_smp_local),
     .counted      (counted[9]),
     .epoch_log2   (cfg_epoch_log2),
     .jitter_square(jitter_square),
-    .slope_square (slope_square_delay[14]),
+    .gradient_term(gradient_delay[13]),
+    .square_term  (square_term),
     .estimate     (estimate),
     .fig_sel      (fig_sel),
     .rotation     (rotation),
@@ -283,7 +320,9 @@ module cal_lane #(
     .est_skew     (est_skew),
     .epoch_count  (epoch_count),
     .fig_err_pow  (fig_err_pow),
-    .fig_slope_pow(fig_slope_pow)
+    .fig_slope_pow(fig_slope_pow),
+    .hold_gradient(hold_gradient),
+    .hold_square  (hold_square)
   );
 
   assign fig_epoch = epoch_count[7:0];
@@ -303,7 +342,9 @@ module cal_lane #(
     .cfg_mu_shift  (cfg_mu_shift),
     .cfg_epoch_log2(cfg_epoch_log2),
     .st_skew       (est_skew),
-    .st_epoch      (epoch_count)
+    .st_epoch      (epoch_count),
+    .st_gradient   (hold_gradient),
+    .st_slope_power(hold_square)
   );
 
   assign scan_out = '0;

@@ -1,11 +1,12 @@
-// Epoch counter, jitter rotation, power accumulators, hold registers and normalization shift.
+// Epoch counter, jitter rotation, power and product sums, hold registers and normalization shift.
 module lane_epoch (
   input  logic               clk,
   input  logic               rst,
   input  logic               counted,          // word at the counter stage counts
   input  logic [4:0]         epoch_log2,
   input  logic [31:0]        jitter_square,    // ej*ej of the rotated sample
-  input  logic [31:0]        slope_square,     // s*s of the same sample
+  input  logic [127:0]       gradient_term,    // e*s of the four sub-ADCs, zero for a word that does not count
+  input  logic [127:0]       square_term,      // s*s of the four sub-ADCs, likewise
   input  logic [63:0]        estimate,
   input  logic [1:0]         fig_sel,
   output logic [1:0]         rotation,
@@ -14,11 +15,14 @@ module lane_epoch (
   output logic [63:0]        est_skew,
   output logic [15:0]        epoch_count,
   output logic [47:0]        fig_err_pow,
-  output logic [47:0]        fig_slope_pow
+  output logic [47:0]        fig_slope_pow,
+  output logic [191:0]       hold_gradient,
+  output logic [191:0]       hold_square
 );
 
   localparam int TAG_STAGES = 5;
   localparam logic [47:0] JIT_FLOOR = 48'd15951;
+  localparam logic signed [7:0] SHIFT_OFFSET = 8'sd17;    // 15 + 2, as the slope power holds 4L squares
 
   logic [4:0]          log2_request;
   logic [15:0]         index;
@@ -27,6 +31,8 @@ module lane_epoch (
   logic                tag_counted [TAG_STAGES];
   logic [1:0]          tag_rotation [TAG_STAGES];
   logic                tag_end [TAG_STAGES];
+  logic                epoch_end;
+  logic [31:0]         slope_square;
   logic [4:0]          log2_sum;
   logic [4:0]          hold_log2;
   logic signed [47:0]  floor_start;
@@ -94,6 +100,32 @@ module lane_epoch (
     end
   end
 
+  assign epoch_end = tag_end[TAG_STAGES - 1];
+
+  // EPOCH SUMS OF E*S AND S*S
+  for (genvar k = 0; k < 4; k++) begin : g_sum
+    lane_sum u_gradient (
+      .clk    (clk),
+      .rst    (rst),
+      .term   (gradient_term[32 * k +: 32]),
+      .restart(epoch_end),
+      .hold   (hold_gradient[48 * k +: 48])
+    );
+
+    lane_sum u_square (
+      .clk    (clk),
+      .rst    (rst),
+      .term   (square_term[32 * k +: 32]),
+      .restart(epoch_end),
+      .hold   (hold_square[48 * k +: 48])
+    );
+  end
+
+  // ROTATED SLOPE SQUARE
+  always_ff @(posedge clk) begin
+    slope_square <= square_term[32 * tag_rotation[TAG_STAGES - 2] +: 32];
+  end
+
   // POWER ACCUMULATORS
   // The error sums start below zero by the quantization floor of the epoch ahead.
   assign floor_start = -$signed(JIT_FLOOR << (log2_count - 5'd2));
@@ -115,7 +147,7 @@ module lane_epoch (
         err_acc[k] <= -$signed(JIT_FLOOR << (log2_request - 5'd2));
         slope_acc[k] <= '0;
       end
-    end else if (tag_end[TAG_STAGES - 1]) begin
+    end else if (epoch_end) begin
       for (int k = 0; k < 4; k++) begin
         err_acc[k] <= floor_start;
         slope_acc[k] <= '0;
@@ -139,7 +171,7 @@ module lane_epoch (
       epoch_count <= '0;
       log2_sum <= log2_request;
       hold_log2 <= log2_request;
-    end else if (tag_end[TAG_STAGES - 1]) begin
+    end else if (epoch_end) begin
       for (int k = 0; k < 4; k++) begin
         hold_err[k] <= err_next[k][47] ? 48'd0 : 48'(err_next[k]);
         hold_slope[k] <= slope_next[k];
@@ -157,13 +189,13 @@ module lane_epoch (
       pending_total <= 1'b0;
       pending_shift <= 1'b0;
     end else begin
-      pending_total <= tag_end[TAG_STAGES - 1];
+      pending_total <= epoch_end;
       pending_shift <= pending_total;
     end
   end
 
   always_ff @(posedge clk) begin
-    total_power <= hold_slope[0] + hold_slope[1] + hold_slope[2] + hold_slope[3];
+    total_power <= hold_square[0 +: 48] + hold_square[48 +: 48] + hold_square[96 +: 48] + hold_square[144 +: 48];
   end
 
   always_comb begin
@@ -173,7 +205,7 @@ module lane_epoch (
         leading = 6'(i);
       end
     end
-    shift_wide = 8'sd15 + $signed({3'd0, hold_log2}) - $signed({2'd0, leading});
+    shift_wide = SHIFT_OFFSET + $signed({3'd0, hold_log2}) - $signed({2'd0, leading});
   end
 
   always_ff @(posedge clk) begin

@@ -1,30 +1,32 @@
 // Lane register block with the datapath settings, the status snapshot and their ring copies.
 module lane_regs (
-  input  logic        clk_ring,
-  input  logic        clk_smp,
-  input  logic        rst_smp,
+  input  logic         clk_ring,
+  input  logic         clk_smp,
+  input  logic         rst_smp,
 
-  input  logic [7:0]  decode_address,
-  input  logic [31:0] decode_data,
-  output logic        read_ring,
-  output logic        read_copy,
-  output logic [31:0] read_data,
-  output logic        write_legal,
-  input  logic        copy_load,
-  input  logic        status_open,
-  input  logic        status_reload,
+  input  logic [7:0]   decode_address,
+  input  logic [31:0]  decode_data,
+  output logic         read_ring,
+  output logic         read_copy,
+  output logic [31:0]  read_data,
+  output logic         write_legal,
+  input  logic         copy_load,
+  input  logic         status_open,
+  input  logic         status_reload,
 
-  input  logic        exec,
-  input  logic        exec_reload,
-  input  logic [7:0]  exec_address,
-  input  logic [31:0] exec_data,
-  output logic        exec_wait,
+  input  logic         exec,
+  input  logic         exec_reload,
+  input  logic [7:0]   exec_address,
+  input  logic [31:0]  exec_data,
+  output logic         exec_wait,
 
-  output logic        cfg_freeze,
-  output logic [3:0]  cfg_mu_shift,
-  output logic [4:0]  cfg_epoch_log2,
-  input  logic [63:0] st_skew,
-  input  logic [15:0] st_epoch
+  output logic         cfg_freeze,
+  output logic [3:0]   cfg_mu_shift,
+  output logic [4:0]   cfg_epoch_log2,
+  input  logic [63:0]  st_skew,
+  input  logic [15:0]  st_epoch,
+  input  logic [191:0] st_gradient,      // held sums of e*s, 48 bits a sub-ADC
+  input  logic [191:0] st_slope_power    // held sums of s*s, likewise
 );
 
   localparam logic [7:0] ADDRESS_CONFIG = 8'h00;
@@ -32,22 +34,29 @@ module lane_regs (
   localparam logic [7:0] ADDRESS_NODE_STATUS = 8'h1F;
   localparam logic [7:0] ADDRESS_SKEW = 8'h20;
   localparam logic [7:0] ADDRESS_EPOCH = 8'h24;
+  localparam logic [7:0] ADDRESS_SUMS = 8'h30;     // 0x30 to 0x3F
 
   localparam logic [3:0] RESET_MU_SHIFT = 4'd10;
   localparam logic [4:0] RESET_EPOCH_LOG2 = 5'd8;
 
-  logic [63:0] snapshot_skew;
-  logic [15:0] snapshot_epoch;
+  logic [63:0]  snapshot_skew;
+  logic [15:0]  snapshot_epoch;
+  logic [191:0] snapshot_gradient;
+  logic [191:0] snapshot_slope_power;
 
-  logic        copy_freeze;
-  logic [3:0]  copy_mu_shift;
-  logic [4:0]  copy_epoch_log2;
-  logic [63:0] copy_skew;
-  logic [15:0] copy_epoch;
-  logic [15:0] skew_word;
-  logic [4:0]  write_epoch_log2;
-  logic        apply;
-  logic        snapshot_take;
+  logic         copy_freeze;
+  logic [3:0]   copy_mu_shift;
+  logic [4:0]   copy_epoch_log2;
+  logic [63:0]  copy_skew;
+  logic [15:0]  copy_epoch;
+  logic [191:0] copy_gradient;
+  logic [191:0] copy_slope_power;
+  logic [15:0]  skew_word;
+  logic [47:0]  sum_value;
+  logic [31:0]  sum_word;
+  logic [4:0]   write_epoch_log2;
+  logic         apply;
+  logic         snapshot_take;
 
   // SETTINGS
   assign apply = exec && !exec_reload;
@@ -79,9 +88,13 @@ module lane_regs (
     if (rst_smp) begin
       snapshot_skew <= '0;
       snapshot_epoch <= '0;
+      snapshot_gradient <= '0;
+      snapshot_slope_power <= '0;
     end else if (snapshot_take) begin
       snapshot_skew <= st_skew;
       snapshot_epoch <= st_epoch;
+      snapshot_gradient <= st_gradient;
+      snapshot_slope_power <= st_slope_power;
     end
   end
 
@@ -96,11 +109,30 @@ module lane_regs (
       copy_epoch_log2 <= cfg_epoch_log2;
       copy_skew <= snapshot_skew;
       copy_epoch <= snapshot_epoch;
+      copy_gradient <= snapshot_gradient;
+      copy_slope_power <= snapshot_slope_power;
     end
   end
 
   // READ DECODE
+  // Each sum is read as a pair of words, the low one at the even address. Address bit 3 picks the slope
+  // power and bits 2:1 the sub-ADC.
   assign skew_word = copy_skew[16*decode_address[1:0] +: 16];
+
+  always_comb begin
+    if (decode_address[3]) begin
+      sum_value = copy_slope_power[48*decode_address[2:1] +: 48];
+    end else begin
+      sum_value = copy_gradient[48*decode_address[2:1] +: 48];
+    end
+    if (!decode_address[0]) begin
+      sum_word = sum_value[31:0];
+    end else if (decode_address[3]) begin
+      sum_word = {16'd0, sum_value[47:32]};
+    end else begin
+      sum_word = {{16{sum_value[47]}}, sum_value[47:32]};
+    end
+  end
 
   always_comb begin
     read_ring = 1'b0;
@@ -118,6 +150,9 @@ module lane_regs (
     end else if (decode_address == ADDRESS_EPOCH) begin
       read_copy = 1'b1;
       read_data = {16'd0, copy_epoch};
+    end else if (decode_address[7:4] == ADDRESS_SUMS[7:4]) begin
+      read_copy = 1'b1;
+      read_data = sum_word;
     end
   end
 

@@ -1,21 +1,23 @@
 // Ring node and register block of one lane.
 module lane_ring (
-  input  logic        clk_smp,
-  input  logic        clk_ring,
-  input  logic        rst_smp,
-  input  logic        rst_ring,
+  input  logic         clk_smp,
+  input  logic         clk_ring,
+  input  logic         rst_smp,
+  input  logic         rst_ring,
 
-  input  logic [47:0] ring_in_data,
-  input  logic        ring_in_valid,
-  output logic [47:0] ring_out_data,
-  output logic        ring_out_valid,
-  output logic        ring_busy,
+  input  logic [47:0]  ring_in_data,
+  input  logic         ring_in_valid,
+  output logic [47:0]  ring_out_data,
+  output logic         ring_out_valid,
+  output logic         ring_busy,
 
-  output logic        cfg_freeze,
-  output logic [3:0]  cfg_mu_shift,
-  output logic [4:0]  cfg_epoch_log2,
-  input  logic [63:0] st_skew,
-  input  logic [15:0] st_epoch
+  output logic         cfg_freeze,
+  output logic [3:0]   cfg_mu_shift,
+  output logic [4:0]   cfg_epoch_log2,
+  input  logic [63:0]  st_skew,
+  input  logic [15:0]  st_epoch,
+  input  logic [191:0] st_gradient,
+  input  logic [191:0] st_slope_power
 );
 
   logic [7:0]  decode_address;
@@ -86,7 +88,9 @@ module lane_ring (
     .cfg_mu_shift  (cfg_mu_shift),
     .cfg_epoch_log2(cfg_epoch_log2),
     .st_skew       (st_skew),
-    .st_epoch      (st_epoch)
+    .st_epoch      (st_epoch),
+    .st_gradient   (st_gradient),
+    .st_slope_power(st_slope_power)
   );
 
 endmodule

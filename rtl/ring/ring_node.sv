@@ -135,13 +135,14 @@ module ring_node #(
 
   // NODE REGISTER
   // The four lanes are one hardened block, so each answers node 1 and numbers the rest relative to itself.
+  // An idle word keeps its node field, so the ring's outputs read 0 after a reset.
   always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= '0;
     end else begin
       ring_out_valid <= ring_in_valid;
-      ring_out_data <= {in_command, in_node - NODE_STEP, decode_address, answer_status, answer_data};
+      ring_out_data <= {in_command, ring_in_valid ? in_node - NODE_STEP : in_node, decode_address, answer_status, answer_data};
     end
   end
 

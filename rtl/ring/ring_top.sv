@@ -139,7 +139,7 @@ module ring_top (
       ring_out_data <= '0;
     end else begin
       ring_out_valid <= chain_in_valid;
-      ring_out_data <= {chain_in_data[47:46], chain_in_data[45:43] + 3'd4, chain_in_data[42:0]};
+      ring_out_data <= {chain_in_data[47:46], chain_in_valid ? chain_in_data[45:43] + 3'd4 : chain_in_data[45:43], chain_in_data[42:0]};
     end
   end
 

@@ -5,6 +5,7 @@ module lane_tb;
   localparam int MAX_CLOCKS = 10000;
   localparam int MAX_EPOCHS = 64;
   localparam logic [2:0] LANE_NODE = 3'd1;
+  localparam int EPOCH_LOG2 = 8;
 
   logic         clk_smp = 1'b0;
   logic         clk_ring = 1'b0;
@@ -31,6 +32,7 @@ module lane_tb;
   logic [195:0] stimulus [MAX_CLOCKS];
   logic [47:0]  expected_out [MAX_CLOCKS];
   logic [511:0] expected_epoch [MAX_EPOCHS];
+  logic [383:0] expected_sums [MAX_EPOCHS];
 
   int lane;
   int clocks;
@@ -38,6 +40,7 @@ module lane_tb;
   int output_errors;
   int epochs_seen;
   int epoch_errors;
+  int register_errors;
   string case_name;
 
   always #0.47059 clk_smp = !clk_smp;
@@ -86,24 +89,50 @@ module lane_tb;
     answer = ring_out_data[31:0];
   endtask
 
-  task automatic write_config(input logic [31:0] value);
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
     logic [2:0]  status;
     logic [31:0] answer;
     int tries;
     tries = 0;
     status = 3'd0;
     while (status != 3'd1 && tries < 50) begin
-      ring_access(2'd2, 8'h00, value, status, answer);
+      ring_access(2'd2, address, value, status, answer);
       tries++;
       repeat (4) @(negedge clk_ring);
     end
     if (status != 3'd1) begin
-      $error("config write not accepted, status %0d", status);
+      $error("write to %02h not accepted, status %0d", address, status);
     end
+  endtask
+
+  task automatic wait_idle();
+    logic [2:0]  status;
+    logic [31:0] answer;
+    status = 3'd0;
+    answer = '1;
+    while (status != 3'd1 || answer[1:0] != 2'd0) begin
+      ring_access(2'd1, 8'h1F, 32'd0, status, answer);
+    end
+  endtask
+
+  task automatic write_config(input logic [31:0] value);
+    logic [2:0]  status;
+    logic [31:0] answer;
+    write_register(8'h00, value);
     status = 3'd0;
     while (status != 3'd1 || answer != value) begin
       ring_access(2'd1, 8'h00, 32'd0, status, answer);
       repeat (2) @(negedge clk_ring);
+    end
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] value);
+    logic [2:0]  status;
+    logic [31:0] answer;
+    ring_access(2'd1, address, 32'd0, status, answer);
+    if (status != 3'd1 || answer !== value) begin
+      register_errors++;
+      $display("register %02h: status %0d data %08h, expected %08h", address, status, answer, value);
     end
   endtask
 
@@ -121,12 +150,32 @@ module lane_tb;
   end
 
   // EPOCH CHECK
+  function automatic int leading_one(input logic [47:0] value);
+    int position;
+    position = -1;
+    for (int i = 0; i < 48; i++) begin
+      if (value[i]) begin
+        position = i;
+      end
+    end
+    return position;
+  endfunction
+
   task automatic check_epoch(input int index);
     logic [511:0] row;
+    logic [383:0] sums;
+    logic [47:0]  total;
+    int           shift;
     row = expected_epoch[index];
+    sums = expected_sums[index];
     if (est_skew !== row[447:384]) begin
       epoch_errors++;
       $display("epoch %0d: est_skew %016h, expected %016h", index + 1, est_skew, row[447:384]);
+    end
+    if (dut.hold_gradient !== sums[191:0] || dut.hold_square !== sums[383:192]) begin
+      epoch_errors++;
+      $display("epoch %0d: sums %048h %048h, expected %048h %048h", index + 1,
+               dut.hold_gradient, dut.hold_square, sums[191:0], sums[383:192]);
     end
     for (int k = 0; k < 4; k++) begin
       fig_sel = 2'(k);
@@ -136,6 +185,41 @@ module lane_tb;
         $display("epoch %0d sub-ADC %0d: powers %012h %012h, expected %012h %012h", index + 1, k,
                  fig_err_pow, fig_slope_pow, row[48 * k +: 48], row[192 + 48 * k +: 48]);
       end
+    end
+    total = sums[192 +: 48] + sums[240 +: 48] + sums[288 +: 48] + sums[336 +: 48];
+    if (total != '0) begin
+      shift = 17 + EPOCH_LOG2 - leading_one(total);
+      if (shift > 19) begin
+        shift = 19;
+      end
+      if (dut.primed !== 1'b1 || int'(dut.shift) != shift) begin
+        epoch_errors++;
+        $display("epoch %0d: shift %0d primed %b, expected %0d", index + 1, dut.shift, dut.primed, shift);
+      end
+    end
+  endtask
+
+  // SNAPSHOT CHECK
+  // Taken after the last epoch end, so the snapshot holds that epoch's values.
+  task automatic check_snapshot(input int epochs);
+    logic [511:0] row;
+    logic [383:0] sums;
+    logic [47:0]  value;
+    row = expected_epoch[epochs - 1];
+    sums = expected_sums[epochs - 1];
+    write_register(8'h1E, 32'd1);
+    wait_idle();
+    for (int k = 0; k < 4; k++) begin
+      expect_register(8'h20 + 8'(k), {{16{row[384 + 16 * k + 15]}}, row[384 + 16 * k +: 16]});
+    end
+    expect_register(8'h24, 32'(epochs));
+    for (int k = 0; k < 4; k++) begin
+      value = sums[48 * k +: 48];
+      expect_register(8'h30 + 8'(2 * k), value[31:0]);
+      expect_register(8'h31 + 8'(2 * k), {{16{value[47]}}, value[47:32]});
+      value = sums[192 + 48 * k +: 48];
+      expect_register(8'h38 + 8'(2 * k), value[31:0]);
+      expect_register(8'h39 + 8'(2 * k), {16'd0, value[47:32]});
     end
   endtask
 
@@ -167,10 +251,12 @@ module lane_tb;
     end
     for (int i = 0; i < MAX_EPOCHS; i++) begin
       expected_epoch[i] = '1;
+      expected_sums[i] = '1;
     end
     $readmemh($sformatf("tests/cases/%s_in.hex", case_name), stimulus);
     $readmemh($sformatf("tests/cases/%s_out_lane%0d.hex", case_name, lane), expected_out);
     $readmemh($sformatf("tests/cases/%s_epoch_lane%0d.hex", case_name, lane), expected_epoch);
+    $readmemh($sformatf("tests/cases/%s_sums_lane%0d.hex", case_name, lane), expected_sums);
     clocks = 0;
     while (clocks < MAX_CLOCKS && stimulus[clocks] !== '1) begin
       clocks++;
@@ -179,12 +265,13 @@ module lane_tb;
     output_errors = 0;
     epochs_seen = 0;
     epoch_errors = 0;
+    register_errors = 0;
 
     repeat (200) @(negedge clk_smp);
     rst_ring = 1'b0;
     rst_smp = 1'b0;
     repeat (20) @(negedge clk_ring);
-    write_config(32'h0000_0800 | 32'h80);
+    write_config(32'(EPOCH_LOG2 << 8) | 32'h80);
 
     for (int i = 0; i < clocks; i++) begin
       @(negedge clk_smp);
@@ -207,10 +294,13 @@ module lane_tb;
       while (expected_epochs < MAX_EPOCHS && expected_epoch[expected_epochs] !== '1) begin
         expected_epochs++;
       end
-      $display("case %s lane %0d: %0d clocks, outputs %0d of %0d (%0d wrong), epochs %0d of %0d (%0d wrong)",
+      if (epochs_seen > 0) begin
+        check_snapshot(epochs_seen);
+      end
+      $display("case %s lane %0d: %0d clocks, outputs %0d of %0d (%0d wrong), epochs %0d of %0d (%0d wrong), %0d register errors",
                case_name, lane, clocks, outputs_seen, expected_outputs, output_errors,
-               epochs_seen, expected_epochs, epoch_errors);
-      if (output_errors != 0 || epoch_errors != 0 || outputs_seen != expected_outputs
+               epochs_seen, expected_epochs, epoch_errors, register_errors);
+      if (output_errors != 0 || epoch_errors != 0 || register_errors != 0 || outputs_seen != expected_outputs
           || epochs_seen != expected_epochs) begin
         $error("LANE FAIL");
       end else begin

@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who worked
+concrete cases through it. A second set of cases came from a later reading of the plan, and the
+changes that the implementation made to the plan were reviewed again in the same way. Each row
+gives the failing case, its severity, what was done and the test or run that covers it. Bench runs
+are named by their plusargs (``test=NAME``) in the top-level testbench.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A ring write to a lane whose clock gate has closed waits for a clk_smp edge that never
+       comes, so the node stays busy and the write lands inside the next burst.
+     - high
+     - Each lane drives ``ring_busy`` while its handshake is open, the top synchronises it and keeps
+       that lane's clock running; rst_smp opens every gate; a write is taken only with request and
+       synchronised acknowledge both low.
+     - ``test=ring`` (writes to every lane register while the lanes are paused, before the first
+       burst; rst_ring_n alone at each clk_ring cycle of a handshake to a paused lane)
+   * - R2
+     - The capture region missed its reset behind a closed gate, log words outside a capture got no
+       clock, and four lanes ending together offered four words to a one-port SRAM.
+     - high
+     - The capture gate runs for capture, readback, a queued log word and rst_smp; a four-entry queue
+       feeds the log; a log readback waits for the queue to drain.
+     - ``test=capture`` (capture and readback straight after reset, a log of more than 32 epochs
+       with equal epoch lengths compared with the model); sign-off gatesim from random and all-ones
+       starts
+   * - R3
+     - A reset of one domain alone left ring copies and clk_smp registers apart, and a write could
+       execute twice or not at all.
+     - high
+     - rst_smp is synchronised into clk_ring; the ring answers BUSY while it is active and while the
+       copies are reloaded after a reset of either domain; commands execute exactly once; minimum
+       reset lengths derived in *Interface*, section Resets.
+     - ``test=resets`` and ``test=resets +op=snapshot`` (each reset alone and both together at the
+       minimum length, at each clk_ring cycle of a write and of a snapshot handshake, then a read and
+       a write in the first ring pass)
+   * - R4
+     - clk_trim reached no port and its phase after reset was random.
+     - high
+     - ``clk_trim_out`` is forwarded beside ``trim_data``; the trim counter is cleared by rst_smp and
+       the first edge after reset falls on a stated cycle.
+     - ``test=trim``; sign-off timing of ``trim_data``; the four-state run after reset
+   * - R5
+     - The LMS gradient was shifted to zero, and the first epoch after reset had no normalization.
+     - high
+     - Signed shift by 15 + log2 L - n, log2 L stored with n, g saturated at a stated width, updates
+       held until the first epoch with slope power.
+     - model studies in *Lane datapath* (convergence, first epoch, longest epoch); ``test=converge``
+   * - R6
+     - Removing the mean by shifts loses up to two units a clock, so the sum of the estimates drifts
+       to full scale.
+     - high
+     - Exact zero-sum update with enough fraction bits for every mu; an update that would saturate
+       any estimate is dropped for all four.
+     - RTL assertion in the LMS stage; ``test=converge`` (sum of the estimates read over the ring);
+       model run of 10^6 clocks
+   * - R7
+     - The three-point error carries the chirp's curvature, and the rotated squarer counted a
+       quarter of the samples that the slope power counted.
+     - high
+     - A leave-one-out interpolator outside the loop for the jitter error; slope power summed on the
+       same rotated clocks; the scale and the quantization floor are stated.
+     - model study of jitter figures; ``test=jitter``
+   * - R8
+     - Lane skew, trunk spread and insertion added up beyond the block limits.
+     - high
+     - Budgets from the block down (*Skew and jitter calibration engine*, section Clock plan).
+     - the project's flat insertion and skew check on the routed top (not run yet)
+   * - R9
+     - A grid ending at M7 and fed at points cannot meet the top's share of the drop, and the SRAM
+       pins had no path to it.
+     - high
+     - M8 and M9 mesh fed under pads, SRAM macro grid, 0.5% lane and 1.5% top split.
+     - sign-off ir check at both levels (not run yet)
+   * - R10
+     - The four gated trunk branches differ by 35 to 55 ps.
+     - medium
+     - Four identical branches built by script and kept out of rebuffering.
+     - trunk report after the top's tree and after routing (not run yet)
+   * - R11
+     - A lane sized from synthesis alone would route at 70 to 85%.
+     - medium
+     - The core is sized from the netlist with scan and tree growth and redone from the first
+       placement.
+     - CI floorplan check; measured lane utilization in *Runs*
+   * - R12
+     - The loop count started at the lane input, but the bench measures at the block's pins.
+     - medium
+     - The wake enable comes straight from the ``in_valid`` pin, the staging register is counted,
+       and the loop is 19 clocks.
+     - ``test=loop`` (running lane and just-woken lane)
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With two fraction bits the skew accumulators truncate after the mu shift, so the common skew
+       drifts to saturation in about 0.25 ms.
+     - high
+     - Each accumulator carries 2 + 15 fraction bits, so every update is exact for every legal mu
+       and the four sum to exactly zero; only the 16-bit estimate is rounded.
+     - RTL zero-sum assertion; model drift run of 10^6 clocks; ``test=converge``
+   * - S2
+     - A trim gate held open during rst_smp clocks the delay lines at 1.0625 GHz for the whole reset.
+     - high
+     - Edges stay at least eight clk_smp periods apart at all times; the counter is realigned only
+       by lengthening a gap.
+     - ``test=trim`` (edge spacing across reset, first edge after reset on its cycle)
+   * - S3
+     - Clocks without valid samples enter the sums and the updates, so an idle epoch has no slope
+       power and a later burst saturates the gradient.
+     - high
+     - Valid travels with each word; only words whose whole windows are valid count, accumulate and
+       update; a zero slope power keeps the previous n.
+     - model gap case and ``test=pause`` (bursts with gaps, outputs compared with the model)
+   * - S4
+     - A new epoch length applied in mid-epoch makes the gain wrong by up to 256 times.
+     - high
+     - The length is taken only at an epoch end, and log2 L is stored with n.
+     - *Lane datapath*, section Epoch and counting; ``test=converge``
+   * - S5
+     - A lane's clock can stop before the divider has read its last epoch.
+     - high
+     - The lane gate enable holds from an epoch end until the divider has taken the four figures;
+       fig outputs follow ``fig_sel`` after one lane clock.
+     - ``test=jitter`` (figures after bursts that end just after an epoch end)
+
+Review of the implementation's changes to the plan
+--------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The five-point loop error has a local gain up to about 32 mu at the top of the chirp sweep, so
+       with a loop delay of nine words mu shifts below 8 are unstable (235 ps peaks at mu 2^-6).
+     - medium
+     - CONFIG answers ERROR for a mu shift below 8; the stable range is stated.
+     - model stability sweep measured as peak error over all clocks; ``test=ring`` (illegal mu)
+   * - C2
+     - The trim counter could give one clk_trim edge in the first cycle of rst_smp, and trim_data
+       stayed unknown until the first edge after reset.
+     - low
+     - The counter runs through reset, so the trim registers take the reset code within the minimum
+       reset, and it is cleared once as rst_smp falls, which only lengthens a gap.
+     - ``test=trim``; four-state run after reset
+   * - C3
+     - After rst_ring the lanes' node decrement made ``ring_out_data`` read non-zero node fields for
+       four cycles while ``ring_out_valid`` was low.
+     - low
+     - An idle word keeps its node field.
+     - ring unit test; ``test=resets``
+   * - C4
+     - After rst_ring alone, node 0 stays BUSY past the stated bound while a readback waits for a
+       running capture.
+     - low
+     - The bound is stated with that exception in *Interface*, section Resets.
+     - ``test=resets``
+   * - C5
+     - The neighbour-average loop error of the plan lets the chirp's curvature bias the estimates
+       (model: up to 0.67 ps off the injected skews).
+     - medium
+     - A five-point error with the same latency (*Lane datapath*, section Loop error).
+     - model convergence study

@@ -1,0 +1,278 @@
+Skew and jitter calibration engine
+==================================
+
+The engine corrects the timing skew of four time-interleaved converters and estimates the random
+aperture jitter of each of their sixteen sub-ADCs. Each converter delivers four 12-bit samples per
+clock at 1.0625 GHz (941.176 ps). One hardened lane partition per converter corrects its four
+samples every clock and learns the four skews from a background chirp. The top holds what the four
+lanes share: the register ring master, the update sequencer with the regional clock gates, the
+jitter divider, the trim registers for the analog delay lines and the capture memories.
+
+This document is the specification. The lane datapath, its arithmetic and its reference model
+figures are in the companion note *Lane datapath*, and every port, ring register and reset rule is
+in *Interface*. The implementation is ASAP7, signed off at SS (0.63 V, 100 C) for setup and at SS
+and FF for hold, with 5% OCV.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - cells (plan)
+     - routes to
+   * - lane partition
+     - ``cal_lane``
+     - 4 (``u_lane0`` to ``u_lane3``, all R0)
+     - 26,000 each
+     - M5
+   * - top
+     - ``cal_top``
+     - 1
+     - 14,000 own, 118,000 with the lanes
+     - M7
+
+The lane is hardened once. Its LEF and one Liberty view per corner serve all four copies, so the
+four lanes must see the same clock arrival at their clock pins (see Clock plan).
+
+``DIFF_TAPS`` (odd, 7 to 15) sets the differentiator length and is the only size parameter. It is
+set once in ``cal_lane`` and never overridden at the instance.
+
+Data flow
+---------
+
+Samples enter on the south edge, one 48-bit bus with a valid per converter. The top registers each
+bus once (``u_in_stage``), the lane corrects the four samples and drives the corrected bus to the
+north edge. Each lane also hands the top its loop errors and slopes every clock (for the capture
+memories), its four skew estimates at every epoch end (for the estimate log) and, on request, the
+jitter error power and slope power of one sub-ADC (for the shared divider).
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``u_in_stage``
+     - clk_smp
+     - one sample register per lane, which covers the wake latency of a paused lane
+   * - ``u_seq``
+     - clk_smp
+     - gate enables of the four lanes and the capture region, drain counters, divider and log requests
+   * - ``u_div``
+     - clk_smp
+     - one sequential radix-2 divider for the sixteen jitter figures, served after each epoch end
+   * - ``u_trim``
+     - clk_smp, clk_trim
+     - 160 trim bits (16 sub-ADCs x 10), shadow in clk_smp, output registers in clk_trim, divide-by-8 counter
+   * - ``u_cap``
+     - capture gate
+     - 256-clock capture of each lane's errors and slopes, the estimate log queue, indirect readback
+   * - ``u_ring``
+     - clk_ring, clk_smp
+     - ring node 0, top registers, return register to the west pins
+   * - ``u_clk``
+     - clk_smp
+     - root buffer, four lane gates, the capture gate and the trim gate, each with its enable flop
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_cap.u_hist_err[0..3]``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256 clocks of a lane's four 16-bit loop errors
+   * - ``u_cap.u_hist_slope[0..3]``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 256 clocks of a lane's four 16-bit slopes
+   * - ``u_cap.u_est_log``
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - four 16-bit skews per lane and epoch end, 128 words, circular
+
+Each macro sits behind a wrapper. Both macros have typical Liberty only, so their timing carries a
+10% derate and every figure that rests on them is an estimate. The kit's Verilog of the 128x64
+macro is an empty stub, so the project keeps its own behavioural model. The log has one port, so
+epoch-end words from lanes that end together wait in a four-entry queue.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - tree
+   * - clk_smp
+     - port, from the converters' clock divider
+     - 941.176 ps
+     - root buffer, five regional gates, four matched trunk branches to the lanes
+   * - clk_trim
+     - output of ``u_clk.u_trim_gate``, enabled one clock in eight
+     - 7529.41 ps
+     - own branch off the root, trim output registers only, forwarded on ``clk_trim_out``
+   * - clk_ring
+     - port, asynchronous
+     - 10 ns
+     - own tree through the top and the lanes
+
+The trim clock comes from a clock gate, not a divided register, so every clk_trim edge is a clk_smp
+edge and the paths both ways are single-cycle and timed. The divide-by-8 counter runs through
+rst_smp, so the trim registers take their reset codes within the reset, and it is realigned once as
+rst_smp falls. The realignment only lengthens a gap, so the delay lines never see two clk_trim edges
+less than eight clk_smp periods apart, and from the realignment on the edges fall on stated cycles
+(*Interface*, section Trim). This replaces the plan's open gate during reset, which ran clk_trim at
+the full rate into the delay lines for the whole reset.
+
+Modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 by case
+analysis and every clock gate is transparent through its test enable. In ``func`` ``scan_en`` is 0.
+
+Crossings are the two reset synchronisers, rst_smp into clk_ring, the ring handshakes (request
+synchronised, data held), the status snapshots from clk_smp to clk_ring (the same scheme in the
+other direction) and each lane's ``ring_busy`` into the top's clk_smp. Nothing else crosses.
+
+Resets
+------
+
+``rst_smp_n`` and ``rst_ring_n`` are asynchronous active-low inputs. Each passes a synchroniser in
+its own domain (three stages in clk_smp, two in clk_ring) and is then used synchronously, because
+ASAP7 has no scan flop with an asynchronous reset. Each lane gets a registered copy of both. A reset
+of one domain alone leaves the other running. The ring then answers BUSY for the clk_smp registers
+until the reset has ended and the ring copies have been reloaded, every handshake returns to idle,
+and no port accepts a transfer while the logic behind it is in reset. Each reset's minimum length,
+its effect on every register and the values at every output are given in *Interface*, section
+Resets.
+
+Floorplan
+---------
+
+Data flows from the south edge to the north edge, so the four lanes stand in one row across the die,
+each above its own input pins and below its own output pins. A band along the south edge holds the
+top logic and the SRAMs.
+
+Lane size. The lane is sized from the routed area, not from synthesis. With ``A`` the synthesized
+cell area, scan flops add about 10% and the clock tree and timing repair about 15%, and the routed
+lane is held at 62% utilization for die cost:
+
+.. math::
+
+   A_{core} = A \times 1.10 \times 1.15 / 0.62
+
+For the planned 26,000 cells at about 0.125 um2 each (3,250 um2) this gives 6,630 um2, or
+69.93 x 94.77 um (1,295 sites of 0.054 um by 351 rows of 0.27 um). The figure is redone from the
+first placement of the real netlist, and the lane's measured size is in *Runs*.
+
+Row. Four lanes and five channels of 5 um (west, three between, east) give
+4 x 69.93 + 5 x 5 = 304.7 um.
+
+Band. The history SRAMs are 42 um tall. With 3.5 um of rows above and below them for taps and
+logic, the band is 49 um, and a 5 um channel separates it from the lanes, with another 5 um above
+the lanes at the north edge. The die is then 304.7 x (49 + 5 + 94.8 + 5) = 304.7 x 153.8 um, a
+ratio of 1.98.
+
+SRAMs. Each lane's two history buffers stand in the band below it, the error buffer mirrored so
+that the two pin edges (M4, on the macro's left edge) face each other across a logic column that
+holds that lane's capture registers. Two 16.72 um macros leave a column of about 36 um under each
+lane. The log SRAM stands near the centre beside the sequencer and the divider.
+
+Top logic. The input staging and the trim output registers sit along the south edge under their
+lanes, the clock root, the gates, the sequencer and the divider at the centre, and the ring node at
+the west end. Sample inputs cross the band on M5 to M7, over the SRAMs.
+
+Pins. Sample inputs and trim outputs are on the south edge, each group under its own lane, with
+``clk_smp``, ``rst_smp_n`` and ``clk_trim_out`` at the centre. Corrected outputs are on the north
+edge above their lanes, the ring on the west edge, and the scan ports on the east edge.
+
+Clock plan
+----------
+
+Budgets are taken from the block down. Insertion must stay at or below 595 ps with the 5% late
+derate, so the latest sink may arrive at about 565 ps at SS. We give the top's trunk 240 ps from the
+pin to a lane clock pin and the lane 325 ps from its pin to its latest flop. The lane's own skew
+target is 45 ps, under its limit of 80 ps, so that with 10 ps of spread between the trunk arrivals
+the block stays inside 100 ps. The top's flops and the SRAM clock pins sit near the root, so they
+get delay in their own tree to land inside the lane flops' window, and the port registers stay near
+the mean arrival.
+
+Trunk. ``clk_smp`` enters at the south centre and passes the root buffer. The four lane gates stand
+symmetrically about it, and each gated branch is built by script as the same structure (the same
+buffers, layer, rule and wire length, the inner two lanes routed along the H path to match the
+outer two) to the lane clock pins, which are at the same point of each lane's south edge. The
+branches are kept out of rebuffering. The target is 10 ps between the four pin arrivals at SS and
+at FF, against the limit of 25 ps.
+
+Regional gates. The gates stand near the root, so their clock arrives about 70 ps after the pin
+while the enable flops see the late leaf clock, which leaves an enable about half a period. Each
+enable therefore comes straight from a flop placed beside its gate, with no logic after the flop.
+The slack of every gate enable is reported in both modes at every corner.
+
+A lane's clock runs while any of these hold: its ``in_valid`` (taken from the port straight into the
+enable flop, so that the wake costs one staging register), its pipeline is still draining after
+``in_valid`` fell, its ``ring_busy`` (synchronised), rst_smp, a capture of that lane, or the divider
+has not yet taken the four figures of that lane's last epoch. So ``out_valid`` is low and the
+pipeline empty when the clock stops, a paused lane still takes its reset and its ring writes, the
+first sample of a burst is kept, and the divider never reads a stopped lane. The capture gate runs
+for a capture, a readback, a queued log word and rst_smp.
+
+clk_trim has at most 420 ps of insertion. clk_ring has an ordinary tree, balanced between the lanes
+for the ring hops.
+
+Power grid
+----------
+
+The top draws about 60 to 80 mW on about 0.047 mm2, of which the SRAMs are 18 mW (2 mW each for
+the drop analysis). The static drop limit of 2% is shared out between the levels, since their drops
+add: 0.5% in each lane and 1.5% at the top.
+
+- Lanes: M1 and M2 rails and M5 straps, which are the lane's supply pins.
+- Top: M6 and M7 straps joining the lanes' M5 straps, M5 straps over the band, an M4 to M6 grid over
+  each SRAM to reach its M4 supply pins, and a mesh on M8 and M9 (signals stop at M7) fed under pads
+  at a stated pitch. M8 and M9 get a layer RC, and the via arrays between M6 and M7 and between M8
+  and M9 use the kit's cut pitches.
+
+Scan and test
+-------------
+
+Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after
+global placement, in chains of one clock each, balanced to at most about 500 flops. The lane has 16
+chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
+early clock branch gets a lockup latch, no chain ends on a synchroniser's first stage, and
+``scan_en`` gets a buffer tree. Synthesis infers clock gates for every enabled register group,
+besides the six gates named above.
+
+Timing and size plan
+--------------------
+
+- Vt. LVT for flops and clock buffers, RVT and LVT for logic, SLVT only where a path needs it, at
+  most 32% of cells.
+- Constraints. One SDC per level and mode, by clock and interface, with uncertainty of 28 ps for
+  setup and 8 ps for hold, and 5% OCV. Port budgets count from the mean clock arrival at the port
+  registers.
+- Lane first. The lane is placed alone with scan, clock gates, OCV and uncertainty in, until its
+  slow-corner placed timing is within about 5% of the period (WNS no worse than -47 ps).
+- Flat timing of the top with the four routed lanes is the project's own check.
+
+Verification
+------------
+
+The reference model (``model/``) is bit-exact and cycle-accurate at the lane's ports, and generates
+the test vectors in ``tests/cases/``. The self-checking top-level testbench is written from this
+specification and checks the RTL, the synthesized netlist and the routed netlist. Its runs are
+listed in *Verification plan* below, and each finding of the design review names the run that covers
+it in *Design review*.

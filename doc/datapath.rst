@@ -177,9 +177,12 @@ The slope is an antisymmetric FIR of ``DIFF_TAPS = 2M + 1`` taps,
 with ``h_j`` in units of 2^-12, so ``s`` is twice the derivative in LSB per
 sample period. The taps are a least-squares fit of the relative error of
 ``2 * sum h_j sin(j w)`` to ``w`` over 0 to 0.05 M of the sample rate, rounded to
-12 fraction bits. In-band gain error is below 0.1% for every length.
-The look-ahead is two words for every length, so the loop count does not
-depend on ``DIFF_TAPS``.
+12 fraction bits. Up to 0.10 of the sample rate, the top of the chirp, the gain
+error is 0.15% for 7 and 15 taps, 0.05% for 9 and 11 and 0.10% for 13. It comes
+from the rounding of the taps and scales every estimate by the same amount
+(8 fs at 5 ps). The look-ahead is two words for every length, so the loop count
+does not depend on ``DIFF_TAPS``. The lane is built with ``DIFF_TAPS = 7``
+(see Choice of DIFF_TAPS).
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +206,7 @@ depend on ``DIFF_TAPS``.
      - 3852, -1597, 770, -357, 145, -46, 8
      - 24
 
-The CSD digits of the planned length (11) are:
+The CSD digits of the 7-tap differentiator are:
 
 .. list-table::
    :header-rows: 1
@@ -212,20 +215,14 @@ The CSD digits of the planned length (11) are:
      - h_j
      - digits
    * - 1
-     - 3594
-     - +2^12 -2^9 +2^3 +2^1
+     - 3162
+     - +2^12 -2^10 +2^7 -2^5 -2^3 +2^1
    * - 2
-     - -1200
-     - -2^10 -2^8 +2^6 +2^4
+     - -689
+     - -2^10 +2^8 +2^6 +2^4 -2^0
    * - 3
-     - 391
-     - +2^9 -2^7 +2^3 -2^0
-   * - 4
-     - -95
-     - -2^7 +2^5 +2^0
-   * - 5
-     - 12
-     - +2^4 -2^2
+     - 89
+     - +2^7 -2^5 -2^3 +2^0
 
 The pre-subtraction halves the constant multiplications. The four phases use
 different differences, so no term is common to two phases beyond it. Stage 2
@@ -301,7 +298,8 @@ the rotated sum, which takes one sample a clock and beats against the chirp
 sweep). A total close to a power of two then changes the gain less often. The
 model runs below give the same figures with either total.
 
-``mu = 2^-cfg_mu_shift``, and every value 0 to 15 is legal. ``u_k`` equals
+``mu = 2^-cfg_mu_shift``, with ``cfg_mu_shift`` from 8 to 15 (see Loop
+stability). The datapath widths would take every shift from 0 to 15. ``u_k`` equals
 ``mu * (4 g_k - sum g) / 4`` in units of 2^-32 periods, exactly, because the
 accumulators carry 2 + 15 fraction bits. The four ``u_k`` sum to zero, so the
 four accumulators always sum to exactly four times the half-LSB bias (the
@@ -319,11 +317,113 @@ If one sum would leave the 33-bit range, the update of all four is dropped.
 Because ``a`` holds the estimate plus half an LSB, its upper 16 bits are the
 rounded estimate, and no rounding adder is needed.
 
-With the four-point error a residual skew vector ``r`` gives
-``g = 3 (r_k - 2/3 (r_k-1 + r_k+1) + 1/3 r_k+2)`` on average, times 1 to 2 for the
-power-of-two normalization. The fastest mode gains ``16 mu`` per clock at most.
-The loop stayed stable down to ``cfg_mu_shift = 6`` in the model. We use 8 for
-epochs of 2^8 and 10 for longer epochs, and 10 is the suggested reset value.
+Loop stability
+--------------
+
+An estimate written at edge 14 of word ``m`` is first used by the correction
+of word ``m + 9``, whose own update lands nine clocks later. For one pattern of
+the residual skews ``r`` with a gain ``K`` per clock the loop is
+
+    r(t+1) = r(t) - K r(t-8)
+
+which is stable only for ``K < 2 sin(pi/34) = 0.185``. ``K`` is ``mu`` times
+three factors, and each of them peaks at the top of the chirp sweep:
+
+* the gain of the loop error times slope for the pattern, 6.54 for the
+  alternating one (sub-ADCs 0 and 2 against 1 and 3) at 0.10 of the sample rate,
+* the slope square there, 2.42 times its mean over the sweep,
+* the normalization factor ``k = total / 2^n`` of 1 to 2, which is close to 2
+  when the total of the ``P_k`` lies just below a power of two.
+
+``K`` therefore reaches about ``32 mu``, which is 0.125 at shift 8, 0.25 at
+shift 7 and 0.5 at shift 6. The legal range of ``cfg_mu_shift`` is 8 to 15. The
+lane registers answer a CONFIG write with a smaller shift with ERROR and keep
+their value (interface note, lane register map), and the reset value 10 lies
+inside the range. We use 8 for epochs of 2^8 and 10 for longer epochs.
+
+Note that the estimates held at the epoch ends do not show the oscillation.
+Every epoch holds whole sweeps and ends at the low end of the sweep, where
+``K`` is smallest. The stability sweep below therefore takes the peak of
+``max_k |est_k - skew_k|`` over every clock, with the estimates in effect.
+
+.. list-table:: Peak estimate error in ps over every clock from sweep 7 to
+   sweep 24, 7 taps, L = 2^8, skews +5, -3, -1, -1 ps
+   :header-rows: 1
+
+   * - mu shift
+     - 300 LSB (k 1.80)
+     - 1,024 LSB (k 1.31)
+     - 1,250 LSB (k 1.95)
+     - 2,047 LSB (k 1.31)
+     - 1,250 LSB, sweep 24 only
+   * - 6
+     - 231.5
+     - 7.16
+     - 238.0
+     - 6.90
+     - 218.1
+   * - 7
+     - 2.43
+     - 0.93
+     - 1.55
+     - 0.89
+     - 1.08
+   * - 8
+     - 1.02
+     - 0.48
+     - 0.68
+     - 0.47
+     - 0.57
+   * - 9
+     - 0.53
+     - 0.29
+     - 0.38
+     - 0.27
+     - 0.28
+   * - 10
+     - 0.29
+     - 0.19
+     - 0.22
+     - 0.19
+     - 0.19
+   * - 11
+     - 0.22
+     - 0.40
+     - 0.17
+     - 0.41
+     - 0.15
+   * - 12
+     - 0.93
+     - 1.19
+     - 0.67
+     - 1.19
+     - 0.12
+   * - 13
+     - 1.73
+     - 2.28
+     - 1.64
+     - 2.28
+     - 0.17
+   * - 14
+     - 2.77
+     - 3.29
+     - 2.74
+     - 3.31
+     - 0.61
+   * - 15
+     - 3.64
+     - 4.03
+     - 3.65
+     - 4.04
+     - 1.50
+
+A sweep is 1,024 samples (256 clocks, one epoch of 2^8). Shift 6 oscillates
+at every level and at 300 and 1,250 LSB runs into the limits of the estimate
+range. Shift 7 stays bounded, with about twice the peak of shift 8. The smallest
+peaks are at shifts 10 and 11. From shift 11 on the estimates have not all
+reached the skews by sweep 6, so there the figure measures the settling and not
+an oscillation, and the last column shows the error still falling. For shifts 8
+to 15 the peaks with 7 taps lie between 13% below and 4% above those with 11.
 
 Epoch and counting
 ------------------
@@ -574,7 +674,10 @@ Model results
 The chirp sweeps linearly from 0.02 to 0.10 of the sample rate and back every
 1,024 samples, so every epoch holds whole sweeps. Each sub-ADC samples at
 ``n + skew_k`` with Gaussian jitter, and the result is rounded to 12 bits. The
-figures below come from ``python3 model/lane_study.py`` (seed 7).
+figures below come from ``python3 model/lane_study.py`` (seed 7, 7 taps), whose
+``--taps`` option runs the same studies with another length. Convergence is
+judged on the estimates held at the epoch ends. The worst and the mean error
+are taken over the second half of the epochs of a run.
 
 .. list-table::
    :header-rows: 1
@@ -584,18 +687,22 @@ figures below come from ``python3 model/lane_study.py`` (seed 7).
      - result
    * - convergence
      - +5, -3, -1, -1 ps, jitter 100 to 400 fs, chirp 1,024 LSB, L = 2^10, mu 2^-10
-     - within 0.15 ps of the injected skews from epoch 3 on; total of the
-       ``P_k`` within 0.03% over the epochs, leading one always 30
+     - within 0.15 ps of the injected skews from epoch 3 on, worst 0.116 ps,
+       mean error at most 0.092 ps; total of the ``P_k`` within 0.04% over the
+       epochs, leading one always 30
    * - short epochs
      - same, L = 2^8, mu 2^-8
-     - within 0.11 ps at epoch 2, then within 0.19 ps; total of the ``P_k``
-       within 0.06%, leading one always 28
+     - within 0.15 ps at epoch 2, worst 0.153 ps, mean error at most 0.084 ps;
+       total of the ``P_k`` within 0.06%, leading one always 28
+   * - other skews
+     - the five other sets of the test cases, both settings above
+     - first within 0.15 ps at epoch 2 in every run; see the next table
    * - jitter figure
      - 100, 200, 300, 400 fs, L = 2^16
-     - ``sigma_eff`` within 5.2% of the value the mixing predicts
+     - ``sigma_eff`` within 3.7% of the value the mixing predicts
    * - low jitter
      - 100 fs on all four, chirp 2,047 LSB, L = 2^16
-     - ``sigma_eff`` 8% to 19% high, from the residual skew of about 0.1 ps
+     - ``sigma_eff`` 2.5% to 10.4% high, from the residual skew of about 0.1 ps
    * - first epoch, full scale
      - chirp 2,047 LSB, L = 2^10
      - shift loaded after clock 1,043 (-5), first update at clock 1,046
@@ -606,6 +713,61 @@ figures below come from ``python3 model/lane_study.py`` (seed 7).
    * - drift
      - 10^6 clocks, L = 2^10, mu 2^-10
      - accumulator sum exactly zero on every clock, estimate sum within 1 LSB
+   * - drain
+     - bursts of 300 to 700 clocks, L = 2^8, mu 2^-8
+     - no register changes more than 17 clocks after the last valid word
+   * - stability
+     - mu shifts 6 to 15, four chirp levels, L = 2^8
+     - see Loop stability
+
+The epoch-end estimates scatter by 0.04 to 0.05 ps rms from epoch to epoch at
+L = 2^8, so a single epoch can leave 0.15 ps while the mean error stays near
+0.1 ps. The set +8, -8, +2, -2 ps keeps a mean error of 0.19 to 0.27 ps with
+either tap count. That error grows about with the square of the skews (at
+L = 2^10, 0.061 ps for +4, -4, +1, -1 and 0.488 ps for +12, -12, +3, -3), but
++8, -8, +8, -8 and +8, 0, -8, 0 settle with 0.071 and 0.079 ps. For every set
+up to 6 ps the mean error stays at or below 0.11 ps with either tap count. The
+cause of the larger error of the first set has not been traced yet.
+
+.. list-table:: Worst and largest mean error in ps over the second half of the
+   epochs
+   :header-rows: 1
+
+   * - skews (ps)
+     - L = 2^10, mu 2^-10, 11 taps
+     - same, 7 taps
+     - L = 2^8, mu 2^-8, 11 taps
+     - same, 7 taps
+   * - +5, -3, -1, -1
+     - 0.145, 0.110
+     - 0.116, 0.092
+     - 0.160, 0.098
+     - 0.153, 0.084
+   * - -2, +4, -3, +1
+     - 0.102, 0.070
+     - 0.088, 0.052
+     - 0.146, 0.042
+     - 0.159, 0.037
+   * - +1.5, +1.5, -1.5, -1.5
+     - 0.064, 0.040
+     - 0.057, 0.030
+     - 0.123, 0.036
+     - 0.116, 0.031
+   * - -6, +2, +2, +2
+     - 0.125, 0.100
+     - 0.104, 0.074
+     - 0.176, 0.108
+     - 0.162, 0.092
+   * - -4, +4, -4, +4
+     - 0.086, 0.052
+     - 0.071, 0.036
+     - 0.114, 0.036
+     - 0.158, 0.029
+   * - +8, -8, +2, -2
+     - 0.308, 0.273
+     - 0.279, 0.233
+     - 0.294, 0.231
+     - 0.272, 0.193
 
 Lane test
 ---------
@@ -642,11 +804,13 @@ and ``--top lane_tb``.
      - 2,813 to 2,903 outputs and 10 or 11 epochs per lane, no difference,
        snapshot read back
 
-Both simulators were run on all eight. Lane 1 of the ``gaps`` case has a chirp
-of 880 LSB, for which the rotated and the full slope power give different
-shifts in six of its ten epochs. Its outputs therefore tell the two
-normalizations apart, and with the expected values of the rotated one the
-bench reports 147 wrong outputs.
+Both simulators were run on all eight with 7 taps. Lane 1 of the ``gaps`` case
+has a chirp of 880 LSB, for which the rotated and the full slope power give
+different shifts in five of its ten epochs. Its outputs therefore tell the two
+normalizations apart, and with the expected values of the rotated one 163 of
+its 2,850 outputs differ. Vectors made with 11 taps fail the 7-tap lane in
+every case. The bench also writes CONFIG with a mu shift of 7 and expects
+ERROR with the register unchanged.
 
 Synthesis
 ---------
@@ -714,10 +878,74 @@ follows.
 The lane is now 16% to 22% above the 26,000 cells of the plan, whatever the tap
 count, and its synthesized area has grown by 29%, so the floorplan has to be
 derived again from the new count. Each step of two taps moves the lane by 200
-to 520 cells.
+to 520 cells. With the mu shift check in the lane registers and 7 taps, the same
+script gives 30,107 cells, 6,776 registers and 4,545.0 um^2 with 0 ps to spare.
 
 In a timing of the netlists as written (wires by fan-out, no repair), the
 stage into the loop error went from -25.8 ps to +21.3 ps with the split sum, and
 its new first stage shows +4.9 ps. The epoch sums end at -18 ps in that timing,
 well inside the -81 ps of the worst path, the first stage of the ``e*s``
 products. These counts are before scan, clock tree and repair.
+
+Choice of DIFF_TAPS
+-------------------
+
+``DIFF_TAPS`` is 7, the default of ``cal_lane`` and of the model, and no
+instance sets it. The architecture plan (section Levels and names) sets it
+once to the value that brings the placed lane nearest 26,000 cells. Every
+length lies above that count and the count rises with the taps, so the
+shortest legal length is nearest. The choice was made on the synthesized
+counts above, because no placed count of more than one length exists. Only the
+constant adder trees of the differentiator change with the length.
+
+The shorter filter was accepted only after the model studies gave the same
+figures as with 11 taps. We held 7 taps to these tolerances against 11:
+
+* worst epoch-end error no more than 0.05 ps higher, which is about one rms of
+  the epoch-to-epoch scatter, and mean error no more than 0.02 ps higher,
+* first epoch within 0.15 ps no later than with 11 taps,
+* jitter figure error no more than one percentage point higher,
+* the same first-epoch clocks, no more bits used in the longest epoch, an
+  exact zero sum in the drift run and the same drain length,
+* stability peaks no more than 10% higher for every legal mu shift and chirp
+  level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 11 taps
+     - 7 taps
+   * - convergence, worst error over the skew sets, L = 2^10 and 2^8 (ps)
+     - 0.308, 0.294
+     - 0.279, 0.272
+   * - largest rise of a worst error against 11 taps (ps)
+     -
+     - +0.044 (-4, +4, -4, +4 at L = 2^8)
+   * - first epoch within 0.15 ps, every set except +8, -8, +2, -2
+     - 2 or 3
+     - 2 or 3, never later than with 11
+   * - jitter figure error, 100 to 400 fs
+     - 5.2%
+     - 3.7%
+   * - low jitter, 100 fs on all four
+     - 8% to 19% high
+     - 2.5% to 10.4% high
+   * - first epoch, shift loaded and first update
+     - clocks 1,043 and 1,046
+     - clocks 1,043 and 1,046
+   * - longest epoch, largest sum
+     - 39 bits
+     - 39 bits
+   * - drift, accumulator sum and estimate sum
+     - 0, within 1 LSB
+     - 0, within 1 LSB
+   * - drain
+     - 17 clocks
+     - 17 clocks
+   * - stability, shifts 8 to 15
+     -
+     - 13% lower to 4% higher than 11 taps
+
+Every figure is met, most of them with some margin, so the lane uses 7 taps.
+Placed counts belong to the layout runs and are recorded there.

@@ -34,8 +34,8 @@ in_data         in   192    clk_smp   input delay 330 ps                 ignored
 in_valid        in   4      clk_smp   input delay 330 ps                 ignored while rst_smp
 out_data        out  192    clk_smp   output delay 490 ps                not defined while out_valid is 0
 out_valid       out  4      clk_smp   output delay 490 ps                0
-trim_data       out  160    clk_trim  output delay 3.8 ns                0x200 per field from the first clk_trim edge
-clk_trim_out    out  1      clk_trim  forwarded clk_trim                 low, no edges while rst_smp
+trim_data       out  160    clk_trim  output delay 3.8 ns                0x200 per field within rst_smp      
+clk_trim_out    out  1      clk_trim  forwarded clk_trim                 every 8 cycles, also in rst_smp   
 clk_ring        in   1                100 MHz, asynchronous
 rst_ring_n      in   1      async     active low, minimum 60 ns
 ring_in_data    in   48     clk_ring  input delay 4.5 ns                 dropped while rst_ring
@@ -76,7 +76,7 @@ fig_slope_pow   out  48     clk_smp   one lane clock after fig_sel              
 fig_epoch       out  8      clk_smp   changes with est_skew at an epoch end      0
 ring_in_data    in   48     clk_ring  from the previous node's register
 ring_in_valid   in   1      clk_ring  from the previous node's register
-ring_out_data   out  48     clk_ring  node register                              0 while rst_ring
+ring_out_data   out  48     clk_ring  node register                              0 after rst_ring    
 ring_out_valid  out  1      clk_ring  node register                              0 while rst_ring
 ring_busy       out  1      clk_ring  from a flop, see Pause and wake            1 while rst_ring
 scan_en         in   1      shift
@@ -212,9 +212,11 @@ address      name                access  reset   kind      fields and effect
 0x39 + 2k    SLOPE_POWER_HIGHk   R       0x0     snapshot  [15:0] bits 47:32 of the slope power sum, [31:16] zero
 ===========  ==================  ======  ======  ========  ======================================================
 
-CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. An epoch length log2 outside 8 to 16
-is answered ERROR. Every mu shift from 0 to 15 is legal. The meaning of the fields, and the epoch end at
-which a new epoch length is applied, are given in doc/datapath.rst.
+CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. The legal mu shifts are 8 to 15, and
+the legal epoch lengths log2 are 8 to 16. A write with either field outside its range is answered ERROR,
+and CONFIG keeps its value. A smaller mu shift would let the skew loop oscillate (doc/datapath.rst, section
+Loop stability). The meaning of the fields, and the epoch end at which a new epoch length is applied, are
+given in doc/datapath.rst.
 
 NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
 the reload's included, is open. An idle node with valid copies reads 0x0.
@@ -258,10 +260,13 @@ on ``clk_trim_out`` rising edges, which come every 8 clk_smp cycles. Each edge c
 so a written code reaches ``trim_data[10i+9:10i]`` on the first clk_trim edge after the clk_smp register
 was written, at most 20 clk_smp cycles after the node's OK.
 
-clk_trim has no edges while rst_smp is asserted. The first edge after a reset comes exactly 8 clk_smp
-cycles after the synchronised rst_smp falls, which is clk_smp edge 11 after ``rst_smp_n`` rises
-(3 synchroniser stages and 8), and then every 8 cycles. That edge puts the reset code 0x200 on every
-field.
+clk_trim keeps running through rst_smp, one edge in every 8 clk_smp cycles, so the reset code 0x200
+reaches every field of ``trim_data`` within the minimum reset. The divider is realigned once, in the
+first cycle after the synchronised rst_smp falls. From then on the edges fall on clk_smp edges 12, 20,
+28 and so on after ``rst_smp_n`` rises. One edge of the old phase can still come on edge 4. The
+realignment only lengthens the gap between two edges, so two clk_trim edges are never less than
+8 clk_smp cycles apart once rst_smp has been asserted. Before the first reset after power-up the
+spacing is not defined.
 
 Capture and readback
 ~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +394,9 @@ reload. The reload starts when the later of the two has ended.
 After either reset, a read of a clk_smp or snapshot register is answered BUSY, or OK with the value in
 effect, and every write is answered BUSY, or OK and executed exactly once. Counted at ``ring_in`` from
 the rising edge of the reset pin, reads are answered OK again from clk_ring edge 11, and writes are
-accepted again from clk_ring edge 14.
+accepted again from clk_ring edge 14. One case takes longer: after rst_ring_n alone, node 0 reloads only
+when a READBACK that waits for a running capture has fetched its word, which can add up to 256 clk_smp
+cycles and about 5 clk_ring cycles.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -412,9 +419,10 @@ total                                                             6 (5.6 ns)   4
 ================================================================  ===========  ==========
 
 The total is 45.6 ns, or 46.0 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The lane
-pipeline (flushed by 16 lane clocks, doc/datapath.rst), the trim divider's counter (1 cycle) and the
-3-stage clk_smp synchroniser are cleared well within this. The trim divider's first edge comes after the
-reset and does not lengthen it.
+pipeline (flushed by 16 lane clocks, *Lane datapath*) and the 3-stage clk_smp synchroniser are
+cleared well within this. The trim shadow takes its reset codes one cycle after rst_smp rises, and the
+next clk_trim edge, at most 9 cycles later, copies them to ``trim_data``, so 50 ns also covers the trim
+outputs.
 
 rst_ring_n must stay low for at least 60 ns (6 clk_ring cycles, 64 clk_smp cycles):
 

@@ -9,6 +9,7 @@ DIFF_COEFFS = {
     15: (3852, -1597, 770, -357, 145, -46, 8),
 }
 DIFF_SHIFT = 11
+DIFF_TAPS = 7
 
 # JITTER INTERPOLATOR
 # Leave-one-out taps a_1..a_5 in units of 2^-16.  Their doubled sum is exactly
@@ -105,7 +106,7 @@ class Config:
 class LaneModel:
     """State after a reset of at least the minimum length; one call of step per lane clock."""
 
-    def __init__(self, diff_taps=11, config=None):
+    def __init__(self, diff_taps=DIFF_TAPS, config=None):
         self.taps = DIFF_COEFFS[diff_taps]
         self.config = config or Config()
         self.check_widths = True

@@ -1,6 +1,6 @@
 // Lane partition that corrects one converter's samples and learns its four sub-ADC skews.
 module cal_lane #(
-  parameter int DIFF_TAPS = 11
+  parameter int DIFF_TAPS = 7
 ) (
   input  logic         clk_smp,
   input  logic         clk_ring,

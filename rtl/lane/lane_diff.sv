@@ -1,6 +1,6 @@
 // Polyphase antisymmetric differentiator giving the slope of the four samples of a word.
 module lane_diff #(
-  parameter int DIFF_TAPS = 11
+  parameter int DIFF_TAPS = 7
 ) (
   input  logic          clk,
   input  logic [239:0]  window,         // words m-2 .. m+2, sample 0 of word m-2 in bits 11:0

@@ -37,6 +37,7 @@ module lane_regs (
   localparam logic [7:0] ADDRESS_SUMS = 8'h30;     // 0x30 to 0x3F
 
   localparam logic [3:0] RESET_MU_SHIFT = 4'd10;
+  localparam logic [3:0] MU_SHIFT_MIN = 4'd8;
   localparam logic [4:0] RESET_EPOCH_LOG2 = 5'd8;
 
   logic [63:0]  snapshot_skew;
@@ -54,6 +55,7 @@ module lane_regs (
   logic [15:0]  skew_word;
   logic [47:0]  sum_value;
   logic [31:0]  sum_word;
+  logic [3:0]   write_mu_shift;
   logic [4:0]   write_epoch_log2;
   logic         apply;
   logic         snapshot_take;
@@ -157,12 +159,14 @@ module lane_regs (
   end
 
   // WRITE DECODE
+  // A mu shift below 8 lets the nine-clock loop oscillate at the top of the chirp sweep, so it is refused.
+  assign write_mu_shift = decode_data[7:4];
   assign write_epoch_log2 = decode_data[12:8];
 
   always_comb begin
     write_legal = 1'b0;
     if (decode_address == ADDRESS_CONFIG) begin
-      write_legal = (write_epoch_log2 >= 5'd8) && (write_epoch_log2 <= 5'd16);
+      write_legal = (write_mu_shift >= MU_SHIFT_MIN) && (write_epoch_log2 >= 5'd8) && (write_epoch_log2 <= 5'd16);
     end else if (decode_address == ADDRESS_SNAPSHOT) begin
       write_legal = 1'b1;
     end

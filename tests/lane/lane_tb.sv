@@ -136,6 +136,18 @@ module lane_tb;
     end
   endtask
 
+  // A refused write must leave the register as it was
+  task automatic expect_refused(input logic [7:0] address, input logic [31:0] value, input logic [31:0] kept);
+    logic [2:0]  status;
+    logic [31:0] answer;
+    ring_access(2'd2, address, value, status, answer);
+    if (status != 3'd3) begin
+      register_errors++;
+      $display("write of %08h to %02h: status %0d, expected 3", value, address, status);
+    end
+    expect_register(address, kept);
+  endtask
+
   // OUTPUT CHECK
   always @(negedge clk_smp) begin
     if (!rst_smp && out_valid === 1'b1) begin
@@ -272,6 +284,7 @@ module lane_tb;
     rst_smp = 1'b0;
     repeat (20) @(negedge clk_ring);
     write_config(32'(EPOCH_LOG2 << 8) | 32'h80);
+    expect_refused(8'h00, 32'(EPOCH_LOG2 << 8) | 32'h70, 32'(EPOCH_LOG2 << 8) | 32'h80);
 
     for (int i = 0; i < clocks; i++) begin
       @(negedge clk_smp);

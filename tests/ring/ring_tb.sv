@@ -194,6 +194,14 @@ module ring_tb;
   );
 
   // LANES
+  function automatic logic [47:0] gradient_sum(input logic [15:0] epoch, input int k);
+    return -(48'(epoch) << 16) * 48'(k + 1);
+  endfunction
+
+  function automatic logic [47:0] slope_power_sum(input logic [15:0] epoch, input int k);
+    return {epoch, 8'(k), 24'h5A5A5A};
+  endfunction
+
   logic [12:0] lane_config [0:3];
   int          config_exec_count [0:3];
   realtime     config_change_time [0:3];
@@ -212,6 +220,8 @@ module ring_tb;
     logic [3:0]  count;
     logic [15:0] epoch;
     logic [63:0] skew;
+    logic [191:0] gradient;
+    logic [191:0] slope_power;
     logic        freeze;
     logic [3:0]  mu_shift;
     logic [4:0]  epoch_log2;
@@ -267,6 +277,12 @@ module ring_tb;
 
     assign skew = {-epoch, -epoch, -epoch, 16'(3 * epoch)};
 
+    // Negative gradients reach the high word, so its sign extension is seen
+    for (genvar k = 0; k < 4; k++) begin : gen_sum
+      assign gradient[48 * k +: 48] = gradient_sum(epoch, k);
+      assign slope_power[48 * k +: 48] = slope_power_sum(epoch, k);
+    end
+
     lane_ring u_ring (
       .clk_smp       (clk_lane),
       .clk_ring      (clk_ring),
@@ -281,7 +297,9 @@ module ring_tb;
       .cfg_mu_shift  (mu_shift),
       .cfg_epoch_log2(epoch_log2),
       .st_skew       (skew),
-      .st_epoch      (epoch)
+      .st_epoch      (epoch),
+      .st_gradient   (gradient),
+      .st_slope_power(slope_power)
     );
 
     assign lane_config[lane] = {epoch_log2, mu_shift, 3'd0, freeze};
@@ -411,10 +429,13 @@ module ring_tb;
     end
   endtask
 
+  // Mu shifts stay in the legal range 8 to 15
   function automatic logic [31:0] config_value(input int seed);
     logic [4:0] log2;
+    logic [3:0] mu_shift;
     log2 = 5'd8 + 5'(seed % 9);
-    return {19'd0, log2, 4'(seed / 9), 3'd0, 1'(seed / 144)};
+    mu_shift = 4'd8 + 4'((seed / 9) % 8);
+    return {19'd0, log2, mu_shift, 3'd0, 1'(seed / 144)};
   endfunction
 
   // NORMAL OPERATION
@@ -445,6 +466,8 @@ module ring_tb;
     expect_status(2'd3, 4, 8'h00, 0, ERROR, "reserved command");
     expect_status(WRITE, 1, 8'h00, 32'h0700, ERROR, "epoch 7");
     expect_status(WRITE, 1, 8'h00, 32'h1100, ERROR, "epoch 17");
+    expect_status(WRITE, 2, 8'h00, 32'h0870, ERROR, "mu shift 7");
+    expect_status(WRITE, 3, 8'h00, 32'h0800, ERROR, "mu shift 0");
     expect_status(WRITE, 0, 8'h11, 32'h0, ERROR, "capture of no lane");
     expect_status(WRITE, 0, 8'h12, 32'h900, ERROR, "select 9");
     expect_status(WRITE, 0, 8'h12, 32'h880, ERROR, "log word 128");
@@ -454,8 +477,11 @@ module ring_tb;
     expect_status(2'd0, 1, 8'h00, 0, 3'd0, "command none");
     access(READ, 0, 8'h0A, 0, status, data);
     check(status == OK, "a word with status 0 is answered");
-    expect_read(1, 8'h00, CONFIG_RESET, "config after refused writes");
-    check(config_exec_count[0] == 0, "refused write executed");
+    for (int lane = 0; lane < 3; lane++) begin
+      expect_read(lane + 1, 8'h00, CONFIG_RESET, "config after refused writes");
+    end
+    check(config_exec_count[0] == 0 && config_exec_count[1] == 0 && config_exec_count[2] == 0,
+          "refused write executed");
   endtask
 
   // Writes CONFIG of one lane and measures the handshake from the edge A at which the node answered.
@@ -600,6 +626,8 @@ module ring_tb;
     logic [31:0] data;
     logic [15:0] epoch;
     logic [15:0] skew;
+    logic [47:0] gradient;
+    logic [47:0] slope_power;
     traffic = 4'b0101;
     repeat (30) @(posedge clk_ring);
     for (int lane = 0; lane < 4; lane++) begin
@@ -614,6 +642,14 @@ module ring_tb;
       for (int k = 0; k < 4; k++) begin
         skew = (k == 0) ? 16'(3 * epoch) : -epoch;
         expect_read(lane + 1, 8'h20 + 8'(k), {{16{skew[15]}}, skew}, "snapshot skew");
+      end
+      for (int k = 0; k < 4; k++) begin
+        gradient = gradient_sum(epoch, k);
+        slope_power = slope_power_sum(epoch, k);
+        expect_read(lane + 1, 8'h30 + 8'(2 * k), gradient[31:0], "snapshot gradient low");
+        expect_read(lane + 1, 8'h31 + 8'(2 * k), {{16{gradient[47]}}, gradient[47:32]}, "snapshot gradient high");
+        expect_read(lane + 1, 8'h38 + 8'(2 * k), slope_power[31:0], "snapshot slope power low");
+        expect_read(lane + 1, 8'h39 + 8'(2 * k), {16'd0, slope_power[47:32]}, "snapshot slope power high");
       end
     end
     expect_status(WRITE, 0, 8'h1E, 0, OK, "top snapshot");

@@ -1,7 +1,8 @@
 .DEFAULT_GOAL := help
 
 help:
-	@echo "flow: lane-synth lane-floorplan lane-place top-synth top-floorplan"
+	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds"
+	@echo "checks: checks checks-negative signoff"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 
 include tools/tools.mk
@@ -26,7 +27,7 @@ cal_lane_MACRO_LIBS =
 cal_top_SDC = constraints/cal_top_func.sdc
 cal_top_SDC_ALL = constraints/cal_top_func.sdc constraints/cal_top_io.sdc
 cal_top_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
-cal_top_MACRO_LIBS = $(RAM_LIBS)
+cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/views/cal_lane_@CORNER@.lib
 
 FLOW_COMMON = flow/setup.tcl flow/timing.tcl
 
@@ -38,7 +39,7 @@ define stamp
 endef
 
 .SECONDARY:
-.PHONY: FORCE help lane-synth lane-floorplan lane-place top-synth top-floorplan
+.PHONY: FORCE help lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds
 
 # synthesis
 build/cal_lane/stamps/synth: FORCE
@@ -65,26 +66,61 @@ build/%/stamps/scan_stitch: build/%/place.def FORCE
 	$(call stamp,$< flow/scan_stitch.tcl flow/checks.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/detail_place: build/%/scan_stitch.def FORCE
 	$(call stamp,$< flow/detail_place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+build/%/stamps/cts: build/%/detail_place.def FORCE
+	$(call stamp,$< flow/cts.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+build/%/stamps/global_route: build/%/cts.def FORCE
+	$(call stamp,$< flow/global_route.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+build/%/stamps/detail_route: build/%/global_route.def FORCE
+	$(call stamp,$< flow/detail_route.tcl flow/$*.tcl $(FLOW_COMMON))
+build/%/stamps/final: build/%/detail_route.def FORCE
+	$(call stamp,$< flow/final.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 
-STAGES = floorplan pdn scan_swap place scan_stitch detail_place
+STAGES = floorplan pdn scan_swap place scan_stitch detail_place cts global_route detail_route final
 $(STAGES:%=build/cal_lane/%.def): build/cal_lane/%.def: build/cal_lane/stamps/%
 	$(call run_stage,cal_lane,$*)
 $(STAGES:%=build/cal_top/%.def): build/cal_top/%.def: build/cal_top/stamps/%
 	$(call run_stage,cal_top,$*)
 
-# The top's floorplan takes the lane's size, pins and supply pins from its abstract, written with its grid.
-build/cal_lane/cal_lane.lef: build/cal_lane/pdn.def
+# GDS
+# The kit's cells and the lane are kept as instances. The SRAMs have no layout in the kit and stay empty cells.
+GDS_TECH = $(PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+cal_lane_GDS_BLOCKS =
+cal_top_GDS_BLOCKS = build/cal_lane/final.gds
+
+build/%/final.gds: build/%/final.def flow/merge_gds.py $$($$*_GDS_BLOCKS)
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) $($*_MACRO_LEFS) \
+		--gds $(GDS_CELLS) $($*_GDS_BLOCKS) --black-box '^fakeram' --out $@ > build/$*/logs/gds.log 2>&1 \
+		|| { tail -20 build/$*/logs/gds.log; exit 1; }
+
+# LANE VIEWS
+# The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own.
+LANE_VIEWS = $(foreach corner,SS TT FF,build/cal_lane/views/cal_lane_$(corner).lib)
+build/cal_lane/cal_lane.lef: build/cal_lane/final.def
 	@test -f $@
-build/cal_top/stamps/floorplan: build/cal_lane/cal_lane.lef
+build/cal_lane/stamps/views_%: build/cal_lane/final.def FORCE
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(cal_lane_SDC_ALL))
+build/cal_lane/views/cal_lane_%.lib: build/cal_lane/stamps/views_%
+	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$*,views_$*)
+build/cal_top/stamps/floorplan: build/cal_lane/cal_lane.lef $(LANE_VIEWS)
 
 lane-synth: build/cal_lane/synth/cal_lane.v
 lane-floorplan: build/cal_lane/floorplan.def
 lane-place: build/cal_lane/detail_place.def
+lane-route: build/cal_lane/final.def
+lane-gds: build/cal_lane/final.gds $(LANE_VIEWS) build/cal_lane/cal_lane.lef
 top-synth: build/cal_top/synth/cal_top.v
 top-floorplan: build/cal_top/floorplan.def
+top-route: build/cal_top/final.def
+top-gds: build/cal_top/final.gds
 
 # CI
-.PHONY: ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
+
+# Every landing runs this through .ci/run; it ends with a line 'N passed, N failed'.
+ci:
+	scripts/ci.sh
 
 ci-flow: build/cal_lane/scan_stitch.def
 
@@ -92,8 +128,8 @@ ci-equivalence: ci-flow
 	$(call equivalence,cal_lane,build/cal_lane/scan_stitch.v,$(LANE_RTL),build/cal_lane/synth/hints,build/cal_lane/eqcheck)
 
 ci-early: ci-flow build/cal_top/synth/cal_top.v
-	signoff run signoff/cal_lane.toml --early build/cal_lane/scan_stitch.def
-	signoff run signoff/cal_top.toml --early build/cal_top/synth/cal_top.v
+	signoff run signoff/cal_lane.toml --early build/cal_lane/scan_stitch.def --out build/signoff-early-lane
+	signoff run signoff/cal_top.toml --early build/cal_top/synth/cal_top.v --out build/signoff-early-top
 
 # The second run must fail: its settings put the ring input on the east edge, against the requirements.
 ci-floorplan: ci-flow
@@ -102,3 +138,87 @@ ci-floorplan: ci-flow
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/scan_stitch.def CHECK_SETTINGS=tests/cases/floorplan_ring_east.tcl \
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl > build/cal_lane/reports/check_floorplan_bad.log 2>&1
 	grep -q "ring_in_data.* must be on the west edge" build/cal_lane/reports/check_floorplan_bad.log
+
+# OWN CHECKS
+# What sign-off does not measure: layout targets, scan chains, known control outputs after reset, and flat timing
+# of the top with its four routed lanes, which also gives the trunk plan. Results go to build/checks.
+CHECKS = build/checks
+CELL_MODELS = $(CHECKS)/cells.v
+RAM_MODELS = sim/models/fakeram7_128x64.sv $(PLATFORM)/verilog/fakeram_256x64.v
+LAYOUTS = build/cal_lane/final.def build/cal_top/final.def
+# The final stage writes each netlist beside its DEF.
+NETLISTS = build/cal_lane/final.v build/cal_top/final.v
+.PHONY: checks checks-negative check-layout check-scan check-reset check-flat signoff
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/cell_models.py --lib $(LIBERTY_SS) --out $@ > $(CHECKS)/cells.log 2>&1
+
+check-layout: $(LAYOUTS)
+	@mkdir -p $(CHECKS)
+	for level in cal_lane cal_top; do \
+		CHECK_LEVEL=$$level CHECK_DEF=build/$$level/final.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
+			> $(CHECKS)/layout_$$level.log 2>&1 || { grep "FAILED" $(CHECKS)/layout_$$level.log; exit 1; }; \
+		grep -E "^(slvt|utilization|die|channels|pin edges|layout)" $(CHECKS)/layout_$$level.log; \
+	done
+
+check-scan: $(LAYOUTS) $(CELL_MODELS)
+	for level in cal_lane cal_top; do \
+		$(PYTHON_EXE) scripts/scan_bench.py --level $$level --models $(CELL_MODELS) $(RAM_MODELS) --out $(CHECKS) || exit 1; \
+		$(call simulate,$(CHECKS)/scan_shift_$$level.f,scan_shift_tb,$(CHECKS)/scan_shift_$$level.log); \
+		grep "SCAN SHIFT PASS" $(CHECKS)/scan_shift_$$level.log || exit 1; \
+	done
+
+check-reset: $(LAYOUTS) $(CELL_MODELS)
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(NETLISTS) scripts/reset_known_tb.sv > $(CHECKS)/reset_known.f
+	$(call simulate,$(CHECKS)/reset_known.f,reset_known_tb,$(CHECKS)/reset_known.log)
+	grep "RESET KNOWN PASS" $(CHECKS)/reset_known.log
+
+check-flat: $(LAYOUTS)
+	@mkdir -p $(CHECKS)
+	status=0; for mode in func shift; do for corner in SS FF; do \
+		$(call flat_timing,$$mode,$$corner,$(CHECKS)) || status=1; \
+	done; done; \
+	$(PYTHON_EXE) scripts/trunk_table.py $(CHECKS) > $(CHECKS)/trunk_plan.rst; exit $$status
+
+checks: check-layout check-scan check-reset check-flat
+
+# Each check on an input that it must refuse: a lane with no cells placed, a scan chain cut at its first flop, the
+# top run from X without its resets, and timing read at a corner that has no libraries.
+checks-negative: $(LAYOUTS) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/negative
+	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
+		> $(CHECKS)/negative/layout.log 2>&1
+	grep "LAYOUT CHECK FAILED" $(CHECKS)/negative/layout.log
+	$(PYTHON_EXE) scripts/scan_bench.py --level cal_lane --models $(CELL_MODELS) $(RAM_MODELS) --out $(CHECKS)/negative --break-chain 3
+	! $(call simulate,$(CHECKS)/negative/scan_shift_cal_lane.f,scan_shift_tb,$(CHECKS)/negative/scan_shift.log)
+	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift.log
+	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(NETLISTS) scripts/reset_known_tb.sv > $(CHECKS)/negative/reset_known.f
+	! $(call simulate,$(CHECKS)/negative/reset_known.f +skip_reset,reset_known_tb,$(CHECKS)/negative/reset_known.log)
+	grep "RESET KNOWN FAIL" $(CHECKS)/negative/reset_known.log
+	! $(call flat_timing,func,XX,$(CHECKS)/negative)
+
+# PICTURES
+# Drawn offscreen from the final DEF and cut to 64 colours, to stay small.
+.PHONY: pictures
+pictures: doc/layout_lane.png doc/layout_top.png
+doc/layout_lane.png: build/cal_lane/final.def scripts/layout_picture.tcl
+	@mkdir -p $(CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_lane PICTURE_WIDTH=400 PICTURE_OUT=$(CHECKS)/layout_lane.png \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_lane.log 2>&1
+	magick $(CHECKS)/layout_lane.png -colors 64 PNG8:$@
+doc/layout_top.png: build/cal_top/final.def scripts/layout_picture.tcl
+	@mkdir -p $(CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_top PICTURE_WIDTH=800 PICTURE_OUT=$(CHECKS)/layout_top.png \
+		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_top.log 2>&1
+	magick $(CHECKS)/layout_top.png -colors 64 PNG8:$@
+
+# SIGN-OFF
+# Every level from its sources to GDS, sign-off of the lane and then of the top (one at a time: a whole run of the
+# top takes most of the machine's memory), then the project's own checks. Every part runs, and any failure fails.
+signoff: lane-gds top-gds
+	status=0; \
+	signoff run signoff/cal_lane.toml -j 8 || status=1; \
+	signoff run signoff/cal_top.toml -j 4 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -65,7 +65,17 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=loop",
+   "+test=resets +op=write",
+   "+test=resets +op=snapshot +ring_ns=10.1",
+   "+test=ring",
+   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2",
+   "+test=pause",
+   "+test=capture",
+   "+test=trim +ring_spread_ns=0.1 +seed=3",
+   "+test=jitter",
+   "+test=converge"
   ]
  },
  "spec": "doc/plan.rst",

@@ -39,7 +39,10 @@ The lane is hardened once. Its LEF and one Liberty view per corner serve all fou
 four lanes must see the same clock arrival at their clock pins (see Clock plan).
 
 ``DIFF_TAPS`` (odd, 7 to 15) sets the differentiator length and is the only size parameter. It is
-set once in ``cal_lane`` and never overridden at the instance.
+set once in ``cal_lane`` and never overridden at the instance. Eleven taps were planned. The lane
+synthesizes to 30,199 cells at 7 taps, 30,604 at 11 and 31,636 at 15, so every length is above the
+estimate of 26,000, and 7 comes nearest. Seven taps meet the eleven-tap model figures (*Lane
+datapath*, section Synthesis), so ``DIFF_TAPS`` is 7.
 
 Data flow
 ---------

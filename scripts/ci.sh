@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ok    $name"
+    else
+        failed=$((failed + 1))
+        echo "FAIL  $name (build/ci/$name.log)"
+        tail -n 30 "build/ci/$name.log"
+    fi
+}
+
+# Function: lock, design and bench at both levels, and mutants on the lane and the top
+step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-lane
+step top_function signoff run signoff/cal_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-top
+
+# Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
+step lane_flow make ci-flow
+step lane_equivalence make ci-equivalence
+step early make ci-early
+step floorplan make ci-floorplan
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

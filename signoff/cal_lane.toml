@@ -27,3 +27,27 @@ input_ns = [0.0, 0.565]
 output_ns = [0.0, 0.565]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The lane is tested where it stands, in the top's bench, which holds the capture SRAMs.
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/models/fakeram7_128x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request", "u_ring.u_node.ack"]
+reason = "request and acknowledge of the ring handshake, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_local"]
+reason = "rst_smp enters clk_ring through its own two-stage synchroniser, so the ring answers BUSY while the clk_smp side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.request_*", "u_ring.u_regs.cfg_*", "u_ring.u_regs.snapshot_*"]
+reason = "held steady for the whole handshake and taken only after the synchronised request or acknowledge has risen"

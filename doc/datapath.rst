@@ -302,8 +302,9 @@ model runs below give the same figures with either total.
 stability). The datapath widths would take every shift from 0 to 15. ``u_k`` equals
 ``mu * (4 g_k - sum g) / 4`` in units of 2^-32 periods, exactly, because the
 accumulators carry 2 + 15 fraction bits. The four ``u_k`` sum to zero, so the
-four accumulators always sum to exactly four times the half-LSB bias (the
-estimates' exact sum is zero). An RTL assertion checks this on every clock.
+four accumulators always sum to exactly four times the half-LSB bias (2^18 in
+units of 2^-32 periods). RTL assertions check this on every clock. The 16-bit
+estimates are each rounded, so their sum is -1, 0, 1 or 2.
 
 An update is applied only when all of these hold:
 

@@ -247,8 +247,9 @@ into the copies. Snapshot registers return the last snapshot until the next one,
 after rst_smp. The host waits for the handshake to close before reading them.
 
 - Lanes: est_skew into SKEW0 to SKEW3, the full epoch count into EPOCH and the held epoch sums into
-  GRADIENT and SLOPE_POWER, all taken in one clock, so every value belongs to the same epoch and the four
-  estimates sum to zero.
+  GRADIENT and SLOPE_POWER, all taken in one clock, so every value belongs to the same epoch. The four
+  skew accumulators sum exactly to four times the half-LSB bias, and each estimate is rounded to 16 bits,
+  so the four SKEW values sum to -1, 0, 1 or 2.
 - Node 0: the sixteen jitter figures with their epoch tags, the capture busy flag, the log queue level,
   the log overflow flag and the log write pointer.
 

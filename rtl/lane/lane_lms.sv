@@ -17,6 +17,7 @@ module lane_lms (
   localparam int ACC_BITS = 33;
   localparam int ACC_FRAC = 17;
   localparam logic signed [ACC_BITS-1:0] HALF = 33'sd65536;
+  localparam logic signed [ACC_BITS+1:0] RESET_SUM = 35'sd262144;    // four times HALF
 
   logic signed [31:0]          raw [4];
   logic signed [51:0]          scaled [4];
@@ -30,7 +31,8 @@ module lane_lms (
   logic                        trial_fits;
   logic signed [ACC_BITS-1:0]  accumulator [4];
   logic signed [ACC_BITS+1:0]  accumulator_sum;
-  logic                        sum_checked;
+  logic signed [U_BITS+1:0]    update_sum;
+  logic signed [U_BITS+2:0]    sum_next;
 
   // NORMALIZATION SHIFT
   always_comb begin
@@ -117,21 +119,22 @@ module lane_lms (
   end
 
   // ZERO-SUM CHECK
+  // Each property compares values sampled on two edges that have both happened, so none can fire from the start
+  // state. The update is checked on its own because its register holds an arbitrary value until the first edge.
   assign accumulator_sum = (ACC_BITS + 2)'(accumulator[0]) + (ACC_BITS + 2)'(accumulator[1])
                          + (ACC_BITS + 2)'(accumulator[2]) + (ACC_BITS + 2)'(accumulator[3]);
+  assign update_sum = (U_BITS + 2)'(update[0]) + (U_BITS + 2)'(update[1])
+                    + (U_BITS + 2)'(update[2]) + (U_BITS + 2)'(update[3]);
+  assign sum_next = (update_permit && trial_fits) ? ((U_BITS + 3)'(accumulator_sum) + (U_BITS + 3)'(update_sum))
+                                                  : (U_BITS + 3)'(accumulator_sum);
 
-  // The check starts with the first reset, before which the accumulators hold no defined value.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sum_checked <= 1'b1;
-    end
-  end
+  assert property (@(posedge clk) rst |=> (accumulator_sum == RESET_SUM))
+    else $error("skew accumulators do not hold the reset sum after a reset");
 
-  always_ff @(posedge clk) begin
-    if (!rst && sum_checked) begin
-      assert (accumulator_sum == 35'sd262144)
-        else $error("skew accumulators do not sum to zero");
-    end
-  end
+  assert property (@(posedge clk) !rst |=> (accumulator_sum == $past(sum_next)))
+    else $error("skew accumulators did not take exactly the update");
+
+  assert property (@(posedge clk) !rst |=> (!update_permit || (update_sum == '0)))
+    else $error("skew updates do not sum to zero");
 
 endmodule

@@ -62,6 +62,10 @@ module jitter_divider #(
   logic                      step_quotient;
   logic [47:0]               step_result;
 
+  // RESULT STAGE
+  logic        result_write;
+  logic [15:0] result_figure;
+
   // PENDING AND SETTLING
   // A lane is read only after its fig_sel and fig_epoch have been steady for SETTLE clocks while its clock runs,
   // which covers the lane's registered figure mux and the two clocks its gate takes to open.
@@ -205,13 +209,20 @@ module jitter_divider #(
   end
 
   // RESULTS
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      jit_fig <= '0;
-      jit_epoch <= '0;
-    end else if (divide_busy && (steps_left == 5'd1)) begin
-      jit_fig[16*divide_index +: 16] <= saturated ? 16'hFFFF : {quotient[14:0], step_quotient};
-      jit_epoch[8*divide_index +: 8] <= divide_epoch;
+  // Every figure is written through a slice at a constant offset. A write at the variable offset 16*divide_index
+  // turns into a negative part-select in the flattened netlist, which the simulator reads from bit 0.
+  assign result_write = divide_busy && (steps_left == 5'd1);
+  assign result_figure = saturated ? 16'hFFFF : {quotient[14:0], step_quotient};
+
+  for (genvar figure = 0; figure < 16; figure++) begin : result
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        jit_fig[16*figure +: 16] <= '0;
+        jit_epoch[8*figure +: 8] <= '0;
+      end else if (result_write && (divide_index == 4'(figure))) begin
+        jit_fig[16*figure +: 16] <= result_figure;
+        jit_epoch[8*figure +: 8] <= divide_epoch;
+      end
     end
   end
 

@@ -43,7 +43,7 @@ First review of the plan
      - high
      - rst_smp is synchronised into clk_ring; the ring answers BUSY while it is active and while the
        copies are reloaded after a reset of either domain; commands execute exactly once; minimum
-       reset lengths derived in *Interface*, section Resets.
+       reset lengths derived in *Ports and registers*, section Resets.
      - ``test=resets`` and ``test=resets +op=snapshot`` (each reset alone and both together at the
        minimum length, at each clk_ring cycle of a write and of a snapshot handshake, then a read and
        a write in the first ring pass)
@@ -182,7 +182,7 @@ Review of the implementation's changes to the plan
      - After rst_ring alone, node 0 stays BUSY past the stated bound while a readback waits for a
        running capture.
      - low
-     - The bound is stated with that exception in *Interface*, section Resets.
+     - The bound is stated with that exception in *Ports and registers*, section Resets.
      - ``test=resets``
    * - C5
      - The neighbour-average loop error of the plan lets the chirp's curvature bias the estimates

@@ -9,7 +9,7 @@ to 3. Reads are answered at once from clk_ring copies. Writes reach the clk_smp 
 request and acknowledge handshake per node, and the copies are refreshed when the acknowledge returns.
 
 The datapath itself (loop, corrected samples, epochs and the jitter figure's formula) is specified in
-doc/datapath.rst.
+*Lane datapath*.
 
 An edge count "edge n after X" counts rising edges of the named clock, starting at 1 with the first edge
 after X changed. A pin that changes within a setup window of an edge can add one edge to every count that
@@ -67,8 +67,8 @@ in_data         in   48     clk_smp   from the top's staging register
 in_valid        in   1      clk_smp   from the top's staging register
 out_data        out  48     clk_smp   from the output register                   not defined while out_valid is 0
 out_valid       out  1      clk_smp   from the output register                   0
-cap_err         out  64     clk_smp   error of sub-ADC k in [16k+15:16k]         see doc/datapath.rst
-cap_slope       out  64     clk_smp   slope of sub-ADC k in [16k+15:16k]         see doc/datapath.rst
+cap_err         out  64     clk_smp   error of sub-ADC k in [16k+15:16k]         see Lane datapath  
+cap_slope       out  64     clk_smp   slope of sub-ADC k in [16k+15:16k]         see Lane datapath  
 est_skew        out  64     clk_smp   estimates held at the last epoch end       0
 fig_sel         in   2      clk_smp   sub-ADC whose powers are shown
 fig_err_pow     out  48     clk_smp   one lane clock after fig_sel               0
@@ -214,9 +214,9 @@ address      name                access  reset   kind      fields and effect
 
 CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. The legal mu shifts are 8 to 15, and
 the legal epoch lengths log2 are 8 to 16. A write with either field outside its range is answered ERROR,
-and CONFIG keeps its value. A smaller mu shift would let the skew loop oscillate (doc/datapath.rst, section
+and CONFIG keeps its value. A smaller mu shift would let the skew loop oscillate (*Lane datapath*, section
 Loop stability). The meaning of the fields, and the epoch end at which a new epoch length is applied, are
-given in doc/datapath.rst.
+given in *Lane datapath*.
 
 NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
 the reload's included, is open. An idle node with valid copies reads 0x0.
@@ -307,7 +307,7 @@ Jitter figures
 
 JITTERi holds the figure of sub-ADC i = 4 * lane + k as computed by the top's divider after that lane's
 epoch end, and the low 8 bits of the lane's epoch count at which its powers were taken. The figure's
-formula and scale are given in doc/datapath.rst, section Jitter figure.
+formula and scale are given in *Lane datapath*, section Jitter error and figure.
 
 Pause and wake
 ~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ jitter divider, the trim registers for the analog delay lines and the capture me
 
 This document is the specification. The lane datapath, its arithmetic and its reference model
 figures are in the companion note *Lane datapath*, and every port, ring register and reset rule is
-in *Interface*. The implementation is ASAP7, signed off at SS (0.63 V, 100 C) for setup and at SS
+in *Ports and registers*. The implementation is ASAP7, signed off at SS (0.63 V, 100 C) for setup and at SS
 and FF for hold, with 5% OCV.
 
 Levels
@@ -140,7 +140,7 @@ edge and the paths both ways are single-cycle and timed. The divide-by-8 counter
 rst_smp, so the trim registers take their reset codes within the reset, and it is realigned once as
 rst_smp falls. The realignment only lengthens a gap, so the delay lines never see two clk_trim edges
 less than eight clk_smp periods apart, and from the realignment on the edges fall on stated cycles
-(*Interface*, section Trim). This replaces the plan's open gate during reset, which ran clk_trim at
+(*Ports and registers*, section Trim). This replaces the first plan's open gate during reset, which ran clk_trim at
 the full rate into the delay lines for the whole reset.
 
 Modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 by case
@@ -159,7 +159,7 @@ ASAP7 has no scan flop with an asynchronous reset. Each lane gets a registered c
 of one domain alone leaves the other running. The ring then answers BUSY for the clk_smp registers
 until the reset has ended and the ring copies have been reloaded, every handshake returns to idle,
 and no port accepts a transfer while the logic behind it is in reset. Each reset's minimum length,
-its effect on every register and the values at every output are given in *Interface*, section
+its effect on every register and the values at every output are given in *Ports and registers*, section
 Resets.
 
 Floorplan

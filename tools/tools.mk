@@ -13,13 +13,22 @@ endef
 # PLACE AND ROUTE
 PNR_THREADS ?= 4
 
-# $(call run_stage,LEVEL,STAGE). A stage fails on an SDC command whose objects are not found or that does nothing.
+# The tree builder may copy a synthesized clock gate for each group of its flops, so that gates whose flops lie
+# far apart are balanced with the rest of their tree.
+PNR_TREE_OPTIONS = -clone_clock_gates
+
+# Layers and matched lengths for the four lane branches of the top's trunk.
+PNR_TRUNK_HOOK = tools/hooks/trunk_routing.tcl
+
+# $(call run_stage,LEVEL,STAGE[,VARIABLES,LOG]). A stage fails on an SDC command whose objects are not found or that
+# does nothing. VARIABLES are more environment settings for the stage, and LOG names its log where one script runs
+# several times.
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
-	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
-	laypnr -threads $(PNR_THREADS) -exit flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
-	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/logs/$(2).log
+	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK) $(3) \
+	laypnr -threads $(PNR_THREADS) -exit flow/$(2).tcl > build/$(1)/logs/$(or $(4),$(2)).log 2>&1 || { tail -20 build/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
+	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/logs/$(or $(4),$(2)).log
 endef
 
 # EQUIVALENCE
@@ -56,3 +65,16 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# SIMULATION
+# $(call simulate,FILELIST [PLUSARGS],TOP,LOG): four-state and zero-delay, from X. It exits 1 on $$error.
+define simulate
+poppy sim -f $(1) --top $(2) -nospecify > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# FLAT TIMING
+# $(call flat_timing,MODE,CORNER,OUT): the top with its four routed lanes, one corner a session.
+define flat_timing
+CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) laypnr -threads $(PNR_THREADS) -exit scripts/flat_timing.tcl \
+	> $(3)/flat_$(1)_$(2).log 2>&1 || { grep -E "FLAT CHECK|Error" $(3)/flat_$(1)_$(2).log; false; }
+endef

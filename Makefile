@@ -67,7 +67,7 @@ build/%/stamps/scan_stitch: build/%/place.def FORCE
 build/%/stamps/detail_place: build/%/scan_stitch.def FORCE
 	$(call stamp,$< flow/detail_place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/cts: build/%/detail_place.def FORCE
-	$(call stamp,$< flow/cts.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+	$(call stamp,$< flow/cts.tcl flow/trunk.tcl tools/hooks/trunk_routing.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/global_route: build/%/cts.def FORCE
 	$(call stamp,$< flow/global_route.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/detail_route: build/%/global_route.def FORCE
@@ -177,14 +177,14 @@ check-reset: $(LAYOUTS) $(CELL_MODELS)
 check-flat: $(LAYOUTS)
 	@mkdir -p $(CHECKS)
 	status=0; for mode in func shift; do for corner in SS FF; do \
-		$(call flat_timing,$$mode,$$corner,$(CHECKS)) || status=1; \
+		$(call flat_timing,$${mode},$${corner},$(CHECKS)) || status=1; \
 	done; done; \
 	$(PYTHON_EXE) scripts/trunk_table.py $(CHECKS) > $(CHECKS)/trunk_plan.rst; exit $$status
 
 checks: check-layout check-scan check-reset check-flat
 
-# Each check on an input that it must refuse: a lane with no cells placed, a scan chain cut at its first flop, the
-# top run from X without its resets, and timing read at a corner that has no libraries.
+# Each check on an input that it must refuse: the lane before its clock tree and repair, a scan chain cut at its
+# first flop, the top run from X without its resets, and timing read at a corner that has no libraries.
 checks-negative: $(LAYOUTS) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/negative
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \

@@ -19,10 +19,10 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # clk_smp: samples, corrected samples, capture and figures
-# Scan chains 0 to 14 shift on clk_smp and chain 15 on clk_ring.
+# Scan chains 0 to 13 shift on clk_smp and chains 14 and 15 on clk_ring.
 set smp_inputs [get_ports {in_data[*] in_valid fig_sel[*] rst_smp}]
 set smp_outputs [get_ports {out_data[*] out_valid cap_err[*] cap_slope[*] est_skew[*] fig_err_pow[*] fig_slope_pow[*] fig_epoch[*]}]
-for {set chain 0} {$chain < 15} {incr chain} {
+for {set chain 0} {$chain < 14} {incr chain} {
     lappend smp_inputs [get_ports "scan_in\[$chain\]"]
     lappend smp_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -33,8 +33,8 @@ set_output_delay {*}$smp_clock -max 565 $smp_outputs
 set_output_delay {*}$smp_clock -min 0 $smp_outputs
 
 # clk_ring: ring hop and busy flag
-set ring_inputs [get_ports {ring_in_data[*] ring_in_valid rst_ring scan_in[15]}]
-set ring_outputs [get_ports {ring_out_data[*] ring_out_valid ring_busy scan_out[15]}]
+set ring_inputs [get_ports {ring_in_data[*] ring_in_valid rst_ring scan_in[14] scan_in[15]}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_valid ring_busy scan_out[14] scan_out[15]}]
 set ring_clock [at_mean_arrival clk_ring]
 set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs

@@ -15,5 +15,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Scan shift is off in functional mode, so the scan flops take D and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
+# The scan data ports reach only scan inputs, which scan_en holds off in this mode. The lanes' timing views keep
+# their scan input and output arcs for shift, so these paths get ten clk_smp cycles here in place of one, and
+# keep their hold checks.
+set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
 
 source [file join [file dirname [info script]] cal_top_io.sdc]

@@ -36,14 +36,14 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_data[*] ring_in_valid}
 set_output_delay {*}$ring_clock -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# scan: chains 16c+15 of lane c and chains 70 and 71 shift on clk_ring, all others on clk_smp, the trim registers
+# scan: chains 16c+14 and 16c+15 of lane c and chains 70 and 71 shift on clk_ring, all others on clk_smp, the trim registers
 # included behind their gate
 set smp_scan_in {}
 set smp_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
 for {set chain 0} {$chain < 72} {incr chain} {
-    if {($chain < 64 && $chain % 16 == 15) || $chain >= 70} {
+    if {($chain < 64 && $chain % 16 >= 14) || $chain >= 70} {
         lappend ring_scan_in [get_ports "scan_in\[$chain\]"]
         lappend ring_scan_out [get_ports "scan_out\[$chain\]"]
     } else {

@@ -1,10 +1,11 @@
 # FLOORPLAN
-# Cells grow about 10% with the scan swap and about 15% with the clock tree and repair, and the routed lane is to
-# sit at 62%, so the core is the synthesized area times 1.10 x 1.15 / 0.62, about 2.04 times. At the planned
-# 26,000 cells (3,250 um2) that is 6,630 um2, or 69.9 x 94.8 um. The plan's height over width (1.356) is kept.
+# Cells grow about 10% with the scan swap and about 8% with the clock tree and repair, and the routed lane is to
+# sit at 62%, so the core is the synthesized area times 1.10 x 1.08 / 0.62, about 1.92 times. The first routed
+# lane, sized for 15% of tree and repair, grew by 6 to 9% and sat at 57%. The plan's height over width (1.356)
+# is kept.
 set target_utilization 0.62
 set scan_growth 1.10
-set tree_growth 1.15
+set tree_growth 1.08
 set core_aspect 1.356
 set core_margin 0.54
 set top_routing_layer M5
@@ -27,6 +28,21 @@ set strap_pitch 5.4
 set placement_density 0.62
 
 # SCAN
-# Chains 0 to 14 take the clk_smp flops and chain 15 the clk_ring flops.
-set scan_chains {clk_smp {0 14} clk_ring {15 15}}
+# Chains 0 to 13 take the clk_smp flops and chains 14 and 15 the clk_ring flops, about 4,700 and 550.
+set scan_chains {clk_smp {0 13} clk_ring {14 15}}
 set scan_max_length 500
+
+# CLOCK TREE
+# The lane's skew target is 45 ps, under its 80 ps limit, and its insertion from the clk_smp pin to the latest
+# flop is at most 325 ps at SS.
+set clock_max_skew 45
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set gated_net_span 60.0
+set hold_margin 10
+set shift_hold_margin 4
+
+# ROUTING
+# Clock nets stay on M4 and M5, as the tree was estimated.
+set clock_routing_layers M4-M5
+set routing_adjustments {M2-M5 0.25}

@@ -28,3 +28,27 @@ set placement_density 0.60
 # clk_ring flops. About 2,800 and 770 flops keep every chain under 500.
 set scan_chains {clk_smp {64 69} clk_ring {70 71}}
 set scan_max_length 500
+
+# CLOCK TREE
+# The gates sit 12 um above the core's bottom edge, under the log SRAM. Trunk branches use BUFx12f, and each
+# region tree starts behind a chain of BUFx4 delay cells sized to land it in the lanes' arrival window.
+set trunk_gate_height 12.0
+set trunk_pair_offset 1.5
+set trunk_centre_gap 3.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set ram_clock_buffer BUFx6f_ASAP7_75t_L
+array set region_delay {top 3 capture 3 trim 6}
+set clock_max_skew 40
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set gated_net_span 60.0
+set hold_margin 10
+set shift_hold_margin 4
+
+# ROUTING
+# M6 is the one horizontal layer over the SRAMs and the lanes, and the lane outputs to the divider and the
+# capture columns cross the band on it. The M6 straps already take a third of its tracks, so the global router
+# keeps back less of it than of the layers below.
+set clock_routing_layers M4-M7
+set routing_adjustments {M2-M5 0.25 M6-M7 0.10}

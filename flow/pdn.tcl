@@ -28,7 +28,31 @@ if {$level eq "cal_lane"} {
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.5
-    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.5
+    # The lanes' signal pins sit on M5 at their south and north edges, and the router climbs from them through
+    # M6. A strap pair on M6 across such an edge left shorts to the pins, so the offset puts both edges as far
+    # from the pairs as the pitch allows.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core_y [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / $dbu}]
+    set lane_box [[[ord::get_db_block] findInst u_lane0] getBBox]
+    set lane_edges [list [expr {double([$lane_box yMin]) / $dbu - $core_y}] [expr {double([$lane_box yMax]) / $dbu - $core_y}]]
+    set pair_height [expr {2 * 0.288 + 0.096}]
+    set m6_offset 0.0
+    set best_clearance -1.0
+    for {set step 0} {$step < 100} {incr step} {
+        set offset [expr {$step * $strap_pitch / 100.0}]
+        set clearance $strap_pitch
+        foreach edge $lane_edges {
+            set phase [expr {fmod($edge - $offset + 100 * $strap_pitch, $strap_pitch)}]
+            set gap [expr {$phase < $pair_height ? 0.0 : min($phase - $pair_height, $strap_pitch - $phase)}]
+            set clearance [expr {min($clearance, $gap)}]
+        }
+        if {$clearance > $best_clearance} {
+            set best_clearance $clearance
+            set m6_offset $offset
+        }
+    }
+    puts [format "M6 straps at offset %.3f um, %.2f um clear of the lane edges" $m6_offset $best_clearance]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $strap_pitch}] -offset 2.0
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
@@ -57,8 +81,3 @@ pdngen
 
 write_db $build/pdn.odb
 write_def $build/pdn.def
-
-# The top floorplan takes the lane's size, pins and supply pins from this abstract.
-if {$level eq "cal_lane"} {
-    write_abstract_lef -bloat_occupied_layers $build/$level.lef
-}

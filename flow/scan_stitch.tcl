@@ -46,6 +46,7 @@ proc unit_location {unit} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# A net never takes the name of an instance, which a Verilog netlist cannot hold.
 proc new_net {block name} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -74,6 +75,28 @@ proc drop_tie_load {iterm} {
         }
         odb::dbNet_destroy $net
     }
+}
+
+# Moves a scan output port off the tie net that the RTL gave it, removes the tie cell once no port is left on it,
+# and connects the port to net.
+proc move_port {port net} {
+    set old_net [$port getNet]
+    if {$old_net ne "NULL"} {
+        $port disconnect
+        set drivers_only [expr {![llength [$old_net getBTerms]]}]
+        foreach iterm [$old_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set drivers_only 0
+            }
+        }
+        if {$drivers_only} {
+            foreach iterm [$old_net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $port connect $net
 }
 
 # CLOCK GATE TEST ENABLES
@@ -204,30 +227,29 @@ foreach {clock span} $scan_chains {
         $out_buffer setLocation {*}[$previous_flop getLocation]
         $out_buffer setPlacementStatus PLACED
         [$out_buffer findITerm A] connect $net
-        set net [new_net $block scan_out_buffer_$chain]
+        set net [new_net $block scan_out_buffer_${chain}_out]
         [$out_buffer findITerm Y] connect $net
-        set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
-        set old_net [$scan_out_port getNet]
-        if {$old_net ne "NULL"} {
-            $scan_out_port disconnect
-            set drivers_only [expr {![llength [$old_net getBTerms]]}]
-            foreach iterm [$old_net getITerms] {
-                if {![$iterm isOutputSignal]} {
-                    set drivers_only 0
-                }
-            }
-            if {$drivers_only} {
-                foreach iterm [$old_net getITerms] {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-                odb::dbNet_destroy $old_net
-            }
-        }
-        $scan_out_port connect $net
+        move_port [$block findBTerm "scan_out\[$chain\]"] $net
         puts $chain_report "$chain $clock $length $lockups [$first_flop getName] [$previous_flop getName]"
     }
 }
 close $chain_report
+
+# LANE CHAINS
+# Chain 16c+k of the top is chain k of lane c. The RTL ties every top scan output low, so each of these ports is
+# moved onto the lane's own scan output.
+foreach inst [$block getInsts] {
+    if {![regexp {^u_lane(\d)$} [$inst getName] -> lane]} continue
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set lane_pin [$inst findITerm "scan_out\[$chain\]"]
+        set net [$lane_pin getNet]
+        if {$net eq "NULL"} {
+            set net [new_net $block "[$inst getName]_scan_out_${chain}_out"]
+            $lane_pin connect $net
+        }
+        move_port [$block findBTerm "scan_out\[[expr {16 * $lane + $chain}]\]"] $net
+    }
+}
 
 # SCAN ENABLE TREE
 # Each 10 um tile gets a BUFx4 for its scan enable pins, each column of tiles a BUFx12f, and a root BUFx12f by the
@@ -243,7 +265,7 @@ foreach iterm [$scan_en getITerms] {
     dict lappend tiles $column $row $iterm
 }
 set root [odb::dbInst_create $block $trunk_master scan_en_root]
-set root_net [new_net $block scan_en_root]
+set root_net [new_net $block scan_en_root_out]
 set port_box [lindex [[$block findBTerm scan_en] getBPins] 0]
 set port_box [$port_box getBBox]
 $root setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$trunk_master getWidth])}] \
@@ -253,7 +275,7 @@ $root setPlacementStatus PLACED
 [$root findITerm Y] connect $root_net
 dict for {column rows} $tiles {
     set column_name scan_en_column_$column
-    set column_net [new_net $block $column_name]
+    set column_net [new_net $block ${column_name}_out]
     set column_buffer [odb::dbInst_create $block $trunk_master $column_name]
     set x [expr {[$core xMin] + $column * $tile + $tile / 2}]
     $column_buffer setLocation $x [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -266,7 +288,7 @@ dict for {column rows} $tiles {
     }
     dict for {row iterms} $by_row {
         set leaf_name scan_en_tile_${column}_$row
-        set leaf_net [new_net $block $leaf_name]
+        set leaf_net [new_net $block ${leaf_name}_out]
         set leaf [odb::dbInst_create $block $leaf_master $leaf_name]
         $leaf setLocation $x [expr {[$core yMin] + $row * $tile + $tile / 2}]
         $leaf setPlacementStatus PLACED

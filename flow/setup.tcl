@@ -12,15 +12,26 @@ foreach macro_lef $::env(FLOW_MACRO_LEFS) {
     read_lef $macro_lef
 }
 
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach vt {LVT RVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Stages up to detailed placement time the slow corner alone. Later stages set corners before they source this
+# file, so that hold is repaired at the fast corner in the same session.
+if {![info exists corners]} {
+    set corners SS
 }
-foreach macro_lib $::env(FLOW_MACRO_LIBS) {
-    read_liberty $macro_lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach vt {LVT RVT SLVT} {
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro_lib $::env(FLOW_MACRO_LIBS) {
+        read_liberty {*}$corner_option [string map [list @CORNER@ $corner] $macro_lib]
+    }
 }
 
 # The x1p and xp cells are barred by the platform, and the Q-output and asynchronous flops have no scan twin.

@@ -39,3 +39,39 @@ input_ns = [0.0, 0.33]
 output_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# Supply bumps, 16 um square, on a 48 um pitch for each rail: VDD over the M9 straps at x = 7.68 + 48j and
+# y = 13 + 48i, VSS over those at x = 21.08 + 48j and y = 37 + 48i. Each bump feeds its strap at three points
+# 6 um apart under it.
+[power]
+sources.VDD = [
+    ["M9", 7.68, 7.0], ["M9", 7.68, 13.0], ["M9", 7.68, 19.0], ["M9", 7.68, 55.0], ["M9", 7.68, 61.0], ["M9", 7.68, 67.0],
+    ["M9", 7.68, 103.0], ["M9", 7.68, 109.0], ["M9", 7.68, 115.0], ["M9", 7.68, 151.0], ["M9", 7.68, 157.0], ["M9", 7.68, 163.0],
+    ["M9", 55.68, 7.0], ["M9", 55.68, 13.0], ["M9", 55.68, 19.0], ["M9", 55.68, 55.0], ["M9", 55.68, 61.0], ["M9", 55.68, 67.0],
+    ["M9", 55.68, 103.0], ["M9", 55.68, 109.0], ["M9", 55.68, 115.0], ["M9", 55.68, 151.0], ["M9", 55.68, 157.0], ["M9", 55.68, 163.0],
+    ["M9", 103.68, 7.0], ["M9", 103.68, 13.0], ["M9", 103.68, 19.0], ["M9", 103.68, 55.0], ["M9", 103.68, 61.0], ["M9", 103.68, 67.0],
+    ["M9", 103.68, 103.0], ["M9", 103.68, 109.0], ["M9", 103.68, 115.0], ["M9", 103.68, 151.0], ["M9", 103.68, 157.0], ["M9", 103.68, 163.0],
+    ["M9", 151.68, 7.0], ["M9", 151.68, 13.0], ["M9", 151.68, 19.0], ["M9", 151.68, 55.0], ["M9", 151.68, 61.0], ["M9", 151.68, 67.0],
+    ["M9", 151.68, 103.0], ["M9", 151.68, 109.0], ["M9", 151.68, 115.0], ["M9", 151.68, 151.0], ["M9", 151.68, 157.0], ["M9", 151.68, 163.0],
+    ["M9", 199.68, 7.0], ["M9", 199.68, 13.0], ["M9", 199.68, 19.0], ["M9", 199.68, 55.0], ["M9", 199.68, 61.0], ["M9", 199.68, 67.0],
+    ["M9", 199.68, 103.0], ["M9", 199.68, 109.0], ["M9", 199.68, 115.0], ["M9", 199.68, 151.0], ["M9", 199.68, 157.0], ["M9", 199.68, 163.0],
+    ["M9", 247.68, 7.0], ["M9", 247.68, 13.0], ["M9", 247.68, 19.0], ["M9", 247.68, 55.0], ["M9", 247.68, 61.0], ["M9", 247.68, 67.0],
+    ["M9", 247.68, 103.0], ["M9", 247.68, 109.0], ["M9", 247.68, 115.0], ["M9", 247.68, 151.0], ["M9", 247.68, 157.0], ["M9", 247.68, 163.0],
+    ["M9", 295.68, 7.0], ["M9", 295.68, 13.0], ["M9", 295.68, 19.0], ["M9", 295.68, 55.0], ["M9", 295.68, 61.0], ["M9", 295.68, 67.0],
+    ["M9", 295.68, 103.0], ["M9", 295.68, 109.0], ["M9", 295.68, 115.0], ["M9", 295.68, 151.0], ["M9", 295.68, 157.0], ["M9", 295.68, 163.0],
+    ["M9", 343.68, 7.0], ["M9", 343.68, 13.0], ["M9", 343.68, 19.0], ["M9", 343.68, 55.0], ["M9", 343.68, 61.0], ["M9", 343.68, 67.0],
+    ["M9", 343.68, 103.0], ["M9", 343.68, 109.0], ["M9", 343.68, 115.0], ["M9", 343.68, 151.0], ["M9", 343.68, 157.0], ["M9", 343.68, 163.0],
+]
+sources.VSS = [
+    ["M9", 21.08, 31.0], ["M9", 21.08, 37.0], ["M9", 21.08, 43.0], ["M9", 21.08, 79.0], ["M9", 21.08, 85.0], ["M9", 21.08, 91.0],
+    ["M9", 21.08, 127.0], ["M9", 21.08, 133.0], ["M9", 21.08, 139.0], ["M9", 69.08, 31.0], ["M9", 69.08, 37.0], ["M9", 69.08, 43.0],
+    ["M9", 69.08, 79.0], ["M9", 69.08, 85.0], ["M9", 69.08, 91.0], ["M9", 69.08, 127.0], ["M9", 69.08, 133.0], ["M9", 69.08, 139.0],
+    ["M9", 117.08, 31.0], ["M9", 117.08, 37.0], ["M9", 117.08, 43.0], ["M9", 117.08, 79.0], ["M9", 117.08, 85.0], ["M9", 117.08, 91.0],
+    ["M9", 117.08, 127.0], ["M9", 117.08, 133.0], ["M9", 117.08, 139.0], ["M9", 165.08, 31.0], ["M9", 165.08, 37.0], ["M9", 165.08, 43.0],
+    ["M9", 165.08, 79.0], ["M9", 165.08, 85.0], ["M9", 165.08, 91.0], ["M9", 165.08, 127.0], ["M9", 165.08, 133.0], ["M9", 165.08, 139.0],
+    ["M9", 213.08, 31.0], ["M9", 213.08, 37.0], ["M9", 213.08, 43.0], ["M9", 213.08, 79.0], ["M9", 213.08, 85.0], ["M9", 213.08, 91.0],
+    ["M9", 213.08, 127.0], ["M9", 213.08, 133.0], ["M9", 213.08, 139.0], ["M9", 261.08, 31.0], ["M9", 261.08, 37.0], ["M9", 261.08, 43.0],
+    ["M9", 261.08, 79.0], ["M9", 261.08, 85.0], ["M9", 261.08, 91.0], ["M9", 261.08, 127.0], ["M9", 261.08, 133.0], ["M9", 261.08, 139.0],
+    ["M9", 309.08, 31.0], ["M9", 309.08, 37.0], ["M9", 309.08, 43.0], ["M9", 309.08, 79.0], ["M9", 309.08, 85.0], ["M9", 309.08, 91.0],
+    ["M9", 309.08, 127.0], ["M9", 309.08, 133.0], ["M9", 309.08, 139.0],
+]

@@ -1,0 +1,16 @@
+run,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,area um2
+lane-route-1,cal_lane,final,24.1,0.0,8.1,0,0,4196
+lane-signoff-timing-1,cal_lane,sign-off slack electrical clocks,29.3,0.0,7.7,0,,4196
+lane-route-2,cal_lane,final,22.7,0.0,8.1,0,0,4204
+top-cts-1,cal_top,cts,-136.0,-6950.1,5.5,,,44624
+top-cts-2,cal_top,cts,-98.7,-6149.9,5.9,,,44531
+lane-signoff-full-1,cal_lane,sign-off netlist,,,,,,5548
+lane-signoff-full-2,cal_lane,sign-off whole,26.6,0.0,7.5,0,0,5402
+top-cts-3,cal_top,cts,24.6,0.0,10.0,,,44460
+top-groute-1,cal_top,global route,10.3,0.0,10.0,432,,45287
+top-groute-2,cal_top,global route,5.0,0.0,9.6,0,,45244
+top-route-1,cal_top,detailed route,7.5,0.0,6.9,0,16,45244
+top-route-2,cal_top,final,22.3,0.0,1.0,0,0,45191
+top-signoff-timing-1,cal_top,sign-off slack electrical clocks,24.9,0.0,3.5,0,0,45191
+top-route-3,cal_top,final,-13.4,-53.4,9.2,0,0,45751
+top-route-4,cal_top,final,-98.6,-1589.0,8.4,0,0,45474

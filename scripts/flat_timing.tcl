@@ -1,0 +1,144 @@
+set mode $::env(CHECK_MODE)
+set corner $::env(CHECK_CORNER)
+set out_dir $::env(CHECK_OUT)
+file mkdir $out_dir
+
+# DESIGN
+# The lanes are read as their routed netlists, not as their timing views, so every lane flop is timed in place.
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach library {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${library}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+foreach vt {LVT RVT SLVT} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+
+read_verilog build/cal_lane/final.v
+read_verilog build/cal_top/final.v
+link_design -hier cal_top
+
+read_spef build/cal_top/parasitics/cal_top.spef
+for {set lane 0} {$lane < 4} {incr lane} {
+    read_spef -path u_lane$lane build/cal_lane/parasitics/cal_lane.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/cal_top_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# SETUP AND HOLD
+set report $out_dir/flat_${mode}_$corner.rpt
+report_worst_slack -max -digits 1 > $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# REGIONS
+# Late arrivals at the register clock pins (and the SRAM clock pins), with derates, grouped by the gate that
+# clocks them.
+proc region_of {name} {
+    if {[regexp {^u_lane(\d)/} $name -> lane]} {
+        return lane$lane
+    }
+    if {[string match u_cap.* $name]} {
+        return capture
+    }
+    if {[string match u_trim.trim_data* $name]} {
+        return trim
+    }
+    return top
+}
+set sinks [get_pins -of_objects [all_registers] -filter "is_register_clock"]
+foreach ram [get_cells -filter "ref_name =~ fakeram*"] {
+    lappend sinks [get_pins -of_objects $ram -filter "name == clk"]
+}
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || ![string is double $arrival]} continue
+    if {"clk_ring" in [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    lappend arrivals([region_of [get_full_name $pin]]) $arrival
+}
+
+# GATE ENABLES
+set gates {lane0 u_clk.u_lane_gate[0].u_icg lane1 u_clk.u_lane_gate[1].u_icg lane2 u_clk.u_lane_gate[2].u_icg
+    lane3 u_clk.u_lane_gate[3].u_icg capture u_clk.u_cap_gate.u_icg trim u_clk.u_trim_gate.u_icg}
+
+# TRUNK ARRIVALS
+for {set lane 0} {$lane < 4} {incr lane} {
+    set tap [get_nets -of_objects [get_pins trunk_lane${lane}_tap/Y]]
+    set loads [get_pins -of_objects $tap -filter "direction == input"]
+    set pin_arrival($lane) [get_property [get_pins u_lane$lane/clk_smp] arrival_max_rise]
+    foreach load $loads {
+        if {![get_property $load is_hierarchical]} {
+            set pin_arrival($lane) [get_property $load arrival_max_rise]
+        }
+    }
+}
+
+set table [open $out_dir/trunk_${mode}_$corner.tsv w]
+puts $table "region\tinsertion_min_ps\tinsertion_max_ps\tskew_ps\tenable_setup_ps\tenable_hold_ps"
+set failures {}
+set all {}
+foreach region {lane0 lane1 lane2 lane3 capture trim top} {
+    if {![info exists arrivals($region)]} {
+        lappend failures "no clock sinks found in region $region"
+        continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals($region)]
+    set high [tcl::mathfunc::max {*}$arrivals($region)]
+    if {$region ne "trim"} {
+        lappend all $low $high
+    }
+    set setup -
+    set hold -
+    if {[dict exists $gates $region]} {
+        set enable [get_pins "[dict get $gates $region]/ENA"]
+        set setup [format %.1f [get_property $enable slack_max]]
+        set hold [format %.1f [get_property $enable slack_min]]
+        if {$setup < 0 || $hold < 0} {
+            lappend failures "gate enable of $region: setup $setup ps, hold $hold ps"
+        }
+    }
+    puts $table [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%s" $region $low $high [expr {$high - $low}] $setup $hold]
+    if {$region eq "trim" && $high > 420} {
+        lappend failures [format "clk_trim insertion %.1f ps, over 420" $high]
+    } elseif {$region ne "trim" && $high > 595} {
+        lappend failures [format "clk_smp insertion in %s %.1f ps, over 595" $region $high]
+    }
+}
+set block_skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+set pin_values [lmap lane {0 1 2 3} {set pin_arrival($lane)}]
+set trunk_spread [expr {[tcl::mathfunc::max {*}$pin_values] - [tcl::mathfunc::min {*}$pin_values]}]
+puts $table [format "lane pins\t%.1f\t%.1f\t%.1f\t-\t-" [tcl::mathfunc::min {*}$pin_values] [tcl::mathfunc::max {*}$pin_values] $trunk_spread]
+puts $table [format "block\t-\t-\t%.1f\t-\t-" $block_skew]
+puts $table [format "slack\tsetup %.1f\thold %.1f\t-\t-\t-" $setup_wns $hold_wns]
+close $table
+
+if {$block_skew > 100} {
+    lappend failures [format "block-wide clk_smp skew %.1f ps, over 100" $block_skew]
+}
+if {$trunk_spread > 25} {
+    lappend failures [format "lane pin arrivals spread over %.1f ps, over 25" $trunk_spread]
+}
+if {$setup_wns < 0 || $hold_wns < 0} {
+    lappend failures [format "flat timing: setup %.1f ps, hold %.1f ps" $setup_wns $hold_wns]
+}
+foreach failure $failures {
+    puts "FLAT CHECK FAILED ($mode $corner): $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "flat timing passed ($mode $corner): setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, block skew [format %.1f $block_skew] ps, trunk spread [format %.1f $trunk_spread] ps"

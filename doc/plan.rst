@@ -279,3 +279,18 @@ the test vectors in ``tests/cases/``. The self-checking top-level testbench is w
 specification and checks the RTL, the synthesized netlist and the routed netlist. Its runs are
 listed in *Verification plan* below, and each finding of the design review names the run that covers
 it in *Design review*.
+
+Timing exceptions
+-----------------
+
+Every exception has its reason beside it in the constraints. Two kinds exist:
+
+- Crossings between clk_smp and clk_ring, and the two reset pins, are bounded with a maximum delay of one
+  receiving period without clock latency, and their hold checks are dropped, because a synchroniser or a
+  held handshake decides when the value is taken. Sign-off's crossing check holds each of them to its
+  listed scheme.
+- At the top in ``func``, paths from ``scan_in`` and to ``scan_out`` get ten clk_smp cycles, because the
+  lanes' timing views keep their scan arcs for ``shift``. These are multicycle paths inside one clock, and
+  the proof that they carry no function is the equivalence check of each level with ``scan_en`` held at 0
+  (sign-off's ``equiv`` and ``rtl`` checks, and the CI equivalence proof of the lane): no register's next
+  state depends on ``scan_in`` in that mode.

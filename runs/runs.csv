@@ -14,3 +14,5 @@ top-route-2,cal_top,final,22.3,0.0,1.0,0,0,45191
 top-signoff-timing-1,cal_top,sign-off slack electrical clocks,24.9,0.0,3.5,0,0,45191
 top-route-3,cal_top,final,-13.4,-53.4,9.2,0,0,45751
 top-route-4,cal_top,final,-98.6,-1589.0,8.4,0,0,45474
+lane-signoff-full-3,cal_lane,sign-off whole,21.6,0.0,8.4,0,0,5384
+top-signoff-full-1,cal_top,sign-off whole,-87.4,-1357.0,8.2,0,0,45474

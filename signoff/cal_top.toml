@@ -75,3 +75,29 @@ sources.VSS = [
     ["M9", 309.08, 31.0], ["M9", 309.08, 37.0], ["M9", 309.08, 43.0], ["M9", 309.08, 79.0], ["M9", 309.08, 85.0], ["M9", 309.08, 91.0],
     ["M9", 309.08, 127.0], ["M9", 309.08, 133.0], ["M9", 309.08, 139.0],
 ]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from a late to an early branch of its clock"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_ring_n"]
+reason = "asynchronous reset pins, each into its own synchroniser (three stages on clk_smp, two on clk_ring)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_top"]
+reason = "rst_smp enters clk_ring through node 0's two-stage synchroniser, so the ring answers BUSY while the clk_smp side is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.request", "u_ring.u_node.ack", "u_lane*.ring_busy"]
+reason = "request and acknowledge of node 0's handshake, and each lane's ring_busy into the root clk_smp, each a level held until the other side has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.request_*", "u_ring.u_regs.*", "u_trim.trim_shadow", "u_cap.rdbk_data"]
+reason = "held steady for the whole handshake and taken only after the synchronised request or acknowledge has risen"

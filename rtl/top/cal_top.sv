@@ -46,6 +46,7 @@ module cal_top (
   logic [3:0][47:0] fig_err_pow;
   logic [3:0][47:0] fig_slope_pow;
   logic [3:0][7:0]  fig_epoch;
+  logic [3:0][7:0]  fig_epoch_seen;  // lanes' epoch counts, registered on the root clock
   logic [3:0]       ring_busy;
   logic [4:0][47:0] ring_data;   // into lane c at index c, out of lane 3 at index 4
   logic [4:0]       ring_valid;
@@ -119,6 +120,14 @@ module cal_top (
   always_ff @(posedge clk_root) begin
     rst_smp_top <= rst_smp;
     rst_smp_lane <= {4{rst_smp}};
+  end
+
+  // EPOCH ENDS FOR THE LOG
+  // The lanes' epoch counts are registered here before the capture region compares them, because the comparison
+  // feeds the capture gate's enable flop and the far lanes leave no time for it in one cycle. est_skew is held for
+  // a whole epoch after the change, so the queued word is the same one cycle later.
+  always_ff @(posedge clk_root) begin
+    fig_epoch_seen <= fig_epoch;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -198,7 +207,7 @@ module cal_top (
     .cap_err        (cap_err),
     .cap_slope      (cap_slope),
     .est_skew       (est_skew),
-    .fig_epoch      (fig_epoch),
+    .fig_epoch      (fig_epoch_seen),
     .start_toggle   (start_toggle),
     .start_lanes    (start_lanes),
     .readback_toggle(readback_toggle),

@@ -170,24 +170,26 @@ each above its own input pins and below its own output pins. A band along the so
 top logic and the SRAMs.
 
 Lane size. The lane is sized from the routed area, not from synthesis. With ``A`` the synthesized
-cell area, scan flops add about 10% and the clock tree and timing repair about 15%, and the routed
+cell area, scan flops add about 10% and the clock tree and timing repair about 8% (the first routed
+lane grew by 15% from a netlist that missed timing, and by 8% once timing was met), and the routed
 lane is held at 62% utilization for die cost:
 
 .. math::
 
-   A_{core} = A \times 1.10 \times 1.15 / 0.62
+   A_{core} = A \times 1.10 \times 1.08 / 0.62
 
-For the planned 26,000 cells at about 0.125 um2 each (3,250 um2) this gives 6,630 um2, or
-69.93 x 94.77 um (1,295 sites of 0.054 um by 351 rows of 0.27 um). The figure is redone from the
-first placement of the real netlist, and the lane's measured size is in *Runs*.
+The plan's 26,000 cells at about 0.125 um2 each would have given 6,630 um2. The lane as built
+synthesizes to 4,545 um2 (30,107 cells at seven taps), which gives a core of 8,709 um2, or
+80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um). The routed lane measured 62.4%
+(run lane-signoff-full-3).
 
-Row. Four lanes and five channels of 5 um (west, three between, east) give
-4 x 69.93 + 5 x 5 = 304.7 um.
+Row. Four lanes and five channels of at most 10 um give a width of about 4 x 81 + 28 = 352 um with
+the channels that the top's floorplan uses (the widest measured 6.2 um).
 
-Band. The history SRAMs are 42 um tall. With 3.5 um of rows above and below them for taps and
-logic, the band is 49 um, and a 5 um channel separates it from the lanes, with another 5 um above
-the lanes at the north edge. The die is then 304.7 x (49 + 5 + 94.8 + 5) = 304.7 x 153.8 um, a
-ratio of 1.98.
+Band. The history SRAMs are 42 um tall. With rows above and below them for taps and logic, the band
+is about 50 um, and channels separate it from the lanes and the lanes from the north edge. The die is
+352.0 x 170.9 um, a ratio of 2.06. This is the outline that 62% lane utilization and the channel
+limit yield from the routed lane, and the figure the outline is held to from here on.
 
 SRAMs. Each lane's two history buffers stand in the band below it, the error buffer mirrored so
 that the two pin edges (M4, on the macro's left edge) face each other across a logic column that

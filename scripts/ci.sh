@@ -19,9 +19,9 @@ step() {
     fi
 }
 
-# Function: lock, design and bench at both levels, and mutants on the lane and the top
-step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-lane
-step top_function signoff run signoff/cal_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-top
+# Function: lock, design, bench, coverage and mutants at both levels
+step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-lane
+step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top
 
 # Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
 step lane_flow make ci-flow

@@ -1,4 +1,19 @@
 name,figure,value
+cal_lane,bench_loop_clocks,19
+cal_lane,bench_samples_per_clock,16
+cal_lane,cell_area_um2,5383.48
+cal_lane,core_area_um2,8697.96
+cal_lane,die_area_um2,8902.9
+cal_lane,excepted_endpoints,1984
+cal_lane,exceptions,6
+cal_lane,hold_slack_ns,0.008405
+cal_lane,max_delays_ns,0.94118
+cal_lane,period_ns,0.94118
+cal_lane,power_mw,19.8066
+cal_lane,setup_slack_ns,0.021582
+cal_lane,synth_cells,30107
+cal_lane,timed_endpoints,28196
+cal_lane,wire_length_um,162571
 cal_top,bench_loop_clocks,19
 cal_top,bench_samples_per_clock,16
 cal_top,cell_area_um2,3655.86

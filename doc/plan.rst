@@ -296,3 +296,10 @@ Every exception has its reason beside it in the constraints. Two kinds exist:
   the proof that they carry no function is the equivalence check of each level with ``scan_en`` held at 0
   (sign-off's ``equiv`` and ``rtl`` checks, and the CI equivalence proof of the lane): no register's next
   state depends on ``scan_in`` in that mode.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6d41928, after the first whole sign-off runs of both levels. From there on a
+change to the RTL needs a reason from a report, a review or a failing test, and the outline above is the
+figure the layout is held to.

@@ -1,7 +1,7 @@
 .DEFAULT_GOAL := help
 
 help:
-	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds"
+	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco"
 	@echo "checks: checks checks-negative signoff"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 
@@ -39,7 +39,7 @@ define stamp
 endef
 
 .SECONDARY:
-.PHONY: FORCE help lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds
+.PHONY: FORCE help lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco
 
 # synthesis
 build/cal_lane/stamps/synth: FORCE
@@ -93,6 +93,19 @@ build/%/final.gds: build/%/final.def flow/merge_gds.py $$($$*_GDS_BLOCKS)
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) $($*_MACRO_LEFS) \
 		--gds $(GDS_CELLS) $($*_GDS_BLOCKS) --black-box '^fakeram' --out $@ > build/$*/logs/gds.log 2>&1 \
 		|| { tail -20 build/$*/logs/gds.log; exit 1; }
+
+# ECO
+# A scripted round on the routed top, timed with the parasitics of a sign-off run. Sign-off then reads eco.def and
+# eco.gds in place of the final ones. The round takes the routed database and the lane's GDS as they stand, without
+# a prerequisite on them, because either would pull the whole layout chain, lanes included, back in.
+ECO_SPEF_DIR ?= build/signoff-top-partial2/parasitics
+build/cal_top/eco.def: build/cal_top/final.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call run_stage,cal_top,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
+build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) $(cal_top_MACRO_LEFS) \
+		--gds $(GDS_CELLS) $(cal_top_GDS_BLOCKS) --black-box '^fakeram' --out $@ > build/cal_top/logs/eco_gds.log 2>&1 \
+		|| { tail -20 build/cal_top/logs/eco_gds.log; exit 1; }
+top-eco: build/cal_top/eco.gds
 
 # LANE VIEWS
 # The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own.
@@ -216,7 +229,7 @@ doc/layout_top.png: build/cal_top/final.def scripts/layout_picture.tcl
 # SIGN-OFF
 # Every level from its sources to GDS, sign-off of the lane and then of the top (one at a time: a whole run of the
 # top takes most of the machine's memory), then the project's own checks. Every part runs, and any failure fails.
-signoff: lane-gds top-gds
+signoff: lane-gds top-gds top-eco
 	status=0; \
 	signoff run signoff/cal_lane.toml -j 8 || status=1; \
 	signoff run signoff/cal_top.toml -j 4 || status=1; \

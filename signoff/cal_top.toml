@@ -3,8 +3,8 @@ design = "designs/cal_top.json"
 
 [files]
 synth = "build/cal_top/synth/cal_top.v"
-def = "build/cal_top/final.def"
-gds = "build/cal_top/final.gds"
+def = "build/cal_top/eco.def"
+gds = "build/cal_top/eco.gds"
 
 [[mode]]
 name = "func"

@@ -20,3 +20,4 @@ lane-signoff-record-1,cal_lane,sign-off whole PASS,21.6,0.0,8.4,0,0,5383
 top-route-5,cal_top,final,0.9,0.0,3.2,0,0,45258
 top-signoff-partial-2,cal_top,sign-off slack clocks electrical ir structure crossings,-2.5,-2.5,-0.6,0,,45258
 top-eco-1,cal_top,sign-off slack clocks electrical routing,14.5,0.0,0.1,0,0,45258
+tb-mutants-2,both,sign-off bench coverage mutants,,,,,,

@@ -360,6 +360,8 @@ module cal_top_tb;
   localparam int SOURCE_RANDOM   = 0;
   localparam int SOURCE_RAMP     = 1;
   localparam int SOURCE_CASE     = 2;
+  localparam int SOURCE_TONE     = 3;
+  localparam int SOURCE_TABLE    = 4;
 
   int          source_kind [4] = '{default: 0};
   int          source_index [4] = '{default: 0};   // words of this source driven so far
@@ -371,6 +373,14 @@ module cal_top_tb;
   int          perturb_sub [4] = '{default: 0};
   int          perturb_amount [4] = '{default: 0};
   int          perturb_edge [4] = '{default: -1};   // port edge that took the changed word
+  real         tone_amplitude [4] = '{default: 1800.0};
+  real         tone_step [4] = '{default: 0.3};      // radians per sample
+  int          tone_noise [4][4] = '{default: '{default: 1}};  // uniform in -N..N LSB
+  bit          plant_slopes [4] = '{default: 1'b0};
+  real         tone_skew [4][4] = '{default: '{default: 0.0}};  // sample periods
+  logic [47:0] table_word [4][$];
+  bit          expect_model [4] = '{default: 1'b0};  // outputs from the model instead of the inputs
+  int          last_edge [4] = '{default: 0};
 
   initial begin
     in_data = '0;
@@ -390,6 +400,22 @@ module cal_top_tb;
     return value[11:0];
   endfunction
 
+  // Full-scale samples of alternating sign, flipped at one sample of word 8p + 4 (sub-ADC p mod 4), give that
+  // sample a slope of 7,878, which sets the top bits of its square.
+  function automatic int planted_sample(input int sample, input int value);
+    int block;
+    int offset;
+    block = sample / 32;
+    offset = sample - (32 * block + 16 + block % 4);
+    if (offset == 0 || offset < -3 || offset > 3) begin
+      return value;
+    end
+    if (offset > 0) begin
+      return (offset % 2 == 1) ? 2047 : -2048;
+    end
+    return (offset % 2 == 0) ? 2047 : -2048;
+  endfunction
+
   function automatic logic [47:0] source_word(input int c);
     logic [47:0] word;
     int sample;
@@ -399,6 +425,13 @@ module cal_top_tb;
       sample = 4 * source_index[c] + k;
       case (source_kind[c])
         SOURCE_RAMP: value = ramp_start[c] + sample * ramp_step[c];
+        SOURCE_TONE: begin
+          random_state[c] = random_state[c] ^ (random_state[c] << 13);
+          random_state[c] = random_state[c] ^ (random_state[c] >> 17);
+          random_state[c] = random_state[c] ^ (random_state[c] << 5);
+          value = int'(tone_amplitude[c] * $sin(tone_step[c] * (sample + tone_skew[c][k])));
+          value += int'(random_state[c] % 32'(2 * tone_noise[c][k] + 1)) - tone_noise[c][k];
+        end
         default: begin
           random_state[c] = random_state[c] ^ (random_state[c] << 13);
           random_state[c] = random_state[c] ^ (random_state[c] >> 17);
@@ -406,6 +439,9 @@ module cal_top_tb;
           value = int'($signed(random_state[c][11:0]));
         end
       endcase
+      if (plant_slopes[c] && source_kind[c] == SOURCE_RANDOM) begin
+        value = planted_sample(sample, value);
+      end
       if (source_index[c] == perturb_word[c] && k == perturb_sub[c]) begin
         value += perturb_amount[c];
       end
@@ -419,9 +455,25 @@ module cal_top_tb;
   logic [47:0] expected [4][$];
   int          expected_edge [4][$];  // port edge that took each expected word
 
+  // Words each lane has taken since rst_smp, one invalid entry standing for every gap.
+  localparam int STREAM_WORDS = 24576;
+
+  logic [47:0] stream_word [5][STREAM_WORDS];
+  bit          stream_valid [5][STREAM_WORDS];
+  int          stream_size [5] = '{default: 0};
+
+  function automatic void stream_push(input int c, input logic [47:0] word, input bit valid);
+    if (stream_size[c] < STREAM_WORDS) begin
+      stream_word[c][stream_size[c]] = word;
+      stream_valid[c][stream_size[c]] = valid;
+      stream_size[c]++;
+    end
+  endfunction
+
   always @(negedge clk_smp) begin
     logic [47:0] word;
     logic        valid;
+    bit          appended;
     for (int c = 0; c < 4; c++) begin
       valid = 1'b0;
       word = '0;
@@ -430,6 +482,11 @@ module cal_top_tb;
           if (source_index[c] < case_clocks) begin
             valid = case_in[source_index[c]][192 + c];
             word = case_in[source_index[c]][48 * c +: 48];
+          end
+        end else if (source_kind[c] == SOURCE_TABLE) begin
+          if (source_index[c] < table_word[c].size()) begin
+            valid = 1'b1;
+            word = table_word[c][source_index[c]];
           end
         end else begin
           valid = 1'b1;
@@ -445,9 +502,28 @@ module cal_top_tb;
       end
       in_valid[c] <= valid;
       in_data[48 * c +: 48] <= word;
-      if (valid && source_kind[c] != SOURCE_CASE && rst_smp_n && smp_cycle + 1 >= accept_from_cycle) begin
+      if (valid && source_kind[c] != SOURCE_CASE && !expect_model[c] && rst_smp_n && smp_cycle + 1 >= accept_from_cycle) begin
         expected[c].push_back(word);
         expected_edge[c].push_back(smp_cycle + 1);
+      end
+      appended = 1'b0;
+      if (rst_smp_n && smp_cycle + 1 >= accept_from_cycle) begin
+        if (valid) begin
+          stream_push(c, word, 1'b1);
+          appended = 1'b1;
+        end else if (stream_size[c] > 0 && stream_valid[c][stream_size[c] - 1]) begin
+          stream_push(c, '0, 1'b0);
+          appended = 1'b1;
+        end
+
+        // a corrected word is known once the word after it is in
+        if (expect_model[c] && appended && stream_size[c] >= 2 && stream_valid[c][stream_size[c] - 2]) begin
+          expected[c].push_back(model_output(c, stream_size[c] - 2));
+          expected_edge[c].push_back(last_edge[c]);
+        end
+        if (valid) begin
+          last_edge[c] = smp_cycle + 1;
+        end
       end
     end
   end
@@ -934,6 +1010,7 @@ module cal_top_tb;
       for (int c = 0; c < 4; c++) begin
         expected[c].delete();
         expected_edge[c].delete();
+        stream_size[c] = 0;
       end
       for (int i = 0; i < 16; i++) begin
         trim_new[i] = TRIM_RESET;
@@ -1166,8 +1243,34 @@ module cal_top_tb;
     end
   endtask
 
+  // A word that arrives already answered passes every node unchanged and executes nowhere.
+  task automatic expect_passed(input logic [1:0] command, input int node, input int address, input logic [2:0] sent,
+                               input logic [31:0] data);
+    logic [47:0] word;
+    logic [2:0]  status;
+    logic [31:0] returned;
+    int          ticket;
+    word = ring_word(command, node, address, data);
+    word[34:32] = sent;
+    ticket = ring_next_ticket;
+    ring_next_ticket++;
+    ring_send_word.push_back(word);
+    ring_send_ticket.push_back(ticket);
+    ring_wait(ticket, status, returned);
+    if (status != sent || returned !== data) begin
+      fail($sformatf("word %012h with status %0d came back with status %0d and data %08h", word, sent, status, returned));
+    end
+  endtask
+
   task automatic check_errors();
     logic [2:0] status;
+    for (int node = 0; node < 5; node++) begin
+      expect_passed(CMD_READ, node, node == NODE_TOP ? ADDR_RUN : ADDR_CONFIG, 3'(1 + node % 3), 32'h1357_9BDF);
+      expect_passed(CMD_WRITE, node, node == NODE_TOP ? ADDR_RUN : ADDR_CONFIG, 3'(7 - node % 4),
+                    node == NODE_TOP ? 32'hF : config_word(1'b0, 15, 16));
+      expect_passed(CMD_READ, node, ADDR_NODE_STATUS, STATUS_BUSY, 32'h0);
+    end
+    expect_read(NODE_TOP, ADDR_RUN, 32'h0, "RUN after answered words");
     expect_status(CMD_WRITE, 1, ADDR_SKEW, 32'h1, STATUS_ERROR, "write to a snapshot register");
     expect_status(CMD_WRITE, 2, ADDR_EPOCH, 32'h1, STATUS_ERROR, "write to EPOCH");
     expect_status(CMD_WRITE, 3, ADDR_NODE_STATUS, 32'h0, STATUS_ERROR, "write to NODE_STATUS");
@@ -1544,6 +1647,7 @@ module cal_top_tb;
         reset_in_handshake(kind, d, snapshot_op, 1 + (d + kind) % 4);
       end
     end
+    modeled_epochs_after_reset();
     $display("resets: %0d first clk_trim edges checked, lane 0 passed %0d samples", trim_first_edges_checked,
              outputs_checked[0]);
   endtask
@@ -1788,6 +1892,692 @@ module cal_top_tb;
              rounds, skew_sum_count[0], skew_sum_count[1], skew_sum_count[2], skew_sum_count[3]);
   endtask
 
+  // LANE MODEL
+
+  // While the estimates stay constant, every output and sum of a lane follows from the words it took since
+  // rst_smp. Stream 4 is a scratch copy for building stimulus.
+  localparam int     MODEL_EPOCHS = 8;
+  localparam longint JIT_FLOOR    = 15951;
+  localparam int     SCRATCH      = 4;
+
+  int          diff_tap [3] = '{3162, -689, 89};
+  int          jitter_tap [5] = '{54614, -31208, 11703, -2601, 260};
+  int          model_estimate [5][4] = '{default: '{default: 0}};
+  longint      model_gradient [4][MODEL_EPOCHS][4];
+  longint      model_power [4][MODEL_EPOCHS][4];
+  logic [15:0] model_figure [4][MODEL_EPOCHS][4];
+  int          model_epochs [4] = '{default: 0};
+  int          epoch_base [4] = '{default: 0};   // epochs the lane counted before the modeled ones
+  int          model_large_slopes [4][4] = '{default: '{default: 0}};  // counted slopes of 6,144 or more
+
+  function automatic longint stream_sample(input int c, input int n);
+    logic [47:0] word;
+    if (n < 0 || n / 4 >= stream_size[c]) begin
+      return 0;
+    end
+    word = stream_word[c][n / 4];
+    return longint'($signed(word[12 * (n % 4) +: 12]));
+  endfunction
+
+  function automatic longint model_slope(input int c, input int n);
+    longint slope;
+    slope = 1024;
+    for (int j = 1; j <= 3; j++) begin
+      slope += diff_tap[j - 1] * (stream_sample(c, n + j) - stream_sample(c, n - j));
+    end
+    return slope >>> 11;
+  endfunction
+
+  // corrected sample y, or yj in 1/16 LSB
+  function automatic longint model_corrected(input int c, input int estimate_lane, input int n, input bit fine);
+    longint total;
+    longint value;
+    total = (stream_sample(c, n) <<< 16) - longint'(model_estimate[estimate_lane][n % 4]) * model_slope(c, n);
+    if (fine) begin
+      value = (total + 2048) >>> 12;
+      return (value > 32767) ? 32767 : ((value < -32768) ? -32768 : value);
+    end
+    value = (total + 32768) >>> 16;
+    return (value > 2047) ? 2047 : ((value < -2048) ? -2048 : value);
+  endfunction
+
+  function automatic longint model_loop_error(input int c, input int n);
+    return 6 * model_corrected(c, c, n, 1'b0) - 4 * (model_corrected(c, c, n - 1, 1'b0) + model_corrected(c, c, n + 1, 1'b0)) +
+           model_corrected(c, c, n - 2, 1'b0) + model_corrected(c, c, n + 2, 1'b0);
+  endfunction
+
+  function automatic longint model_jitter(input int c, input int n);
+    longint total;
+    longint value;
+    total = model_corrected(c, c, n, 1'b1) <<< 16;
+    for (int i = 1; i <= 5; i++) begin
+      total -= jitter_tap[i - 1] * (model_corrected(c, c, n + i, 1'b1) + model_corrected(c, c, n - i, 1'b1));
+    end
+    value = (total + 2048) >>> 12;
+    return (value > 32767) ? 32767 : ((value < -32768) ? -32768 : value);
+  endfunction
+
+  function automatic logic [47:0] model_output(input int c, input int m);
+    logic [47:0] word;
+    for (int k = 0; k < 4; k++) begin
+      word[12 * k +: 12] = 12'(model_corrected(c, c, 4 * m + k, 1'b0));
+    end
+    return word;
+  endfunction
+
+  function automatic logic [15:0] divider_figure(input longint error_power, input longint slope_power);
+    longint unsigned numerator;
+    if (error_power < 0) begin
+      error_power = 0;
+    end
+    if (slope_power == 0 || error_power >= slope_power) begin
+      return 16'hFFFF;
+    end
+    numerator = longint'(error_power) << 16;
+    return 16'(numerator / longint'(slope_power));
+  endfunction
+
+  // Epochs of lane c from stream word first on, where its epoch counter stands at zero.
+  task automatic run_model(input int c, input int first, input int epoch_log2);
+    longint gradient [4];
+    longint power [4];
+    longint error_power [4];
+    longint slope_power [4];
+    longint slope [4];
+    longint jitter;
+    longint floor_start;
+    bit     counted;
+    int     words;
+    int     index;
+    int     rotation;
+    int     n;
+    floor_start = -JIT_FLOOR * (longint'(1) << (epoch_log2 - 2));
+    for (int k = 0; k < 4; k++) begin
+      gradient[k] = 0;
+      power[k] = 0;
+      error_power[k] = floor_start;
+      slope_power[k] = 0;
+      model_large_slopes[c][k] = 0;
+    end
+    model_epochs[c] = 0;
+    index = 0;
+    words = stream_size[c];
+    for (int m = (first > 3 ? first : 3); m + 3 < words; m++) begin
+      counted = 1'b1;
+      for (int d = -3; d <= 3; d++) begin
+        counted &= stream_valid[c][m + d];
+      end
+      if (!counted) begin
+        continue;
+      end
+
+      // epoch sums of the four sub-ADCs
+      for (int k = 0; k < 4; k++) begin
+        n = 4 * m + k;
+        slope[k] = model_slope(c, n);
+        gradient[k] += model_loop_error(c, n) * slope[k];
+        power[k] += slope[k] * slope[k];
+        if (slope[k] >= 6144 || slope[k] <= -6144) begin
+          model_large_slopes[c][k]++;
+        end
+      end
+
+      // jitter error of the rotated sample
+      rotation = index % 4;
+      jitter = model_jitter(c, 4 * m + rotation);
+      error_power[rotation] += jitter * jitter;
+      slope_power[rotation] += slope[rotation] * slope[rotation];
+
+      index++;
+      if (index == (1 << epoch_log2)) begin
+        if (model_epochs[c] < MODEL_EPOCHS) begin
+          for (int k = 0; k < 4; k++) begin
+            model_gradient[c][model_epochs[c]][k] = gradient[k];
+            model_power[c][model_epochs[c]][k] = power[k];
+            model_figure[c][model_epochs[c]][k] = divider_figure(error_power[k], slope_power[k]);
+          end
+        end
+        model_epochs[c]++;
+        index = 0;
+        for (int k = 0; k < 4; k++) begin
+          gradient[k] = 0;
+          power[k] = 0;
+          error_power[k] = floor_start;
+          slope_power[k] = 0;
+        end
+      end
+    end
+  endtask
+
+  // SNAPSHOT WITH WATCHED COPIES
+
+  // Every copy of a node loads on one clk_ring edge, so two copies read in turn right behind the SNAPSHOT
+  // write must change from the old to the new values together.
+  int watch_calls = 0;
+
+  task automatic snapshot_watch(input int node, input int watched [3]);
+    localparam int READS = 12;
+    logic [31:0] old_value [2];
+    logic [31:0] new_value [2];
+    logic [31:0] data;
+    logic [2:0]  status;
+    int          write_ticket;
+    int          tickets [READS];
+    int          last_old [2];
+    int          first_new [2];
+    int          address [2];
+    int          tries;
+    int          which;
+    int          relative;
+
+    // pair and order rotate, so that every copy meets the others on both parities
+    address[watch_calls % 2] = watched[(watch_calls / 2) % 3];
+    address[1 - watch_calls % 2] = watched[(watch_calls / 2 + 1) % 3];
+    watch_calls++;
+    read_ok(node, address[0], old_value[0]);
+    read_ok(node, address[1], old_value[1]);
+    tries = 0;
+    do begin
+      write_ticket = ring_post(CMD_WRITE, node, ADDR_SNAPSHOT, 32'h1);
+      for (int j = 0; j < READS; j++) begin
+        tickets[j] = ring_post(CMD_READ, node, address[j % 2], 32'h0);
+      end
+      ring_wait(write_ticket, status, data);
+      tries++;
+      if (status != STATUS_OK) begin
+        for (int j = 0; j < READS; j++) begin
+          ring_wait(tickets[j], status, data);
+        end
+        status = STATUS_BUSY;
+      end
+    end while (status == STATUS_BUSY && tries < 20);
+    if (tries >= 20) begin
+      fail($sformatf("SNAPSHOT of node %0d never accepted", node));
+      return;
+    end
+    wait_node_idle(node);
+    read_ok(node, address[0], new_value[0]);
+    read_ok(node, address[1], new_value[1]);
+    last_old = '{-1, -1};
+    first_new = '{1 << 30, 1 << 30};
+    for (int j = 0; j < READS; j++) begin
+      which = j % 2;
+      relative = answer_edge(tickets[j], node) - answer_edge(write_ticket, node);
+      ring_wait(tickets[j], status, data);
+      if (status != STATUS_OK) begin
+        fail($sformatf("read of node %0d address %02h during a snapshot answered %0d", node, address[which], status));
+      end else if (data === new_value[which] && new_value[which] !== old_value[which]) begin
+        if (first_new[which] > relative) begin
+          first_new[which] = relative;
+        end
+      end else if (data === old_value[which] && relative < COPY_EDGES) begin
+        last_old[which] = relative;
+      end else begin
+        fail($sformatf("node %0d address %02h read %08h at A+%0d of a snapshot, old %08h, new %08h", node,
+                       address[which], data, relative, old_value[which], new_value[which]));
+      end
+    end
+    if (new_value[0] !== old_value[0] && new_value[1] !== old_value[1] &&
+        (last_old[0] > first_new[1] || last_old[1] > first_new[0])) begin
+      fail($sformatf("node %0d copies of %02h and %02h load on different edges (old until A+%0d and A+%0d, new from A+%0d and A+%0d)",
+                     node, address[0], address[1], last_old[0], last_old[1], first_new[0], first_new[1]));
+    end
+  endtask
+
+  // Snapshot registers read their reset values after rst_smp until the next snapshot.
+  task automatic expect_snapshot_reset();
+    logic [31:0] data [16];
+    for (int node = 0; node < 5; node++) begin
+      wait_node_idle(node);
+      if (node == NODE_TOP) begin
+        read_block(node, ADDR_JITTER, 16, data);
+      end else begin
+        read_block(node, ADDR_GRADIENT, 16, data);
+      end
+      for (int j = 0; j < 16; j++) begin
+        if (data[j] !== 32'h0) begin
+          fail($sformatf("node %0d snapshot register %02h reads %08h after rst_smp", node,
+                         (node == NODE_TOP ? ADDR_JITTER : ADDR_GRADIENT) + j, data[j]));
+        end
+      end
+      if (node == NODE_TOP) begin
+        read_block(node, ADDR_READBACK_LOW, 2, data);
+        data[2] = 32'h0;
+        read_ok(node, ADDR_CAPTURE_STATUS, data[3]);
+      end else begin
+        read_block(node, ADDR_SKEW, 5, data);
+      end
+      for (int j = 0; j < (node == NODE_TOP ? 4 : 5); j++) begin
+        if (data[j] !== 32'h0) begin
+          fail($sformatf("node %0d status word %0d reads %08h after rst_smp", node, j, data[j]));
+        end
+      end
+    end
+  endtask
+
+  // MODELED EPOCHS
+
+  task automatic check_model_lane(input int c);
+    logic [31:0] data [16];
+    int          epoch;
+    longint      want;
+    snapshot_watch(c + 1, '{ADDR_EPOCH, ADDR_GRADIENT, ADDR_SLOPE_POWER});
+    read_block(c + 1, ADDR_SKEW, 5, data);
+    for (int k = 0; k < 4; k++) begin
+      if (data[k] !== 32'(model_estimate[c][k])) begin
+        fail($sformatf("frozen lane %0d SKEW%0d reads %08h, expected %08h", c, k, data[k], 32'(model_estimate[c][k])));
+      end
+    end
+    if (int'(data[4]) != epoch_base[c] + model_epochs[c]) begin
+      fail($sformatf("lane %0d EPOCH reads %0d, expected %0d", c, data[4], epoch_base[c] + model_epochs[c]));
+    end
+    if (model_epochs[c] == 0 || model_epochs[c] > MODEL_EPOCHS) begin
+      return;
+    end
+    epoch = model_epochs[c] - 1;
+    read_block(c + 1, ADDR_GRADIENT, 16, data);
+    for (int k = 0; k < 4; k++) begin
+      want = model_gradient[c][epoch][k];
+      if ({data[2 * k + 1], data[2 * k]} !== 64'(want)) begin
+        fail($sformatf("lane %0d epoch %0d GRADIENT%0d reads %08h %08h, expected %016h", c, epoch + 1, k,
+                       data[2 * k + 1], data[2 * k], 64'(want)));
+      end
+      want = model_power[c][epoch][k];
+      if ({data[2 * k + 9], data[2 * k + 8]} !== 64'(want)) begin
+        fail($sformatf("lane %0d epoch %0d SLOPE_POWER%0d reads %08h %08h, expected %016h", c, epoch + 1, k,
+                       data[2 * k + 9], data[2 * k + 8], 64'(want)));
+      end
+    end
+  endtask
+
+  task automatic check_model_figures();
+    logic [31:0] data [16];
+    logic [15:0] want;
+    int          c;
+    int          tag;
+    snapshot_watch(NODE_TOP, '{ADDR_CAPTURE_STATUS, ADDR_JITTER, ADDR_JITTER + 13});
+    read_block(NODE_TOP, ADDR_JITTER, 16, data);
+    for (int i = 0; i < 16; i++) begin
+      c = i / 4;
+      tag = int'(data[i][23:16]);
+      want = (model_epochs[c] == 0) ? 16'h0 : model_figure[c][model_epochs[c] - 1][i % 4];
+      if (tag != (epoch_base[c] + model_epochs[c]) % 256 || data[i][15:0] !== want || data[i][31:24] !== 8'h0) begin
+        fail($sformatf("JITTER%0d reads %08h, expected figure %04h of epoch %0d", i, data[i], want,
+                       epoch_base[c] + model_epochs[c]));
+      end
+    end
+  endtask
+
+  // Tones of different levels and frequencies, and noise of different levels, make every figure differ.
+  task automatic modeled_epoch(input int kind);
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = kind;
+      source_index[c] = 0;
+      random_state[c] = 32'h2545_f491 * 32'(c + 1) + 32'(seed);
+      tone_amplitude[c] = 1900.0 - 50.0 * c;
+      tone_step[c] = 0.45 - 0.04 * c;
+      for (int k = 0; k < 4; k++) begin
+        tone_noise[c][k] = 1 + (c + k) % 2;
+      end
+      plant_slopes[c] = 1'b1;
+      start_burst(c, (1 << 8) + 6);
+    end
+    wait_bursts_done();
+    drain_outputs(200);
+
+    // divider finishes all sixteen figures
+    wait_smp(800);
+    for (int c = 0; c < 4; c++) begin
+      run_model(c, 0, 8);
+      check_model_lane(c);
+    end
+    check_model_figures();
+  endtask
+
+  // The tone epoch keeps the figures inside the divider's range, and the random epoch reaches the top bits of
+  // the slope squares.
+  task automatic modeled_epochs_after_reset();
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = SOURCE_RANDOM;
+      start_burst(c, 150);
+    end
+    wait_bursts_done();
+    drain_outputs(200);
+    pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
+    expect_snapshot_reset();
+    for (int c = 0; c < 4; c++) begin
+      config_now[c] = config_word(1'b1, 12, 8);
+    end
+    set_config_all(config_word(1'b1, 12, 8));
+    modeled_epoch(SOURCE_TONE);
+    modeled_epoch(SOURCE_RANDOM);
+    for (int c = 0; c < 4; c++) begin
+      plant_slopes[c] = 1'b0;
+    end
+    for (int c = 0; c < 4; c++) begin
+      $display("lane %0d: %0d epochs modeled, slopes of 6,144 or more %0d %0d %0d %0d", c, model_epochs[c],
+               model_large_slopes[c][0], model_large_slopes[c][1], model_large_slopes[c][2], model_large_slopes[c][3]);
+    end
+  endtask
+
+  // CAPTURE OF RANDOM WORDS
+
+  // loop error and slope of stream word m
+  function automatic logic [127:0] model_capture_word(input int c, input int m);
+    logic [63:0] error_word;
+    logic [63:0] slope_word;
+    for (int k = 0; k < 4; k++) begin
+      error_word[16 * k +: 16] = 16'(model_loop_error(c, 4 * m + k));
+      slope_word[16 * k +: 16] = 16'(model_slope(c, 4 * m + k));
+    end
+    return {slope_word, error_word};
+  endfunction
+
+  logic [63:0] hist_word [8][256];   // buffer contents the bench knows
+  bit          hist_known [8][256] = '{default: '{default: 1'b0}};
+
+  // A stuck address bit folds a later word onto an address where that bit is 0, so word 0 of every captured
+  // buffer is read, and located in the stream.
+  task automatic capture_random(input logic [3:0] lanes);
+    int          spread [14];
+    int          unchanged [3];
+    int          start;
+    logic [63:0] word;
+    logic [63:0] slope_first;
+    logic [127:0] pair;
+    real         ready_ns;
+    spread = '{0, 1, 2, 3, 4, 8, 16, 32, 64, 100, 127, 128, 200, 255};
+    unchanged = '{0, 137, 255};
+    set_config_all(config_word(1'b1, 12, 8));
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = SOURCE_RANDOM;
+      random_state[c] = 32'h6a09_e667 + 32'(c * 977 + lanes * 31 + seed);
+      start_burst(c, 600);
+    end
+    wait_smp(40);
+    write_ok(NODE_TOP, ADDR_CAPTURE, {28'b0, lanes});
+    wait_bursts_done();
+    drain_outputs(200);
+
+    for (int c = 0; c < 4; c++) begin
+      if (!lanes[c]) begin
+        for (int i = 0; i < 3; i++) begin
+          for (int select = c; select < 8; select += 4) begin
+            readback(select, unchanged[i], 1'b1, word, ready_ns);
+            if (hist_known[select][unchanged[i]] && word !== hist_word[select][unchanged[i]]) begin
+              fail($sformatf("capture of lanes %04b changed select %0d word %0d to %016h from %016h", lanes, select,
+                             unchanged[i], word, hist_word[select][unchanged[i]]));
+            end
+          end
+        end
+        continue;
+      end
+
+      // first word located in the stream
+      readback(c, 0, 1'b1, word, ready_ns);
+      readback(c + 4, 0, 1'b1, slope_first, ready_ns);
+      start = -1;
+      for (int m = 1; m + 1 < stream_size[c] && start < 0; m++) begin
+        if (stream_valid[c][m - 1] && stream_valid[c][m] && stream_valid[c][m + 1] &&
+            model_capture_word(c, m) === {slope_first, word}) begin
+          start = m;
+        end
+      end
+      if (start < 0) begin
+        fail($sformatf("lane %0d capture word 0 (error %016h, slope %016h) matches no word driven", c, word, slope_first));
+        continue;
+      end
+      for (int a = 0; a < 256; a++) begin
+        pair = model_capture_word(c, start + a);
+        hist_word[c][a] = pair[63:0];
+        hist_word[c + 4][a] = pair[127:64];
+        hist_known[c][a] = 1'b1;
+        hist_known[c + 4][a] = 1'b1;
+      end
+      for (int i = 1; i < 14; i++) begin
+        for (int select = c; select < 8; select += 4) begin
+          readback(select, spread[i], 1'b1, word, ready_ns);
+          if (word !== hist_word[select][spread[i]]) begin
+            fail($sformatf("lane %0d capture select %0d word %0d reads %016h, expected %016h", c, select, spread[i],
+                           word, hist_word[select][spread[i]]));
+          end
+        end
+      end
+    end
+  endtask
+
+  // LOG READBACK AGAINST EPOCH ENDS
+
+  // counted words of a lane of the loaded case
+  function automatic int case_counted(input int c);
+    int  count;
+    bit  counted;
+    count = 0;
+    for (int i = 3; i + 3 < case_clocks; i++) begin
+      counted = 1'b1;
+      for (int d = -3; d <= 3; d++) begin
+        counted &= case_in[i + d][192 + c];
+      end
+      count += counted;
+    end
+    return count;
+  endfunction
+
+  // A log write and a log readback meet in one clk_smp cycle only. Zero-valued words end one lane's epoch on
+  // a clock the bench sets, and the readback of an entry that no epoch end writes is swept across it in
+  // half-cycle steps. Zero words keep every estimate where it is.
+  localparam int SWEEP_TRIALS = 61;
+
+  task automatic log_sweep(input logic [63:0] entries [LOG_WORDS], input int pointer);
+    int          burst;
+    int          lane;
+    int          address;
+    int          first_pointer;
+    int          ring_target;
+    int          smp_target;
+    int          ticket;
+    int          tries;
+    real         offset;
+    real         target_ns;
+    logic [2:0]  status;
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    // epochs closed, zero words from here on
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = SOURCE_RAMP;
+      ramp_start[c] = 0;
+      ramp_step[c] = 0;
+      source_index[c] = 0;
+      burst = (1 << 8) - case_counted(c) % (1 << 8);
+      start_burst(c, burst + 6);
+    end
+    wait_bursts_done();
+    drain_outputs(200);
+    pointer = (pointer + 4) % LOG_WORDS;
+    first_pointer = pointer;
+
+    for (int i = 0; i < SWEEP_TRIALS; i++) begin
+      lane = i % 4;
+      offset = 0.5 * i;
+      address = (first_pointer + 100 + i % 20) % LOG_WORDS;
+      wait_node_idle(NODE_TOP);
+
+      // word 258 of a 262-word burst is the last counted word of the epoch
+      @(posedge clk_ring);
+      ring_target = ring_cycle + 30;
+      target_ns = $realtime + 30.0 * ring_period_ns - offset * smp_period_ns;
+      @(posedge clk_smp);
+      smp_target = smp_cycle + $rtoi((target_ns - $realtime) / smp_period_ns);
+      fork
+        begin
+          while (smp_cycle < smp_target - 259) begin
+            @(posedge clk_smp);
+          end
+          #(0.1);
+          start_burst(lane, (1 << 8) + 6);
+        end
+        begin
+          while (ring_cycle < ring_target - 1) begin
+            @(posedge clk_ring);
+          end
+          #(0.1);
+          ticket = ring_post(CMD_WRITE, NODE_TOP, ADDR_READBACK, {20'b0, 4'd8, 1'b0, address[6:0]});
+        end
+      join
+      ring_wait(ticket, status, data);
+      if (status != STATUS_OK) begin
+        fail($sformatf("sweep readback %0d answered %0d", i, status));
+        continue;
+      end
+      tries = 0;
+      do begin
+        read_ok(NODE_TOP, ADDR_NODE_STATUS, data);
+        tries++;
+      end while (data[2] !== 1'b1 && tries < 40);
+      read_ok(NODE_TOP, ADDR_READBACK_LOW, low);
+      read_ok(NODE_TOP, ADDR_READBACK_HIGH, high);
+      if ({high, low} !== entries[address]) begin
+        fail($sformatf("log entry %0d read %0.1f clk_smp cycles after an epoch end of lane %0d reads %016h, expected %016h",
+                       address, offset, lane, {high, low}, entries[address]));
+      end
+      wait_bursts_done();
+      pointer = (pointer + 1) % LOG_WORDS;
+    end
+    drain_outputs(200);
+  endtask
+
+  // EPOCH WITH HELD ESTIMATES
+
+  function automatic void set_scratch_sample(input int n, input longint value);
+    logic [47:0] word;
+    word = stream_word[SCRATCH][n / 4];
+    word[12 * (n % 4) +: 12] = 12'(value);
+    stream_word[SCRATCH][n / 4] = word;
+  endfunction
+
+  // The tone is sampled at the held skews, so the correction turns it back into the tone. Rounding of the
+  // jitter error hides a fault in the last bit of a pair sum, so at every thirteenth word the samples next to
+  // the rotated one are moved by a few LSB until the interpolator's sum lies exactly on a rounding step, with
+  // an odd pair sum. The samples five away are the next words' rotated samples and stay as they are.
+  // Scratch word m + 1 is table word m, whose rotation is (m - 3) mod 4.
+  localparam int TABLE_WORDS = (1 << 8) + 6;
+
+  task automatic build_table(input int c, output int hits, output int odd_pairs [5]);
+    int          n;
+    int          value;
+    longint      centre [5];
+    longint      fine [11];
+    longint      sum;
+    bit          found;
+    logic [4:0]  odd;
+    logic [47:0] word;
+    stream_size[SCRATCH] = 0;
+    stream_push(SCRATCH, '0, 1'b0);
+    for (int k = 0; k < 4; k++) begin
+      model_estimate[SCRATCH][k] = model_estimate[c][k];
+    end
+    for (int m = 0; m < TABLE_WORDS; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        random_state[c] = random_state[c] ^ (random_state[c] << 13);
+        random_state[c] = random_state[c] ^ (random_state[c] >> 17);
+        random_state[c] = random_state[c] ^ (random_state[c] << 5);
+        value = int'(tone_amplitude[c] * $sin(tone_step[c] * (4 * m + k + model_estimate[c][k] / 32768.0)));
+        value += int'(random_state[c] % 32'(2 * tone_noise[c][k] + 1)) - tone_noise[c][k];
+        word[12 * k +: 12] = 12'(value);
+      end
+      stream_push(SCRATCH, word, 1'b1);
+    end
+    stream_push(SCRATCH, '0, 1'b0);
+
+    hits = 0;
+    odd_pairs = '{default: 0};
+    for (int target = 0; 9 + 13 * target <= TABLE_WORDS - 13; target++) begin
+      n = 4 * (10 + 13 * target) + (6 + 13 * target) % 4;
+      for (int d = -2; d <= 2; d++) begin
+        centre[d + 2] = stream_sample(SCRATCH, n + d);
+      end
+      found = 1'b0;
+      for (int step = 0; step < 17 * 17 * 25 && !found; step++) begin
+        set_scratch_sample(n - 2, centre[0] + step % 5 - 2);
+        set_scratch_sample(n - 1, centre[1] + (step / 5) % 17 - 8);
+        set_scratch_sample(n, centre[2] + 3);
+        set_scratch_sample(n + 1, centre[3] + (step / 85) % 17 - 8);
+        set_scratch_sample(n + 2, centre[4] + (step / 1445) - 2);
+        for (int i = -5; i <= 5; i++) begin
+          fine[i + 5] = model_corrected(SCRATCH, SCRATCH, n + i, 1'b1);
+        end
+        sum = fine[5] <<< 16;
+        for (int i = 1; i <= 5; i++) begin
+          sum -= jitter_tap[i - 1] * (fine[5 + i] + fine[5 - i]);
+          odd[i - 1] = (fine[5 + i] + fine[5 - i]) % 2 != 0;
+        end
+        found = ((sum + 2048) % 4096 == 0) && (odd != 5'b0);
+      end
+      if (found) begin
+        hits++;
+        for (int i = 0; i < 5; i++) begin
+          odd_pairs[i] += odd[i];
+        end
+      end else begin
+        for (int d = -2; d <= 2; d++) begin
+          set_scratch_sample(n + d, centre[d + 2]);
+        end
+      end
+    end
+    table_word[c].delete();
+    for (int m = 0; m < TABLE_WORDS; m++) begin
+      table_word[c].push_back(stream_word[SCRATCH][m + 1]);
+    end
+  endtask
+
+  // The zero words left every estimate where the model case put it, and the last epoch end shows them in SKEW.
+  task automatic estimate_epoch();
+    logic [31:0] data [16];
+    int          first [4];
+    int          hits [4];
+    int          odd_pairs [4][5];
+    for (int c = 0; c < 4; c++) begin
+      snapshot(c + 1);
+      read_block(c + 1, ADDR_SKEW, 5, data);
+      for (int k = 0; k < 4; k++) begin
+        model_estimate[c][k] = int'($signed(data[k]));
+      end
+      epoch_base[c] = int'(data[4]);
+    end
+    set_config_all(config_word(1'b1, 12, 8));
+    for (int c = 0; c < 4; c++) begin
+      random_state[c] = 32'h3c6e_f372 * 32'(c + 1) + 32'(seed);
+      tone_amplitude[c] = 1900.0 - 40.0 * c;
+      tone_step[c] = 0.60 - 0.03 * c;
+      for (int k = 0; k < 4; k++) begin
+        tone_noise[c][k] = 1;
+      end
+      build_table(c, hits[c], odd_pairs[c]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      source_kind[c] = SOURCE_TABLE;
+      source_index[c] = 0;
+      expect_model[c] = 1'b1;
+      first[c] = stream_size[c];
+      start_burst(c, TABLE_WORDS);
+    end
+    wait_bursts_done();
+    drain_outputs(200);
+    wait_smp(800);
+    for (int c = 0; c < 4; c++) begin
+      expect_model[c] = 1'b0;
+      run_model(c, first[c], 8);
+      check_model_lane(c);
+    end
+    check_model_figures();
+    for (int c = 0; c < 4; c++) begin
+      $display("lane %0d: %0d jitter sums on a rounding step, odd pair sums of taps 1 to 5: %0d %0d %0d %0d %0d", c,
+               hits[c], odd_pairs[c][0], odd_pairs[c][1], odd_pairs[c][2], odd_pairs[c][3], odd_pairs[c][4]);
+    end
+  endtask
+
   // CAPTURE AND LOG RUN
 
   task automatic run_capture();
@@ -1803,6 +2593,7 @@ module cal_top_tb;
     int          entry;
     int          lane;
     int          epoch;
+    logic [63:0] log_entries [LOG_WORDS];
     steps = '{1, -1, 2, -2};
     addresses = '{0, 1, 2, 85, 128, 200, 254, 255};
     start_up();
@@ -1846,6 +2637,10 @@ module cal_top_tb;
           fail($sformatf("readback select %0d word %0d reads %016h, expected %016h", select, addresses[a], word, want));
         end
       end
+      for (int a = 0; a < 256; a++) begin
+        hist_word[select][a] = (select < 4) ? 64'h0 : {4{16'(2 * steps[select - 4])}};
+        hist_known[select][a] = 1'b1;
+      end
     end
 
     // one epoch per lane on the ramp
@@ -1860,6 +2655,10 @@ module cal_top_tb;
         fail($sformatf("log entry %0d reads %016h after a ramp, expected 0", a, word));
       end
     end
+
+    // random words, two lanes at a time
+    capture_random(4'b0110);
+    capture_random(4'b1001);
 
     // model case that wraps the log
     pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
@@ -1890,7 +2689,10 @@ module cal_top_tb;
       if (word !== want) begin
         fail($sformatf("log entry %0d (lane %0d, epoch %0d) reads %016h, model %016h", i, lane, epoch + 1, word, want));
       end
+      log_entries[i] = want;
     end
+    log_sweep(log_entries, total % LOG_WORDS);
+    estimate_epoch();
   endtask
 
   // JITTER AND CONVERGENCE RUNS

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_loop_clocks"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 9000

@@ -64,3 +64,7 @@ min = 16
 [[goal]]
 figure = "bench_loop_clocks"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 60800

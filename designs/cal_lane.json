@@ -8,6 +8,7 @@
   "rtl/ring/ring_node.sv",
   "rtl/ring/lane_regs.sv",
   "rtl/ring/lane_ring.sv",
+  "rtl/lane/lane_pkg.sv",
   "rtl/lane/lane_correct.sv",
   "rtl/lane/lane_diff.sv",
   "rtl/lane/lane_epoch.sv",
@@ -53,6 +54,7 @@
    "rtl/top/hist_buffer.sv",
    "rtl/top/in_stage.sv",
    "rtl/top/jitter_divider.sv",
+   "rtl/top/lane_stage.sv",
    "rtl/top/sequencer.sv",
    "rtl/top/top_clocks.sv",
    "rtl/top/trim_regs.sv",

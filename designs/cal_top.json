@@ -10,6 +10,7 @@
   "rtl/ring/lane_ring.sv",
   "rtl/ring/top_regs.sv",
   "rtl/ring/ring_top.sv",
+  "rtl/lane/lane_pkg.sv",
   "rtl/lane/lane_correct.sv",
   "rtl/lane/lane_diff.sv",
   "rtl/lane/lane_epoch.sv",
@@ -24,6 +25,7 @@
   "rtl/top/hist_buffer.sv",
   "rtl/top/in_stage.sv",
   "rtl/top/jitter_divider.sv",
+  "rtl/top/lane_stage.sv",
   "rtl/top/sequencer.sv",
   "rtl/top/top_clocks.sv",
   "rtl/top/trim_regs.sv",

@@ -7,6 +7,8 @@ module lane_diff #(
   output logic [63:0]   slope           // s(m), phase k in bits 16k+15:16k
 );
 
+  import lane_pkg::csd_digit;
+
   localparam int M = (DIFF_TAPS - 1) / 2;
   localparam int COEFF_BITS = 13;
   localparam int GROUPS = 4;
@@ -30,23 +32,6 @@ module lane_diff #(
       13: return table13[j - 1];
       default: return table15[j - 1];
     endcase
-  endfunction
-
-  function automatic int csd_digit(input int value, input int position);
-    int rest;
-    int digit;
-    rest = value;
-    digit = 0;
-    for (int p = 0; p <= position; p++) begin
-      if ((rest & 1) != 0) begin
-        digit = 2 - (rest & 3);
-        rest = rest - digit;
-      end else begin
-        digit = 0;
-      end
-      rest = rest >>> 1;
-    end
-    return digit;
   endfunction
 
   logic signed [11:0] sample [20];

@@ -6,6 +6,8 @@ module lane_jitter (
   output logic [15:0]   error           // in 2^-8 LSB
 );
 
+  import lane_pkg::csd_digit;
+
   localparam int TAPS = 5;
   localparam int COEFF_BITS = 18;
 
@@ -13,23 +15,6 @@ module lane_jitter (
     int taps [TAPS];
     taps = '{54614, -31208, 11703, -2601, 260};
     return taps[i - 1];
-  endfunction
-
-  function automatic int csd_digit(input int value, input int position);
-    int rest;
-    int digit;
-    rest = value;
-    digit = 0;
-    for (int p = 0; p <= position; p++) begin
-      if ((rest & 1) != 0) begin
-        digit = 2 - (rest & 3);
-        rest = rest - digit;
-      end else begin
-        digit = 0;
-      end
-      rest = rest >>> 1;
-    end
-    return digit;
   endfunction
 
   logic signed [15:0] sample [20];

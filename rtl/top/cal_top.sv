@@ -22,6 +22,7 @@ module cal_top (
   // CLOCKS
   logic       clk_root;
   logic [3:0] clk_lane;
+  logic [3:0] lane_enable;
   logic       clk_capture;
   logic       clk_trim;
   logic [3:0] lane_enable_next;
@@ -46,11 +47,17 @@ module cal_top (
   logic [3:0][47:0] fig_err_pow;
   logic [3:0][47:0] fig_slope_pow;
   logic [3:0][7:0]  fig_epoch;
-  logic [3:0][7:0]  fig_epoch_seen;  // lanes' epoch counts, registered on the root clock
   logic [3:0]       ring_busy;
   logic [4:0][47:0] ring_data;   // into lane c at index c, out of lane 3 at index 4
   logic [4:0]       ring_valid;
   logic [3:0][15:0] lane_scan_out;
+
+  // LANE STAGES
+  logic [3:0][63:0] stage_skew;
+  logic [3:0][7:0]  stage_epoch;
+  logic [3:0][47:0] stage_err_pow;
+  logic [3:0][47:0] stage_slope_pow;
+  logic [3:0][7:0]  fig_epoch_seen;  // staged epoch counts, registered again at the centre
 
   // REGISTER BLOCK SIGNALS
   logic         trim_wr;
@@ -94,6 +101,7 @@ module cal_top (
     .trim_enable_next   (trim_enable_next),
     .clk_root           (clk_root),
     .clk_lane           (clk_lane),
+    .lane_enable        (lane_enable),
     .clk_capture        (clk_capture),
     .clk_trim           (clk_trim)
   );
@@ -122,12 +130,14 @@ module cal_top (
     rst_smp_lane <= {4{rst_smp}};
   end
 
-  // EPOCH ENDS FOR THE LOG
-  // The lanes' epoch counts are registered here before the capture region compares them, because the comparison
-  // feeds the capture gate's enable flop and the far lanes leave no time for it in one cycle. est_skew is held for
-  // a whole epoch after the change, so the queued word is the same one cycle later.
+  // EPOCH ENDS
+  // The staged epoch counts are registered once more here, because the capture region's and the divider's
+  // comparisons with them feed the capture and lane gate enables, and the wire from a far lane leaves no time for
+  // that logic. The figure powers pass the lane's figure mux and the stage, as many flops as the epoch count
+  // here, so the divider sees an epoch and its powers change on the same clock. est_skew is held for a whole
+  // epoch, so the queued word is the same.
   always_ff @(posedge clk_root) begin
-    fig_epoch_seen <= fig_epoch;
+    fig_epoch_seen <= stage_epoch;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -174,12 +184,14 @@ module cal_top (
   );
 
   // JITTER DIVIDER
-  jitter_divider u_div (
+  jitter_divider #(
+    .FIGURE_LATENCY(2)
+  ) u_div (
     .clk            (clk_root),
     .rst            (rst_smp_top),
-    .fig_err_pow    (fig_err_pow),
-    .fig_slope_pow  (fig_slope_pow),
-    .fig_epoch      (fig_epoch),
+    .fig_err_pow    (stage_err_pow),
+    .fig_slope_pow  (stage_slope_pow),
+    .fig_epoch      (fig_epoch_seen),
     .fig_sel        (fig_sel),
     .divider_pending(divider_pending),
     .jit_fig        (jit_fig),
@@ -206,7 +218,7 @@ module cal_top (
     .rst            (rst_smp_top),
     .cap_err        (cap_err),
     .cap_slope      (cap_slope),
-    .est_skew       (est_skew),
+    .est_skew       (stage_skew),
     .fig_epoch      (fig_epoch_seen),
     .start_toggle   (start_toggle),
     .start_lanes    (start_lanes),
@@ -363,6 +375,60 @@ module cal_top (
     .scan_en       (scan_en),
     .scan_in       (scan_in[63:48]),
     .scan_out      (lane_scan_out[3])
+  );
+
+  // LANE STAGES
+  // One stage a lane, placed beside it, so that the long wires to the centre start from a flop of the top.
+  lane_stage u_stage0 (
+    .clk            (clk_root),
+    .lane_enable    (lane_enable[0]),
+    .est_skew       (est_skew[0]),
+    .fig_epoch      (fig_epoch[0]),
+    .fig_err_pow    (fig_err_pow[0]),
+    .fig_slope_pow  (fig_slope_pow[0]),
+    .stage_skew     (stage_skew[0]),
+    .stage_epoch    (stage_epoch[0]),
+    .stage_err_pow  (stage_err_pow[0]),
+    .stage_slope_pow(stage_slope_pow[0])
+  );
+
+  lane_stage u_stage1 (
+    .clk            (clk_root),
+    .lane_enable    (lane_enable[1]),
+    .est_skew       (est_skew[1]),
+    .fig_epoch      (fig_epoch[1]),
+    .fig_err_pow    (fig_err_pow[1]),
+    .fig_slope_pow  (fig_slope_pow[1]),
+    .stage_skew     (stage_skew[1]),
+    .stage_epoch    (stage_epoch[1]),
+    .stage_err_pow  (stage_err_pow[1]),
+    .stage_slope_pow(stage_slope_pow[1])
+  );
+
+  lane_stage u_stage2 (
+    .clk            (clk_root),
+    .lane_enable    (lane_enable[2]),
+    .est_skew       (est_skew[2]),
+    .fig_epoch      (fig_epoch[2]),
+    .fig_err_pow    (fig_err_pow[2]),
+    .fig_slope_pow  (fig_slope_pow[2]),
+    .stage_skew     (stage_skew[2]),
+    .stage_epoch    (stage_epoch[2]),
+    .stage_err_pow  (stage_err_pow[2]),
+    .stage_slope_pow(stage_slope_pow[2])
+  );
+
+  lane_stage u_stage3 (
+    .clk            (clk_root),
+    .lane_enable    (lane_enable[3]),
+    .est_skew       (est_skew[3]),
+    .fig_epoch      (fig_epoch[3]),
+    .fig_err_pow    (fig_err_pow[3]),
+    .fig_slope_pow  (fig_slope_pow[3]),
+    .stage_skew     (stage_skew[3]),
+    .stage_epoch    (stage_epoch[3]),
+    .stage_err_pow  (stage_err_pow[3]),
+    .stage_slope_pow(stage_slope_pow[3])
   );
 
   // SCAN

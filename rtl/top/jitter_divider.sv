@@ -1,7 +1,7 @@
 // One divider for all sixteen sub-ADCs that turns error and slope powers into 16-bit jitter figures.
 module jitter_divider #(
   parameter int FIGURE_SHIFT   = 16,
-  parameter int FIGURE_LATENCY = 1
+  parameter int FIGURE_LATENCY = 1    // flops from fig_sel to the figure inputs
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -17,6 +17,7 @@ module jitter_divider #(
   localparam int SETTLE = FIGURE_LATENCY + 1;
   localparam int NUMERATOR_BITS = 48 + FIGURE_SHIFT;
   localparam int HIGH_BITS = NUMERATOR_BITS - 16;
+  localparam int SPLIT = HIGH_BITS / 2;
 
   // LANE STATE
   logic [3:0][7:0] epoch_last;     // fig_epoch one clock ago
@@ -50,13 +51,19 @@ module jitter_divider #(
   logic [47:0] remainder;
   logic [15:0] low_bits;
   logic [14:0] quotient;
+  logic        upper_above;
+  logic        upper_equal;
+  logic        lower_not_below;
   logic        saturated;
   logic [3:0]  divide_index;
   logic [7:0]  divide_epoch;
 
   logic [NUMERATOR_BITS-1:0] numerator;
   logic [HIGH_BITS-1:0]      numerator_high;
-  logic                      load_saturated;
+  logic [HIGH_BITS-1:0]      slope_wide;
+  logic                      load_upper_above;
+  logic                      load_upper_equal;
+  logic                      load_lower_not_below;
   logic [48:0]               step_trial;
   logic [48:0]               step_difference;
   logic                      step_quotient;
@@ -68,7 +75,7 @@ module jitter_divider #(
 
   // PENDING AND SETTLING
   // A lane is read only after its fig_sel and fig_epoch have been steady for SETTLE clocks while its clock runs,
-  // which covers the lane's registered figure mux and the two clocks its gate takes to open.
+  // which covers the flops between fig_sel and the figure inputs and the two clocks its gate takes to open.
   for (genvar lane = 0; lane < 4; lane++) begin : lane_state
     assign divider_pending[lane] = fig_epoch[lane] != taken_epoch[lane];
     assign ready[lane] = divider_pending[lane] && (settle_count[lane] == 2'(SETTLE));
@@ -172,7 +179,14 @@ module jitter_divider #(
   // so the next figure loads on the clock of the last step.
   assign numerator = NUMERATOR_BITS'(sample_err) << FIGURE_SHIFT;
   assign numerator_high = numerator[NUMERATOR_BITS-1:16];
-  assign load_saturated = numerator_high >= HIGH_BITS'(sample_slope);
+  assign slope_wide = HIGH_BITS'(sample_slope);
+
+  // The comparison is taken in two halves on loading and joined only when the result is written, because one
+  // full-width compare between the sample and divide registers was the slowest path of the top after placement.
+  assign load_upper_above = numerator_high[HIGH_BITS-1:SPLIT] > slope_wide[HIGH_BITS-1:SPLIT];
+  assign load_upper_equal = numerator_high[HIGH_BITS-1:SPLIT] == slope_wide[HIGH_BITS-1:SPLIT];
+  assign load_lower_not_below = numerator_high[SPLIT-1:0] >= slope_wide[SPLIT-1:0];
+  assign saturated = upper_above | (upper_equal & lower_not_below);
 
   assign step_trial = {remainder, low_bits[15]};
   assign step_difference = step_trial - {1'b0, divisor};
@@ -195,7 +209,9 @@ module jitter_divider #(
   always_ff @(posedge clk) begin
     if (load) begin
       divisor <= sample_slope;
-      saturated <= load_saturated;
+      upper_above <= load_upper_above;
+      upper_equal <= load_upper_equal;
+      lower_not_below <= load_lower_not_below;
       divide_index <= sample_index;
       divide_epoch <= sample_epoch;
       remainder <= numerator_high[47:0];

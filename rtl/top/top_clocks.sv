@@ -7,11 +7,11 @@ module top_clocks (
   input  logic       trim_enable_next,
   output logic       clk_root,
   output logic [3:0] clk_lane,
+  output logic [3:0] lane_enable,
   output logic       clk_capture,
   output logic       clk_trim
 );
 
-  logic [3:0] lane_enable;
   logic       capture_enable;
   logic       trim_enable;
 
@@ -22,8 +22,9 @@ module top_clocks (
   );
 
   // ENABLE FLOPS
-  // Each flop is placed beside its gate and drives nothing else, because the gate sees the early root clock
-  // and leaves the enable only about half a period.
+  // Each flop is placed beside its gate with no logic after it, because the gate sees the early root clock and
+  // leaves the enable only about half a period. The lane enables also run to the lane stages, into a flop that
+  // has a whole period for the wire.
   always_ff @(posedge clk_root) begin
     lane_enable <= lane_enable_next;
   end

@@ -20,13 +20,17 @@ PNR_TREE_OPTIONS = -clone_clock_gates
 # Layers and matched lengths for the four lane branches of the top's trunk.
 PNR_TRUNK_HOOK = tools/hooks/trunk_routing.tcl
 
+# From the clock tree on, this tool's estimates follow the extraction rules once they are named by this command.
+PNR_ESTIMATE_RULES = set_extraction_rules_file
+
 # $(call run_stage,LEVEL,STAGE[,VARIABLES,LOG]). A stage fails on an SDC command whose objects are not found or that
 # does nothing. VARIABLES are more environment settings for the stage, and LOG names its log where one script runs
 # several times.
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
-	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK) $(3) \
+	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK) \
+	FLOW_ESTIMATE_RULES="$(PNR_ESTIMATE_RULES)" $(3) \
 	laypnr -threads $(PNR_THREADS) -exit flow/$(2).tcl > build/$(1)/logs/$(or $(4),$(2)).log 2>&1 || { tail -20 build/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/logs/$(or $(4),$(2)).log
 endef

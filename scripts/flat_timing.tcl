@@ -23,13 +23,22 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 
-read_verilog build/cal_lane/final.v
-read_verilog build/cal_top/final.v
+# The layout defaults to the final databases of both levels with the flow's own extraction.
+set layout [dict create top_netlist build/cal_top/final.v top_spef build/cal_top/parasitics/cal_top.spef \
+    lane_netlist build/cal_lane/final.v lane_spef build/cal_lane/parasitics/cal_lane.spef]
+foreach key [dict keys $layout] {
+    set variable CHECK_[string toupper $key]
+    if {[info exists ::env($variable)]} {
+        dict set layout $key $::env($variable)
+    }
+}
+read_verilog [dict get $layout lane_netlist]
+read_verilog [dict get $layout top_netlist]
 link_design -hier cal_top
 
-read_spef build/cal_top/parasitics/cal_top.spef
+read_spef [dict get $layout top_spef]
 for {set lane 0} {$lane < 4} {incr lane} {
-    read_spef -path u_lane$lane build/cal_lane/parasitics/cal_lane.spef
+    read_spef -path u_lane$lane [dict get $layout lane_spef]
 }
 set ::clock_tree_built 1
 read_sdc constraints/cal_top_$mode.sdc
@@ -44,6 +53,20 @@ report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# RUN
+# The commit and the layout that every figure of this session comes from. A work tree with changes is marked.
+if {[catch {exec git rev-parse --short HEAD} commit]} {
+    set commit "outside a git checkout"
+} elseif {[exec git status --porcelain --untracked-files=no] ne ""} {
+    append commit " with changes"
+}
+set record [open $out_dir/flat_${mode}_$corner.run w]
+puts $record "commit\t$commit"
+dict for {key path} $layout {
+    puts $record "$key\t$path"
+}
+close $record
 
 # REGIONS
 # Late arrivals at the register clock pins (and the SRAM clock pins), with derates, grouped by the gate that
@@ -61,14 +84,31 @@ proc region_of {name} {
     return top
 }
 set sinks [get_pins -of_objects [all_registers] -filter "is_register_clock"]
+set ram_pins {}
+set ram_arrivals {}
 foreach ram [get_cells -filter "ref_name =~ fakeram*"] {
     lappend sinks [get_pins -of_objects $ram -filter "name == clk"]
+    lappend ram_pins [get_full_name [get_pins -of_objects $ram -filter "name == clk"]]
 }
+# The SRAM clock pins count as register clock pins too, so each pin is taken once.
 foreach pin $sinks {
+    set name [get_full_name $pin]
+    if {[info exists seen($name)]} continue
+    set seen($name) 1
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || ![string is double $arrival]} continue
     if {"clk_ring" in [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-    lappend arrivals([region_of [get_full_name $pin]]) $arrival
+    set region [region_of $name]
+    lappend arrivals($region) $arrival
+    if {$name in $ram_pins} {
+        lappend ram_arrivals $arrival
+    }
+    if {![info exists earliest($region)] || $arrival < [lindex $earliest($region) 0]} {
+        set earliest($region) [list $arrival $name]
+    }
+    if {![info exists latest($region)] || $arrival > [lindex $latest($region) 0]} {
+        set latest($region) [list $arrival $name]
+    }
 }
 
 # GATE ENABLES
@@ -87,8 +127,23 @@ for {set lane 0} {$lane < 4} {incr lane} {
     }
 }
 
+# FORWARDED TRIM CLOCK
+# trim_data against clk_trim_out at the south pins: how long after the forwarded edge the data changes.
+set forward_late [get_property [get_ports clk_trim_out] arrival_max_rise]
+set forward_early [get_property [get_ports clk_trim_out] arrival_min_rise]
+set trim_early {}
+set trim_late {}
+foreach port [get_ports {trim_data[*]}] {
+    foreach edge {rise fall} {
+        lappend trim_early [get_property $port arrival_min_$edge]
+        lappend trim_late [get_property $port arrival_max_$edge]
+    }
+}
+set phase_low [expr {[tcl::mathfunc::min {*}$trim_early] - $forward_late}]
+set phase_high [expr {[tcl::mathfunc::max {*}$trim_late] - $forward_early}]
+
 set table [open $out_dir/trunk_${mode}_$corner.tsv w]
-puts $table "region\tinsertion_min_ps\tinsertion_max_ps\tskew_ps\tenable_setup_ps\tenable_hold_ps"
+puts $table "region\tinsertion_min_ps\tinsertion_max_ps\tskew_ps\tenable_setup_ps\tenable_hold_ps\tearliest_sink\tlatest_sink"
 set failures {}
 set all {}
 foreach region {lane0 lane1 lane2 lane3 capture trim top} {
@@ -111,7 +166,8 @@ foreach region {lane0 lane1 lane2 lane3 capture trim top} {
             lappend failures "gate enable of $region: setup $setup ps, hold $hold ps"
         }
     }
-    puts $table [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%s" $region $low $high [expr {$high - $low}] $setup $hold]
+    puts $table [format "%s\t%.1f\t%.1f\t%.1f\t%s\t%s\t%s\t%s" $region $low $high [expr {$high - $low}] $setup $hold \
+        [lindex $earliest($region) 1] [lindex $latest($region) 1]]
     if {$region eq "trim" && $high > 420} {
         lappend failures [format "clk_trim insertion %.1f ps, over 420" $high]
     } elseif {$region ne "trim" && $high > 595} {
@@ -123,6 +179,15 @@ set pin_values [lmap lane {0 1 2 3} {set pin_arrival($lane)}]
 set trunk_spread [expr {[tcl::mathfunc::max {*}$pin_values] - [tcl::mathfunc::min {*}$pin_values]}]
 puts $table [format "lane pins\t%.1f\t%.1f\t%.1f\t-\t-" [tcl::mathfunc::min {*}$pin_values] [tcl::mathfunc::max {*}$pin_values] $trunk_spread]
 puts $table [format "block\t-\t-\t%.1f\t-\t-" $block_skew]
+if {[llength $ram_arrivals] != 9} {
+    lappend failures "[llength $ram_arrivals] SRAM clock pins timed, not 9"
+} else {
+    set ram_low [tcl::mathfunc::min {*}$ram_arrivals]
+    set ram_high [tcl::mathfunc::max {*}$ram_arrivals]
+    puts $table [format "srams\t%.1f\t%.1f\t%.1f\t-\t-" $ram_low $ram_high [expr {$ram_high - $ram_low}]]
+}
+puts $table [format "clk_trim_out\t%.1f\t%.1f\t-\t-\t-" $forward_early $forward_late]
+puts $table [format "trim phase\t%.1f\t%.1f\t-\t-\t-" $phase_low $phase_high]
 puts $table [format "slack\tsetup %.1f\thold %.1f\t-\t-\t-" $setup_wns $hold_wns]
 close $table
 

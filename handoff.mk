@@ -1,0 +1,156 @@
+# HAND-OFF VIEWS
+# The views are written from the layouts that sign-off reads. Each netlist and GDS sits beside its DEF.
+HANDOFF_TOP_DEF ?= build/cal_top/eco.def
+HANDOFF_LANE_DEF ?= build/cal_lane/final.def
+HANDOFF_DIR ?= build/handoff
+HANDOFF_THREADS ?= 3
+
+# Sign-off's own extraction of the same two layouts, from the whole runs of make signoff, which the hand-off SPEF
+# must reproduce.
+HANDOFF_TOP_SIGNOFF_SPEF ?= build/signoff/cal_top/parasitics/SS.spef
+HANDOFF_LANE_SIGNOFF_SPEF ?= build/signoff/cal_lane/parasitics/SS.spef
+
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+handoff_def_cal_top = $(HANDOFF_TOP_DEF)
+handoff_def_cal_lane = $(HANDOFF_LANE_DEF)
+
+# The layout stages write into build/NAME, so the hand-off folder runs as a level of its own.
+handoff_name := $(patsubst build/%,%,$(HANDOFF_DIR))
+$(handoff_name)_SDC =
+$(handoff_name)_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
+$(handoff_name)_MACRO_LIBS = $(RAM_LIBS)
+H = $(HANDOFF_DIR)
+$(H)/%: PNR_THREADS = $(HANDOFF_THREADS)
+
+handoff_libs = $(foreach level,cal_top cal_lane,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(H)/$(level)_$(mode)_$(corner).lib)))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(H)/cal_top_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS = $(H)/cal_top.gds $(H)/cal_top.lef $(H)/cal_lane.lef $(H)/cal_top.v $(H)/cal_lane.v \
+	$(H)/cal_top.spef $(H)/cal_lane.spef $(handoff_libs) $(handoff_sdcs)
+
+.PHONY: handoff handoff-views handoff-checks handoff-negative handoff-pin-map trunk-plan
+
+handoff: handoff-views handoff-checks
+handoff-views: $(HANDOFF_VIEWS)
+
+# The layouts have rules of their own in the Makefile that would rebuild them, so they enter only through this hash.
+$(H)/stamps/cal_top: FORCE
+	$(call stamp,$(HANDOFF_TOP_DEF) $(HANDOFF_TOP_DEF:.def=.v) $(HANDOFF_TOP_DEF:.def=.gds) build/cal_lane/cal_lane.lef)
+$(H)/stamps/cal_lane: FORCE
+	$(call stamp,$(HANDOFF_LANE_DEF) $(HANDOFF_LANE_DEF:.def=.v) $(HANDOFF_LANE_DEF:.def=.gds))
+
+# GDS AND NETLISTS
+# The GDS is the file that sign-off's drc and lvs read, merged with the four lanes and the nine SRAMs.
+$(H)/cal_top.gds: $(H)/stamps/cal_top
+	cp $(HANDOFF_TOP_DEF:.def=.gds) $@
+$(H)/%.v: $(H)/stamps/%
+	cp $(handoff_def_$*:.def=.v) $@
+
+# ABSTRACTS
+$(H)/%.lef: $(H)/stamps/% flow/handoff.tcl flow/handoff_setup.tcl
+	$(call run_stage,$(handoff_name),handoff,HANDOFF_LEVEL=$* HANDOFF_DEF=$(handoff_def_$*),abstract_$*)
+
+# PARASITICS
+# The router's own extraction gave the lane 10.3% more capacitance than sign-off's, so the SPEF comes from the open
+# extraction that sign-off runs, with the same rules and cut resistances.
+$(H)/%.spef: $(H)/stamps/% flow/handoff_spef.tcl flow/handoff_setup.tcl
+	@mkdir -p $(H)/logs
+	HANDOFF_LEVEL=$* HANDOFF_DEF=$(handoff_def_$*) FLOW_BUILD=$(H) FLOW_MACRO_LEFS="$($(handoff_name)_MACRO_LEFS)" \
+		openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_spef.tcl > $(H)/logs/spef_$*.log 2>&1 \
+		|| { tail -20 $(H)/logs/spef_$*.log; exit 1; }
+
+# TIMING MODELS
+# One mode and one corner a session. The top is read with its four routed lanes, and its session also writes the
+# chip-level constraints of that mode and corner.
+handoff_session = HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+	HANDOFF_LANE_NETLIST=$(H)/cal_lane.v HANDOFF_TOP_NETLIST=$(H)/cal_top.v
+handoff_model_inputs = flow/handoff_model.tcl flow/handoff_setup.tcl $(H)/cal_lane.v $(H)/cal_lane.spef
+$(H)/cal_lane_%.lib: $(handoff_model_inputs) $(wildcard constraints/cal_lane_*.sdc)
+	$(call run_stage,$(handoff_name),handoff_model,HANDOFF_LEVEL=cal_lane $(handoff_session),model_cal_lane_$*)
+$(H)/cal_top_%.lib: $(handoff_model_inputs) $(H)/cal_top.v $(H)/cal_top.spef $(wildcard constraints/cal_top_*.sdc)
+	$(call run_stage,$(handoff_name),handoff_model,HANDOFF_LEVEL=cal_top $(handoff_session),model_cal_top_$*)
+$(H)/cal_top_%.sdc: $(H)/cal_top_%.lib
+	@test -f $@
+
+# CHECKS
+# Each view that a cheap check covers. The netlists are checked by tracing every scan chain through them.
+handoff_compare_inputs = flow/handoff_compare.tcl flow/handoff_setup.tcl $(H)/cal_top.lef $(H)/cal_top.v $(H)/cal_lane.v \
+	$(H)/cal_top.spef $(H)/cal_lane.spef
+$(H)/compare/flat_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
+	@mkdir -p $(@D)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=flat $(handoff_session),compare_flat_$*)
+$(H)/compare/model_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
+	@mkdir -p $(@D)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=model $(handoff_session),compare_model_$*)
+
+# The reset pins are bounded without clock latency, which a model's setup check cannot leave out, so they are not
+# compared. trim_data is timed against the forwarded clk_trim_out, whose path shares the root and the trim gate with
+# the trim registers. Flat timing takes that common path out, the model cannot, so it may be more pessimistic there.
+handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LIMIT_PS = 2
+HANDOFF_TRIM_PESSIMISM_PS = 45
+handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(handoff_pairs:%=$(H)/compare/model_%.tsv)
+	cmp $(HANDOFF_TOP_DEF:.def=.gds) $(H)/cal_top.gds
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/cal_top.gds
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_lane.lef --gds $(HANDOFF_LANE_DEF:.def=.gds)
+	$(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/cal_top.v > $(H)/logs/scan_chains.log \
+		|| { tail -5 $(H)/logs/scan_chains.log; exit 1; }
+	tail -2 $(H)/logs/scan_chains.log
+	$(PYTHON_EXE) scripts/check_handoff_spef.py $(H)/cal_top.spef $(HANDOFF_TOP_SIGNOFF_SPEF)
+	$(PYTHON_EXE) scripts/check_handoff_spef.py $(H)/cal_lane.spef $(HANDOFF_LANE_SIGNOFF_SPEF)
+	for lib in $(handoff_libs); do \
+		$(PYTHON_EXE) scripts/check_handoff_liberty.py --lef $(H)/$$(basename $$lib | cut -d_ -f1,2).lef --lib $$lib || exit 1; \
+	done
+	for pair in $(handoff_pairs); do \
+		$(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/flat_$$pair.tsv --model $(H)/compare/model_$$pair.tsv \
+			--limit-ps $(HANDOFF_LIMIT_PS) --pessimism 'trim_data*' $(HANDOFF_TRIM_PESSIMISM_PS) \
+			--skip rst_smp_n rst_ring_n --name $$pair || exit 1; \
+	done
+
+# Every check on an input that it must refuse: a LEF with one pin moved by 1 um, a top netlist with one scan input cut,
+# the router's own lane SPEF, the FF model against SS flat timing, the lane's model against the top's abstract, a GDS
+# that is not there and a trunk table without its sessions.
+handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv
+	@mkdir -p $(H)/negative
+	awk '/PIN in_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' $(H)/cal_top.lef \
+		> $(H)/negative/pin_moved.lef
+	! cmp -s $(H)/cal_top.lef $(H)/negative/pin_moved.lef
+	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/negative/pin_moved.lef --gds $(H)/cal_top.gds > $(H)/negative/lef.log
+	grep "LEF CHECK FAILED: pin in_data\[0\]" $(H)/negative/lef.log
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_cut)/' $(H)/cal_top.v > $(H)/negative/scan_cut.v
+	! $(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/negative/scan_cut.v > $(H)/negative/scan.log
+	grep "SCAN CHECK FAILED: cal_top chain .*scan_cut has no driver" $(H)/negative/scan.log
+	! $(PYTHON_EXE) scripts/check_handoff_spef.py build/cal_lane/parasitics/cal_lane.spef $(HANDOFF_LANE_SIGNOFF_SPEF) \
+		> $(H)/negative/spef.log
+	grep "SPEF CHECK FAILED" $(H)/negative/spef.log
+	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/flat_func_SS.tsv --model $(H)/compare/model_func_FF.tsv \
+		--limit-ps $(HANDOFF_LIMIT_PS) --pessimism 'trim_data*' $(HANDOFF_TRIM_PESSIMISM_PS) --skip rst_smp_n rst_ring_n \
+		--name "FF model against SS" > $(H)/negative/liberty.log
+	grep "LIBERTY CHECK FAILED" $(H)/negative/liberty.log
+	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --lef $(H)/cal_top.lef --lib $(H)/cal_lane_func_SS.lib > $(H)/negative/pins.log
+	grep "LIBERTY PINS FAILED" $(H)/negative/pins.log
+	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/negative/missing.gds > $(H)/negative/missing.log 2>&1
+	grep "LEF CHECK FAILED: no GDS" $(H)/negative/missing.log
+	! $(PYTHON_EXE) scripts/trunk_table.py $(H)/negative > $(H)/negative/trunk.log 2>&1
+	@echo "every hand-off check refused its bad input"
+
+# TRUNK PLAN
+# Flat timing of the top with its four routed lanes on the hand-off netlists and parasitics, one mode and corner a
+# session, then the table of doc/trunk_plan.rst.
+trunk-plan: export CHECK_TOP_NETLIST = $(H)/cal_top.v
+trunk-plan: export CHECK_TOP_SPEF = $(H)/cal_top.spef
+trunk-plan: export CHECK_LANE_NETLIST = $(H)/cal_lane.v
+trunk-plan: export CHECK_LANE_SPEF = $(H)/cal_lane.spef
+trunk-plan: PNR_THREADS = $(HANDOFF_THREADS)
+trunk-plan: $(H)/cal_top.v $(H)/cal_top.spef $(H)/cal_lane.v $(H)/cal_lane.spef
+	@mkdir -p $(H)/trunk
+	status=0; for mode in func shift; do for corner in SS FF; do \
+		$(call flat_timing,$${mode},$${corner},$(H)/trunk) || status=1; \
+	done; done; \
+	$(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --update doc/trunk_plan.rst || status=1; exit $$status
+
+# PIN MAP
+# The pin map, supply pins and blockages of doc/integration.rst, from the top's abstract.
+handoff-pin-map: $(H)/cal_top.lef
+	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $< --pin-map --update doc/integration.rst

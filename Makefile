@@ -6,6 +6,7 @@ help:
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 
 include tools/tools.mk
+include handoff.mk
 
 # FLOW
 # Every stage writes its database under build/LEVEL/. A stage runs again only when the content of one of its
@@ -15,7 +16,7 @@ LIBERTY_SS = $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	$(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
 		AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 
-LANE_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/ring/*.sv) $(wildcard rtl/lane/*.sv)
+LANE_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/ring/*.sv) rtl/lane/lane_pkg.sv $(filter-out rtl/lane/lane_pkg.sv,$(wildcard rtl/lane/*.sv))
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/ring/*.sv) $(wildcard rtl/top/*.sv) rtl/lane/cal_lane.sv
 RAM_LIBS = $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
 RAM_LEFS = $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_128x64.lef
@@ -29,7 +30,7 @@ cal_top_SDC_ALL = constraints/cal_top_func.sdc constraints/cal_top_io.sdc
 cal_top_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
 cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/views/cal_lane_@CORNER@.lib
 
-FLOW_COMMON = flow/setup.tcl flow/timing.tcl
+FLOW_COMMON = flow/setup.tcl flow/timing.tcl tools/tools.mk
 
 # $(call stamp,INPUTS) rewrites the target only when the hash of the inputs' content has changed.
 define stamp
@@ -95,10 +96,11 @@ build/%/final.gds: build/%/final.def flow/merge_gds.py $$($$*_GDS_BLOCKS)
 		|| { tail -20 build/$*/logs/gds.log; exit 1; }
 
 # ECO
-# A scripted round on the routed top, timed with the parasitics of a sign-off run. Sign-off then reads eco.def and
-# eco.gds in place of the final ones. The round takes the routed database and the lane's GDS as they stand, without
+# A scripted round on the routed top, timed with the flow's own extraction, or with the parasitics of a sign-off run
+# of the same final.def where ECO_SPEF_DIR names them. Sign-off then reads eco.def and eco.gds in place of the final
+# ones. The round takes the routed database and the lane's GDS as they stand, without
 # a prerequisite on them, because either would pull the whole layout chain, lanes included, back in.
-ECO_SPEF_DIR ?= build/signoff-top-partial2/parasitics
+ECO_SPEF_DIR ?=
 build/cal_top/eco.def: build/cal_top/final.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call run_stage,cal_top,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
 build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py
@@ -138,7 +140,7 @@ ci:
 ci-flow: build/cal_lane/scan_stitch.def
 
 ci-equivalence: ci-flow
-	$(call equivalence,cal_lane,build/cal_lane/scan_stitch.v,$(LANE_RTL),build/cal_lane/synth/hints,build/cal_lane/eqcheck)
+	$(call equivalence,cal_lane,build/cal_lane/scan_stitch.v,$(LANE_RTL),build/cal_lane/synth/hints,build/cal_lane/equivalence)
 
 ci-early: ci-flow build/cal_top/synth/cal_top.v
 	signoff run signoff/cal_lane.toml --early build/cal_lane/scan_stitch.def --out build/signoff-early-lane
@@ -158,9 +160,11 @@ ci-floorplan: ci-flow
 CHECKS = build/checks
 CELL_MODELS = $(CHECKS)/cells.v
 RAM_MODELS = sim/models/fakeram7_128x64.sv $(PLATFORM)/verilog/fakeram_256x64.v
-LAYOUTS = build/cal_lane/final.def build/cal_top/final.def
-# The final stage writes each netlist beside its DEF.
-NETLISTS = build/cal_lane/final.v build/cal_top/final.v
+# The top is checked on the layout that sign-off reads ([files] in signoff/cal_top.toml), which is the ECO round's.
+TOP_LAYOUT = build/cal_top/eco.def
+LAYOUTS = build/cal_lane/final.def $(TOP_LAYOUT)
+# The final and ECO stages write each netlist beside its DEF.
+NETLISTS = $(LAYOUTS:.def=.v)
 .PHONY: checks checks-negative check-layout check-scan check-reset check-flat signoff
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -169,15 +173,17 @@ $(CELL_MODELS): scripts/cell_models.py
 
 check-layout: $(LAYOUTS)
 	@mkdir -p $(CHECKS)
-	for level in cal_lane cal_top; do \
-		CHECK_LEVEL=$$level CHECK_DEF=build/$$level/final.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
+	for layout in $(LAYOUTS); do \
+		level=$$(basename $$(dirname $$layout)); \
+		CHECK_LEVEL=$$level CHECK_DEF=$$layout openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
 			> $(CHECKS)/layout_$$level.log 2>&1 || { grep "FAILED" $(CHECKS)/layout_$$level.log; exit 1; }; \
 		grep -E "^(slvt|utilization|die|channels|pin edges|layout)" $(CHECKS)/layout_$$level.log; \
 	done
 
 check-scan: $(LAYOUTS) $(CELL_MODELS)
 	for level in cal_lane cal_top; do \
-		$(PYTHON_EXE) scripts/scan_bench.py --level $$level --models $(CELL_MODELS) $(RAM_MODELS) --out $(CHECKS) || exit 1; \
+		$(PYTHON_EXE) scripts/scan_bench.py --level $$level --models $(CELL_MODELS) $(RAM_MODELS) \
+			--top-netlist $(TOP_LAYOUT:.def=.v) --out $(CHECKS) || exit 1; \
 		$(call simulate,$(CHECKS)/scan_shift_$$level.f,scan_shift_tb,$(CHECKS)/scan_shift_$$level.log); \
 		grep "SCAN SHIFT PASS" $(CHECKS)/scan_shift_$$level.log || exit 1; \
 	done
@@ -187,12 +193,9 @@ check-reset: $(LAYOUTS) $(CELL_MODELS)
 	$(call simulate,$(CHECKS)/reset_known.f,reset_known_tb,$(CHECKS)/reset_known.log)
 	grep "RESET KNOWN PASS" $(CHECKS)/reset_known.log
 
-check-flat: $(LAYOUTS)
-	@mkdir -p $(CHECKS)
-	status=0; for mode in func shift; do for corner in SS FF; do \
-		$(call flat_timing,$${mode},$${corner},$(CHECKS)) || status=1; \
-	done; done; \
-	$(PYTHON_EXE) scripts/trunk_table.py $(CHECKS) > $(CHECKS)/trunk_plan.rst; exit $$status
+# Flat timing of the top with its four routed lanes is the trunk plan's run (handoff.mk), on the hand-off views of
+# the same layouts.
+check-flat: trunk-plan
 
 checks: check-layout check-scan check-reset check-flat
 
@@ -212,17 +215,17 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS)
 	! $(call flat_timing,func,XX,$(CHECKS)/negative)
 
 # PICTURES
-# Drawn offscreen from the final DEF and cut to 64 colours, to stay small.
+# Drawn offscreen from the checked layouts and cut to 64 colours, to stay small.
 .PHONY: pictures
 pictures: doc/layout_lane.png doc/layout_top.png
-doc/layout_lane.png: build/cal_lane/final.def scripts/layout_picture.tcl
+doc/layout_lane.png: build/cal_lane/final.def scripts/layout_picture.tcl scripts/read_layout.tcl
 	@mkdir -p $(CHECKS)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_lane PICTURE_WIDTH=400 PICTURE_OUT=$(CHECKS)/layout_lane.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_lane PICTURE_DEF=$< PICTURE_WIDTH=400 PICTURE_OUT=$(CHECKS)/layout_lane.png \
 		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_lane.log 2>&1
 	magick $(CHECKS)/layout_lane.png -colors 64 PNG8:$@
-doc/layout_top.png: build/cal_top/final.def scripts/layout_picture.tcl
+doc/layout_top.png: $(TOP_LAYOUT) scripts/layout_picture.tcl scripts/read_layout.tcl
 	@mkdir -p $(CHECKS)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_top PICTURE_WIDTH=800 PICTURE_OUT=$(CHECKS)/layout_top.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_top PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$(CHECKS)/layout_top.png \
 		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_top.log 2>&1
 	magick $(CHECKS)/layout_top.png -colors 64 PNG8:$@
 

@@ -53,6 +53,13 @@ north edge. Each lane also hands the top its loop errors and slopes every clock 
 memories), its four skew estimates at every epoch end (for the estimate log) and, on request, the
 jitter error power and slope power of one sub-ADC (for the shared divider).
 
+The estimates, the epoch count and the two powers pass a register stage beside their own lane
+(``u_stage0`` to ``u_stage3``) before they cross the die, and the epoch counts pass one more register
+at the centre, from which the log queue and the divider compare them. For an epoch that ends on lane
+edge n, the log SRAM is written on clk_smp edge n+6, or on edge n+5 when the capture gate is already
+open and the queue empty. The divider takes the lane's first figure on edge n+7 when it is free, and
+each further figure of that lane at least four clocks after the one before.
+
 Top units
 ---------
 
@@ -65,6 +72,9 @@ Top units
    * - ``u_in_stage``
      - clk_smp
      - one sample register per lane, which covers the wake latency of a paused lane
+   * - ``u_stage0..3``
+     - clk_smp, gated with the lane
+     - one register a lane for ``est_skew``, ``fig_epoch`` and the two figure powers, beside the lane
    * - ``u_seq``
      - clk_smp
      - gate enables of the four lanes and the capture region, drain counters, divider and log requests
@@ -198,7 +208,8 @@ lane. The log SRAM stands near the centre beside the sequencer and the divider.
 
 Top logic. The input staging and the trim output registers sit along the south edge under their
 lanes, the clock root, the gates, the sequencer and the divider at the centre, and the ring node at
-the west end. Sample inputs cross the band on M5 to M7, over the SRAMs.
+the west end. Each lane stage (``u_stageN``) sits at the top of the band, right under the south-edge
+pins of its own lane. Sample inputs cross the band on M5 to M7, over the SRAMs.
 
 Pins. Sample inputs and trim outputs are on the south edge, each group under its own lane, with
 ``clk_smp``, ``rst_smp_n`` and ``clk_trim_out`` at the centre. Corrected outputs are on the north
@@ -235,28 +246,94 @@ pipeline empty when the clock stops, a paused lane still takes its reset and its
 first sample of a burst is kept, and the divider never reads a stopped lane. The capture gate runs
 for a capture, a readback, a queued log word and rst_smp.
 
+The lane stages run on the root clock behind synthesized gates. Their enable is a flop beside the
+stage that takes the lane gate's enable flop one clock late, so a stage loads on the clock after every
+lane edge, follows the lane through rst_smp and holds while the lane is stopped.
+
 clk_trim has at most 420 ps of insertion. clk_ring has an ordinary tree, balanced between the lanes
 for the ring hops.
 
 Power grid
 ----------
 
-The top draws about 60 to 80 mW on about 0.047 mm2, of which the SRAMs are 18 mW (2 mW each for
-the drop analysis). The static drop limit of 2% is shared out between the levels, since their drops
+The top was planned at about 60 to 80 mW on about 0.047 mm2, of which the SRAMs are 18 mW (2 mW
+each for the drop analysis). The static drop limit of 2% is shared out between the levels, since their drops
 add: 0.5% in each lane and 1.5% at the top.
 
 - Lanes: M1 and M2 rails and M5 straps, which are the lane's supply pins.
-- Top: M6 and M7 straps joining the lanes' M5 straps, M5 straps over the band, an M4 to M6 grid over
-  each SRAM to reach its M4 supply pins, and a mesh on M8 and M9 (signals stop at M7) fed under pads
-  at a stated pitch. M8 and M9 get a layer RC, and the via arrays between M6 and M7 and between M8
-  and M9 use the kit's cut pitches.
+- Top: M5 straps over the band and an M4 to M6 grid over each SRAM to reach its M4 supply pins. M6
+  pairs every 5.4 um cross the die, with one more pair on the lanes' mid-height. M7 pairs every
+  10.8 um stand outside the lanes, and a narrow M7 pair (0.288 um) over each pair of lane pins. A
+  mesh on M8 and M9 (signals stop at M7) lies under the package's bumps. M8 and M9 get a layer RC,
+  and the via arrays between M6 and M7 and between M8 and M9 use the kit's cut pitches.
+
+The static drop is judged at sign-off's workload power, 104 mW for the top with 19.8 mW in each lane
+(28.3 mA at 0.7 V). The analysis loads a lane at the centres of its M5 pins, 15 per rail and about
+1.9 mA each, and all of them lie on the lanes' mid-height (y = 109.914 um). The package's bumps are
+16 um squares on a 48 um pitch per rail. The VDD bumps lie on rows at y = 13 + 48i, so one row runs
+along the lanes' mid-height, while the VSS rows (y = 37 + 48i) lie 24 um above and below it. The
+limit at the top is 10.5 mV.
+
+Sizes. Resistances per square are the kit's (M5 0.463, M6 0.380, M7 to M9 0.401 ohm), and a cut of V5
+is 11.8 ohm, of V6 8.2 ohm, where a bar cut counts as the square cuts of its cut class. The deck allows
+M8 and M9 to be 2 um wide at most (rules M8.W.5 and M9.W.5).
+
+- M8: pairs of 2 um straps every 6 um, with a VSS strap on the lanes' mid-height, so 1.2 ohm a square
+  per rail in place of 4.0 ohm for 1.6 um straps every 16 um.
+- M9: 2 um fingers at a 3.35 um pitch, three of VDD and four of VSS in every 24 um, so that the bump
+  columns (x = 7.68 + 48j for VDD, 21.08 + 48j for VSS) each fall on a finger. That is 1.6 ohm a
+  square for VDD and 1.2 ohm for VSS.
+- The mid-height M6 pair puts a via 0.19 um from each pin centre, in place of 2.7 um of 0.12 um M5
+  (10.3 ohm) up to the next 5.4 um pair. The M7 pair over the pins then takes the current up within
+  0.11 um.
+
+Expected drop, per pin at 1.9 mA and per rail:
+
+==============================================  ==========  ==========
+segment                                         ohm         mV
+==============================================  ==========  ==========
+M5, pin centre to the mid-height via (0.19 um)  0.74        1.4
+V5, two bars of 8 cuts                          0.74        1.4
+V6, four bars of 8 cuts                         0.26        0.5
+M7 to the next M8 strap: VSS 0.2 um, VDD 3 um   0.1 / 2.1   0.2 / 4.0
+==============================================  ==========  ==========
+
+In the mesh, the VSS current leaves the mid-height line at 0.35 mA/um, half of it to each bump row
+24 um away, which gives 1.2 ohm x 0.175 mA/um x 24 um = 5.0 mV if M9 carried it alone, so we expect
+about 8.5 mV (1.2%) on VSS. On VDD the stack and the 3 um of M7 come to 7.3 mV, and the mesh only has
+to carry the current along the bump row on the mid-height to the columns, so we expect about the
+same. Sign-off's ir check measured 6.02 mV (0.86%) on VDD and 6.07 mV (0.87%) on VSS (run
+signoff-h3-2). The figures are below the estimate because M7 over the lanes and the other M8 pairs
+also carry current towards the bumps, and the current spreads in both directions of the mesh.
+
+Wider M7 pairs (0.544 um) over the pins left the global route 11,900 tracks short after repair,
+because the capture and figure buses cross the lanes on M7.
+
+The first grid measured 22.3 mV on VDD and 26.6 mV on VSS (3.19% and 3.80%, run signoff-h3-1). Its
+M6 and M7 straps did cross the lanes, with 20 vias on every pin, but the nearest pair lay 2.7 um from
+the pin centres and the mesh was thin. ``scripts/ir_breakdown.py`` rebuilds the drop along the worst
+path from a run's current files (21.5 and 25.7 mV, within 5% of the run). V7 and V8 stay below
+0.1 mV each:
+
+=====  ==========  ==========
+layer  VDD (mV)    VSS (mV)
+=====  ==========  ==========
+M5     9.9         10.7
+V5     0.5         0.5
+M6     2.3         2.0
+V6     0.4         0.4
+M7     5.6         10.5
+M8     0.6         1.6
+M9     2.0         0.0
+=====  ==========  ==========
 
 Scan and test
 -------------
 
 Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after
-global placement, in chains of one clock each, balanced to at most about 500 flops. The lane has 16
-chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
+global placement, in chains of one clock each, balanced to at most about 500 flops in the lane and
+600 at the top, where the lane stages bring the top's own clk_smp flops to about 3,500 on six chains.
+The lane has 16 chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
 early clock branch gets a lockup latch, no chain ends on a synchroniser's first stage, and
 ``scan_en`` gets a buffer tree. Synthesis infers clock gates for every enabled register group,
 besides the six gates named above.
@@ -303,3 +380,23 @@ RTL freeze
 The RTL is frozen at commit 6d41928, after the first whole sign-off runs of both levels. From there on a
 change to the RTL needs a reason from a report, a review or a failing test, and the outline above is the
 figure the layout is held to.
+
+Changes after the freeze:
+
+- Lane stages. In run top-eco-1 the top's worst setup path ran from ``u_lane1/est_skew[58]`` through
+  sixteen repeaters and about 300 um of wire to ``u_cap.queue_word[186]`` in the log queue. The ECO
+  closed it, but the path would come back with any layout change, so every bus from a lane to the log
+  queue and the divider (``est_skew``, ``fig_epoch``, ``fig_err_pow`` and ``fig_slope_pow``) now passes
+  a register of the top beside its own lane (``u_stage0`` to ``u_stage3``, ``rtl/top/lane_stage.sv``).
+  The long wire then starts from a flop of the top and not from the end of the lane's output budget. The
+  epoch-count register at the centre (commit 6d41928) now takes the staged counts, and the divider
+  compares that register as the log queue does, so the lane gate enables also start at the centre. The
+  log is written one clock later than before (edge n+6 in place of n+5). The divider takes a lane's
+  first figure three clocks later (n+7 in place of n+4) and waits at least four clocks in place of three
+  between its figures, because the figure powers pass one more flop. ``cap_err`` and ``cap_slope`` are
+  unchanged, since they already enter registers under their own lane (``u_cap.hist_data_err`` and
+  ``u_cap.hist_data_slope``), next to that lane's SRAMs.
+- One ``csd_digit``. A review of the landed RTL found the function written twice, in ``lane_diff`` and
+  ``lane_jitter``. It now stands once in the package ``lane_pkg`` (``rtl/lane/lane_pkg.sv``), which both
+  import. The lane netlist is unchanged. The equivalence check proves the new RTL equal to the stitched
+  netlist of the last lane build, and synthesis of the new RTL writes the same netlist as before.

@@ -38,7 +38,14 @@ set scan_max_length 500
 set clock_max_skew 45
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set gated_net_span 60.0
+# Behind a synthesized gate, sinks more than 45 um from it are grouped within 25 um and each group gets a buffer.
+# Gates and those buffers are sized up until the slew at every sink is within 45 ps at SS.
+set gated_reach 45.0
+set gated_cluster_span 25.0
+set gated_buffer BUFx6f_ASAP7_75t_L
+set gated_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f}
+set gated_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gated_slew_aim 45
 set hold_margin 10
 set shift_hold_margin 4
 

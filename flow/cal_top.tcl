@@ -3,6 +3,7 @@
 # SRAMs and the top logic, with a 5 um channel between band and lanes. The die is about 305 x 154 um.
 set lane_channel 5.0
 set band_height 49.0
+set stage_rows 8                 ;# rows of the band under each lane that its stage registers may also take
 set core_margin 1.08
 set top_routing_layer M7
 
@@ -16,18 +17,22 @@ set pin_centre_south clk_smp
 set macro_halo 2.0
 
 # POWER GRID
-# M6 and M7 straps join the lanes' M5 pins, and an M8 and M9 mesh is fed under the pads at a 16 um pitch.
+# M6 and M7 straps join the lanes' M5 pins, and an M8 and M9 mesh is fed under the package's bumps. The bump
+# columns are those of the sign-off configuration's bump map.
 set strap_pitch 5.4
-set mesh_pitch 16.0
+set mesh_pitch 6.0
+set bump_pitch 48.0
+set bump_vdd_x 7.68
+set bump_vss_x 21.08
 
 # PLACEMENT
 set placement_density 0.60
 
 # SCAN
 # Chains 64 to 69 take the top's clk_smp flops, with the trim registers behind their gate, and chains 70 and 71 the
-# clk_ring flops. About 2,800 and 770 flops keep every chain under 500.
+# clk_ring flops. The lane stages bring the clk_smp flops to about 3,500, so a chain may take up to 600.
 set scan_chains {clk_smp {64 69} clk_ring {70 71}}
-set scan_max_length 500
+set scan_max_length 600
 
 # CLOCK TREE
 # The gates sit 12 um above the core's bottom edge, under the log SRAM. Trunk branches use BUFx12f, and each
@@ -42,7 +47,14 @@ array set region_delay {top 3 capture 3 trim 6}
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set gated_net_span 60.0
+# Behind a synthesized gate, sinks more than 45 um from it are grouped within 25 um and each group gets a buffer.
+# Gates and those buffers are sized up until the slew at every sink is within 45 ps at SS.
+set gated_reach 45.0
+set gated_cluster_span 25.0
+set gated_buffer BUFx6f_ASAP7_75t_L
+set gated_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f}
+set gated_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gated_slew_aim 45
 set hold_margin 10
 set shift_hold_margin 4
 

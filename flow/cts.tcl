@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/detail_place.odb
 source [file join [file dirname [info script]] timing.tcl]
 
+# ESTIMATES
+# From the tree on, wires are estimated from the extraction rules where the tool can do that. On the layer values
+# alone the top's tree came out 11 ps late at FF at global route against extraction, which hid hold misses into
+# the lanes.
+if {$::env(FLOW_ESTIMATE_RULES) ne ""} {
+    {*}$::env(FLOW_ESTIMATE_RULES) $platform/rcx_patterns.rules
+}
+
 # TRUNK
 # The top builds its own trunk to the lanes and hands the tree builder only the nets below it.
 set tree_options {}
@@ -71,44 +79,130 @@ if {[info exists ram_clock_pins]} {
     detailed_placement
 }
 
-# WIDE GATED NETS
-# A synthesized gate that the tree builder neither copied nor buffered drives its flops alone. Where they spread
-# over more than the span below, a buffer at their centre takes them over, for the slew at the far pins (ten
-# pins of the top were over the 60 ps limit at TT). A clock net repair by wire length instead buffered the
-# trees' own nets too and made the capture region 250 ps late.
+# GATED NETS
+# A synthesized gate that the tree builder neither copied nor buffered drives its flops alone. Its sinks are
+# grouped by place, and each group beyond the gate's reach gets a buffer of its own at its centre. One buffer at
+# the centre of all the sinks had been legalised to the north edge, between ten capture flops that placement had
+# pushed there and six at the bottom of the band, and gave the far ones 120 ps of slew.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set gate_buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set span [expr {round($gated_cluster_span * $dbu)}]
+set reach [expr {round($gated_reach * $dbu)}]
+set gated_drivers {}
+set gated_count 0
 set widened 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]] || [$gate isDoNotTouch]} continue
     set gated [[$gate findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set sinks [lsearch -all -inline -not [lmap iterm [$gated getITerms] {expr {[$iterm isOutputSignal] ? "" : $iterm}}] ""]
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks {lindex [[$sink getInst] getLocation] 0}]
-    set ys [lmap sink $sinks {lindex [[$sink getInst] getLocation] 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $gated_net_span * $dbu} continue
-    set buffer [odb::dbInst_create $block $gate_buffer_master gated_buffer_$widened]
-    $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-    $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block gated_buffer_${widened}_out]
-    $buffered setSigType CLOCK
-    foreach sink $sinks {
-        $sink disconnect
-        $sink connect $buffered
+    set sinks {}
+    set behind_tree 0
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend sinks $iterm
+        if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set behind_tree 1
+        }
     }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $buffered
-    incr widened
+    if {[llength $sinks] == 0 || $behind_tree} continue
+    lappend gated_drivers $gate
+    incr gated_count
+
+    # Clusters grow while their box stays within the span, half perimeter.
+    set clusters {}
+    foreach sink $sinks {
+        lassign [$sink getAvgXY] found x y
+        set home -1
+        for {set index 0} {$index < [llength $clusters]} {incr index} {
+            lassign [lindex $clusters $index] x0 y0 x1 y1
+            if {max($x1, $x) - min($x0, $x) + max($y1, $y) - min($y0, $y) <= $span} {
+                set home $index
+                break
+            }
+        }
+        if {$home < 0} {
+            lappend clusters [list $x $y $x $y [list $sink]]
+        } else {
+            lassign [lindex $clusters $home] x0 y0 x1 y1 members
+            lset clusters $home [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] \
+                [expr {max($y1, $y)}] [linsert $members end $sink]]
+        }
+    }
+
+    lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+    foreach cluster $clusters {
+        lassign $cluster x0 y0 x1 y1 members
+        set far [expr {max(abs($gate_x - $x0), abs($gate_x - $x1)) + max(abs($gate_y - $y0), abs($gate_y - $y1))}]
+        if {$far <= $reach} continue
+        set sum_x 0
+        set sum_y 0
+        foreach sink $members {
+            lassign [$sink getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $gated_buffer] gated_buffer_$widened]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {$sum_x / [llength $members] - [$master getWidth] / 2}] \
+            [expr {$sum_y / [llength $members] - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block gated_buffer_${widened}_out]
+        $buffered setSigType CLOCK
+        foreach sink $members {
+            $sink disconnect
+            $sink connect $buffered
+        }
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $buffered
+        set wanted($buffer) [$buffer getLocation]
+        lappend gated_drivers $buffer
+        incr widened
+    }
 }
-puts "wide gated nets buffered: $widened"
 detailed_placement
+set moved 0.0
+foreach {buffer location} [array get wanted] {
+    lassign $location x y
+    lassign [$buffer getLocation] placed_x placed_y
+    set moved [expr {max($moved, double(abs($placed_x - $x) + abs($placed_y - $y)) / $dbu)}]
+}
+puts [format "gated nets: %d gates alone on their flops, %d cluster buffers, moved at most %.1f um" \
+    $gated_count $widened $moved]
+
+# GATE AND BUFFER SIZES
+# A gate or cluster buffer takes the next size up while the clock slew at one of its sinks is above the aim at SS,
+# which lies under the 60 ps limit at TT.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set resized 0
+for {set round 0} {$round <= [llength $gated_gate_sizes]} {incr round} {
+    set changed 0
+    set gated_worst 0.0
+    foreach driver $gated_drivers {
+        set master [[$driver getMaster] getName]
+        regexp {^(ICG|BUF)(x[0-9a-zA-Z]+?)(_ASAP7_.*)$} $master -> kind size suffix
+        set output [expr {$kind eq "ICG" ? "GCLK" : "Y"}]
+        set worst 0.0
+        foreach sink_pin [get_pins -of_objects [get_nets [[[$driver findITerm $output] getNet] getName]] -filter "direction == input"] {
+            if {[get_property $sink_pin is_register_clock]} {
+                set worst [expr {max($worst, [get_property $sink_pin slew_max])}]
+            }
+        }
+        set gated_worst [expr {max($gated_worst, $worst)}]
+        if {$worst <= $gated_slew_aim} continue
+        set ladder [expr {$kind eq "ICG" ? $gated_gate_sizes : $gated_buffer_sizes}]
+        set next [lindex $ladder [expr {[lsearch -exact $ladder $kind$size] + 1}]]
+        if {$next eq "" || [lsearch -exact $ladder $kind$size] < 0} continue
+        replace_cell [$driver getName] $next$suffix
+        puts [format "gated nets: %s %s -> %s, %.1f ps at SS" [$driver getName] $master $next$suffix $worst]
+        incr changed
+    }
+    if {$changed == 0} break
+    incr resized $changed
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts [format "gated nets: %d resized, worst register clock pin %.1f ps at SS" $resized $gated_worst]
 file mkdir $build/reports
 report_clock_skew -digits 1 > $build/reports/cts_skew.rpt
 report_clock_latency -digits 1 >> $build/reports/cts_skew.rpt
@@ -121,20 +215,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# The scan enable nets are constant under the mode's case analysis, which repair would leave alone, so the
-# analysis is lifted while slew and load are repaired.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-
-# Shift paths run from each scan output to the next scan input, which the functional constraints never time. Hold
-# is repaired on them too, with scan_en held high and a smaller margin, because each is one short wire between
-# neighbouring flops. Setup in shift has a 10 ns clock.
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $shift_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_both_modes
 detailed_placement
 check_placement -verbose
 

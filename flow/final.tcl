@@ -22,10 +22,13 @@ if {$level eq "cal_lane"} {
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build/final.v
 
 # PARASITICS AND TIMING
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+# The kit has one set of extraction rules, so every corner reads the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/parasitics
 write_spef $build/parasitics/$level.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/parasitics/$level.spef
+}
 
 file mkdir $build/reports
 report_design_area > $build/reports/final_timing.rpt

@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/cts.odb
 source [file join [file dirname [info script]] timing.tcl]
 
+# ESTIMATES
+# Wires are estimated from the extraction rules where the tool can do that, as in the clock tree stage.
+if {$::env(FLOW_ESTIMATE_RULES) ne ""} {
+    {*}$::env(FLOW_ESTIMATE_RULES) $platform/rcx_patterns.rules
+}
+
 # GLOBAL ROUTE
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_routing_layers
 foreach {layers adjustment} $routing_adjustments {
@@ -14,19 +20,18 @@ file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# The SDC is read again on the routed estimate, so that the port budgets count from the mean clock arrival that
+# the routes give. Read before any estimate, it picked a reference register 26 ps late at FF, and the scan inputs
+# into the lanes met hold here by 29 ps and at sign-off by 0.1 ps.
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $build/reports/global_route_timing.rpt
 report_worst_slack -min -digits 1 >> $build/reports/global_route_timing.rpt
 
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin $shift_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_both_modes
 detailed_placement
 global_route -end_incremental
 

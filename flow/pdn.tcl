@@ -53,9 +53,24 @@ if {$level eq "cal_lane"} {
     }
     puts [format "M6 straps at offset %.3f um, %.2f um clear of the lane edges" $m6_offset $best_clearance]
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset
+
+    # The drop analysis loads a lane at the centre of each of its M5 pins, so one more M6 pair crosses the die
+    # on the lanes' mid-height, where it takes that current straight up through one via per pin.
+    set lane_middle [expr {double([$lane_box yMin] + [$lane_box yMax]) / 2.0 / $dbu}]
+    add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
+        -offset [expr {$lane_middle - $core_y - (0.288 + 0.096) / 2.0}] -number_of_straps 1
     add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $strap_pitch}] -offset 2.0
-    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
-    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 4.0
+
+    # M8 may be 2 um wide at most. Every 6 um a pair, with a VSS strap on the lanes' mid-height.
+    add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $mesh_pitch \
+        -offset [expr {fmod($lane_middle - $core_y, $mesh_pitch)}]
+
+    # M9 may also be 2 um wide at most, so each bump sits on a group of fingers: three of VDD and four of VSS in
+    # every half bump pitch, with the first VDD and the second VSS finger on the bump columns.
+    set core_x [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+    set finger_pitch [expr {($bump_vss_x - $bump_vdd_x) / 4.0}]
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing [expr {$finger_pitch - 2.0}] -pitch [expr {$bump_pitch / 2.0}] \
+        -offset [expr {$bump_vdd_x - $core_x}] -nets {VDD VDD VDD VSS VSS VSS VSS}
     add_pdn_connect -grid core -layers {M1 M2}
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
@@ -65,9 +80,23 @@ if {$level eq "cal_lane"} {
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
     # LANE PINS
-    # Each lane's M5 supply pins are joined from the M6 straps that cross it.
+    # A narrow M7 pair over every pair of the lanes' M5 pins. This grid takes the place of the core's M7 over the
+    # lanes, while the core's M6 straps still cross them. Pairs 0.544 um wide left the global route 11,900 tracks
+    # short after repair, because the capture and figure buses cross the lanes on M7.
     define_pdn_grid -name lanes -voltage_domains CORE -macro -cells cal_lane
+    set lane_master [[ord::get_db] findMaster cal_lane]
+    set pin_centres {}
+    foreach net {VSS VDD} {
+        set boxes [[lindex [[$lane_master findMTerm $net] getMPins] 0] getGeometry]
+        set first [lindex [lsort -real -index 0 [lmap box $boxes {list [$box xMin] [$box xMax]}]] 0]
+        lappend pin_centres [expr {([lindex $first 0] + [lindex $first 1]) / 2.0 / $dbu}]
+    }
+    set pin_pair_centre [expr {([lindex $pin_centres 0] + [lindex $pin_centres 1]) / 2.0}]
+    add_pdn_stripe -grid lanes -layer M7 -width 0.288 -spacing 0.128 -pitch $strap_pitch \
+        -offset [expr {$pin_pair_centre - (0.288 + 0.128) / 2.0}]
     add_pdn_connect -grid lanes -layers {M5 M6}
+    add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid lanes -layers {M7 M8}
 
     # SRAM GRID
     # The fakeram supply pins run on M4; M5 straps over each macro take them up to the M6 straps.

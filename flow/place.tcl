@@ -3,6 +3,49 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/scan_swap.odb
 source [file join [file dirname [info script]] timing.tcl]
 
+# LANE STAGES
+# Each lane's stage registers and their gates are held in the channel under the lane's south pins, so that the
+# wires to the log queue and the divider at the centre start from a top flop and get a whole period. The region
+# is inclusive, so other cells may still be placed there. The scan swap replaces the flops, so the groups are
+# made here and not with the floorplan.
+if {$level eq "cal_top"} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stage_depth [expr {round(($lane_channel + $stage_rows * 0.27) * $dbu)}]
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set lane_box [[$block findInst u_lane$lane] getBBox]
+        set region [odb::dbRegion_create $block lane_stage$lane]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [$lane_box xMin] [expr {[$lane_box yMin] - $stage_depth}] [$lane_box xMax] [$lane_box yMin]
+        set group [odb::dbGroup_create $region lane_stage$lane]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match "u_stage$lane.*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+
+        # The synthesized gates of the stage's flops go with them.
+        foreach inst [$block getInsts] {
+            if {![string match ICG* [[$inst getMaster] getName]]} continue
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated eq "NULL"} continue
+            foreach sink [$gated getITerms] {
+                if {[string match "u_stage$lane.*" [[$sink getInst] getName]]} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        if {$members == 0} {
+            error "lane stage $lane: no cells named u_stage$lane.*"
+        }
+        puts "lane stage $lane: $members cells under the lane"
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
 

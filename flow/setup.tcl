@@ -36,3 +36,22 @@ foreach corner $corners {
 
 # The x1p and xp cells are barred by the platform, and the Q-output and asynchronous flops have no scan twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# TIMING REPAIR
+# Run once the tree is built, on the stage's own estimate. The scan enable nets are constant under the mode's
+# case analysis, which repair would leave alone, so the analysis is lifted while slew and load are repaired.
+# Shift paths run from each scan output to the next scan input, which the functional constraints never time, so
+# hold is repaired again with scan_en held high and a smaller margin, because each is one short wire between
+# neighbouring flops. Setup in shift has a 10 ns clock.
+proc repair_both_modes {} {
+    global hold_margin shift_hold_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $shift_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+}

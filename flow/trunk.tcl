@@ -152,8 +152,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # LANE BRANCHES
-# Three equal buffers a branch. The nets get a rule of double width and spacing and are kept out of repair.
-create_ndr -name trunk_rule -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Three equal buffers a branch. The nets get a rule of double spacing and are kept out of repair. The router
+# keeps no wider wire on M4 to M7 in this kit, where a cut must be as wide as the metal, and had written a
+# double-width trunk at the least width, so that the estimates had it 10 ps early at the lane pins.
+create_ndr -name trunk_rule -spacing {M4:M7 *2}
 set trunk_nets {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set gate_net [[$lane_gate($lane) findITerm GCLK] getNet]

@@ -1,15 +1,6 @@
 set level $::env(CHECK_LEVEL)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach library {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${library}_1x_220121a.lef
-}
-if {$level eq "cal_top"} {
-    read_lef $platform/lef/fakeram_256x64.lef
-    read_lef $platform/lef/fakeram7_128x64.lef
-    read_lef build/cal_lane/cal_lane.lef
-}
-read_def $::env(CHECK_DEF)
+set layout $::env(CHECK_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

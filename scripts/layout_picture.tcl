@@ -1,15 +1,6 @@
 set level $::env(PICTURE_LEVEL)
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach library {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${library}_1x_220121a.lef
-}
-if {$level eq "cal_top"} {
-    read_lef $platform/lef/fakeram_256x64.lef
-    read_lef $platform/lef/fakeram7_128x64.lef
-    read_lef build/cal_lane/cal_lane.lef
-}
-read_def build/$level/final.def
+set layout $::env(PICTURE_DEF)
+source [file join [file dirname [info script]] read_layout.tcl]
 
 # Supply straps are left out, so that cells, macros and signal wires show.
 save_image -width $::env(PICTURE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \

@@ -7,6 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["cal_lane", "cal_top"])
 parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
 parser.add_argument("--out", required=True)
+parser.add_argument("--top-netlist", default="build/cal_top/final.v", help="the top netlist that sign-off reads")
 parser.add_argument("--break-chain", type=int, help="cut the scan input of this chain's first flop, to see the check fail")
 args = parser.parse_args()
 
@@ -31,7 +32,7 @@ if args.level == "cal_lane":
 else:
     chains = {16 * lane + chain: value for lane in range(4) for chain, value in lane_chains.items()}
     chains.update(chain_lengths("build/cal_top/reports/scan_chains.rpt"))
-    netlists = [Path("build/cal_lane/final.v"), Path("build/cal_top/final.v")]
+    netlists = [Path("build/cal_lane/final.v"), Path(args.top_netlist)]
 
 # A broken chain: the first flop of the chain takes 0 in place of its scan input.
 if args.break_chain is not None:

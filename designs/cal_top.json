@@ -77,6 +77,7 @@
    "+test=capture",
    "+test=trim +ring_spread_ns=0.1 +seed=3",
    "+test=jitter",
+   "+test=jitter +case=blips",
    "+test=converge"
   ]
  },

@@ -103,6 +103,7 @@ module cal_top_tb;
 
   string test_name;
   string op_name;
+  string case_name;
   int    seed = 0;
   real   smp_period_ns = 0.0;
   real   ring_period_ns = 0.0;
@@ -118,6 +119,9 @@ module cal_top_tb;
     end
     if (!$value$plusargs("op=%s", op_name)) begin
       op_name = "write";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "gaps";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -377,7 +381,6 @@ module cal_top_tb;
   real         tone_step [4] = '{default: 0.3};      // radians per sample
   int          tone_noise [4][4] = '{default: '{default: 1}};  // uniform in -N..N LSB
   bit          plant_slopes [4] = '{default: 1'b0};
-  real         tone_skew [4][4] = '{default: '{default: 0.0}};  // sample periods
   logic [47:0] table_word [4][$];
   bit          expect_model [4] = '{default: 1'b0};  // outputs from the model instead of the inputs
   int          last_edge [4] = '{default: 0};
@@ -429,7 +432,7 @@ module cal_top_tb;
           random_state[c] = random_state[c] ^ (random_state[c] << 13);
           random_state[c] = random_state[c] ^ (random_state[c] >> 17);
           random_state[c] = random_state[c] ^ (random_state[c] << 5);
-          value = int'(tone_amplitude[c] * $sin(tone_step[c] * (sample + tone_skew[c][k])));
+          value = int'(tone_amplitude[c] * $sin(tone_step[c] * sample));
           value += int'(random_state[c] % 32'(2 * tone_noise[c][k] + 1)) - tone_noise[c][k];
         end
         default: begin
@@ -1912,11 +1915,11 @@ module cal_top_tb;
 
   function automatic longint stream_sample(input int c, input int n);
     logic [47:0] word;
-    if (n < 0 || n / 4 >= stream_size[c]) begin
+    if (n < 0 || (n >> 2) >= stream_size[c]) begin
       return 0;
     end
-    word = stream_word[c][n / 4];
-    return longint'($signed(word[12 * (n % 4) +: 12]));
+    word = stream_word[c][n >> 2];
+    return longint'($signed(word[12 * (n & 3) +: 12]));
   endfunction
 
   function automatic longint model_slope(input int c, input int n);
@@ -1932,7 +1935,7 @@ module cal_top_tb;
   function automatic longint model_corrected(input int c, input int estimate_lane, input int n, input bit fine);
     longint total;
     longint value;
-    total = (stream_sample(c, n) <<< 16) - longint'(model_estimate[estimate_lane][n % 4]) * model_slope(c, n);
+    total = (stream_sample(c, n) <<< 16) - longint'(model_estimate[estimate_lane][n & 3]) * model_slope(c, n);
     if (fine) begin
       value = (total + 2048) >>> 12;
       return (value > 32767) ? 32767 : ((value < -32768) ? -32768 : value);
@@ -2466,8 +2469,11 @@ module cal_top_tb;
 
   task automatic build_table(input int c, output int hits, output int odd_pairs [5]);
     int          n;
-    int          value;
-    longint      centre [5];
+    longint      value;
+    longint      slope;
+    longint      around [17];
+    longint      sample [17];
+    longint      estimate [17];
     longint      fine [11];
     longint      sum;
     bit          found;
@@ -2495,34 +2501,48 @@ module cal_top_tb;
     odd_pairs = '{default: 0};
     for (int target = 0; 9 + 13 * target <= TABLE_WORDS - 13; target++) begin
       n = 4 * (10 + 13 * target) + (6 + 13 * target) % 4;
-      for (int d = -2; d <= 2; d++) begin
-        centre[d + 2] = stream_sample(SCRATCH, n + d);
+      for (int i = -8; i <= 8; i++) begin
+        around[i + 8] = stream_sample(SCRATCH, n + i);
+        sample[i + 8] = around[i + 8];
+      end
+      for (int i = 3; i <= 13; i++) begin
+        estimate[i] = model_estimate[c][(n + i) & 3];
       end
       found = 1'b0;
-      for (int step = 0; step < 17 * 17 * 25 && !found; step++) begin
-        set_scratch_sample(n - 2, centre[0] + step % 5 - 2);
-        set_scratch_sample(n - 1, centre[1] + (step / 5) % 17 - 8);
-        set_scratch_sample(n, centre[2] + 3);
-        set_scratch_sample(n + 1, centre[3] + (step / 85) % 17 - 8);
-        set_scratch_sample(n + 2, centre[4] + (step / 1445) - 2);
-        for (int i = -5; i <= 5; i++) begin
-          fine[i + 5] = model_corrected(SCRATCH, SCRATCH, n + i, 1'b1);
+      sample[8] = around[8] + 3;
+      for (int plus_two = -2; plus_two <= 2 && !found; plus_two++) begin
+        sample[10] = around[10] + plus_two;
+        for (int plus_one = -8; plus_one <= 8 && !found; plus_one++) begin
+          sample[9] = around[9] + plus_one;
+          for (int minus_one = -8; minus_one <= 8 && !found; minus_one++) begin
+            sample[7] = around[7] + minus_one;
+            for (int minus_two = -2; minus_two <= 2 && !found; minus_two++) begin
+              sample[6] = around[6] + minus_two;
+
+              // jitter samples n - 5 to n + 5, as model_corrected forms them
+              for (int i = 3; i <= 13; i++) begin
+                slope = (1024 + 3162 * (sample[i + 1] - sample[i - 1]) - 689 * (sample[i + 2] - sample[i - 2]) +
+                         89 * (sample[i + 3] - sample[i - 3])) >>> 11;
+                value = ((sample[i] <<< 16) - estimate[i] * slope + 2048) >>> 12;
+                fine[i - 3] = (value > 32767) ? 32767 : ((value < -32768) ? -32768 : value);
+              end
+              sum = (fine[5] <<< 16) + 2048;
+              for (int i = 1; i <= 5; i++) begin
+                sum -= jitter_tap[i - 1] * (fine[5 + i] + fine[5 - i]);
+                odd[i - 1] = fine[5 + i][0] ^ fine[5 - i][0];
+              end
+              found = (sum[11:0] == 12'd0) && (odd != 5'b0);
+            end
+          end
         end
-        sum = fine[5] <<< 16;
-        for (int i = 1; i <= 5; i++) begin
-          sum -= jitter_tap[i - 1] * (fine[5 + i] + fine[5 - i]);
-          odd[i - 1] = (fine[5 + i] + fine[5 - i]) % 2 != 0;
-        end
-        found = ((sum + 2048) % 4096 == 0) && (odd != 5'b0);
       end
       if (found) begin
         hits++;
         for (int i = 0; i < 5; i++) begin
           odd_pairs[i] += odd[i];
         end
-      end else begin
         for (int d = -2; d <= 2; d++) begin
-          set_scratch_sample(n + d, centre[d + 2]);
+          set_scratch_sample(n + d, sample[d + 8]);
         end
       end
     end
@@ -2699,7 +2719,7 @@ module cal_top_tb;
 
   task automatic run_jitter();
     start_up();
-    load_case("gaps");
+    load_case(case_name);
     feed_case(1'b1, 0, 0, injected_none);
   endtask
 

@@ -27,6 +27,9 @@ set bump_vss_x 21.08
 
 # PLACEMENT
 set placement_density 0.60
+set root_half_width 20.0
+set root_height 15.0
+set root_density 45
 
 # SCAN
 # Chains 64 to 69 take the top's clk_smp flops, with the trim registers behind their gate, and chains 70 and 71 the

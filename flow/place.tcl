@@ -46,8 +46,27 @@ if {$level eq "cal_top"} {
     }
 }
 
+# ROOT AREA
+# The trunk's root, its region gates and their enable flops sit at the south centre, where the lane buses meet the
+# divider and the log queue. Placed to the target density alone, the area reached 62% and the router left 48
+# violations there, so its density is capped.
+if {$level eq "cal_top"} {
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set root_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+    set root_y [expr {double([$die yMin]) / $dbu}]
+    set root_blockage [create_blockage -region [list [expr {$root_x - $root_half_width}] $root_y \
+        [expr {$root_x + $root_half_width}] [expr {$root_y + $root_height}]] -max_density $root_density]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# The cap holds only for global placement. The taps and end caps under it are fixed, which a blockage left in
+# the database would fail at the legality check.
+if {[info exists root_blockage]} {
+    odb::dbBlockage_destroy $root_blockage
+}
 
 estimate_parasitics -placement
 file mkdir $build/reports

@@ -21,3 +21,4 @@ top-route-5,cal_top,final,0.9,0.0,3.2,0,0,45258
 top-signoff-partial-2,cal_top,sign-off slack clocks electrical ir structure crossings,-2.5,-2.5,-0.6,0,,45258
 top-eco-1,cal_top,sign-off slack clocks electrical routing,14.5,0.0,0.1,0,0,45258
 tb-mutants-2,both,sign-off bench coverage mutants,,,,,,
+lane-signoff-2,cal_lane,sign-off whole PASS,19.6,0.0,8.6,0,0,5395

@@ -76,6 +76,11 @@ define simulate
 poppy sim -f $(1) --top $(2) -nospecify > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
+# $(call simulate_rtl,FILELIST,TOP,LOG): RTL benches, in the bench's time unit.
+define simulate_rtl
+poppy sim -f $(1) --top $(2) --timescale 1ns/1ps > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
 # FLAT TIMING
 # $(call flat_timing,MODE,CORNER,OUT): the top with its four routed lanes, one corner a session.
 define flat_timing

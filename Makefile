@@ -154,6 +154,20 @@ ci-floorplan: ci-flow
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl > build/cal_lane/reports/check_floorplan_bad.log 2>&1
 	grep -q "ring_in_data.* must be on the west edge" build/cal_lane/reports/check_floorplan_bad.log
 
+# UNIT BENCHES
+# The divider against the model's figures, its saturation edges among them, and a smoke run of the top's RTL.
+UNIT = build/unit
+.PHONY: unit-tests
+unit-tests:
+	@mkdir -p $(UNIT)
+	printf '%s\n' rtl/top/jitter_divider.sv tests/top/jitter_divider_tb.sv > $(UNIT)/divider.f
+	$(call simulate_rtl,$(UNIT)/divider.f,jitter_divider_tb,$(UNIT)/divider.log)
+	grep "jitter_divider_tb: [0-9]* passed, 0 failed" $(UNIT)/divider.log
+	printf '%s\n' $(sort $(wildcard sim/cells/*.sv) $(wildcard sim/models/*.sv)) $(filter-out rtl/lane/%,$(TOP_RTL)) \
+		$(filter rtl/lane/%,$(LANE_RTL)) tests/top/cal_top_smoke_tb.sv > $(UNIT)/smoke.f
+	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
+	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
+
 # OWN CHECKS
 # What sign-off does not measure: layout targets, scan chains, known control outputs after reset, and flat timing
 # of the top with its four routed lanes, which also gives the trunk plan. Results go to build/checks.

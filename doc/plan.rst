@@ -22,25 +22,36 @@ Levels
    * - level
      - module
      - copies
-     - cells (plan)
+     - cells, estimate
+     - cells, synthesized
      - routes to
    * - lane partition
      - ``cal_lane``
      - 4 (``u_lane0`` to ``u_lane3``, all R0)
      - 26,000 each
+     - about 30,100 each
      - M5
    * - top
      - ``cal_top``
      - 1
      - 14,000 own, 118,000 with the lanes
+     - about 10,600 own, 131,000 with the lanes
      - M7
+
+The lane is about 30,000 cells synthesized even at the shortest differentiator, because the
+per-sub-ADC error-times-slope and slope-squared sums and their readout are in, so the block is
+about 11% above the estimate in all. The top's own logic is below its estimate. The cell counts in
+the sign-off limits (52,000 for the lane, 28,000 for the top) are a growth ceiling at twice the
+estimates, since synthesis settings alone move the count by about half. The placed counts of each
+level are given in the README with the run they come from.
 
 The lane is hardened once. Its LEF and one Liberty view per corner serve all four copies, so the
 four lanes must see the same clock arrival at their clock pins (see Clock plan).
 
 ``DIFF_TAPS`` (odd, 7 to 15) sets the differentiator length and is the only size parameter. It is
 set once in ``cal_lane`` and never overridden at the instance. Eleven taps were planned. The lane
-synthesizes to 30,199 cells at 7 taps, 30,604 at 11 and 31,636 at 15, so every length is above the
+synthesized to 30,199 cells at 7 taps, 30,604 at 11 and 31,636 at 15 in the tap study (30,107 at 7 taps
+as frozen), so every length is above the
 estimate of 26,000, and 7 comes nearest. Seven taps meet the eleven-tap model figures (*Lane
 datapath*, section Synthesis), so ``DIFF_TAPS`` is 7.
 
@@ -73,7 +84,7 @@ Top units
      - clk_smp
      - one sample register per lane, which covers the wake latency of a paused lane
    * - ``u_stage0..3``
-     - clk_smp, gated with the lane
+     - clk_smp root, behind synthesized gates whose enable is the lane gate's enable one clock late
      - one register a lane for ``est_skew``, ``fig_epoch`` and the two figure powers, beside the lane
    * - ``u_seq``
      - clk_smp
@@ -188,7 +199,7 @@ lane is held at 62% utilization for die cost:
 
    A_{core} = A \times 1.10 \times 1.08 / 0.62
 
-The plan's 26,000 cells at about 0.125 um2 each would have given 6,630 um2. The lane as built
+The plan's 26,000 cells at about 0.125 um2 each would have given a core of 6,227 um2. The lane as built
 synthesizes to 4,545 um2 (30,107 cells at seven taps), which gives a core of 8,709 um2, or
 80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um). The routed lane measured 62.4%
 (run lane-signoff-full-3).
@@ -295,12 +306,12 @@ segment                                         ohm         mV
 M5, pin centre to the mid-height via (0.19 um)  0.74        1.4
 V5, two bars of 8 cuts                          0.74        1.4
 V6, four bars of 8 cuts                         0.26        0.5
-M7 to the next M8 strap: VSS 0.2 um, VDD 3 um   0.1 / 2.1   0.2 / 4.0
+M7 to the next M8 strap: VSS 0.2 um, VDD 3 um   0.3 / 2.1   0.5 / 4.0
 ==============================================  ==========  ==========
 
 In the mesh, the VSS current leaves the mid-height line at 0.35 mA/um, half of it to each bump row
 24 um away, which gives 1.2 ohm x 0.175 mA/um x 24 um = 5.0 mV if M9 carried it alone, so we expect
-about 8.5 mV (1.2%) on VSS. On VDD the stack and the 3 um of M7 come to 7.3 mV, and the mesh only has
+about 8.8 mV (1.3%) on VSS. On VDD the stack and the 3 um of M7 come to 7.3 mV, and the mesh only has
 to carry the current along the bump row on the mid-height to the columns, so we expect about the
 same. Sign-off's ir check measured 6.02 mV (0.86%) on VDD and 6.07 mV (0.87%) on VSS (run
 signoff-h3-2). The figures are below the estimate because M7 over the lanes and the other M8 pairs
@@ -396,6 +407,14 @@ Changes after the freeze:
   between its figures, because the figure powers pass one more flop. ``cap_err`` and ``cap_slope`` are
   unchanged, since they already enter registers under their own lane (``u_cap.hist_data_err`` and
   ``u_cap.hist_data_slope``), next to that lane's SRAMs.
+- Divider compare. With the stages in, the divider's 48-bit saturation compare (E >= S, which means
+  that the quotient needs more than 16 bits) became the top's slowest path after placement
+  (-109.5 ps). It is now taken on loading as three flags on 24-bit halves (upper half above, upper
+  half equal, lower half not below) and joined when the figure is written: the figure saturates
+  exactly when the upper half is above, or equal with the lower half not below. The figure's formula
+  is unchanged. The divider bench (``tests/top/jitter_divider_tb.sv``, ``make unit-tests``) checks
+  equal halves, an upper half above with the lower half below (once by little and once by far) and an
+  upper half equal with the lower half one below; it fails on a split that ANDs two comparisons.
 - One ``csd_digit``. A review of the landed RTL found the function written twice, in ``lane_diff`` and
   ``lane_jitter``. It now stands once in the package ``lane_pkg`` (``rtl/lane/lane_pkg.sv``), which both
   import. The lane netlist is unchanged. The equivalence check proves the new RTL equal to the stitched

@@ -146,6 +146,12 @@ def write_divider_cases(path, count, seed):
     generator = random.Random(seed)
     limit = (1 << POWER_BITS) - 1
     rows = [(0, 0), (5, 0), (limit, 1), (1, limit), (limit, limit), (1 << 20, 1 << 47)]
+    # The saturation compare is taken in two 24-bit halves: equal halves, an upper half above with the lower
+    # half below (once by little, where the steps would also give all ones, and once by far, where they would
+    # not), and an upper half equal with the lower half one below.
+    half = 1 << (POWER_BITS // 2)
+    rows += [(0x123456789ABC, 0x123456789ABC), (5 * half, 4 * half + half - 1), (0xFFFF00 * half, half - 1),
+             (4 * half + 7, 4 * half + 8)]
     while len(rows) < count:
         slope_pow = generator.randint(1 << 20, limit) >> generator.randint(0, 24)
         # Ratios inside the figure's range, where the divider does real work

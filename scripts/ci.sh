@@ -23,6 +23,9 @@ step() {
 step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-lane
 step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top
 
+# Unit benches: the divider with its saturation edges, and a smoke run of the top
+step unit make unit-tests
+
 # The divider's one mutant that sign-off cannot set aside, proved to change no written figure
 step divider_proof python3 tests/top/prove_divider_index.py
 

@@ -103,7 +103,7 @@ build/%/final.gds: build/%/final.def flow/merge_gds.py $$($$*_GDS_BLOCKS)
 ECO_SPEF_DIR ?=
 build/cal_top/eco.def: build/cal_top/final.odb flow/eco.tcl $(FLOW_COMMON)
 	$(call run_stage,cal_top,eco,ECO_SPEF_DIR=$(ECO_SPEF_DIR))
-build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py
+build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py $(cal_top_GDS_BLOCKS)
 	$(PYTHON_EXE) flow/merge_gds.py --def $< --tech $(GDS_TECH) --lef $(GDS_LEFS) $(cal_top_MACRO_LEFS) \
 		--gds $(GDS_CELLS) $(cal_top_GDS_BLOCKS) --black-box '^fakeram' --out $@ > build/cal_top/logs/eco_gds.log 2>&1 \
 		|| { tail -20 build/cal_top/logs/eco_gds.log; exit 1; }

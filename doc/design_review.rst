@@ -190,3 +190,61 @@ Review of the implementation's changes to the plan
      - medium
      - A five-point error with the same latency (*Lane datapath*, section Loop error).
      - model convergence study
+
+Review of the changes after the RTL freeze
+------------------------------------------
+
+The lane stages, the split divider compare, the new top power grid, the longer top scan chains and
+the corrected size table were reviewed against the requirements and the plan alone. The cases that
+passed covered the stage's setup and hold across the lane boundary, its gating and reset cycle by
+cycle, the epoch end to log and divider sequence with the added clock, the drop budget per level, and
+area and pins against the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The split saturation compare was not in the plan, so a bench written from the plan could not
+       check it, and a split that ANDs two comparisons would saturate too rarely.
+     - medium
+     - The plan gives the three flags and how they are joined (section RTL freeze).
+     - divider bench in ``make unit-tests`` with the four edge cases; it fails on the ANDed split
+   * - D2
+     - Top chains of up to 600 flops make the block's shift load 5.84 us in place of 5.01 us at
+       100 MHz, 17% more test time.
+     - medium
+     - None. No requirement bounds the chain length, and a seventh chain would add two scan ports to
+       the top's RTL, its abstract and the chip's test wiring. The chain lengths are stated in *Chip
+       integration*, section Scan.
+     - hand-off scan check (every chain traced, lengths reported)
+   * - D3
+     - The units table said the stages are gated with the lane, while the clock plan has them on
+       their own synthesized gates with an enable one clock late.
+     - low
+     - The table now says what is built.
+     - ``test=capture``, ``test=jitter`` (contents unchanged with the stages)
+   * - D4
+     - The stages clock on every lane clock, about 0.6 mW, while ``est_skew`` and ``fig_epoch`` change
+       once an epoch.
+     - low
+     - None. The stage follows the lane clock exactly so that it holds the lane's values through a
+       pause, and a compare in its enable would sit on the path from the lane gate's enable flop.
+     - power from sign-off's power check
+   * - D5
+     - The core estimate from the planned 26,000 cells read 6,630 um2 where the formula gives 6,227,
+       and two cell counts were given for seven taps.
+     - low
+     - Corrected; the tap study's count and the frozen count are named apart.
+     - none needed
+   * - D6
+     - The M7 row of the drop estimate gave 0.1 ohm for 0.2 um of a 0.288 um strap, where it is about
+       0.28 ohm.
+     - low
+     - Corrected; the estimate rises from 8.5 to 8.8 mV on VSS, still above the measured drop.
+     - sign-off's ir check

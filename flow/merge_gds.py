@@ -68,5 +68,8 @@ for index in layout.layer_indexes():
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
 save.write_context_info = False
+
+# Without dates the file is the same for the same layout, so a rebuild leaves a signed-off GDS as it was.
+save.gds2_write_timestamps = False
 top.write(args.out, save)
 print(f"wrote {args.out}: {top.name}, {layout.cells()} cells")

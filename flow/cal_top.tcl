@@ -46,9 +46,12 @@ set trunk_centre_gap 3.0
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set ram_clock_buffer BUFx6f_ASAP7_75t_L
-# The capture region's SRAM clock pins arrived at 272.6 ps at SS against 380 ps at the latest lane flop, which
-# gave 107.6 ps of block-wide skew. A fourth delay cell takes the region into the lanes' window.
-array set region_delay {top 3 capture 4 trim 6}
+array set region_delay {top 3 capture 3 trim 6}
+# The lane's latest flop lies about 215 ps behind its clock pin at SS (flat timing of the routed lanes). Top sinks
+# earlier than that less the aim get delay after the tree.
+set lane_insertion 215.0
+set block_skew_aim 85.0
+set early_rounds 3
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

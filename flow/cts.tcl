@@ -27,10 +27,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net that drives the nearest leaf
-# buffer of the capture tree, never from one behind a clock gate. The SRAM's own buffer then stands in for the
-# leaf buffer, and the pin lands with the capture flops. Hung on a leaf net directly, the SRAM's pin and its
-# wire slowed that leaf's flops to 140 ps of slew.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the nearest leaf net of the capture
+# tree, never from one behind a clock gate, so that the pin lands one buffer after the capture flops and inside
+# the lanes' window. Fed from the net above the leaf buffer, the pins came 60 to 110 ps before the latest lane
+# flop. Hung on a leaf net directly, the SRAM's pin and its wire slowed that leaf's flops to 140 ps of slew.
 if {[info exists ram_clock_pins]} {
     set leaves {}
     foreach net [nets_below $capture_net] {
@@ -44,7 +44,7 @@ if {[info exists ram_clock_pins]} {
                 }
             }
             if {$leaf} {
-                lappend leaves $net [$buffer getBBox]
+                lappend leaves [[$buffer findITerm Y] getNet] [$buffer getBBox]
             }
         }
     }
@@ -206,6 +206,48 @@ puts [format "gated nets: %d resized, worst register clock pin %.1f ps at SS" $r
 file mkdir $build/reports
 report_clock_skew -digits 1 > $build/reports/cts_skew.rpt
 report_clock_latency -digits 1 >> $build/reports/cts_skew.rpt
+
+# EARLY SINKS
+# The top's regions spread over 70 to 90 ps behind their synthesized gates, and their earliest flops sat up to
+# 100 ps before the latest lane flop. The latest lane flop is estimated as the lane
+# pin's arrival plus the lane's own insertion, and every clk_smp register of the top that arrives more than the
+# skew aim before it gets delay, but for the gates' enable flops, which must see the early root clock: a buffer is put before the early pins of each leaf net, one round at a
+# time, while any pin is early.
+if {[info exists lane_insertion]} {
+    set early_master [[ord::get_db] findMaster $delay_buffer]
+    set inserted 0
+    for {set round 0} {$round < $early_rounds} {incr round} {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+        set lane_pin 0.0
+        foreach lane_clock [get_pins u_lane*/clk_smp] {
+            set lane_pin [expr {max($lane_pin, [get_property $lane_clock arrival_max_rise])}]
+        }
+        set floor [expr {$lane_pin + $lane_insertion - $block_skew_aim}]
+        array unset early
+        set sinks [get_pins -of_objects [all_registers -clock clk_smp -edge_triggered] -filter "is_register_clock"]
+        foreach sink $sinks {
+            set name [get_full_name $sink]
+            if {[string match u_lane* $name] || [string match u_clk.* $name]} continue
+            set arrival [get_property $sink arrival_max_rise]
+            if {$arrival eq "" || $arrival < -1e6 || $arrival >= $floor} continue
+            lappend early([get_full_name [get_nets -of_objects $sink]]) $name
+        }
+        if {[array size early] == 0} break
+        # Each buffer goes beside the net's driver. Left to the tool, one landed 110 um away in a channel.
+        foreach net [array names early] {
+            set driver_pin [lindex [get_pins -of_objects [get_nets $net] -filter "direction == output"] 0]
+            set driver_box [[sta::sta_to_db_inst [$driver_pin instance]] getBBox]
+            set location [list [expr {double([$driver_box xMin]) / $dbu}] [expr {double([$driver_box yMin]) / $dbu}]]
+            insert_buffer -buffer_cell [$early_master getName] -load_pins $early($net) -location $location \
+                -buffer_name early_sink_$inserted -net_name early_sink_${inserted}_net
+            incr inserted
+        }
+        puts [format "early sinks: round %d, floor %.1f ps, %d leaf nets delayed" $round $floor [array size early]]
+        detailed_placement
+    }
+    puts "early sinks: $inserted delay buffers"
+}
 
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only once the tree is built.

@@ -41,6 +41,10 @@ foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 100 
         set master [[$inst getMaster] getName]
         if {[[$inst getMaster] isBlock] || [string match *DFF* $master] || [string match SDF* $master]} continue
         set faster [regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL]
+
+        # Flops, latches and clock gates exist in LVT alone, and the end of a gate-enable path is the gate
+        # itself, which took an SLVT gate that no library read here describes.
+        if {[llength [get_lib_cells -quiet */$faster]] == 0 || [string match ICG* $master]} continue
         if {$faster ne $master && [lsearch -exact $swapped [$inst getName]] < 0} {
             replace_cell [$inst getName] $faster
             lappend swapped [$inst getName]

@@ -22,3 +22,6 @@ top-signoff-partial-2,cal_top,sign-off slack clocks electrical ir structure cros
 top-eco-1,cal_top,sign-off slack clocks electrical routing,14.5,0.0,0.1,0,0,45258
 tb-mutants-2,both,sign-off bench coverage mutants,,,,,,
 lane-signoff-2,cal_lane,sign-off whole PASS,19.6,0.0,8.6,0,0,5395
+top-route-6,cal_top,detail route FAIL (48 violations),-4.4,-7.5,9.7,,48,
+lane-release-1,cal_lane,sign-off whole --release PASS,19.6,0.0,8.6,0,0,5395
+lane-signoff-3,cal_lane,sign-off whole PASS,19.6,0.0,8.6,0,0,5395

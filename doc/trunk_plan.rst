@@ -57,8 +57,8 @@ every branch has the same three wires:
 - tap buffer to the lane's clock pin, 2.5 um up
 
 The two bar buffers of a pair stand 3 um apart, and the gate buffers of the four lanes stand 3 and 6 um either
-side of the root, mirrored about it. The branch nets carry a rule of double width and spacing, are routed on M6 and
-M7 with the three wires of each kind matched in length, and their cells and nets are kept out of repair and
+side of the root, mirrored about it. The branch nets carry a rule of double spacing (the router keeps no wider wire on M4 to M7), are routed on M6
+and M7 with the three wires of each kind matched in length, and their cells and nets are kept out of repair and
 rebuffering. Before the wires were matched, the outer and inner branches took different layers and arrived
 14.9 ps apart at SS. With the die centre and the lane pins as they are
 placed, the script prints the geometry that it built::
@@ -78,11 +78,17 @@ reach its gate before the gate's early rising edge.
 The tree builder gets only the region roots and clk_ring. It then balances the flops behind the synthesized
 clock gates against the rest of their tree, and may copy a gate whose flops lie far apart. A gated net that it
 listed on its own came out 35 to 80 ps late, so none is listed. Where a synthesized gate still drives flops
-spread over more than 60 um, one buffer at their centre takes them over, for the slew at the far pins.
+more than 45 um away, its far sinks are grouped within 25 um and each group gets a buffer of its own, and gates
+and buffers are sized until the slew at every sink is within 45 ps at SS.
 
 Each SRAM clock pin leaves the capture net while the tree is built, so that it is not put on a macro tree of
-its own. It then gets a buffer beside the pin, fed from the net in front of the nearest leaf buffer of the
-capture tree, so that the SRAM's buffer stands in for a leaf buffer and the pin lands with the capture flops.
+its own. It then gets a buffer beside the pin, fed from the nearest leaf net of the capture tree, so that the
+pin lands one buffer after the capture flops.
+
+The regions' trees spread over 50 to 90 ps behind their synthesized gates, and their earliest flops came up to
+100 ps before the latest lane flop. After the tree, every clk_smp register of the top that arrives more than
+85 ps before the estimated latest lane flop (the lane pin's arrival plus 215 ps) gets a delay buffer beside its
+leaf net's driver, in up to three rounds. The gates' enable flops stay on the early root clock.
 
 Measured
 --------
@@ -238,21 +244,19 @@ lanes from ``build/handoff/cal_lane.v`` and ``build/handoff/cal_lane.spef``. Gen
 
 .. trunk table end
 
-On the ECO layout (the run named above the tables) every trunk figure is met but the block-wide spread:
+On the layout of the run named above the tables every trunk figure is met:
 
-- The four lane clock pins arrive within 5.0 ps of each other at SS and 4.1 ps at FF, against the 10 ps target.
-- The latest sink is at 380.0 ps at SS against 565 ps, and clk_trim reaches its registers by 319.4 ps against
+- The four lane clock pins arrive within 6.3 ps of each other at SS and 5.1 ps at FF, against the 10 ps target.
+- The latest sink is at 382.2 ps at SS against 565 ps, and clk_trim reaches its registers by 326.9 ps against
   420 ps.
-- Every gate enable has slack in both modes at both corners. The least is 184.7 ps for setup (lane 0, func SS)
-  and 261.8 ps for hold (lane 2, FF).
-- The spread over every clk_smp sink is 112.6 ps at SS, over the 100 ps limit, and 82.4 ps at FF. It is set by
-  the capture region alone. Its nine SRAM clock pins arrive at 267.5 to 334.2 ps, the earliest at
-  ``u_cap.u_hist_slope[2].u_macro``, while its latest flop (``u_cap.hist_data_err[91]``) is at 380.0 ps. On
-  top-route-4 the SRAM pins arrived after the capture flops.
-- trim_data changes 42.4 to 243.2 ps after clk_trim_out at the south pins at SS, and 18.2 to 120.4 ps at FF.
+- Every gate enable has slack in both modes at both corners. The least is 39.5 ps for setup (lane 3, func SS)
+  and 279.1 ps for hold (capture, FF).
+- The spread over every clk_smp sink is 94.6 ps at SS and 71.3 ps at FF, against 100 ps. At SS it runs from
+  ``u_cap.log_data[9]`` at 287.6 ps to a flop of lane 0 at 382.2 ps, and the nine SRAM clock pins arrive at
+  304.3 to 344.9 ps.
+- trim_data changes 53.2 to 222.9 ps after clk_trim_out at the south pins at SS, and 23.0 to 109.8 ps at FF.
 
-The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 20.4 ps (func SS)
-and hold by 3.6 ps (FF). Its port budgets count from a lane flop, because the lanes are netlists in this session
+The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 10.8 ps (func SS)
+and hold by 7.6 ps (FF). Its port budgets count from a lane flop, because the lanes are netlists in this session
 and their flops enter the mean clock arrival, whereas sign-off counts from a register of the top. Inputs are
 therefore timed about 65 ps more strictly than sign-off times them, and outputs about 56 ps more leniently.
-

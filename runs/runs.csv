@@ -25,3 +25,7 @@ lane-signoff-2,cal_lane,sign-off whole PASS,19.6,0.0,8.6,0,0,5395
 top-route-6,cal_top,detail route FAIL (48 violations),-4.4,-7.5,9.7,,48,
 lane-release-1,cal_lane,sign-off whole --release PASS,19.6,0.0,8.6,0,0,5395
 lane-signoff-3,cal_lane,sign-off whole PASS,19.6,0.0,8.6,0,0,5395
+signoff-top-check1,cal_top,sign-off slack clocks electrical ir routing grid placement,17.5,,8.0,0,0,
+signoff-top-check2,cal_top,sign-off slack clocks electrical ir routing grid placement,21.1,,8.5,0,0,
+top-record-1,cal_top,sign-off record run (all figure checks) PASS,6.2,0.0,4.1,0,0,3962
+trunk-plan-1,cal_top,flat timing with the routed lanes PASS (skew 94.6 ps),10.8,,7.6,,,

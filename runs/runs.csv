@@ -29,3 +29,4 @@ signoff-top-check1,cal_top,sign-off slack clocks electrical ir routing grid plac
 signoff-top-check2,cal_top,sign-off slack clocks electrical ir routing grid placement,21.1,,8.5,0,0,
 top-record-1,cal_top,sign-off record run (all figure checks) PASS,6.2,0.0,4.1,0,0,3962
 trunk-plan-1,cal_top,flat timing with the routed lanes PASS (skew 94.6 ps),10.8,,7.6,,,
+top-release-1,cal_top,sign-off whole --release PASS,6.2,0.0,4.1,0,0,3962

@@ -30,3 +30,4 @@ signoff-top-check2,cal_top,sign-off slack clocks electrical ir routing grid plac
 top-record-1,cal_top,sign-off record run (all figure checks) PASS,6.2,0.0,4.1,0,0,3962
 trunk-plan-1,cal_top,flat timing with the routed lanes PASS (skew 94.6 ps),10.8,,7.6,,,
 top-release-1,cal_top,sign-off whole --release PASS,6.2,0.0,4.1,0,0,3962
+release-1.0,both,clean clone make signoff PASS at both levels,6.2,0.0,4.1,0,0,

@@ -89,12 +89,14 @@ $(H)/compare/model_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
 # the trim registers. Flat timing takes that common path out, the model cannot, so it may be more pessimistic there.
 handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_LIMIT_PS = 2
+# The top's chains may take up to 600 flops (flow/cal_top.tcl), the lane's 500.
+HANDOFF_SCAN_MAX_FLOPS = 600
 HANDOFF_TRIM_PESSIMISM_PS = 45
 handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(handoff_pairs:%=$(H)/compare/model_%.tsv)
 	cmp $(HANDOFF_TOP_DEF:.def=.gds) $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_lane.lef --gds $(HANDOFF_LANE_DEF:.def=.gds)
-	$(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/cal_top.v --max-flops 600 > $(H)/logs/scan_chains.log \
+	$(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/cal_top.v --max-flops $(HANDOFF_SCAN_MAX_FLOPS) > $(H)/logs/scan_chains.log \
 		|| { tail -5 $(H)/logs/scan_chains.log; exit 1; }
 	tail -2 $(H)/logs/scan_chains.log
 	$(PYTHON_EXE) scripts/check_handoff_spef.py $(H)/cal_top.spef $(HANDOFF_TOP_SIGNOFF_SPEF)
@@ -119,7 +121,7 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/negative/pin_moved.lef --gds $(H)/cal_top.gds > $(H)/negative/lef.log
 	grep "LEF CHECK FAILED: pin in_data\[0\]" $(H)/negative/lef.log
 	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_cut)/' $(H)/cal_top.v > $(H)/negative/scan_cut.v
-	! $(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/negative/scan_cut.v --max-flops 600 \
+	! $(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/negative/scan_cut.v --max-flops $(HANDOFF_SCAN_MAX_FLOPS) \
 		> $(H)/negative/scan.log
 	grep "SCAN CHECK FAILED: cal_top chain .*scan_cut has no driver" $(H)/negative/scan.log
 	! $(PYTHON_EXE) scripts/check_handoff_spef.py build/cal_lane/parasitics/cal_lane.spef $(HANDOFF_LANE_SIGNOFF_SPEF) \

@@ -209,10 +209,10 @@ report_clock_latency -digits 1 >> $build/reports/cts_skew.rpt
 
 # EARLY SINKS
 # The top's regions spread over 70 to 90 ps behind their synthesized gates, and their earliest flops sat up to
-# 100 ps before the latest lane flop. The latest lane flop is estimated as the lane
-# pin's arrival plus the lane's own insertion, and every clk_smp register of the top that arrives more than the
-# skew aim before it gets delay, but for the gates' enable flops, which must see the early root clock: a buffer is put before the early pins of each leaf net, one round at a
-# time, while any pin is early.
+# 100 ps before the latest lane flop, estimated as the lane pin's arrival plus the lane's own insertion. Every
+# clk_smp register of the top that arrives more than the skew aim before it gets a buffer before the early pins
+# of its leaf net, one round at a time while any pin is early. The gates' enable flops are left out, since they
+# must see the early root clock.
 if {[info exists lane_insertion]} {
     set early_master [[ord::get_db] findMaster $delay_buffer]
     set inserted 0

@@ -44,7 +44,7 @@ foreach end [find_timing_paths -path_delay max -scenes SS -group_path_count 100 
 
         # Flops, latches and clock gates exist in LVT alone, and the end of a gate-enable path is the gate
         # itself, which took an SLVT gate that no library read here describes.
-        if {[llength [get_lib_cells -quiet */$faster]] == 0 || [string match ICG* $master]} continue
+        if {[llength [get_lib_cells -quiet */$faster]] == 0} continue
         if {$faster ne $master && [lsearch -exact $swapped [$inst getName]] < 0} {
             replace_cell [$inst getName] $faster
             lappend swapped [$inst getName]

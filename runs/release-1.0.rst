@@ -48,3 +48,6 @@ CI
 --
 
 A clean clone of commit f208220 with an empty HOME passed ``.ci/run`` in 1,489 s (8 passed, 0 failed).
+
+After the last flow tidy (commit 0b79ee4, whose rebuild gave byte-identical layouts), a clean clone with an empty
+HOME passed ``.ci/run`` again in 1,112 s (8 passed, 0 failed).

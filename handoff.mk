@@ -79,10 +79,28 @@ handoff_compare_inputs = flow/handoff_compare.tcl flow/handoff_setup.tcl $(H)/ca
 	$(H)/cal_top.spef $(H)/cal_lane.spef
 $(H)/compare/flat_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
 	@mkdir -p $(@D)
-	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=flat $(handoff_session),compare_flat_$*)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=flat HANDOFF_TABLE=$@ $(handoff_session),compare_flat_$*)
 $(H)/compare/model_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
 	@mkdir -p $(@D)
-	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=model $(handoff_session),compare_model_$*)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_top HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session),compare_model_$*)
+
+# The lane alone, routed with its SPEF, against the hand-off's lane models and against the views that the top's
+# sign-off reads. The views have rules of their own in the Makefile that would rebuild the lane, so they enter only
+# through this hash.
+$(H)/stamps/lane_views: FORCE
+	$(call stamp,$(LANE_VIEWS) build/cal_lane/cal_lane.lef)
+lane_compare_inputs = flow/handoff_compare.tcl flow/handoff_setup.tcl $(H)/cal_lane.lef $(H)/cal_lane.v $(H)/cal_lane.spef \
+	$(wildcard constraints/cal_lane_*.sdc)
+$(H)/compare/cal_lane_flat_%.tsv: $(lane_compare_inputs)
+	@mkdir -p $(@D)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=flat HANDOFF_TABLE=$@ $(handoff_session),compare_cal_lane_flat_$*)
+$(H)/compare/cal_lane_model_%.tsv: $(H)/cal_lane_%.lib $(lane_compare_inputs)
+	@mkdir -p $(@D)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session),compare_cal_lane_model_$*)
+lane_view = HANDOFF_MODEL=build/cal_lane/views/cal_lane_$(word 2,$(subst _, ,$*)).lib HANDOFF_MODEL_LEF=build/cal_lane/cal_lane.lef
+$(H)/compare/cal_lane_view_%.tsv: $(H)/stamps/lane_views $(lane_compare_inputs)
+	@mkdir -p $(@D)
+	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session) $(lane_view),compare_cal_lane_view_$*)
 
 # The reset pins are bounded without clock latency, which a model's setup check cannot leave out, so they are not
 # compared. trim_data is timed against the forwarded clk_trim_out, whose path shares the root and the trim gate with
@@ -92,7 +110,11 @@ HANDOFF_LIMIT_PS = 2
 # The top's chains may take up to 600 flops (flow/cal_top.tcl), the lane's 500.
 HANDOFF_SCAN_MAX_FLOPS = 600
 HANDOFF_TRIM_PESSIMISM_PS = 45
-handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(handoff_pairs:%=$(H)/compare/model_%.tsv)
+# The lane's own models and the views that the top's sign-off reads are held to the same limit, in both directions.
+# The views come last, every pair printed, so that a miss there leaves every other check run.
+handoff_lane_tables = $(foreach view,flat model view,$(handoff_pairs:%=$(H)/compare/cal_lane_$(view)_%.tsv))
+handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(handoff_pairs:%=$(H)/compare/model_%.tsv) \
+		$(handoff_lane_tables)
 	cmp $(HANDOFF_TOP_DEF:.def=.gds) $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_lane.lef --gds $(HANDOFF_LANE_DEF:.def=.gds)
@@ -109,11 +131,21 @@ handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(ha
 			--limit-ps $(HANDOFF_LIMIT_PS) --pessimism 'trim_data*' $(HANDOFF_TRIM_PESSIMISM_PS) \
 			--skip rst_smp_n rst_ring_n --name $$pair || exit 1; \
 	done
+	for pair in $(handoff_pairs); do \
+		$(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/cal_lane_flat_$$pair.tsv \
+			--model $(H)/compare/cal_lane_model_$$pair.tsv --limit-ps $(HANDOFF_LIMIT_PS) --name "cal_lane $$pair" || exit 1; \
+	done
+	status=0; for pair in $(handoff_pairs); do \
+		$(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/cal_lane_flat_$$pair.tsv \
+			--model $(H)/compare/cal_lane_view_$$pair.tsv --limit-ps $(HANDOFF_LIMIT_PS) --name "cal_lane views $$pair" \
+			--list 2 || status=1; \
+	done; exit $$status
 
 # Every check on an input that it must refuse: a LEF with one pin moved by 1 um, a top netlist with one scan input cut,
-# the router's own lane SPEF, the FF model against SS flat timing, the lane's model against the top's abstract, a GDS
-# that is not there and a trunk table without its sessions.
-handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv
+# the router's own lane SPEF, the FF model against SS flat timing at both levels, the lane's model against the top's
+# abstract, a GDS that is not there and a trunk table without its sessions.
+handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv \
+		$(H)/compare/cal_lane_flat_func_SS.tsv $(H)/compare/cal_lane_model_func_FF.tsv
 	@mkdir -p $(H)/negative
 	awk '/PIN in_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' $(H)/cal_top.lef \
 		> $(H)/negative/pin_moved.lef
@@ -131,6 +163,10 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 		--limit-ps $(HANDOFF_LIMIT_PS) --pessimism 'trim_data*' $(HANDOFF_TRIM_PESSIMISM_PS) --skip rst_smp_n rst_ring_n \
 		--name "FF model against SS" > $(H)/negative/liberty.log
 	grep "LIBERTY CHECK FAILED" $(H)/negative/liberty.log
+	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/cal_lane_flat_func_SS.tsv \
+		--model $(H)/compare/cal_lane_model_func_FF.tsv --limit-ps $(HANDOFF_LIMIT_PS) --name "lane FF model against SS" \
+		> $(H)/negative/lane_liberty.log
+	grep "LIBERTY CHECK FAILED lane FF model against SS: the model is kinder" $(H)/negative/lane_liberty.log
 	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --lef $(H)/cal_top.lef --lib $(H)/cal_lane_func_SS.lib > $(H)/negative/pins.log
 	grep "LIBERTY PINS FAILED" $(H)/negative/pins.log
 	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/negative/missing.gds > $(H)/negative/missing.log 2>&1

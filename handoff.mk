@@ -110,6 +110,9 @@ HANDOFF_LIMIT_PS = 2
 # The top's chains may take up to 600 flops (flow/cal_top.tcl), the lane's 500.
 HANDOFF_SCAN_MAX_FLOPS = 600
 HANDOFF_TRIM_PESSIMISM_PS = 45
+# The two modes share one layout and one clock tree, so their models must agree in every figure within this limit.
+HANDOFF_MODE_LIMIT_PS = 1
+handoff_mode_reasons = --expected '*/pin(clk_trim_out)/same_signal' 'in shift the trim gate is held open, so clk_trim_out is clk_smp'
 # The lane's own models and the views that the top's sign-off reads are held to the same limit, in both directions.
 # The views come last, every pair printed, so that a miss there leaves every other check run.
 handoff_lane_tables = $(foreach view,flat model view,$(handoff_pairs:%=$(H)/compare/cal_lane_$(view)_%.tsv))
@@ -135,6 +138,10 @@ handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(ha
 		$(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/cal_lane_flat_$$pair.tsv \
 			--model $(H)/compare/cal_lane_model_$$pair.tsv --limit-ps $(HANDOFF_LIMIT_PS) --name "cal_lane $$pair" || exit 1; \
 	done
+	for level in cal_top cal_lane; do for corner in $(HANDOFF_CORNERS); do \
+		$(PYTHON_EXE) scripts/check_handoff_modes.py $(H)/$${level}_func_$$corner.lib $(H)/$${level}_shift_$$corner.lib \
+			--limit-ps $(HANDOFF_MODE_LIMIT_PS) $(handoff_mode_reasons) --name "$$level $$corner" || exit 1; \
+	done; done
 	status=0; for pair in $(handoff_pairs); do \
 		$(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/cal_lane_flat_$$pair.tsv \
 			--model $(H)/compare/cal_lane_view_$$pair.tsv --limit-ps $(HANDOFF_LIMIT_PS) --name "cal_lane views $$pair" \
@@ -143,7 +150,8 @@ handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(ha
 
 # Every check on an input that it must refuse: a LEF with one pin moved by 1 um, a top netlist with one scan input cut,
 # the router's own lane SPEF, the FF model against SS flat timing at both levels, the lane's model against the top's
-# abstract, a GDS that is not there and a trunk table without its sessions.
+# abstract, a shift model with one setup figure raised by 1.5 ps, a GDS that is not there and a trunk table without
+# its sessions.
 handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv \
 		$(H)/compare/cal_lane_flat_func_SS.tsv $(H)/compare/cal_lane_model_func_FF.tsv
 	@mkdir -p $(H)/negative
@@ -169,6 +177,13 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 	grep "LIBERTY CHECK FAILED lane FF model against SS: the model is kinder" $(H)/negative/lane_liberty.log
 	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --lef $(H)/cal_top.lef --lib $(H)/cal_lane_func_SS.lib > $(H)/negative/pins.log
 	grep "LIBERTY PINS FAILED" $(H)/negative/pins.log
+	awk '/timing_type : setup_rising;/ && !done { armed = 1 } \
+		armed && /^ values\("/ { match($$0, /-?[0-9.]+/); value = substr($$0, RSTART, RLENGTH) + 1.5; \
+			$$0 = substr($$0, 1, RSTART - 1) value substr($$0, RSTART + RLENGTH); armed = 0; done = 1 } { print }' \
+		$(H)/cal_lane_shift_SS.lib > $(H)/negative/cal_lane_shift_SS.lib
+	! $(PYTHON_EXE) scripts/check_handoff_modes.py $(H)/cal_lane_func_SS.lib $(H)/negative/cal_lane_shift_SS.lib \
+		--limit-ps $(HANDOFF_MODE_LIMIT_PS) $(handoff_mode_reasons) --name "setup raised" > $(H)/negative/modes.log
+	grep "MODE CHECK FAILED setup raised: .*setup_rising.* differs by 1.5" $(H)/negative/modes.log
 	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/negative/missing.gds > $(H)/negative/missing.log 2>&1
 	grep "LEF CHECK FAILED: no GDS" $(H)/negative/missing.log
 	! $(PYTHON_EXE) scripts/trunk_table.py $(H)/negative > $(H)/negative/trunk.log 2>&1

@@ -40,9 +40,39 @@ read_spef [dict get $layout top_spef]
 for {set lane 0} {$lane < 4} {incr lane} {
     read_spef -path u_lane$lane [dict get $layout lane_spef]
 }
+
+# PORT BUDGETS
+# The constraints count every port budget from the register nearest the mean clock arrival. Sign-off reads the
+# lanes as blocks, so only the top's own registers count there. Here the lane flops would count as well and move
+# that register later, so the lanes' clock inputs are disabled while the constraints are read, and the budgets
+# count from the register that sign-off takes.
+set lane_clock_pins {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    foreach clock {clk_smp clk_ring} {
+        foreach pin [get_pins -of_objects [get_nets u_lane$lane/$clock]] {
+            if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+                lappend lane_clock_pins $pin
+            }
+        }
+    }
+}
+if {[llength $lane_clock_pins] != 8} {
+    puts "FLAT CHECK FAILED ($mode $corner): [llength $lane_clock_pins] lane clock inputs found, not 8"
+    exit 1
+}
+set_disable_timing $lane_clock_pins
 set ::clock_tree_built 1
 read_sdc constraints/cal_top_$mode.sdc
 set_propagated_clock [all_clocks]
+set budget_clocks {clk_smp clk_ring clk_trim}
+set references [lmap clock $budget_clocks {get_full_name [lindex [at_mean_arrival $clock] end]}]
+set top_means [lmap clock $budget_clocks {mean_clock_arrival $clock}]
+unset_disable_timing $lane_clock_pins
+set all_means [lmap clock $budget_clocks {mean_clock_arrival $clock}]
+foreach clock $budget_clocks reference $references top $top_means all $all_means {
+    puts [format "port budgets on %s from %s: mean register arrival %.1f ps, %.1f ps with the lane flops" \
+        $clock $reference $top $all]
+}
 
 # SETUP AND HOLD
 set report $out_dir/flat_${mode}_$corner.rpt

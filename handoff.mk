@@ -150,10 +150,10 @@ handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(ha
 
 # Every check on an input that it must refuse: a LEF with one pin moved by 1 um, a top netlist with one scan input cut,
 # the router's own lane SPEF, the FF model against SS flat timing at both levels, the lane's model against the top's
-# abstract, a shift model with one setup figure raised by 1.5 ps, a GDS that is not there and a trunk table without
-# its sessions.
+# abstract, a shift model with one setup figure raised by 1.5 ps, a GDS that is not there, a trunk table without its
+# sessions and a trunk plan with one figure changed.
 handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv \
-		$(H)/compare/cal_lane_flat_func_SS.tsv $(H)/compare/cal_lane_model_func_FF.tsv
+		$(H)/compare/cal_lane_flat_func_SS.tsv $(H)/compare/cal_lane_model_func_FF.tsv trunk-sessions
 	@mkdir -p $(H)/negative
 	awk '/PIN in_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' $(H)/cal_top.lef \
 		> $(H)/negative/pin_moved.lef
@@ -187,22 +187,38 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 	! $(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/negative/missing.gds > $(H)/negative/missing.log 2>&1
 	grep "LEF CHECK FAILED: no GDS" $(H)/negative/missing.log
 	! $(PYTHON_EXE) scripts/trunk_table.py $(H)/negative > $(H)/negative/trunk.log 2>&1
+	awk '/^   \* - lane 0$$/ && !done { print; getline; print "     - 1.0 to 2.0 (1.0)"; done = 1; next } { print }' \
+		$(TRUNK_PLAN) > $(H)/negative/trunk_plan.rst
+	! $(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --document $(H)/negative/trunk_plan.rst --check > $(H)/negative/trunk_plan.log
+	grep "TRUNK PLAN DIFFERS in .*row '\* - lane 0'" $(H)/negative/trunk_plan.log
 	@echo "every hand-off check refused its bad input"
 
 # TRUNK PLAN
 # Flat timing of the top with its four routed lanes on the hand-off netlists and parasitics, one mode and corner a
-# session, then the table of doc/trunk_plan.rst.
-trunk-plan: export CHECK_TOP_NETLIST = $(H)/cal_top.v
-trunk-plan: export CHECK_TOP_SPEF = $(H)/cal_top.spef
-trunk-plan: export CHECK_LANE_NETLIST = $(H)/cal_lane.v
-trunk-plan: export CHECK_LANE_SPEF = $(H)/cal_lane.spef
-trunk-plan: PNR_THREADS = $(HANDOFF_THREADS)
-trunk-plan: $(H)/cal_top.v $(H)/cal_top.spef $(H)/cal_lane.v $(H)/cal_lane.spef
+# session, then the tables of doc/trunk_plan.rst, written into a copy under build/. trunk-plan fails where the
+# committed document differs from it in any figure, and only trunk-plan-update writes the document.
+TRUNK_PLAN = $(H)/trunk/trunk_plan.rst
+.PHONY: trunk-sessions trunk-plan-update
+trunk-sessions: export CHECK_TOP_NETLIST = $(H)/cal_top.v
+trunk-sessions: export CHECK_TOP_SPEF = $(H)/cal_top.spef
+trunk-sessions: export CHECK_LANE_NETLIST = $(H)/cal_lane.v
+trunk-sessions: export CHECK_LANE_SPEF = $(H)/cal_lane.spef
+trunk-sessions: PNR_THREADS = $(HANDOFF_THREADS)
+trunk-sessions: $(H)/cal_top.v $(H)/cal_top.spef $(H)/cal_lane.v $(H)/cal_lane.spef
 	@mkdir -p $(H)/trunk
+	rm -f $(TRUNK_PLAN)
 	status=0; for mode in func shift; do for corner in SS FF; do \
 		$(call flat_timing,$${mode},$${corner},$(H)/trunk) || status=1; \
+		grep "^port budgets" $(H)/trunk/flat_$${mode}_$${corner}.log; \
 	done; done; \
-	$(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --update doc/trunk_plan.rst || status=1; exit $$status
+	$(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --document doc/trunk_plan.rst --out $(TRUNK_PLAN) > $(H)/trunk/table.log \
+		|| { cat $(H)/trunk/table.log; status=1; }; exit $$status
+trunk-plan: trunk-sessions
+	$(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --document doc/trunk_plan.rst --check > $(H)/trunk/check.log \
+		|| { grep "TRUNK PLAN" $(H)/trunk/check.log; exit 1; }
+	tail -1 $(H)/trunk/check.log
+trunk-plan-update: trunk-sessions
+	cp $(TRUNK_PLAN) doc/trunk_plan.rst
 
 # PIN MAP
 # The pin map, supply pins and blockages of doc/integration.rst, from the top's abstract.

@@ -13,7 +13,9 @@ END = ".. trunk table end"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("folder", type=Path, help="the flat timing sessions' trunk_*.tsv and flat_*.run files")
-parser.add_argument("--update", type=Path, help="replace the generated part of this document")
+parser.add_argument("--document", type=Path, help="the document that holds the tables")
+parser.add_argument("--out", type=Path, help="write the document with the new tables here")
+parser.add_argument("--check", action="store_true", help="fail where the document's tables differ in any figure")
 args = parser.parse_args()
 
 # SESSIONS
@@ -87,13 +89,34 @@ rows = [[check] + [tables[session]["slack"][column].split()[1] for session in SE
 lines += list_table("Worst slack of flat timing (ps)", ["check"] + header[1:], rows)
 
 text = "\n".join(lines).rstrip() + "\n"
-if not args.update:
-    print(text, end="")
-    sys.exit(0)
-document = args.update.read_text()
-if BEGIN not in document or END not in document:
-    sys.exit(f"trunk table: {args.update} has no '{BEGIN}' and '{END}' lines")
-before, rest = document.split(BEGIN, 1)
-after = rest.split(END, 1)[1]
-args.update.write_text(f"{before}{BEGIN}\n\n{text}\n{END}{after}")
 print(text, end="")
+if not args.document:
+    sys.exit(0)
+
+# DOCUMENT
+# The first paragraph names the commit and the files, which change with every run, so only the tables are compared.
+document = args.document.read_text()
+if document.count(BEGIN) != 1 or document.count(END) != 1:
+    sys.exit(f"trunk table: {args.document} has no single '{BEGIN}' and '{END}' pair")
+before, rest = document.split(BEGIN, 1)
+committed, after = rest.split(END, 1)
+if args.out:
+    args.out.write_text(f"{before}{BEGIN}\n\n{text}\n{END}{after}")
+
+
+def tables(part):
+    return [line.rstrip() for line in part.strip().split("\n\n", 1)[-1].splitlines() if line.strip()]
+
+
+if args.check:
+    old = tables(committed)
+    new = tables(text)
+    differences = [(number, was, now) for number, (was, now) in enumerate(zip(old, new)) if was != now]
+    if len(old) != len(new):
+        differences.append((min(len(old), len(new)), f"{len(old)} lines", f"{len(new)} lines"))
+    for number, was, now in differences[:20]:
+        label = next((line.strip() for line in reversed(new[:number + 1]) if line.lstrip().startswith("* - ")), "")
+        print(f"TRUNK PLAN DIFFERS in {args.document}, row {label!r}: {was.strip()!r} there, {now.strip()!r} here")
+    if differences:
+        sys.exit(1)
+    print(f"trunk plan: the tables of {args.document} agree with these sessions")

@@ -84,6 +84,14 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# PORT SLACK
+set ports [open $out_dir/ports_${mode}_$corner.tsv w]
+puts $ports "port\tsetup_ps\thold_ps"
+foreach port [concat [all_inputs] [all_outputs]] {
+    puts $ports [join [list [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]] \t]
+}
+close $ports
+
 # RUN
 # The commit and the layout that every figure of this session comes from. A work tree with changes is marked.
 if {[catch {exec git rev-parse --short HEAD} commit]} {

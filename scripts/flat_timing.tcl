@@ -44,8 +44,8 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # PORT BUDGETS
 # The constraints count every port budget from the register nearest the mean clock arrival. Sign-off reads the
 # lanes as blocks, so only the top's own registers count there. Here the lane flops would count as well and move
-# that register later, so the lanes' clock inputs are disabled while the constraints are read, and the budgets
-# count from the register that sign-off takes.
+# that register, so the lanes' clock inputs are disabled while the constraints are read, and the budgets count
+# from the register that sign-off takes.
 set lane_clock_pins {}
 for {set lane 0} {$lane < 4} {incr lane} {
     foreach clock {clk_smp clk_ring} {

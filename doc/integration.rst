@@ -21,8 +21,9 @@ where that is cheap.
      - outline and every pin shape and label against the GDS (``check_handoff_lef.py``)
    * - timing models, one session per mode and corner
      - ``cal_top_MODE_CORNER.lib``, ``cal_lane_MODE_CORNER.lib`` (func and shift, SS, TT and FF)
-     - pins and directions against the abstract, and the top's models against flat timing at the ports
-       (``check_handoff_liberty.py``)
+     - pins and directions against the abstract, each level's models against flat timing of that level at its
+       ports (``check_handoff_liberty.py``), and each func model against the shift model of its level and
+       corner, figure by figure (``check_handoff_modes.py``)
    * - final netlists
      - ``cal_top.v``, ``cal_lane.v``
      - every scan chain traced from its output to its input through both netlists (``check_handoff_scan.py``)
@@ -32,13 +33,106 @@ where that is cheap.
    * - chip-level constraints
      - ``cal_top_MODE_CORNER.sdc``
      - read without unmatched objects in both sessions of the model check
+   * - the lane's timing views that the top's sign-off reads (not handed off)
+     - ``build/cal_lane/views/cal_lane_CORNER.lib``
+     - against flat timing of the routed lane at its ports, in both modes (``check_handoff_liberty.py``)
 
 ASAP7 has one set of extraction rules, so sign-off's slow, typical and fast parasitics are the same file and one
-SPEF per level serves every corner. On the layouts of commit d8d68ae the two modes gave models that differed by at most 0.51 ps in a
-few arcs (the lane's by 0.09 ps), a comparison not repeated on the final layouts, and in shift the top's model marks clk_trim_out as the same signal as clk_smp. No check covers
-the lane's models against flat timing of the lane, the functional content of the netlists, or the chip-level
-budgets against the block's own constraints. Every figure that rests on the SRAMs' typical-only views (the top's
-models and constraints, its flat timing and its drop) is an estimate.
+SPEF per level serves every corner.
+
+Timing models
+-------------
+
+Each model is placed alone in a wrapper with the block's ports and timed against flat timing of the same level,
+one mode and corner a session. The top is timed flat with its four routed lanes under the chip-level constraints
+(no driver, 4 fF loads). The lane is timed flat on its own with the extraction that sign-off runs, under its own
+constraints (BUFx4 drivers, 4 fF loads) with every budget counted from its clock pin, since a model hides the
+registers that the budgets otherwise count from. Each session writes the setup and hold slack of every port for
+a rising and a falling data edge, so the differences below are those of the input setup and hold constraints and
+of the late and early clock-to-output arcs. A positive difference is a model kinder than the routed layout. Each
+model may differ from flat timing by 2 ps in either direction, and the top's by 45 ps more pessimism at
+trim_data. The figures are the same in func and shift.
+
+.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-2
+   :header-rows: 1
+
+   * - models
+     - ports
+     - SS
+     - TT
+     - FF
+     - result
+   * - top, hand-off
+     - all but trim_data and the resets
+     - -1.6 to 0.0
+     - -1.1 to 0.0
+     - -0.7 to 0.0
+     - pass
+   * - top, hand-off
+     - trim_data
+     - down to -41.3
+     - down to -29.8
+     - down to -22.9
+     - pass
+   * - lane, hand-off
+     - all
+     - -1.5 to +0.7
+     - -1.1 to +0.6
+     - -1.0 to +0.7
+     - pass
+   * - lane, the views of the top's sign-off
+     - all
+     - -17.4 to +10.8
+     - -10.3 to +7.4
+     - -6.6 to +5.1
+     - fail
+
+The resets are bounded without clock latency, which a model's setup check cannot leave out. At trim_data flat
+timing removes the common path of the root and the trim gate from the launch and the forwarded clock, and a model
+cannot.
+
+The lane's views fail. They are written from the router's own extraction of the lane, which has 10.3% more
+capacitance than sign-off's (handoff-negative-2), whereas the hand-off models and the flat sessions use the
+extraction that sign-off runs. Against flat timing of the lane on the router's extraction the views agree within
+-1.5 to +0.8 ps in every mode and corner (handoff-2), so the difference comes from the parasitics alone. The views
+are kinder than the routed lane by more than 2 ps at 716 of 2116 port edges at SS, 419 at TT and 142 at FF. Most of
+these are the early clock-to-output of the outputs (ring_out_data[45] by 10.8 ps at SS and 5.1 ps at FF), a few are
+input hold (ring_in_data[24], up to 6.1 ps) and input setup (in_data[39], up to 3.6 ps at FF). The top's sign-off
+reads these views, so it reads hold from a lane output up to 5.1 ps and into a lane up to 2.3 ps too kindly at FF.
+Its least hold on such paths is 46.4 ps from a lane output and 17.8 ps into a lane, and its least setup into a lane
+is 88.1 ps (top-slack-1), so no verdict changes, and flat timing of the top with its routed lanes holds by 4.2 ps
+(trunk-plan-2). The view stage must read sign-off's extraction, and the top's sign-off must then run again.
+
+The func and shift models of each level are compared figure by figure on the arcs and attributes that both
+modes have, and may differ by 1 ps. In shift the top's model marks clk_trim_out as the same signal as clk_smp,
+because the trim gate is held open, and this is the one difference that the modes must have. scan_en has no arc
+in either mode, since both hold it by case analysis, and the two clock periods (941.18 ps and 10 ns) do not
+enter the models.
+
+.. list-table:: Largest difference between the func and shift models (ps), run handoff-2
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+   * - top
+     - 0.44
+     - 0.34
+     - 0.26
+   * - lane
+     - 0.21
+     - 0.13
+     - 0.10
+
+Each largest difference is in the late clock tree path of clk_smp (max_clock_tree_path, falling edge).
+
+No check covers the functional content of the netlists, the models away from the drivers and loads of the
+compare sessions, or the chip-level budgets against the block's own constraints. The chip-level files count
+every budget from the plain mean latency of the top's own registers, read without the clock port's driving
+cell. That mean lies 6.2 to 12.8 ps before the one that sign-off counts from on clk_smp and 9.5 to 24.1 ps on
+clk_ring (FF to SS, handoff-2 against top-slack-1). Every figure that rests on the SRAMs' typical-only views
+(the top's models and constraints, its flat timing and its drop) is an estimate.
 
 Pins
 ----
@@ -381,7 +475,7 @@ delays, late for the latest input and the hold of an output, early for the earli
 output. trim_data is given against clk_trim_out, and its capture is moved to the next clk_trim_out edge by a
 multicycle path. The latencies below come from the model sessions of ``make handoff``.
 
-.. list-table:: Mean register latency from the clock pin, early / late (ps)
+.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-2
    :header-rows: 1
 
    * - corner
@@ -390,20 +484,29 @@ multicycle path. The latencies below come from the model sessions of ``make hand
      - clk_trim registers
      - clk_trim_out pin
    * - SS
-     - 234.4 / 277.5
-     - 204.4 / 240.5
-     - 264.4 / 303.7
-     - 284.3 / 326.1
+     - 258.3 / 306.8
+     - 223.4 / 265.7
+     - 270.5 / 311.3
+     - 292.4 / 336.2
    * - TT
-     - 174.2 / 205.0
-     - 154.4 / 180.7
-     - 195.1 / 223.3
-     - 209.1 / 238.9
+     - 195.9 / 230.9
+     - 170.3 / 201.6
+     - 202.2 / 231.6
+     - 218.1 / 249.7
    * - FF
-     - 140.0 / 164.1
-     - 126.1 / 147.2
-     - 155.5 / 177.3
-     - 165.8 / 188.8
+     - 160.5 / 188.5
+     - 141.0 / 166.8
+     - 162.3 / 185.1
+     - 174.8 / 199.2
+
+Sign-off counts each budget from the register nearest the mean clock arrival of the top's own registers, since it
+reads the lanes as blocks, and flat timing of the top with its routed lanes takes the same register (run
+trunk-plan-2). At in_data and in_valid the two agree within 0.6 ps. At the outputs flat timing is 27 to 49 ps
+stricter on clk_smp and 13 to 25 ps on clk_ring, because it reads that register's clock arrival early for an
+output's setup and late for its hold, with the common clock path credited, while sign-off reads it late for setup
+and early for hold (at out_valid[0] at FF, 164.7 against 196.8 ps, top-slack-1). The chip-level files count an
+output's setup from the early latency and its hold from the late one, so the chip's budgets follow flat timing's
+reading, the stricter of the two.
 
 Outside the budgets the chip must meet these rules:
 
@@ -417,9 +520,7 @@ Outside the budgets the chip must meet these rules:
   handshake, so the chip adds no path between them.
 - scan_en is 0 in function mode and 1 in shift, and it must be settled 565 ps after the clk_smp edge at the pin.
 
-Against flat timing of the routed top with its four routed lanes, the models agree within 1.6 ps at every port
-but trim_data and the resets. At trim_data they are up to 41.2 ps more pessimistic at SS, because flat timing
-removes the common path of the root and the trim gate from the launch and the forwarded clock, and a model cannot.
+The models' agreement with flat timing at these budgets is given in section Timing models.
 
 Resets
 ------
@@ -520,4 +621,6 @@ Open items
 
 The README's status and ``signoff/pending`` list what is open with its figure. The flat timing of the top
 with its four routed lanes gives a block-wide clk_smp skew of 94.6 ps at SS, inside the limit of 100 ps by
-5.4 ps (``doc/trunk_plan.rst``). Every figure that rests on the SRAMs' typical-only views is an estimate.
+5.4 ps (``doc/trunk_plan.rst``). The lane's timing views that the top's sign-off reads are kinder than the
+routed lane by up to 10.8 ps at SS and 5.1 ps at FF, because they are written from the router's extraction
+(section Timing models). Every figure that rests on the SRAMs' typical-only views is an estimate.

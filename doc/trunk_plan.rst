@@ -260,8 +260,10 @@ The clock tree is the same in both modes, so the arrivals are too. Flat timing m
 and hold by 4.2 ps (FF), the latter from ``in_data[68]`` to ``u_in_stage.stage_data[68]``, the path on which
 sign-off reads 4.1 ps (runs trunk-plan-2 and top-slack-1).
 
-The port budgets count from the register nearest the mean clock arrival, and sign-off reads the lanes as blocks,
-so only the top's own registers enter that mean there. In the flat sessions the lane flops would enter it too, so
-the lanes' clock inputs are disabled while the constraints are read. Both then take the same mean to within
-0.1 ps on every clock at SS and FF (295.4 and 180.6 ps on clk_smp). With the lane flops the mean would be 29.4 ps later on
-clk_smp at SS (21.7 at FF) and 17.7 ps earlier on clk_ring (9.5 at FF).
+The port budgets count from the register nearest the mean clock arrival, and sign-off reads the lanes as blocks, so
+only the top's own registers enter that mean there. In the flat sessions the lane flops would enter it too, so the
+lanes' clock inputs are disabled while the constraints are read. Both then take the same mean to within 0.1 ps on
+every clock at SS and FF (295.4 and 180.6 ps on clk_smp). With the lane flops the mean would be 29.4 ps later on
+clk_smp at SS (21.7 at FF) and 17.7 ps earlier on clk_ring (9.5 at FF). Flat timing still reads that register's
+clock early for an output's setup and late for its hold, the other way from sign-off, so its outputs are the
+stricter of the two (*Chip integration*, section Port budgets).

@@ -31,3 +31,7 @@ top-record-1,cal_top,sign-off record run (all figure checks) PASS,6.2,0.0,4.1,0,
 trunk-plan-1,cal_top,flat timing with the routed lanes PASS (skew 94.6 ps),10.8,,7.6,,,
 top-release-1,cal_top,sign-off whole --release PASS,6.2,0.0,4.1,0,0,3962
 release-1.0,both,clean clone make signoff PASS at both levels,6.2,0.0,4.1,0,0,
+top-slack-1,cal_top,sign-off slack PASS (port budget registers read),6.2,,4.1,,,
+handoff-2,both,hand-off views and checks FAIL (lane views kinder than the routed lane by up to 10.8 ps),,,,,,
+trunk-plan-2,cal_top,flat timing with the routed lanes and sign-off's budget register PASS (skew 94.6 ps),10.8,,4.2,,,
+handoff-negative-2,both,every hand-off check refused its bad input PASS,,,,,,

@@ -94,11 +94,12 @@ Measured
 --------
 
 ``make trunk-plan`` times the routed top flat with its four routed lanes, each lane's parasitics under its
-instance, one mode and corner a session (``scripts/flat_timing.tcl``), and writes the tables below with
-``scripts/trunk_table.py``. It reads the hand-off netlists and parasitics, so the layout is the one that sign-off
-reads (``HANDOFF_TOP_DEF`` and ``HANDOFF_LANE_DEF`` in ``handoff.mk``). Insertion is the late arrival, derates
-in, at the register clock pins and the SRAM clock pins, and skew is its spread in one session. The rest of the top
-hangs on the root and has no gate of its own.
+instance, one mode and corner a session (``scripts/flat_timing.tcl``), and regenerates the tables below with
+``scripts/trunk_table.py`` into ``build/handoff/trunk/trunk_plan.rst``. It fails where a figure differs from the
+tables below, which only ``make trunk-plan-update`` rewrites. It reads the hand-off netlists and parasitics, so the
+layout is the one that sign-off reads (``HANDOFF_TOP_DEF`` and ``HANDOFF_LANE_DEF`` in ``handoff.mk``). Insertion
+is the late arrival, derates in, at the register clock pins and the SRAM clock pins, and skew is its spread in one
+session. The rest of the top hangs on the root and has no gate of its own.
 
 .. trunk table begin
 

@@ -110,21 +110,40 @@ build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py $(cal_top_GDS_BLO
 top-eco: build/cal_top/eco.gds
 
 # LANE VIEWS
-# The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own.
+# The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own. The top's
+# layout stages read views written from the router's extraction of the lane. Sign-off and the hand-off read views
+# written from the extraction with sign-off's rules, because the router's gives the lane 10.3% more capacitance and
+# its views read the lane's outputs up to 10.8 ps late for hold (handoff-2).
 LANE_VIEWS = $(foreach corner,SS TT FF,build/cal_lane/views/cal_lane_$(corner).lib)
+LANE_SIGNOFF_VIEWS = $(foreach corner,SS TT FF,build/cal_lane/signoff_views/cal_lane_$(corner).lib)
 build/cal_lane/cal_lane.lef: build/cal_lane/final.def
 	@test -f $@
 build/cal_lane/stamps/views_%: build/cal_lane/final.def FORCE
 	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(cal_lane_SDC_ALL))
 build/cal_lane/views/cal_lane_%.lib: build/cal_lane/stamps/views_%
-	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$*,views_$*)
+	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=build/cal_lane/views \
+		FLOW_VIEW_SPEF=build/cal_lane/parasitics/cal_lane.spef,views_$*)
+
+build/cal_lane/stamps/extraction: build/cal_lane/final.def FORCE
+	$(call stamp,$< flow/handoff_spef.tcl flow/handoff_setup.tcl)
+build/cal_lane/extraction/cal_lane.spef: build/cal_lane/stamps/extraction
+	@mkdir -p $(@D) build/cal_lane/logs
+	HANDOFF_LEVEL=cal_lane HANDOFF_DEF=build/cal_lane/final.def FLOW_BUILD=$(@D) \
+		openroad -no_splash -threads $(PNR_THREADS) -exit flow/handoff_spef.tcl > build/cal_lane/logs/extraction.log 2>&1 \
+		|| { tail -20 build/cal_lane/logs/extraction.log; exit 1; }
+build/cal_lane/stamps/signoff_views_%: build/cal_lane/extraction/cal_lane.spef FORCE
+	$(call stamp,$< build/cal_lane/final.def flow/views.tcl $(FLOW_COMMON) $(cal_lane_SDC_ALL))
+build/cal_lane/signoff_views/cal_lane_%.lib: build/cal_lane/stamps/signoff_views_%
+	@mkdir -p $(@D)
+	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=build/cal_lane/signoff_views \
+		FLOW_VIEW_SPEF=build/cal_lane/extraction/cal_lane.spef,signoff_views_$*)
 build/cal_top/stamps/floorplan: build/cal_lane/cal_lane.lef $(LANE_VIEWS)
 
 lane-synth: build/cal_lane/synth/cal_lane.v
 lane-floorplan: build/cal_lane/floorplan.def
 lane-place: build/cal_lane/detail_place.def
 lane-route: build/cal_lane/final.def
-lane-gds: build/cal_lane/final.gds $(LANE_VIEWS) build/cal_lane/cal_lane.lef
+lane-gds: build/cal_lane/final.gds $(LANE_VIEWS) $(LANE_SIGNOFF_VIEWS) build/cal_lane/cal_lane.lef
 top-synth: build/cal_top/synth/cal_top.v
 top-floorplan: build/cal_top/floorplan.def
 top-route: build/cal_top/final.def

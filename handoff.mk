@@ -88,7 +88,7 @@ $(H)/compare/model_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
 # sign-off reads. The views have rules of their own in the Makefile that would rebuild the lane, so they enter only
 # through this hash.
 $(H)/stamps/lane_views: FORCE
-	$(call stamp,$(LANE_VIEWS) build/cal_lane/cal_lane.lef)
+	$(call stamp,$(LANE_SIGNOFF_VIEWS) build/cal_lane/cal_lane.lef)
 lane_compare_inputs = flow/handoff_compare.tcl flow/handoff_setup.tcl $(H)/cal_lane.lef $(H)/cal_lane.v $(H)/cal_lane.spef \
 	$(wildcard constraints/cal_lane_*.sdc)
 $(H)/compare/cal_lane_flat_%.tsv: $(lane_compare_inputs)
@@ -97,7 +97,7 @@ $(H)/compare/cal_lane_flat_%.tsv: $(lane_compare_inputs)
 $(H)/compare/cal_lane_model_%.tsv: $(H)/cal_lane_%.lib $(lane_compare_inputs)
 	@mkdir -p $(@D)
 	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session),compare_cal_lane_model_$*)
-lane_view = HANDOFF_MODEL=build/cal_lane/views/cal_lane_$(word 2,$(subst _, ,$*)).lib HANDOFF_MODEL_LEF=build/cal_lane/cal_lane.lef
+lane_view = HANDOFF_MODEL=build/cal_lane/signoff_views/cal_lane_$(word 2,$(subst _, ,$*)).lib HANDOFF_MODEL_LEF=build/cal_lane/cal_lane.lef
 $(H)/compare/cal_lane_view_%.tsv: $(H)/stamps/lane_views $(lane_compare_inputs)
 	@mkdir -p $(@D)
 	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session) $(lane_view),compare_cal_lane_view_$*)

@@ -8,7 +8,8 @@ read_db $build/final.odb
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The timing model would count the driving cell of the clock port into every arc, about 25 ps, so the views are
 # written from a copy of the constraints without set_driving_cell.
-set sdc_dir $build/views/sdc_$view_corner
+set view_dir $::env(FLOW_VIEW_DIR)
+set sdc_dir $view_dir/sdc_$view_corner
 file mkdir $sdc_dir
 foreach path [glob [file dirname $::env(FLOW_SDC)]/${level}_*.sdc] {
     set source [open $path]
@@ -23,8 +24,8 @@ foreach path [glob [file dirname $::env(FLOW_SDC)]/${level}_*.sdc] {
 }
 read_sdc $sdc_dir/[file tail $::env(FLOW_SDC)]
 set_propagated_clock [all_clocks]
-read_spef $build/parasitics/$level.spef
+read_spef $::env(FLOW_VIEW_SPEF)
 
 # TIMING VIEW
 # One corner a session, so that the fast view does not take the slow clock-to-output.
-write_timing_model -library_name ${level}_$view_corner $build/views/${level}_$view_corner.lib
+write_timing_model -library_name ${level}_$view_corner $view_dir/${level}_$view_corner.lib

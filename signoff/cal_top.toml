@@ -25,7 +25,7 @@ model = ["sim/models/fakeram7_128x64.sv"]
 name = "cal_lane"
 lef = "build/cal_lane/cal_lane.lef"
 gds = "build/cal_lane/final.gds"
-lib = { slow = "build/cal_lane/views/cal_lane_SS.lib", typical = "build/cal_lane/views/cal_lane_TT.lib", fast = "build/cal_lane/views/cal_lane_FF.lib" }
+lib = { slow = "build/cal_lane/signoff_views/cal_lane_SS.lib", typical = "build/cal_lane/signoff_views/cal_lane_TT.lib", fast = "build/cal_lane/signoff_views/cal_lane_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

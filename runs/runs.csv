@@ -35,3 +35,6 @@ top-slack-1,cal_top,sign-off slack PASS (port budget registers read),6.2,,4.1,,,
 handoff-2,both,hand-off views and checks FAIL (lane views kinder than the routed lane by up to 10.8 ps),,,,,,
 trunk-plan-2,cal_top,flat timing with the routed lanes and sign-off's budget register PASS (skew 94.6 ps),10.8,,4.2,,,
 handoff-negative-2,both,every hand-off check refused its bad input PASS,,,,,,
+handoff-3,both,hand-off views and checks with the lane's sign-off views PASS,,,,,,
+handoff-negative-3,both,every hand-off check refused its bad input PASS,,,,,,
+top-slack-2,cal_top,sign-off slack and electrical with the lane's sign-off views PASS,10.4,,4.1,,,

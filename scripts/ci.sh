@@ -29,6 +29,11 @@ step unit make unit-tests
 # The divider's one mutant that sign-off cannot set aside, proved to change no written figure
 step divider_proof python3 tests/top/prove_divider_index.py
 
+# Two reset mutants that sign-off cannot set aside, proved to change no output within the reset rules: the slope
+# buffer's read enable in reset, and a lane's valid bit kept through the first clock of a reset
+step capture_reset_proof python3 tests/top/prove_capture_reset.py
+step valid_reset_proof python3 tests/lane/prove_valid_reset.py
+
 # Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
 step lane_flow make ci-flow
 step lane_equivalence make ci-equivalence

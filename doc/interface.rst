@@ -316,6 +316,10 @@ A lane's clock runs while any of these hold: its ``in_valid``, its pipeline not 
 ``ring_busy``, rst_smp, a capture of that lane, a divider read of that lane, or its RUN bit. Otherwise
 the clock stops, with ``out_valid`` low and the pipeline empty.
 
+The RUN bit only keeps the clock on. A lane gives the same outputs with the same latency whether it runs
+or pauses between bursts, because a stopped lane holds no work and its gate reopens before the next sample
+reaches it.
+
 ``ring_busy`` is high while the lane's handshake is open, while its copies are reloaded and while
 rst_ring is asserted. The top synchronises it and keeps the lane clock running, so a write to a paused
 lane completes within the bounds under Handshake.

@@ -1139,6 +1139,44 @@ module cal_top_tb;
         fail($sformatf("lane %0d passed no samples", c));
       end
     end
+    pause_sweep_run();
+  endtask
+
+  // RUN BIT
+
+  // Lanes 0 and 2 keep their clocks with RUN set while lanes 1 and 3 pause again, and every lane must show the
+  // latency of its paused sweep.
+  task automatic pause_sweep_run();
+    int paused_min [4];
+    int paused_max [4];
+    int checked [4];
+    for (int c = 0; c < 4; c++) begin
+      paused_min[c] = latency_min[c];
+      paused_max[c] = latency_max[c];
+      checked[c] = outputs_checked[c];
+      latency_min[c] = 1000;
+      latency_max[c] = 0;
+    end
+    write_ok(NODE_TOP, ADDR_RUN, 32'h5);
+    wait_node_idle(NODE_TOP);
+    fork
+      pause_sweep(0);
+      pause_sweep(1);
+      pause_sweep(2);
+      pause_sweep(3);
+    join
+    drain_outputs(200);
+    write_ok(NODE_TOP, ADDR_RUN, 32'h0);
+    for (int c = 0; c < 4; c++) begin
+      $display("lane %0d with RUN %04b: %0d samples through, latency %0d to %0d clocks", c, 4'h5,
+               outputs_checked[c] - checked[c], latency_min[c], latency_max[c]);
+      if (outputs_checked[c] == checked[c]) begin
+        fail($sformatf("lane %0d passed no samples with RUN %04b", c, 4'h5));
+      end else if (latency_min[c] != paused_min[c] || latency_max[c] != paused_max[c]) begin
+        fail($sformatf("lane %0d latency %0d to %0d clocks with RUN %04b, %0d to %0d when paused", c, latency_min[c],
+                       latency_max[c], 4'h5, paused_min[c], paused_max[c]));
+      end
+    end
   endtask
 
   // RING RUN

@@ -106,7 +106,8 @@ def run_yosys(folder, name, gold, gate, reset_clocks, boundary):
     with open(os.path.join(folder, f"{name}_env.sv"), "w") as handle:
         handle.write(environment("gold", reset_clocks) + environment("gate", reset_clocks))
     files = " ".join(os.path.join(ROOT, path) for path in LANE_FILES)
-    script = f"""read_slang --ignore-assertions --no-implicit-memories --top env_gold --top env_gate {files} gold.sv {name}.sv {name}_env.sv
+    tops = "--top env_gold --top env_gate"
+    script = f"""read_slang --ignore-assertions --no-implicit-memories {tops} {files} gold.sv {name}.sv {name}_env.sv
 proc
 opt_clean
 {cut_check(boundary)}expose {" ".join(CUT[:2])}

@@ -16,6 +16,9 @@ SLOPE_RESET = """      if (rst) begin
 """
 READ_ADDRESS = "        hist_address[lane] <= readback_addr;\n"
 
+# Clocks after the reset without a command or an epoch end, argued in the region below from the reset rules.
+QUIET_CLOCKS = 8
+
 
 # Sign-off's mutant inverts the reset value of hist_enable_slope[3], so the slope buffer of lane 3 is enabled
 # for a read through rst_smp and on the first capture clock after it.
@@ -46,7 +49,8 @@ def read_off_by_one(text):
 # The capture gate passes exactly the clk_smp edges at which its enable flop is set (scan_en is 0 in function
 # mode, Ports and registers, section Ports), so every capture flop is given that flop as an enable and the
 # whole region runs on clk_smp.
-MEMORIES = re.compile(r"  hist_buffer u_hist_err \[3:0\] \(.*?\);\n\n  hist_buffer u_hist_slope \[3:0\] \(.*?\);\n", re.S)
+MEMORIES = re.compile(r"  hist_buffer u_hist_err \[3:0\] \(.*?\);\n\n"
+                      r"  hist_buffer u_hist_slope \[3:0\] \(.*?\);\n", re.S)
 LOG_MEMORY = re.compile(r"  estimate_log u_est_log \(.*?\);\n", re.S)
 CLOCK_PORT = "  input  logic             clk,\n"
 FLOP = "always_ff @(posedge clk) begin"
@@ -171,11 +175,11 @@ def region(name, quiet_clocks):
 
   // COMMAND-FREE CLOCKS AFTER RESET
   // Ports and registers, section Resets, rst_smp_n alone: node 0 sees the end of rst_smp through its 2-stage
-  // clk_ring synchroniser, reloads its copies through one handshake and answers BUSY until that is done, so no
-  // CAPTURE or READBACK command executes within several clk_ring cycles, each above 10 clk_smp cycles
-  // (section Ports), after rst ends.
+  // clk_ring synchroniser, then reloads its copies through one handshake and answers BUSY until that is done.
+  // That takes several clk_ring cycles of more than 10 clk_smp cycles each (section Ports), so no CAPTURE or
+  // READBACK command executes in the first {quiet_clocks} clk_smp cycles after rst ends.
   // Lane datapath, sections Reset and idle, Epoch and counting: rst_smp clears every lane's epoch count and an
-  // epoch is at least 2^8 counted words, so fig_epoch also keeps its value in those cycles.
+  // epoch is at least 2^8 counted words, so fig_epoch keeps its value in those cycles too.
   always_ff @(posedge clk) begin
     if (rst) begin
       quiet_count <= 4'd{quiet_clocks};
@@ -339,11 +343,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     # dprove decided the mutant in 45 s, the property engine alone in 94 s.
     bmc = "bmc3 -F 40 -T 120"
+    quiet = QUIET_CLOCKS
     verdicts = [
-        ("mutant", prove(args.out, "mutant", mutant, 8, "dprove -T 600"), "proved"),
+        ("mutant", prove(args.out, "mutant", mutant, quiet, "dprove -T 600"), "proved"),
         ("mutant with commands right after reset", prove(args.out, "early", mutant, 0, bmc), "differs"),
-        ("slope buffer also written in reset", prove(args.out, "written", written_in_reset, 8, bmc), "differs"),
-        ("lane 3 read one word off", prove(args.out, "offset", read_off_by_one, 8, bmc), "differs"),
+        ("slope buffer also written in reset", prove(args.out, "written", written_in_reset, quiet, bmc), "differs"),
+        ("lane 3 read one word off", prove(args.out, "offset", read_off_by_one, quiet, bmc), "differs"),
     ]
     failed = False
     for what, verdict, wanted in verdicts:

@@ -2721,6 +2721,7 @@ module cal_top_tb;
     start_up();
     load_case(case_name);
     feed_case(1'b1, 0, 0, injected_none);
+    if (case_name == "blips") run_steps();
   endtask
 
   // Injected skews of the workload case, in units of 2^-15 of the 235.294 ps sample period. From the second
@@ -2737,6 +2738,37 @@ module cal_top_tb;
     start_up();
     load_case("workload");
     feed_case(1'b1, 2, 26, injected);
+  endtask
+
+  // STEPS CASE
+
+  // The steps case runs after the blips case, from a new rst_smp. In its first epoch sub-ADCs 0 and 3 of every
+  // lane get saturated figures and sub-ADCs 1 and 2 do not, and the divider samples each figure while the one
+  // before it is dividing. Those figures are read while the second epoch runs, when all sixteen registers must
+  // still hold the first epoch's. The later epochs take skew accumulator c of lane c exactly to its lower bound.
+  // Snapshots started from case clock 540 to 660 found all sixteen tags at 1, so the middle is taken.
+  localparam int STEPS_FIGURES_CLOCK = 600;
+
+  task automatic run_steps();
+    logic [31:0] data [16];
+    pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
+    wait_node_idle(NODE_TOP);
+    load_case("steps");
+    fork
+      feed_case(1'b0, 0, 0, injected_none);
+      begin
+        wait (case_running);
+        wait (source_index[0] >= STEPS_FIGURES_CLOCK);
+        check_jitter_snapshot(1'b0);
+        read_block(NODE_TOP, ADDR_JITTER, 16, data);
+        for (int i = 0; i < 16; i++) begin
+          if (data[i][23:16] !== 8'd1) begin
+            fail($sformatf("JITTER%0d has tag %0d at case clock %0d, expected the first epoch's", i, data[i][23:16],
+                           STEPS_FIGURES_CLOCK));
+          end
+        end
+      end
+    join
   endtask
 
   // LOOP RUN

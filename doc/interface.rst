@@ -363,8 +363,13 @@ side of every node keeps running:
 
 - It sees rst_smp through a 2-stage synchroniser, clears any open request and answers BUSY for every
   clk_smp and snapshot register. Its copies are not valid from then on.
+- A handshake that rst_smp cuts still loads the copies once, when the ring side sees its acknowledge,
+  and the clk_smp registers may hold their reset values by then. Until the node answers BUSY, a read
+  returns the copy from before the write or that one load, and never the written value followed by a
+  reset value.
 - When rst_smp has ended, it reloads its copies through one handshake and answers BUSY until that is
-  done. A read then returns the reset value.
+  done. A read then returns the reset value. A word that reaches ``ring_in`` before ``rst_smp_n`` rises,
+  and more than 4 clk_ring cycles after it fell, is still answered BUSY for these registers.
 - A write answered OK shortly before rst_smp, or in the first 4 clk_ring cycles after ``rst_smp_n``
   falls, is lost with every other clk_smp value.
 - ``in_valid`` is ignored while rst_smp is asserted. Samples are taken again from clk_smp edge 5 after
@@ -382,15 +387,17 @@ it holds. The clk_smp registers keep their values, and so does a readback that i
   copies through one handshake and answers BUSY until that is done. A read then returns the value in
   effect. On node 0 the reload also brings back the readback ready bit and data, and it waits for a
   fetch that was still running.
-- Words are taken again from clk_ring edge 5 after ``rst_ring_n`` rises. A write whose answer had not
-  reached ``ring_out`` when ``rst_ring_n`` fell has either executed once or not at all, and the host reads
-  the register to know which. A write whose OK had reached ``ring_out`` has executed once.
+- Words are taken again from clk_ring edge 5 after ``rst_ring_n`` rises, and a word sent at edge 4 is
+  still dropped. A write whose answer had not reached ``ring_out`` when ``rst_ring_n`` fell has either
+  executed once or not at all, and the host reads the register to know which. A write whose OK had
+  reached ``ring_out`` has executed once.
 
 Both together
 ~~~~~~~~~~~~~
 
 Every register returns to its reset value, and the outcome is that of rst_smp_n alone followed by the
-reload. The reload starts when the later of the two has ended.
+reload. The reload starts when the later of the two has ended, and words are dropped and taken again as
+under rst_ring_n alone.
 
 After either reset, a read of a clk_smp or snapshot register is answered BUSY, or OK with the value in
 effect, and every write is answered BUSY, or OK and executed exactly once. Counted at ``ring_in`` from

@@ -1651,8 +1651,195 @@ module cal_top_tb;
       end
     end
     modeled_epochs_after_reset();
+    reset_edge_cases(snapshot_op);
     $display("resets: %0d first clk_trim edges checked, lane 0 passed %0d samples", trim_first_edges_checked,
              outputs_checked[0]);
+  endtask
+
+  // RESET EDGES AND CUT HANDSHAKES
+
+  int reset_end_words [3] = '{default: 0};  // answered OK, answered BUSY, dropped
+  int cut_copies [3] = '{default: 0};       // copy unchanged, written value shown, reset value shown
+
+  // Lane 0 gets a read and a write of CONFIG in the clk_ring cycles before, at and after the end of a reset.
+  // The end of rst_smp_n is the first clk_ring edge after the pin rises, and that of rst_ring_n is edge
+  // RING_FIRST_EDGE. A word sent one edge before RING_FIRST_EDGE is dropped.
+  task automatic access_at_reset_end(input int kind, input bit write_first);
+    bit          smp;
+    bit          ring;
+    int          ticket [3];
+    bit          is_write [3];
+    logic [31:0] value [3];
+    logic [31:0] in_effect;
+    logic [31:0] before_write;
+    int          write_edge;
+    logic [2:0]  status;
+    logic [31:0] data;
+    int          relative;
+
+    smp = (kind != KIND_RING);
+    ring = (kind != KIND_SMP);
+    wait_node_idle(1);
+    in_effect = smp ? CONFIG_RESET : config_now[0];
+    for (int p = 0; p < 3; p++) begin
+      is_write[p] = (p % 2 == 0) == write_first;
+      value[p] = config_word(1'b1, 8 + (kind * 3 + p + write_first) % 8, 8 + p + kind);
+    end
+
+    assert_resets(smp, ring);
+    #(ring ? RST_RING_MIN_NS : RST_SMP_MIN_NS);
+    if (ring) begin
+      release_resets(smp, 1'b1);
+      ring_release_cycle--;
+    end
+    for (int p = 0; p < 3; p++) begin
+      ticket[p] = ring_post(is_write[p] ? CMD_WRITE : CMD_READ, 1, ADDR_CONFIG, is_write[p] ? value[p] : 32'h0);
+    end
+    while (!ring_entry_edge.exists(ticket[0])) begin
+      @(negedge clk_ring);
+      #(1.0);
+    end
+    if (ring) begin
+      ring_pending_lossy[ring_pending_lossy.size() - 1] = 1'b1;
+      ring_release_cycle++;
+    end else begin
+      @(posedge clk_ring);
+      #(3.0);
+      release_resets(1'b1, 1'b0);
+    end
+
+    before_write = in_effect;
+    write_edge = -COPY_EDGES;
+    for (int p = 0; p < 3; p++) begin
+      ring_wait(ticket[p], status, data);
+      relative = ring_entry_edge[ticket[p]] - ring_entry_edge[ticket[0]] - 1;
+      if (ring && p == 0) begin
+        if (status != STATUS_LOST) begin
+          fail($sformatf("word sent at clk_ring edge %0d after the reset (kind %0d) answered %0d", RING_FIRST_EDGE - 1,
+                         kind, status));
+        end
+        reset_end_words[2]++;
+        continue;
+      end
+      if (status == STATUS_BUSY) begin
+        reset_end_words[1]++;
+        continue;
+      end
+      reset_end_words[0]++;
+      if (status != STATUS_OK || (!ring && relative < 0)) begin
+        fail($sformatf("%s of CONFIG %0d clk_ring cycles from the end of reset kind %0d answered %0d",
+                       is_write[p] ? "write" : "read", relative, kind, status));
+      end else if (is_write[p]) begin
+        before_write = in_effect;
+        in_effect = value[p];
+        write_edge = answer_edge(ticket[p], 1);
+      end else if (data !== in_effect && !(data === before_write && answer_edge(ticket[p], 1) < write_edge + COPY_EDGES)) begin
+        fail($sformatf("read of CONFIG %0d clk_ring cycles from the end of reset kind %0d returned %08h, expected %08h",
+                       relative, kind, data, in_effect));
+      end
+    end
+
+    wait_node_idle(1);
+    expect_read(1, ADDR_CONFIG, in_effect, "write at the end of a reset");
+    if (smp) begin
+      for (int c = 0; c < 4; c++) begin
+        config_now[c] = CONFIG_RESET;
+      end
+    end
+    config_now[0] = in_effect;
+  endtask
+
+  // The pin falls the given number of clk_smp cycles after the write enters the ring, so that the reset reaches
+  // lane 0 before, during and after the settling cycles and the load of the copies. A read in every clk_ring
+  // cycle behind the write watches the copy.
+  task automatic smp_reset_across_write(input int delay, input bit running);
+    int          write_ticket;
+    int          read_ticket [24];
+    logic [2:0]  status;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] shown;
+    bit          changed;
+    bit          busy_seen;
+    int          relative;
+    int          rise_edge;
+
+    if (running) begin
+      write_ok(NODE_TOP, ADDR_RUN, 32'h1);
+      wait_node_idle(NODE_TOP);
+    end
+    wait_node_idle(1);
+    shown = config_now[0];
+    value = config_word(1'b1, 8 + delay % 8, 9 + delay % 7);
+    write_ticket = ring_post(CMD_WRITE, 1, ADDR_CONFIG, value);
+    for (int j = 0; j < 24; j++) begin
+      read_ticket[j] = ring_post(CMD_READ, 1, ADDR_CONFIG, 32'h0);
+    end
+    while (!ring_entry_edge.exists(write_ticket)) begin
+      @(negedge clk_ring);
+      #(1.0);
+    end
+    @(posedge clk_ring);
+    wait_smp(delay);
+    pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
+    rise_edge = ring_cycle;
+
+    ring_wait(write_ticket, status, data);
+    if (status != STATUS_OK) begin
+      fail($sformatf("write to idle lane 0 answered %0d", status));
+    end
+    changed = 1'b0;
+    busy_seen = 1'b0;
+    for (int j = 0; j < 24; j++) begin
+      ring_wait(read_ticket[j], status, data);
+      relative = ring_entry_edge[read_ticket[j]] - rise_edge;
+      if (status == STATUS_BUSY) begin
+        busy_seen = 1'b1;
+        if (relative >= READ_OK_EDGE) begin
+          fail($sformatf("read answered BUSY at clk_ring edge %0d after rst_smp_n rose (delay %0d)", relative, delay));
+        end
+      end else if (status != STATUS_OK) begin
+        fail($sformatf("read behind a write cut by rst_smp answered %0d (delay %0d)", status, delay));
+      end else if (busy_seen) begin
+        if (data !== CONFIG_RESET) begin
+          fail($sformatf("CONFIG reads %08h after the reload, expected %08h (delay %0d)", data, CONFIG_RESET, delay));
+        end
+      end else if (data !== shown) begin
+        if (changed || (data !== value && data !== CONFIG_RESET)) begin
+          fail($sformatf("CONFIG copy went from %08h to %08h before rst_smp was seen, written %08h (delay %0d)",
+                         shown, data, value, delay));
+        end
+        shown = data;
+        changed = 1'b1;
+      end
+    end
+    if (!busy_seen) begin
+      fail($sformatf("no read behind the write answered BUSY for rst_smp (delay %0d)", delay));
+    end
+    cut_copies[!changed ? 0 : (shown === value ? 1 : 2)]++;
+    expect_read(1, ADDR_CONFIG, CONFIG_RESET, "write cut by rst_smp");
+    for (int c = 0; c < 4; c++) begin
+      config_now[c] = CONFIG_RESET;
+    end
+  endtask
+
+  // The write run sends write, read, write at each reset's end and cuts writes to a running lane. The snapshot run
+  // sends read, write, read and cuts writes to a paused lane.
+  task automatic reset_edge_cases(input bit paused);
+    for (int kind = KIND_RING; kind <= KIND_BOTH; kind++) begin
+      access_at_reset_end(kind, !paused);
+    end
+    for (int delay = 4; delay <= 20; delay++) begin
+      smp_reset_across_write(delay, !paused);
+    end
+    for (int delay = 22; delay <= 64; delay += 3) begin
+      smp_reset_across_write(delay, !paused);
+    end
+    expect_read(1, ADDR_CONFIG, CONFIG_RESET, "CONFIG after the cut writes");
+    $display("reset ends: %0d words answered OK, %0d BUSY, %0d dropped", reset_end_words[0], reset_end_words[1],
+             reset_end_words[2]);
+    $display("writes cut by rst_smp: copy kept %0d, written value shown %0d, reset value shown %0d", cut_copies[0],
+             cut_copies[1], cut_copies[2]);
   endtask
 
   // TRIM RUN

@@ -29,6 +29,9 @@ step unit make unit-tests
 # The divider's one mutant that sign-off cannot set aside, proved to change no written figure
 step divider_proof python3 tests/top/prove_divider_index.py
 
+# Ring-node mutants that no port shows under the stated clocks and reset lengths, proved equivalent
+step ring_node_proof python3 tests/ring/prove_ring_node.py
+
 # Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
 step lane_flow make ci-flow
 step lane_equivalence make ci-equivalence

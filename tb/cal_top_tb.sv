@@ -1733,7 +1733,8 @@ module cal_top_tb;
         before_write = in_effect;
         in_effect = value[p];
         write_edge = answer_edge(ticket[p], 1);
-      end else if (data !== in_effect && !(data === before_write && answer_edge(ticket[p], 1) < write_edge + COPY_EDGES)) begin
+      end else if (data !== in_effect &&
+                   !(data === before_write && answer_edge(ticket[p], 1) < write_edge + COPY_EDGES)) begin
         fail($sformatf("read of CONFIG %0d clk_ring cycles from the end of reset kind %0d returned %08h, expected %08h",
                        relative, kind, data, in_effect));
       end

@@ -165,12 +165,12 @@ module ring_node_miter #(
     broken_before <= broken;
   end
 
-  // Ports and registers: clk_smp runs at 941.176 ps and clk_ring at 100 MHz. Ten clk_smp periods take 9.41 ns,
-  // so every clk_ring period above that holds at least RING_GAP clk_smp edges, not counting one on its own edge.
-  // Pause and wake, and Resets, Minimum lengths: the top synchronises ring_busy and opens the lane clock within
-  // WAKE_EDGES clk_smp cycles, and keeps it running while ring_busy is high.
-  // Resets, Minimum lengths: rst_smp_n stays low for 50 ns, 5 clk_ring cycles. The lane's copy loses up to four
-  // clk_smp cycles to the gate opening and the pin's synchroniser, and still spans SMP_RESET_EDGES clk_ring edges.
+  // The clock rates are those under Ports and registers (941.176 ps and 100 MHz). Ten clk_smp periods take 9.41 ns,
+  // so a clk_ring period holds at least RING_GAP clk_smp edges besides one on its own edge.
+  // Under Pause and wake and the minimum lengths of Resets, the top opens the lane clock within WAKE_EDGES clk_smp
+  // cycles after ring_busy rises and keeps it running while ring_busy stays high.
+  // rst_smp_n stays low for at least 50 ns, or 5 clk_ring cycles (Resets, Minimum lengths). The lane's copy loses up
+  // to four clk_smp cycles to the gate opening and the pin's synchroniser, and still spans SMP_RESET_EDGES edges.
   assign broken = broken_before
                || (ring_rise && roots_since_ring < RING_GAP)
                || (root_rise && busy_count >= WAKE_EDGES && !lane_enable)
@@ -183,10 +183,12 @@ module ring_node_miter #(
   assign address_read = ADDRESS_ALWAYS || (gold_exec && !gold_exec_reload);
 
   assign differs = !broken
-                && ({gold_out_data, gold_out_valid, gold_busy, gold_decode_address, gold_decode_data, gold_write_accept,
-                     gold_copy_load, gold_open, gold_reload, gold_exec, gold_exec_reload, gold_exec_data} !=
-                    {changed_out_data, changed_out_valid, changed_busy, changed_decode_address, changed_decode_data, changed_write_accept,
-                     changed_copy_load, changed_open, changed_reload, changed_exec, changed_exec_reload, changed_exec_data}
+                && ({gold_out_data, gold_out_valid, gold_busy, gold_decode_address, gold_decode_data,
+                     gold_write_accept, gold_copy_load, gold_open, gold_reload, gold_exec, gold_exec_reload,
+                     gold_exec_data} !=
+                    {changed_out_data, changed_out_valid, changed_busy, changed_decode_address, changed_decode_data,
+                     changed_write_accept, changed_copy_load, changed_open, changed_reload, changed_exec,
+                     changed_exec_reload, changed_exec_data}
                     || (address_read && gold_exec_address != changed_exec_address));
 
 endmodule

@@ -34,6 +34,9 @@ step divider_proof python3 tests/top/prove_divider_index.py
 step capture_reset_proof python3 tests/top/prove_capture_reset.py
 step valid_reset_proof python3 tests/lane/prove_valid_reset.py
 
+# Ring-node mutants that no port shows under the stated clocks and reset lengths, proved equivalent
+step ring_node_proof python3 tests/ring/prove_ring_node.py
+
 # Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
 step lane_flow make ci-flow
 step lane_equivalence make ci-equivalence

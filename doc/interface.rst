@@ -363,10 +363,10 @@ side of every node keeps running:
 
 - It sees rst_smp through a 2-stage synchroniser, clears any open request and answers BUSY for every
   clk_smp and snapshot register. Its copies are not valid from then on.
-- A handshake that rst_smp cuts still loads the copies once, when the ring side sees its acknowledge,
-  and the clk_smp registers may hold their reset values by then. Until the node answers BUSY, a read
-  returns the copy from before the write or that one load, and never the written value followed by a
-  reset value.
+- A handshake that rst_smp cuts loads the copies at most once, when the ring side sees its
+  acknowledge, and the clk_smp registers may hold their reset values by then. Until the node answers
+  BUSY, a read returns the copy from before the write or that one load, and never the written value
+  followed by a reset value.
 - When rst_smp has ended, it reloads its copies through one handshake and answers BUSY until that is
   done. A read then returns the reset value. A word that reaches ``ring_in`` before ``rst_smp_n`` rises,
   and more than 4 clk_ring cycles after it fell, is still answered BUSY for these registers.

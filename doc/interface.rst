@@ -336,7 +336,8 @@ Where two requests meet on one register or resource, the outcome is:
 - A write while a handshake of the node is open, to any of its registers, is answered BUSY and changes
   nothing. Writes to different nodes are independent, and the order in which they take effect is free.
 - A read while a handshake of the same node is open returns the copy. It holds the value before the
-  write until the copies are loaded at the end of the handshake, and the new value from then on.
+  write until the copies are loaded at the end of the handshake, and the new value from then on, unless
+  rst_smp cuts the handshake (see Resets).
 - A readback while a capture runs waits until the capture has finished, and only then fetches the word.
   The ready bit shows when the word is in READBACK_LOW and READBACK_HIGH.
 - A log readback while log words are queued waits until the queue has drained.

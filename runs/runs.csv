@@ -38,3 +38,7 @@ handoff-negative-2,both,every hand-off check refused its bad input PASS,,,,,,
 handoff-3,both,hand-off views and checks with the lane's sign-off views PASS,,,,,,
 handoff-negative-3,both,every hand-off check refused its bad input PASS,,,,,,
 top-slack-2,cal_top,sign-off slack and electrical with the lane's sign-off views PASS,10.4,,4.1,,,
+lane-release-2,cal_lane,sign-off whole --release PASS (new bench),19.6,0.0,8.6,0,0,
+tb-mutants-3,both,bench cases and proofs for the surviving mutants (lane 96.7/90%),,,,,,
+top-release-2,cal_top,sign-off whole --release PASS (new bench and lane views),10.4,0.0,4.1,0,0,3962
+release-1.0.1,both,clean clone make signoff PASS at both levels,10.4,0.0,4.1,0,0,

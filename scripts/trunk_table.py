@@ -104,13 +104,13 @@ if args.out:
     args.out.write_text(f"{before}{BEGIN}\n\n{text}\n{END}{after}")
 
 
-def tables(part):
+def table_lines(part):
     return [line.rstrip() for line in part.strip().split("\n\n", 1)[-1].splitlines() if line.strip()]
 
 
 if args.check:
-    old = tables(committed)
-    new = tables(text)
+    old = table_lines(committed)
+    new = table_lines(text)
     differences = [(number, was, now) for number, (was, now) in enumerate(zip(old, new)) if was != now]
     if len(old) != len(new):
         differences.append((min(len(old), len(new)), f"{len(old)} lines", f"{len(new)} lines"))

@@ -4,6 +4,8 @@ import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+from miter_proof import abc_verdict, report  # noqa: E402
 LANE_FILES = ["rtl/common/sync_bit.sv", "rtl/ring/ring_node.sv", "rtl/ring/lane_regs.sv", "rtl/ring/lane_ring.sv",
               "rtl/lane/lane_pkg.sv", "rtl/lane/lane_correct.sv", "rtl/lane/lane_diff.sv", "rtl/lane/lane_epoch.sv",
               "rtl/lane/lane_jitter.sv", "rtl/lane/lane_lms.sv", "rtl/lane/lane_product.sv",
@@ -147,15 +149,7 @@ def prove(folder, name, changed, reset_clocks, engine, boundary=CUT):
     built = run_yosys(folder, name, text, changed(text), reset_clocks, boundary)
     if built != "built":
         return built
-    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {name}.aig; strash; &get; &lcorr; &scorr; &put; {engine}"],
-                            cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, f"{name}.abc.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if "Property proved" in result.stdout:
-        return "proved"
-    if "was asserted" in result.stdout:
-        return "differs"
-    return "error"
+    return abc_verdict(folder, name, engine)
 
 
 def main():
@@ -170,12 +164,7 @@ def main():
         ("out_valid held through reset", prove(args.out, "held", held_output, RESET_CLOCKS, bmc), "differs"),
         ("cut without counted", prove(args.out, "open_cut", mutant, RESET_CLOCKS, bmc, CUT[:1] + CUT[2:]), "refused"),
     ]
-    failed = False
-    for what, verdict, wanted in verdicts:
-        print(f"{what}: {verdict}, expected {wanted}")
-        failed |= verdict != wanted
-    print("PROOF FAIL" if failed else "PROOF PASS")
-    return 1 if failed else 0
+    return report(verdicts)
 
 
 if __name__ == "__main__":

@@ -4,6 +4,8 @@ import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+from miter_proof import abc_verdict, report  # noqa: E402
 NODE = os.path.join(ROOT, "rtl", "ring", "ring_node.sv")
 REGS = os.path.join(ROOT, "rtl", "ring", "lane_regs.sv")
 SYNC = os.path.join(ROOT, "rtl", "common", "sync_bit.sv")
@@ -89,15 +91,7 @@ write_aiger -zinit {name}.aig
     with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
         if subprocess.run(["yosys", "-q", f"{name}.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode:
             return "error"
-    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {name}.aig; strash; &get; &lcorr; &scorr; &put; {engine}"],
-                            cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, f"{name}.abc.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if "Property proved" in result.stdout:
-        return "proved"
-    if "was asserted" in result.stdout:
-        return "differs"
-    return "error"
+    return abc_verdict(folder, name, engine)
 
 
 PROOF = "pdr -T 900"
@@ -123,15 +117,9 @@ def main():
     parser.add_argument("--only", help="run the named case alone")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    failed = False
-    for name, changed, parameters, engine, wanted in CASES:
-        if args.only and name != args.only:
-            continue
-        verdict = run(args.out, name, changed, parameters, engine)
-        print(f"{name}: {verdict}, expected {wanted}")
-        failed |= verdict != wanted
-    print("PROOF FAIL" if failed else "PROOF PASS")
-    return 1 if failed else 0
+    verdicts = [(name, run(args.out, name, changed, parameters, engine), wanted)
+                for name, changed, parameters, engine, wanted in CASES if not args.only or name == args.only]
+    return report(verdicts)
 
 
 if __name__ == "__main__":

@@ -5,6 +5,8 @@ import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+from miter_proof import abc_verdict, report  # noqa: E402
 SOURCE = os.path.join(ROOT, "rtl", "top", "capture.sv")
 SHARED = [os.path.join(ROOT, "rtl", "common", "sync_bit.sv"), os.path.join(ROOT, "rtl", "top", "sequencer.sv")]
 
@@ -324,15 +326,7 @@ write_aiger -zinit {name}.aig
         if subprocess.run(["yosys", "-m", "slang", "-q", f"{name}.ys"], cwd=folder, stdout=log,
                           stderr=subprocess.STDOUT).returncode:
             return "error"
-    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {name}.aig; strash; &get; &lcorr; &scorr; &put; {engine}"],
-                            cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, f"{name}.abc.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if "Property proved" in result.stdout or "Networks are equivalent" in result.stdout:
-        return "proved"
-    if "was asserted" in result.stdout:
-        return "differs"
-    return "error"
+    return abc_verdict(folder, name, engine, proved=("Property proved", "Networks are equivalent"))
 
 
 def main():
@@ -350,12 +344,7 @@ def main():
         ("slope buffer also written in reset", prove(args.out, "written", written_in_reset, quiet, bmc), "differs"),
         ("lane 3 read one word off", prove(args.out, "offset", read_off_by_one, quiet, bmc), "differs"),
     ]
-    failed = False
-    for what, verdict, wanted in verdicts:
-        print(f"{what}: {verdict}, expected {wanted}")
-        failed |= verdict != wanted
-    print("PROOF FAIL" if failed else "PROOF PASS")
-    return 1 if failed else 0
+    return report(verdicts)
 
 
 if __name__ == "__main__":

@@ -4,6 +4,8 @@ import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, os.path.join(ROOT, "tests"))
+from miter_proof import abc_verdict  # noqa: E402
 SOURCE = os.path.join(ROOT, "rtl", "top", "jitter_divider.sv")
 LOAD_LINE = "      divide_index <= sample_index;\n"
 DECLARATION = "  logic [3:0]  divide_index;\n"
@@ -55,15 +57,7 @@ write_aiger -zinit {name}.aig
     with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
         if subprocess.run(["yosys", "-q", f"{name}.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode:
             return "error"
-    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {name}.aig; strash; &get; &lcorr; &scorr; &put; {engine}"],
-                            cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, f"{name}.abc.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if "Property proved" in result.stdout:
-        return "proved"
-    if "was asserted" in result.stdout:
-        return "differs"
-    return "error"
+    return abc_verdict(folder, name, engine)
 
 
 def main():

@@ -1,0 +1,27 @@
+import os
+import subprocess
+
+
+# ABC RUN
+# The miter's AIGER file is reduced by register and signal correspondence, then given to the engine. Only a proof or
+# a counterexample is a verdict; a time-out or any other ending is an error.
+def abc_verdict(folder, name, engine, proved=("Property proved",)):
+    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {name}.aig; strash; &get; &lcorr; &scorr; &put; {engine}"],
+                            cwd=folder, capture_output=True, text=True)
+    with open(os.path.join(folder, f"{name}.abc.log"), "w") as log:
+        log.write(result.stdout + result.stderr)
+    if any(phrase in result.stdout for phrase in proved):
+        return "proved"
+    if "was asserted" in result.stdout:
+        return "differs"
+    return "error"
+
+
+# REPORT
+def report(verdicts):
+    failed = False
+    for what, verdict, wanted in verdicts:
+        print(f"{what}: {verdict}, expected {wanted}")
+        failed |= verdict != wanted
+    print("PROOF FAIL" if failed else "PROOF PASS")
+    return 1 if failed else 0

@@ -70,3 +70,5 @@ A clean clone of commit b4f2b19 (the bench, proofs and flow of 84c4ec3) with an 
 
 At the commit that names the release in the README (5878fea, documents only after 62d4fd6), a clean clone with
 an empty HOME passed ``.ci/run`` again in 1,197 s, 11 passed and 0 failed.
+After the four proofs were given one shared ABC step (05ac993, no change to what they prove or refuse), a clean
+clone with an empty HOME passed ``.ci/run`` in 1,321 s, 11 passed and 0 failed.

@@ -27,6 +27,27 @@ lef = "build/cal_lane/cal_lane.lef"
 gds = "build/cal_lane/final.gds"
 lib = { slow = "build/cal_lane/signoff_views/cal_lane_SS.lib", typical = "build/cal_lane/signoff_views/cal_lane_TT.lib", fast = "build/cal_lane/signoff_views/cal_lane_FF.lib" }
 
+# REGIONAL CLOCKS
+# The testbench inside a monitor of the lanes' clock pins and the capture gate, which the testbench itself may
+# not reach. It counts for coverage and mutants; the project's own checks run it on both netlists.
+[[extra_bench]]
+top = "cal_top_clocks_tb"
+files = ["tb/cal_top_tb.sv", "tb/cal_top_clocks_tb.sv"]
+plusargs = [
+    "+test=workload",
+    "+test=loop",
+    "+test=resets +op=write",
+    "+test=resets +op=snapshot +ring_ns=10.1",
+    "+test=ring",
+    "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2",
+    "+test=pause",
+    "+test=capture",
+    "+test=trim +ring_spread_ns=0.1 +seed=3",
+    "+test=jitter",
+    "+test=jitter +case=blips",
+    "+test=converge",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1119,12 +1119,7 @@ module cal_top_tb;
     end
   endtask
 
-  task automatic run_pause();
-    start_up();
-    set_config_all(config_word(1'b1, 12, 8));
-    for (int c = 0; c < 4; c++) begin
-      random_state[c] = 32'h9e37_79b9 * 32'(c + 1) + 32'(seed);
-    end
+  task automatic pause_sweeps();
     fork
       pause_sweep(0);
       pause_sweep(1);
@@ -1132,49 +1127,50 @@ module cal_top_tb;
       pause_sweep(3);
     join
     drain_outputs(200);
+  endtask
+
+  // The sweeps run twice, the second time with RUN set for lanes 0 and 2, whose clocks must then run through
+  // every gap while lanes 1 and 3 pause again. Every lane must show the latency of its first sweep.
+  localparam logic [3:0] PAUSE_RUN_LANES = 4'b0101;
+
+  task automatic run_pause();
+    int paused_min [4];
+    int paused_max [4];
+    int checked [4];
+    start_up();
+    set_config_all(config_word(1'b1, 12, 8));
+    for (int c = 0; c < 4; c++) begin
+      random_state[c] = 32'h9e37_79b9 * 32'(c + 1) + 32'(seed);
+    end
+    pause_sweeps();
     for (int c = 0; c < 4; c++) begin
       $display("lane %0d: %0d samples through, latency %0d to %0d clocks", c, outputs_checked[c], latency_min[c],
                latency_max[c]);
       if (outputs_checked[c] == 0) begin
         fail($sformatf("lane %0d passed no samples", c));
       end
-    end
-    pause_sweep_run();
-  endtask
-
-  // RUN BIT
-
-  // Lanes 0 and 2 keep their clocks with RUN set while lanes 1 and 3 pause again, and every lane must show the
-  // latency of its paused sweep.
-  task automatic pause_sweep_run();
-    int paused_min [4];
-    int paused_max [4];
-    int checked [4];
-    for (int c = 0; c < 4; c++) begin
       paused_min[c] = latency_min[c];
       paused_max[c] = latency_max[c];
       checked[c] = outputs_checked[c];
       latency_min[c] = 1000;
       latency_max[c] = 0;
     end
-    write_ok(NODE_TOP, ADDR_RUN, 32'h5);
+
+    // RUN set
+    write_ok(NODE_TOP, ADDR_RUN, 32'(PAUSE_RUN_LANES));
     wait_node_idle(NODE_TOP);
-    fork
-      pause_sweep(0);
-      pause_sweep(1);
-      pause_sweep(2);
-      pause_sweep(3);
-    join
-    drain_outputs(200);
+    pause_sweeps();
     write_ok(NODE_TOP, ADDR_RUN, 32'h0);
+    wait_node_idle(NODE_TOP);
+    wait_smp(100);
     for (int c = 0; c < 4; c++) begin
-      $display("lane %0d with RUN %04b: %0d samples through, latency %0d to %0d clocks", c, 4'h5,
+      $display("lane %0d with RUN %04b: %0d samples through, latency %0d to %0d clocks", c, PAUSE_RUN_LANES,
                outputs_checked[c] - checked[c], latency_min[c], latency_max[c]);
       if (outputs_checked[c] == checked[c]) begin
-        fail($sformatf("lane %0d passed no samples with RUN %04b", c, 4'h5));
+        fail($sformatf("lane %0d passed no samples with RUN %04b", c, PAUSE_RUN_LANES));
       end else if (latency_min[c] != paused_min[c] || latency_max[c] != paused_max[c]) begin
         fail($sformatf("lane %0d latency %0d to %0d clocks with RUN %04b, %0d to %0d when paused", c, latency_min[c],
-                       latency_max[c], 4'h5, paused_min[c], paused_max[c]));
+                       latency_max[c], PAUSE_RUN_LANES, paused_min[c], paused_max[c]));
       end
     end
   endtask
@@ -2906,6 +2902,18 @@ module cal_top_tb;
     capture_random(4'b0110);
     capture_random(4'b1001);
 
+    // two paused lanes, whose clocks only the capture keeps running
+    write_ok(NODE_TOP, ADDR_CAPTURE, 32'h5);
+    wait_smp(CAPTURE_WORDS + 40);
+    snapshot(NODE_TOP);
+    read_ok(NODE_TOP, ADDR_CAPTURE_STATUS, data);
+    if (data[0] !== 1'b0) begin
+      fail($sformatf("capture of paused lanes 0 and 2 still busy %0d clocks after its start", CAPTURE_WORDS + 40));
+    end
+    for (int select = 0; select < 8; select += 2) begin
+      hist_known[select] = '{default: 1'b0};
+    end
+
     // model case that wraps the log
     pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
     wait_node_idle(NODE_TOP);
@@ -3092,6 +3100,9 @@ module cal_top_tb;
 
   // MAIN
 
+  // run_done lets a monitor around the testbench give its verdict before this one.
+  bit run_done = 1'b0;
+
   initial begin
     wait (settings_done);
     $display("run %s: clk_smp %0.5f ns, clk_ring %0.3f ns +- %0.3f ns, phase %0.3f ns, seed %0d", test_name,
@@ -3108,6 +3119,8 @@ module cal_top_tb;
       "converge": run_converge();
       default: fail($sformatf("no run named %s", test_name));
     endcase
+    run_done = 1'b1;
+    #(2.0 * smp_period_ns);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

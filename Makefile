@@ -2,7 +2,7 @@
 
 help:
 	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco"
-	@echo "checks: checks checks-negative signoff"
+	@echo "checks: checks checks-negative signoff clock-rule clock-rule-negative"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 
 include tools/tools.mk
@@ -230,7 +230,7 @@ check-reset: $(LAYOUTS) $(CELL_MODELS)
 # the same layouts.
 check-flat: trunk-plan
 
-checks: check-layout check-scan check-reset check-flat
+checks: check-layout check-scan check-reset check-flat check-clocks
 
 # Each check on an input that it must refuse: the lane before its clock tree and repair, a scan chain cut at its
 # first flop, the top run from X without its resets, and timing read at a corner that has no libraries.
@@ -271,3 +271,5 @@ signoff: lane-gds top-gds top-eco
 	signoff run signoff/cal_top.toml -j 4 || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+include clocks.mk

@@ -324,6 +324,43 @@ reaches it.
 rst_ring is asserted. The top synchronises it and keeps the lane clock running, so a write to a paused
 lane completes within the bounds under Handshake.
 
+The capture region (the history buffers, the log and their control) has a gate of its own. Its clock runs
+while rst_smp is asserted, while a capture runs or waits to start, while a readback waits or is fetched, and
+while log words are queued or written.
+
+Each gate has an enable flop on the ungated clk_smp, and the gate's latch passes an edge only while that
+flop is set. A condition that holds at clk_smp edge n therefore gives the region edge n+1. If none holds at
+edge n, edge n+1 does not reach the region, nor does any later edge until a condition holds again. The
+table gives the edges n at which each condition holds. A pin is counted as high at edge k when the top's
+flops take it as high on edge k, so a sample with ``in_valid`` high at edge k is taken on edge k.
+
+==============  ================  ===========================================================================
+condition       region            holds at edge n
+==============  ================  ===========================================================================
+in_valid        lane c            ``in_valid[c]`` high at one of edges n-24 to n
+ring_busy       lane c            the lane's ``ring_busy`` high at edge n-2
+rst_smp         every lane        ``rst_smp_n`` low at one of edges n-28 to n-3
+rst_smp         capture region    ``rst_smp_n`` low at edge n-4 or n-3
+RUN             lane c            bit c of RUN set. A write executes on one of clk_smp edges 1 to 12 after
+                                  its answer edge A and holds from the next edge, and rst_smp clears RUN
+capture         its lanes         edges x+1 to x+258, where the CAPTURE write executes on edge x, one of
+                                  clk_smp edges 1 to 12 after A
+capture         capture region    edges x+1 to x+259, which adds the last buffer write
+readback        capture region    from the edge after the READBACK write executes until the word is
+                                  fetched, 16 edges at most once no capture runs and the log queue is empty
+divider read    lane c            from edge m, the first at which the lane's ``fig_epoch`` differs from its
+                                  value at the edge before, until its four figures are taken, by edge m+240
+log word        capture region    from edge m, the first at which any lane's ``fig_epoch`` differs from its
+                                  value at the edge before, until the words are written, by edge m+8
+==============  ================  ===========================================================================
+
+The in_valid row covers the pipeline. A lane with no other condition gets edges k+1 to k+25 after a
+sample at edge k, and edge k+26 is the first that it misses. The staging register takes the sample on edge
+k and the lane on edge k+1, which its gate passes. The rst_smp rows cover the three synchroniser stages, the
+top's copy of the reset and, for a lane, the 24 edges that let its own reset flop fall. The synchronisers
+take ``ring_busy`` and ``rst_smp_n`` from another clock, so a change within a setup window of an edge can
+move these rows by one edge (see the edge counts at the start of this note).
+
 
 Requests that meet
 ------------------

@@ -1,47 +1,59 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
 
+# Each step writes its log and its verdict under build/ci. The three groups below run side by side, and the steps
+# inside a group run in turn.
 step() {
     local name=$1
     shift
     echo "=== $name: $*"
     if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        echo pass > "build/ci/$name.status"
         echo "ok    $name"
     else
-        failed=$((failed + 1))
+        echo fail > "build/ci/$name.status"
         echo "FAIL  $name (build/ci/$name.log)"
         tail -n 30 "build/ci/$name.log"
     fi
 }
 
-# Function: lock, design, bench, coverage and mutants at both levels
-step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-lane
-step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top
+# Function of the top: lock, design, bench, coverage and mutants, with the monitor of the regional clocks as an
+# extra bench
+top_group() {
+    step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff-top
+}
 
-# Unit benches: the divider with its saturation edges, and a smoke run of the top
-step unit make unit-tests
+# Function of the lane, then the lane through global placement, its equivalence with the RTL, early sign-off and
+# the floorplan targets
+lane_group() {
+    step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
+    step lane_flow make ci-flow
+    step lane_equivalence make ci-equivalence
+    step early make ci-early
+    step floorplan make ci-floorplan
+}
 
-# The divider's one mutant that sign-off cannot set aside, proved to change no written figure
-step divider_proof python3 tests/top/prove_divider_index.py
+# Proofs of the mutants that no port shows under the stated clocks and reset lengths, the unit benches, and the
+# regional clock rule on the RTL with its bad input
+proof_group() {
+    step ring_node_proof python3 tests/ring/prove_ring_node.py
+    step divider_proof python3 tests/top/prove_divider_index.py
+    step capture_reset_proof python3 tests/top/prove_capture_reset.py
+    step valid_reset_proof python3 tests/lane/prove_valid_reset.py
+    step unit make unit-tests
+    step clock_rule make clock-rule clock-rule-negative
+}
 
-# Two reset mutants that sign-off cannot set aside, proved to change no output within the reset rules: the slope
-# buffer's read enable in reset, and a lane's valid bit kept through the first clock of a reset
-step capture_reset_proof python3 tests/top/prove_capture_reset.py
-step valid_reset_proof python3 tests/lane/prove_valid_reset.py
+top_group &
+lane_group &
+proof_group &
+wait
 
-# Ring-node mutants that no port shows under the stated clocks and reset lengths, proved equivalent
-step ring_node_proof python3 tests/ring/prove_ring_node.py
-
-# Layout: the lane through global placement, its equivalence with the RTL, early sign-off, floorplan targets
-step lane_flow make ci-flow
-step lane_equivalence make ci-equivalence
-step early make ci-early
-step floorplan make ci-floorplan
-
+expected=12
+passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
+failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$passed" -eq "$expected" ] && [ "$failed" -eq 0 ]

@@ -1,0 +1,80 @@
+# REGIONAL CLOCKS
+# Every run of the testbench inside the monitor of the regional gates (tb/cal_top_clocks_tb.sv), on the RTL, on
+# the synthesized netlists and on the netlists of the layouts that sign-off reads. Sign-off runs the same monitor
+# on the RTL as an extra bench, for coverage and mutants only. A run passes when its last line is BENCH PASS and
+# the monitor has printed its five regions.
+CLOCKS = build/clocks
+CLOCK_BENCH = tb/cal_top_tb.sv tb/cal_top_clocks_tb.sv
+CLOCK_RUNS = 0 1 2 3 4 5 6 7 8 9 10 11
+CLOCK_MODELS = $(sort $(wildcard sim/models/*.sv))
+CLOCK_JOBS ?= 6
+
+# plusargs of bench run N from designs/cal_top.json, with the first clock's period as sign-off adds it
+clock_plusargs = $(shell python3 -c 'import json; d = json.load(open("designs/cal_top.json")); \
+	print(d["bench"]["plusargs"][$(1)], "+period_ns=%s" % d["clocks"][0]["period_ns"])')
+
+define clock_verdict
+	tail -n 1 $(1) | grep -qx "BENCH PASS" && [ "$$(grep -c '^clock rule, ' $(1))" -eq 5 ] \
+		|| { grep -E "ERROR|BENCH|clock rule" $(1) | head -20; exit 1; }
+endef
+
+$(CLOCKS)/stamps/rtl: FORCE
+	$(call stamp,designs/cal_top.json $(TOP_RTL) $(LANE_RTL) $(wildcard sim/cells/*.sv) $(CLOCK_MODELS) $(CLOCK_BENCH))
+$(CLOCKS)/stamps/synth: build/cal_lane/synth/cal_lane.v build/cal_top/synth/cal_top.v $(CELL_MODELS) FORCE
+	$(call stamp,designs/cal_top.json $(filter-out FORCE,$^) $(CLOCK_MODELS) $(CLOCK_BENCH))
+$(CLOCKS)/stamps/final: $(LAYOUTS) $(CELL_MODELS) FORCE
+	$(call stamp,designs/cal_top.json $(NETLISTS) $(CELL_MODELS) $(CLOCK_MODELS) $(CLOCK_BENCH))
+
+$(CLOCKS)/rtl.f: $(CLOCKS)/stamps/rtl
+	printf '%s\n' $(sort $(wildcard sim/cells/*.sv)) $(CLOCK_MODELS) $(filter-out rtl/lane/%,$(TOP_RTL)) \
+		$(filter rtl/lane/%,$(LANE_RTL)) $(CLOCK_BENCH) > $@
+$(CLOCKS)/synth.f: $(CLOCKS)/stamps/synth
+	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) build/cal_lane/synth/cal_lane.v build/cal_top/synth/cal_top.v \
+		$(CLOCK_BENCH) > $@
+$(CLOCKS)/final.f: $(CLOCKS)/stamps/final
+	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) $(NETLISTS) $(CLOCK_BENCH) > $@
+
+define clock_run
+$(CLOCKS)/$(1)/run$(2).log: $(CLOCKS)/$(1).f
+	@mkdir -p $$(@D)
+	$$(call simulate_bench,$$< $$(call clock_plusargs,$(2)),cal_top_clocks_tb,$$@.new)
+	$$(call clock_verdict,$$@.new)
+	mv $$@.new $$@
+endef
+$(foreach netlist,rtl synth final,$(foreach run,$(CLOCK_RUNS),$(eval $(call clock_run,$(netlist),$(run)))))
+
+# The pause run again on the layouts' netlists, from a random state and from all ones.
+define clock_start
+$(CLOCKS)/final/pause_$(1).log: $(CLOCKS)/final.f
+	@mkdir -p $$(@D)
+	$$(call simulate_bench,$$< $$(call clock_plusargs,6),cal_top_clocks_tb,$$@.new,$(2))
+	$$(call clock_verdict,$$@.new)
+	mv $$@.new $$@
+endef
+$(eval $(call clock_start,random,random:1))
+$(eval $(call clock_start,ones,1))
+
+CLOCK_RTL_LOGS = $(foreach run,$(CLOCK_RUNS),$(CLOCKS)/rtl/run$(run).log)
+CLOCK_NETLIST_LOGS = $(foreach netlist,synth final,$(foreach run,$(CLOCK_RUNS),$(CLOCKS)/$(netlist)/run$(run).log)) \
+	$(CLOCKS)/final/pause_random.log $(CLOCKS)/final/pause_ones.log
+
+.PHONY: clock-rule clock-rule-negative check-clocks
+clock-rule:
+	$(MAKE) -j $(CLOCK_JOBS) $(CLOCK_RTL_LOGS)
+	grep -h "^clock rule, " $(CLOCKS)/rtl/run6.log
+
+check-clocks:
+	$(MAKE) -j $(CLOCK_JOBS) $(CLOCK_NETLIST_LOGS)
+	grep -h "^clock rule, " $(CLOCKS)/final/run6.log
+
+# The monitor must refuse the RTL with RUN bit 0 inverted in lane 0's gate enable, which every other run of the
+# bench passes.
+clock-rule-negative: $(CLOCKS)/rtl.f
+	@mkdir -p $(CLOCKS)/negative
+	sed 's/| force_run\[lane\];/| (force_run[lane] ^ (lane == 0));/' rtl/top/sequencer.sv > $(CLOCKS)/negative/sequencer.sv
+	! cmp -s rtl/top/sequencer.sv $(CLOCKS)/negative/sequencer.sv
+	sed 's|^rtl/top/sequencer.sv$$|$(CLOCKS)/negative/sequencer.sv|' $(CLOCKS)/rtl.f > $(CLOCKS)/negative/rtl.f
+	grep -qx "$(CLOCKS)/negative/sequencer.sv" $(CLOCKS)/negative/rtl.f
+	$(call simulate_bench,$(CLOCKS)/negative/rtl.f $(call clock_plusargs,6),cal_top_clocks_tb,$(CLOCKS)/negative/run6.log)
+	! tail -n 1 $(CLOCKS)/negative/run6.log | grep -qx "BENCH PASS"
+	grep "clock rule: lane 0 clock passes clk_smp edge" $(CLOCKS)/negative/run6.log

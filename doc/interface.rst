@@ -322,7 +322,10 @@ reaches it.
 
 ``ring_busy`` is high while the lane's handshake is open, while its copies are reloaded and while
 rst_ring is asserted. The top synchronises it and keeps the lane clock running, so a write to a paused
-lane completes within the bounds under Handshake.
+lane completes within the bounds under Handshake. For a write answered OK on clk_ring edge A, ring_busy is
+high from edge A for at least 4 clk_ring cycles, because the ring side waits for the acknowledge and then
+for its fall through its 2-stage synchroniser, and it is low again by edge A+9 unless another write or a
+reset holds it. After either reset it is low again by clk_ring edge 14 after the reset pin rises.
 
 The capture region (the history buffers, the log and their control) has a gate of its own. Its clock runs
 while rst_smp is asserted, while a capture runs or waits to start, while a readback waits or is fetched, and

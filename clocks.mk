@@ -1,3 +1,5 @@
+include tools/simulate.mk
+
 # REGIONAL CLOCKS
 # Every run of the testbench inside the monitor of the regional gates (tb/cal_top_clocks_tb.sv), on the RTL, on
 # the synthesized netlists and on the netlists of the layouts that sign-off reads. Sign-off runs the same monitor

@@ -2971,12 +2971,18 @@ module cal_top_tb;
   // The steps case runs after the blips case, from a new rst_smp. In its first epoch sub-ADCs 0 and 3 of every
   // lane get saturated figures and sub-ADCs 1 and 2 do not, and the divider samples each figure while the one
   // before it is dividing. Those figures are read while the second epoch runs, when all sixteen registers must
-  // still hold the first epoch's. The later epochs take skew accumulator c of lane c exactly to its lower bound.
+  // still hold the first epoch's. The later epochs take every skew accumulator of every lane exactly to both
+  // bounds, and most landings and refused updates show only in the estimates held at one epoch end, so all of
+  // them are read back from the estimate log. The lanes share their valid words and end every epoch together.
   // Snapshots started from case clock 540 to 660 found all sixteen tags at 1, so the middle is taken.
   localparam int STEPS_FIGURES_CLOCK = 600;
 
   task automatic run_steps();
     logic [31:0] data [16];
+    logic [63:0] word;
+    logic [63:0] want;
+    real         ready_ns;
+    int          total;
     pulse_resets(1'b1, 1'b0, RST_SMP_MIN_NS);
     wait_node_idle(NODE_TOP);
     load_case("steps");
@@ -2995,6 +3001,34 @@ module cal_top_tb;
         end
       end
     join
+
+    // estimates held at every epoch end
+    total = 4 * case_epochs[0];
+    for (int c = 1; c < 4; c++) begin
+      if (case_epochs[c] != case_epochs[0]) begin
+        fail("the steps case needs equal epoch counts in all lanes");
+      end
+    end
+    if (total > LOG_WORDS) begin
+      fail($sformatf("the steps case ends %0d epochs in all, more than the log holds", total));
+      total = LOG_WORDS;
+    end
+    snapshot(NODE_TOP);
+    read_ok(NODE_TOP, ADDR_CAPTURE_STATUS, data[0]);
+    if (data[0] !== {17'b0, 7'(total), 8'h00}) begin
+      fail($sformatf("CAPTURE_STATUS reads %08h after the steps case, expected %0d log words", data[0], total));
+    end
+    for (int i = 0; i < total; i++) begin
+      readback(8, i, 1'b1, word, ready_ns);
+      want = epoch_skews(i % 4, i / 4);
+      for (int k = 0; k < 4; k++) begin
+        if (word[16 * k +: 16] !== want[16 * k +: 16]) begin
+          fail($sformatf("lane %0d epoch %0d SKEW%0d in the log reads %04h, model %04h", i % 4, i / 4 + 1, k,
+                         word[16 * k +: 16], want[16 * k +: 16]));
+        end
+      end
+    end
+    $display("steps case: %0d log entries read", total);
   endtask
 
   // LOOP RUN

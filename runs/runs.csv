@@ -42,3 +42,7 @@ lane-release-2,cal_lane,sign-off whole --release PASS (new bench),19.6,0.0,8.6,0
 tb-mutants-3,both,bench cases and proofs for the surviving mutants (lane 96.7/90%),,,,,,
 top-release-2,cal_top,sign-off whole --release PASS (new bench and lane views),10.4,0.0,4.1,0,0,3962
 release-1.0.1,both,clean clone make signoff PASS at both levels,10.4,0.0,4.1,0,0,
+tb-mutants-4,both,regional clock monitor and bounds case (top 93.3/100% with the monitor),,,,,,
+lane-release-3,cal_lane,sign-off whole --release PASS (bench of release 1.0.2),19.6,0.0,8.6,0,0,5395
+top-release-3,cal_top,sign-off whole --release PASS (bench of release 1.0.2),10.4,0.0,4.1,0,0,3962
+release-1.0.2,both,--release PASS at both levels on the layouts of release 1.0; own checks and CI pass,10.4,0.0,4.1,0,0,

@@ -99,8 +99,9 @@ proved to change no output, and it does give the capture region one clock edge a
 Sign-off's RTL simulation of the twelve runs took 11.8 s at the top and 10.3 s at the lane (against 10.8 and
 10.1 s in release 1.0.1), within the 40 s limit.
 
-On the netlists, ``make check-clocks`` passed all 26 runs (both netlists, and the pause run on the layouts'
-netlists from a random start and from all ones) in 9 min at 6 jobs, on the layouts of release 1.0.1.
+On the netlists, ``make check-clocks`` passed all 26 runs (the twelve runs on each netlist, and the pause run on
+the layouts' netlists from a random start and from all ones) inside ``make checks`` at 51648f5, on the layouts of
+release 1.0 (release-1.0.2).
 
 Not covered
 -----------

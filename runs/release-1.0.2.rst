@@ -103,6 +103,9 @@ top 0 and top 19 are caught, and its survivors are top 8 and top 9, which the ri
 decide in the same CI run. The lane's survivors are lane 10, 98 and 105, decided by the ring node and valid
 reset proofs.
 
+At the commit that names the release in the README (25160ee, documents only after 8f3b32d), a clean clone with
+an empty HOME passed ``.ci/run`` again in 695 s, 12 passed and 0 failed, with nothing else running.
+
 Not run
 -------
 

@@ -70,12 +70,14 @@ The steps case now takes every skew accumulator of every lane exactly onto its l
 upper one, 2^32-128, the highest value that updates in steps of 128 reach. At each bound the next update, one
 quantum beyond, must be refused for all four accumulators. The case grew from 944 to 4,355 clocks and from 3 to
 16 epochs a lane, and the bench reads the estimates of all 64 epoch ends from the estimate log. In lane c the
-landings come in epochs 3 to 5 (accumulator c), 6 to 8 (c+2), 11 to 13 (c+1) and 14 to 16 (c+3). Sixteen faults
-of a scratch copy of ``rtl/lane/lane_lms.sv`` (each bound one quantum either way, each compare inverted, each
-bound dropped for one accumulator at a time) failed the run, on the bench's checks or first on the RTL's own
-zero-sum assertion. With the assertions taken out, the three wrapping faults that had stopped there failed on the
-bench's checks. One fault passes: ``>=`` in place of ``>`` on the upper compare, which no input can show, because
-an accumulator is always a multiple of 128 and never equals 2^32-1.
+landings come in epochs 3 to 5 (accumulator c), 6 to 8 (c+2), 11 to 13 (c+1) and 14 to 16 (c+3).
+
+Sixteen faults of a scratch copy of ``rtl/lane/lane_lms.sv`` were run: each bound one quantum either way, each
+compare inverted or widened to include the bound, and each bound dropped for one accumulator at a time. Fifteen
+failed the run, on the bench's checks or first on the RTL's own zero-sum assertion. With the assertions taken
+out, the three wrapping faults that had stopped there failed on the bench's checks. One fault passes: ``>=`` in
+place of ``>`` on the upper compare, which no input can show, because an accumulator is always a multiple of 128
+and never equals 2^32-1.
 
 Scores
 ------

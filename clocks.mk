@@ -36,25 +36,18 @@ $(CLOCKS)/synth.f: $(CLOCKS)/stamps/synth
 $(CLOCKS)/final.f: $(CLOCKS)/stamps/final
 	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) $(NETLISTS) $(CLOCK_BENCH) > $@
 
+# $(call clock_run,NETLIST,LOG,RUN[,START]): bench run RUN as NETLIST/LOG, from X or from START. The pause run
+# goes again on the layouts' netlists from a random state and from all ones.
 define clock_run
-$(CLOCKS)/$(1)/run$(2).log: $(CLOCKS)/$(1).f
+$(CLOCKS)/$(1)/$(2).log: $(CLOCKS)/$(1).f
 	@mkdir -p $$(@D)
-	$$(call simulate_bench,$$< $$(call clock_plusargs,$(2)),cal_top_clocks_tb,$$@.new)
+	$$(call simulate_bench,$$< $$(call clock_plusargs,$(3)),cal_top_clocks_tb,$$@.new,$(4))
 	$$(call clock_verdict,$$@.new)
 	mv $$@.new $$@
 endef
-$(foreach netlist,rtl synth final,$(foreach run,$(CLOCK_RUNS),$(eval $(call clock_run,$(netlist),$(run)))))
-
-# The pause run again on the layouts' netlists, from a random state and from all ones.
-define clock_start
-$(CLOCKS)/final/pause_$(1).log: $(CLOCKS)/final.f
-	@mkdir -p $$(@D)
-	$$(call simulate_bench,$$< $$(call clock_plusargs,6),cal_top_clocks_tb,$$@.new,$(2))
-	$$(call clock_verdict,$$@.new)
-	mv $$@.new $$@
-endef
-$(eval $(call clock_start,random,random:1))
-$(eval $(call clock_start,ones,1))
+$(foreach netlist,rtl synth final,$(foreach run,$(CLOCK_RUNS),$(eval $(call clock_run,$(netlist),run$(run),$(run)))))
+$(eval $(call clock_run,final,pause_random,6,random:1))
+$(eval $(call clock_run,final,pause_ones,6,1))
 
 CLOCK_RTL_LOGS = $(foreach run,$(CLOCK_RUNS),$(CLOCKS)/rtl/run$(run).log)
 CLOCK_NETLIST_LOGS = $(foreach netlist,synth final,$(foreach run,$(CLOCK_RUNS),$(CLOCKS)/$(netlist)/run$(run).log)) \

@@ -25,7 +25,7 @@ Release bars
 - cal_lane: SIGNOFF PASS, 28 passed, record included, 2,181 s at -j 4 (lane-release-3)
 - cal_top: SIGNOFF PASS, 30 passed, levels and record included, 1,709 s at -j 8 (top-release-3)
 
-A first run of the top, started beside the lane's, failed two checks, because the lane's own report was not yet
+A first run of the top (top-release-3a), started beside the lane's, failed two checks, because the lane's own report was not yet
 in ``build/signoff/cal_lane`` when it began. Without it the lanes' power was left out of the top's::
 
     FAIL  levels       0 of 1 items passed, 0 s

@@ -46,3 +46,6 @@ tb-mutants-4,both,regional clock monitor and bounds case (top 93.3/100% with the
 lane-release-3,cal_lane,sign-off whole --release PASS (bench of release 1.0.2),19.6,0.0,8.6,0,0,5395
 top-release-3,cal_top,sign-off whole --release PASS (bench of release 1.0.2),10.4,0.0,4.1,0,0,3962
 release-1.0.2,both,--release PASS at both levels on the layouts of release 1.0; own checks and CI pass,10.4,0.0,4.1,0,0,
+top-release-3a,cal_top,sign-off whole --release FAIL (levels and record: started beside the lane's run),10.4,0.0,4.1,0,0,3962
+signoff-lane-record-2,cal_lane,--only placement routing power slack constrained --record (record renewed),19.6,0.0,8.6,0,0,5395
+signoff-top-record-2,cal_top,--only slack --record (record renewed),10.4,0.0,4.1,,,

@@ -105,6 +105,8 @@ reset proofs.
 
 At the commit that names the release in the README (25160ee, documents only after 8f3b32d), a clean clone with
 an empty HOME passed ``.ci/run`` again in 695 s, 12 passed and 0 failed, with nothing else running.
+After one rule template replaced the two in ``clocks.mk`` (c65c233, the same simulator commands), a clean clone
+of c554a0b with an empty HOME passed ``.ci/run`` in 677 s, 12 passed and 0 failed.
 
 Not run
 -------

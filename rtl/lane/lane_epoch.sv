@@ -38,6 +38,9 @@ module lane_epoch (
   logic signed [47:0]  floor_start;
   logic signed [47:0]  err_acc [4];
   logic [47:0]         slope_acc [4];
+  logic                acc_add [4];
+  logic signed [47:0]  err_sum [4];
+  logic [47:0]         slope_sum [4];
   logic signed [47:0]  err_next [4];
   logic [47:0]         slope_next [4];
   logic [47:0]         hold_err [4];
@@ -45,6 +48,8 @@ module lane_epoch (
   logic                pending_total;
   logic                pending_shift;
   logic [47:0]         total_power;
+  logic [1:0]          fig_sel_last;
+  logic                fig_refresh;
   logic [5:0]          leading;
   logic signed [7:0]   shift_wide;
 
@@ -132,30 +137,27 @@ module lane_epoch (
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      err_next[k] = err_acc[k];
-      slope_next[k] = slope_acc[k];
-      if (tag_counted[TAG_STAGES - 1] && (tag_rotation[TAG_STAGES - 1] == 2'(k))) begin
-        err_next[k] = err_acc[k] + $signed({16'd0, jitter_square});
-        slope_next[k] = slope_acc[k] + {16'd0, slope_square};
-      end
+      acc_add[k] = tag_counted[TAG_STAGES - 1] && (tag_rotation[TAG_STAGES - 1] == 2'(k));
+      err_sum[k] = err_acc[k] + $signed({16'd0, jitter_square});
+      slope_sum[k] = slope_acc[k] + {16'd0, slope_square};
+      err_next[k] = acc_add[k] ? err_sum[k] : err_acc[k];
+      slope_next[k] = acc_add[k] ? slope_sum[k] : slope_acc[k];
     end
   end
 
+  // Each sub-ADC's pair adds only on its own words, one counted clock in four, and loads only then, so that
+  // it sits behind a clock gate.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
         err_acc[k] <= -$signed(JIT_FLOOR << (log2_request - 5'd2));
         slope_acc[k] <= '0;
-      end
-    end else if (epoch_end) begin
-      for (int k = 0; k < 4; k++) begin
+      end else if (epoch_end) begin
         err_acc[k] <= floor_start;
         slope_acc[k] <= '0;
-      end
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        err_acc[k] <= err_next[k];
-        slope_acc[k] <= slope_next[k];
+      end else if (acc_add[k]) begin
+        err_acc[k] <= err_sum[k];
+        slope_acc[k] <= slope_sum[k];
       end
     end
   end
@@ -194,8 +196,11 @@ module lane_epoch (
     end
   end
 
+  // The held square sums change only at an epoch end or in reset, so their total loads only on the clock after.
   always_ff @(posedge clk) begin
-    total_power <= hold_square[0 +: 48] + hold_square[48 +: 48] + hold_square[96 +: 48] + hold_square[144 +: 48];
+    if (rst || pending_total) begin
+      total_power <= hold_square[0 +: 48] + hold_square[48 +: 48] + hold_square[96 +: 48] + hold_square[144 +: 48];
+    end
   end
 
   always_comb begin
@@ -219,9 +224,18 @@ module lane_epoch (
   end
 
   // FIGURE MUX
+  // A figure changes only with the select or with the hold registers, so it loads on the clock after a new
+  // select, an epoch end or a reset, and holds otherwise.
   always_ff @(posedge clk) begin
-    fig_err_pow <= hold_err[fig_sel];
-    fig_slope_pow <= hold_slope[fig_sel];
+    fig_sel_last <= fig_sel;
+    fig_refresh <= rst || epoch_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (fig_refresh || (fig_sel != fig_sel_last)) begin
+      fig_err_pow <= hold_err[fig_sel];
+      fig_slope_pow <= hold_slope[fig_sel];
+    end
   end
 
 endmodule

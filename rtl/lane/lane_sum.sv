@@ -11,6 +11,7 @@ module lane_sum (
   logic [24:0]        low;               // lower half with the carry of its last add
   logic signed [7:0]  top;
   logic [23:0]        high;
+  logic [23:0]        high_step;         // upper byte of the term and the carry, added to the upper half
   logic [23:0]        high_next;
 
   // Reset clears the halves through the restart path. The terms are already zero by then, because they
@@ -26,12 +27,15 @@ module lane_sum (
   end
 
   // UPPER HALF AND HOLD
-  assign high_next = high + {{16{top[7]}}, top} + {23'd0, low[24]};
+  // The upper half loads only when its step is not zero, so that it sits behind a clock gate. With small
+  // terms it changes only on a carry.
+  assign high_step = {{16{top[7]}}, top} + {23'd0, low[24]};
+  assign high_next = high + high_step;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       high <= '0;
-    end else begin
+    end else if (high_step != '0) begin
       high <= high_next;
     end
   end

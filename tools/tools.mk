@@ -23,6 +23,16 @@ PNR_TRUNK_HOOK = tools/hooks/trunk_routing.tcl
 # From the clock tree on, this tool's estimates follow the extraction rules once they are named by this command.
 PNR_ESTIMATE_RULES = set_extraction_rules_file
 
+# Repair keeps to the limits of slew, load and length. This tool's own cures of nets that switching neighbours
+# might disturb (nets into the lanes and the SRAMs, and wires over them) answer no limit of the design and took
+# 9,188 buffers at the top's global route (top-groute-2), so they are left out.
+PNR_REPAIR_SETUP = set_signoff_parts -noise_cures 0
+
+# Hold repair pads only the ends that miss the flow's hold margin. Without this option the tool also pads ends that
+# meet it, for coupling and variation and the more under deliberate skew (RSZ-9495), which took about 1,400 hold
+# buffers at the top beyond those that the margin asked for (top-groute-3).
+PNR_HOLD_OPTIONS = -hold_missed_only
+
 # $(call run_stage,LEVEL,STAGE[,VARIABLES,LOG]). A stage fails on an SDC command whose objects are not found or that
 # does nothing. VARIABLES are more environment settings for the stage, and LOG names its log where one script runs
 # several times.
@@ -30,7 +40,7 @@ define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" \
 	FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" FLOW_TREE_OPTIONS="$(PNR_TREE_OPTIONS)" FLOW_TRUNK_HOOK=$(PNR_TRUNK_HOOK) \
-	FLOW_ESTIMATE_RULES="$(PNR_ESTIMATE_RULES)" $(3) \
+	FLOW_ESTIMATE_RULES="$(PNR_ESTIMATE_RULES)" FLOW_REPAIR_SETUP="$(PNR_REPAIR_SETUP)" FLOW_HOLD_OPTIONS="$(PNR_HOLD_OPTIONS)" $(3) \
 	laypnr -threads $(PNR_THREADS) -exit flow/$(2).tcl > build/$(1)/logs/$(or $(4),$(2)).log 2>&1 || { tail -20 build/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 	@! grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' build/$(1)/logs/$(or $(4),$(2)).log
 endef

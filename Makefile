@@ -28,7 +28,9 @@ cal_lane_MACRO_LIBS =
 cal_top_SDC = constraints/cal_top_func.sdc
 cal_top_SDC_ALL = constraints/cal_top_func.sdc constraints/cal_top_io.sdc
 cal_top_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
-cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/views/cal_lane_@CORNER@.lib
+cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/signoff_views/cal_lane_@CORNER@.lib
+# The lane's abstract and timing views are inputs of the top's floorplan, so that a new lane rebuilds the top.
+cal_top_BLOCK_VIEWS = build/cal_lane/cal_lane.lef $(LANE_SIGNOFF_VIEWS)
 
 FLOW_COMMON = flow/setup.tcl flow/timing.tcl tools/tools.mk
 
@@ -56,7 +58,7 @@ build/cal_top/synth/cal_top.v: build/cal_top/stamps/synth
 # layout stages, each on the DEF of the one before
 .SECONDEXPANSION:
 build/%/stamps/floorplan: build/$$*/synth/$$*.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_MACRO_LEFS))
+	$(call stamp,$< flow/floorplan.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_MACRO_LEFS) $($*_BLOCK_VIEWS))
 build/%/stamps/pdn: build/%/floorplan.def FORCE
 	$(call stamp,$< flow/pdn.tcl flow/$*.tcl $(FLOW_COMMON))
 build/%/stamps/scan_swap: build/%/pdn.def FORCE
@@ -68,7 +70,7 @@ build/%/stamps/scan_stitch: build/%/place.def FORCE
 build/%/stamps/detail_place: build/%/scan_stitch.def FORCE
 	$(call stamp,$< flow/detail_place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/cts: build/%/detail_place.def FORCE
-	$(call stamp,$< flow/cts.tcl flow/trunk.tcl tools/hooks/trunk_routing.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+	$(call stamp,$< flow/cts.tcl flow/trunk.tcl flow/scan_order.tcl tools/hooks/trunk_routing.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/global_route: build/%/cts.def FORCE
 	$(call stamp,$< flow/global_route.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/detail_route: build/%/global_route.def FORCE
@@ -110,19 +112,13 @@ build/cal_top/eco.gds: build/cal_top/eco.def flow/merge_gds.py $(cal_top_GDS_BLO
 top-eco: build/cal_top/eco.gds
 
 # LANE VIEWS
-# The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own. The top's
-# layout stages read views written from the router's extraction of the lane. Sign-off and the hand-off read views
-# written from the extraction with sign-off's rules, because the router's gives the lane 10.3% more capacitance and
-# its views read the lane's outputs up to 10.8 ps late for hold (handoff-2).
-LANE_VIEWS = $(foreach corner,SS TT FF,build/cal_lane/views/cal_lane_$(corner).lib)
+# The top takes the lane's abstract and one Liberty view a corner, each written in a session of its own from the
+# extraction with sign-off's rules. The top's layout stages, sign-off and the hand-off all read these. Views from the
+# router's own extraction gave the lane 10.3% more capacitance and read its outputs up to 10.8 ps late for hold
+# (handoff-2).
 LANE_SIGNOFF_VIEWS = $(foreach corner,SS TT FF,build/cal_lane/signoff_views/cal_lane_$(corner).lib)
 build/cal_lane/cal_lane.lef: build/cal_lane/final.def
 	@test -f $@
-build/cal_lane/stamps/views_%: build/cal_lane/final.def FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(cal_lane_SDC_ALL))
-build/cal_lane/views/cal_lane_%.lib: build/cal_lane/stamps/views_%
-	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=build/cal_lane/views \
-		FLOW_VIEW_SPEF=build/cal_lane/parasitics/cal_lane.spef,views_$*)
 
 build/cal_lane/stamps/extraction: build/cal_lane/final.def FORCE
 	$(call stamp,$< flow/handoff_spef.tcl flow/handoff_setup.tcl)
@@ -137,20 +133,20 @@ build/cal_lane/signoff_views/cal_lane_%.lib: build/cal_lane/stamps/signoff_views
 	@mkdir -p $(@D)
 	$(call run_stage,cal_lane,views,FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=build/cal_lane/signoff_views \
 		FLOW_VIEW_SPEF=build/cal_lane/extraction/cal_lane.spef,signoff_views_$*)
-build/cal_top/stamps/floorplan: build/cal_lane/cal_lane.lef $(LANE_VIEWS)
+build/cal_top/stamps/floorplan: $(cal_top_BLOCK_VIEWS)
 
 lane-synth: build/cal_lane/synth/cal_lane.v
 lane-floorplan: build/cal_lane/floorplan.def
 lane-place: build/cal_lane/detail_place.def
 lane-route: build/cal_lane/final.def
-lane-gds: build/cal_lane/final.gds $(LANE_VIEWS) $(LANE_SIGNOFF_VIEWS) build/cal_lane/cal_lane.lef
+lane-gds: build/cal_lane/final.gds $(LANE_SIGNOFF_VIEWS) build/cal_lane/cal_lane.lef
 top-synth: build/cal_top/synth/cal_top.v
 top-floorplan: build/cal_top/floorplan.def
 top-route: build/cal_top/final.def
 top-gds: build/cal_top/final.gds
 
 # CI
-.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan ci-top-floorplan
 
 # Every landing runs this through .ci/run; it ends with a line 'N passed, N failed'.
 ci:
@@ -172,6 +168,15 @@ ci-floorplan: ci-flow
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/scan_stitch.def CHECK_SETTINGS=tests/cases/floorplan_ring_east.tcl \
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl > build/cal_lane/reports/check_floorplan_bad.log 2>&1
 	grep -q "ring_in_data.* must be on the west edge" build/cal_lane/reports/check_floorplan_bad.log
+
+# The top placed around the routed lanes, with its port buffers, held to the same targets and to its channels. The
+# second run must fail: its edit moves one register of the band into the north channel.
+ci-top-floorplan: build/cal_top/detail_place.def
+	CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def \
+		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl
+	! CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def CHECK_EDIT=tests/floorplan/channel_cell.tcl \
+		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl > build/cal_top/reports/check_floorplan_bad.log 2>&1
+	grep -q "u_seq.* stands in the channel north" build/cal_top/reports/check_floorplan_bad.log
 
 # UNIT BENCHES
 # The divider against the model's figures, its saturation edges among them, and a smoke run of the top's RTL.

@@ -222,9 +222,18 @@ lanes, the clock root, the gates, the sequencer and the divider at the centre, a
 the west end. Each lane stage (``u_stageN``) sits at the top of the band, right under the south-edge
 pins of its own lane. Sample inputs cross the band on M5 to M7, over the SRAMs.
 
+Channels. Every cell of the top stands in the band or in the channel between band and lanes. The
+channels at the north edge, at the west and east ends of the row of lanes and between the lanes are
+placement fences that hold only taps, so they carry wires alone: the lanes' corrected outputs to the
+north pins, the ring hops from lane to lane, and the scan and ring nets to the lanes' side pins. A
+lane's corrected output reaches its north pin as one wire of about 5 um that the lane's own output
+buffer drives, with no buffer of the top, and so does each ring hop across a 5 um channel.
+
 Pins. Sample inputs and trim outputs are on the south edge, each group under its own lane, with
 ``clk_smp``, ``rst_smp_n`` and ``clk_trim_out`` at the centre. Corrected outputs are on the north
-edge above their lanes, the ring on the west edge, and the scan ports on the east edge.
+edge above their lanes. The ring pins are on the west edge and the scan ports on the east edge, both
+beside the band and the channel under the lanes (the lowest 54 um of each side), so that their port
+buffers stand in the band.
 
 Clock plan
 ----------
@@ -236,6 +245,15 @@ target is 45 ps, under its limit of 80 ps, so that with 10 ps of spread between 
 the block stays inside 100 ps. The top's flops and the SRAM clock pins sit near the root, so they
 get delay in their own tree to land inside the lane flops' window, and the port registers stay near
 the mean arrival.
+
+Top sinks. The window is measured from the latest lane flop, which is the lane pin's arrival plus the
+lane's insertion from its timing view (``max_clock_tree_path`` of ``clk_smp`` at SS, with the 5%
+late derate). A register of the top that arrives more than 85 ps before it gets a delay buffer
+before its leaf. The registers that launch into the history SRAMs and into the trim registers are
+held to 15 ps before it instead, and each SRAM clock pin has a buffer of its own fed from the net
+above the nearest leaf buffer of the capture tree. The SRAMs want 50 ps of hold at every pin, and
+the trim registers stand behind six delay buffers on their own branch, so these launches come from
+the clock and not from delay cells on every bit. The port registers keep the common floor.
 
 Trunk. ``clk_smp`` enters at the south centre and passes the root buffer. The four lane gates stand
 symmetrically about it, and each gated branch is built by script as the same structure (the same
@@ -346,7 +364,10 @@ global placement, in chains of one clock each, balanced to at most about 500 flo
 600 at the top, where the lane stages bring the top's own clk_smp flops to about 3,500 on six chains.
 The lane has 16 chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
 early clock branch gets a lockup latch, no chain ends on a synchroniser's first stage, and
-``scan_en`` gets a buffer tree. Synthesis infers clock gates for every enabled register group,
+``scan_en`` gets a buffer tree. At both levels each chain is stitched again once the clock tree is built.
+It keeps its flops, ports and latches, and follows the tree depth first, latest branch first, so that
+neighbouring flops mostly share a leaf and their hold needs few buffers. Synthesis infers clock gates for
+every enabled register group,
 besides the six gates named above.
 
 Timing and size plan

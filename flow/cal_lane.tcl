@@ -1,11 +1,12 @@
 # FLOORPLAN
-# Cells grow about 10% with the scan swap and about 8% with the clock tree and repair, and the routed lane is to
-# sit at 62%, so the core is the synthesized area times 1.10 x 1.08 / 0.62, about 1.92 times. The first routed
-# lane, sized for 15% of tree and repair, grew by 6 to 9% and sat at 57%. The plan's height over width (1.356)
-# is kept.
+# Cells grow about 10% with the scan swap and by 7.5% with the clock tree and repair, and the routed lane is to sit
+# at 62%, so the core is the synthesized area times 1.10 x 1.075 / 0.62, about 1.91 times. The first routed lane,
+# sized for 15% of tree and repair, grew by 6 to 9% and sat at 57%. With the chains stitched along the tree and
+# hold padded only where it misses, the routed lane grew by 18.3% in all from synthesis (lane-route-2). The plan's
+# height over width (1.356) is kept.
 set target_utilization 0.62
 set scan_growth 1.10
-set tree_growth 1.08
+set tree_growth 1.075
 set core_aspect 1.356
 set core_margin 0.54
 set top_routing_layer M5
@@ -31,6 +32,9 @@ set placement_density 0.62
 # Chains 0 to 13 take the clk_smp flops and chains 14 and 15 the clk_ring flops, about 4,700 and 550.
 set scan_chains {clk_smp {0 13} clk_ring {14 15}}
 set scan_max_length 500
+# Once the tree is in, each chain is stitched again along its clock tree, as at the top.
+set scan_order_by_clock 1
+set scan_order_bucket 5.0
 
 # CLOCK TREE
 # The lane's skew target is 45 ps, under its 80 ps limit, and its insertion from the clk_smp pin to the latest

@@ -12,6 +12,7 @@ set pins_north {out_data[*] out_valid[*]}
 set pins_west {clk_ring rst_ring_n ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}
 set pins_east {scan_en scan_in[*] scan_out[*]}
 set pin_centre_south clk_smp
+set side_pins_below_lanes 1
 
 # Macro keep-out, for the fakeram pin buffers and the macro grid
 set macro_halo 2.0
@@ -36,6 +37,11 @@ set root_density 45
 # clk_ring flops. The lane stages bring the clk_smp flops to about 3,500, so a chain may take up to 600.
 set scan_chains {clk_smp {64 69} clk_ring {70 71}}
 set scan_max_length 600
+# Once the tree is in, each chain is stitched again along its clock tree, latest branch first. Branches whose latest
+# arrivals at FF lie within 5 ps of each other are taken by nearest neighbour, which keeps the chain wire about as
+# long as the stitch by location left it.
+set scan_order_by_clock 1
+set scan_order_bucket 5.0
 
 # CLOCK TREE
 # The gates sit 12 um above the core's bottom edge, under the log SRAM. Trunk branches use BUFx12f, and each
@@ -47,11 +53,15 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set ram_clock_buffer BUFx6f_ASAP7_75t_L
 array set region_delay {top 3 capture 3 trim 6}
-# The lane's latest flop lies about 215 ps behind its clock pin at SS (flat timing of the routed lanes). Top sinks
-# earlier than that less the aim get delay after the tree.
-set lane_insertion 215.0
+# Top sinks earlier than the latest lane flop less the aim get delay after the tree. The lane's insertion comes from
+# its view.
+set skew_block cal_lane
+set view_late_derate 1.05        ;# the SDC's late cell derate, which the view's insertion table does not carry
 set block_skew_aim 85.0
-set early_rounds 3
+set early_rounds 6
+# Registers that launch into these cells arrive no earlier than the latest lane flop less the aim beside them. The
+# history registers between the lanes and the SRAMs also take the lanes' outputs, whose hold bounds them from above.
+set late_sink_ends {u_cap.u_hist_*.u_macro 15.0 u_trim.trim_data* 15.0}
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

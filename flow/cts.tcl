@@ -27,10 +27,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set_propagated_clock [all_clocks]
 
 # SRAM CLOCKS
-# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the nearest leaf net of the capture
-# tree, never from one behind a clock gate, so that the pin lands one buffer after the capture flops and inside
-# the lanes' window. Fed from the net above the leaf buffer, the pins came 60 to 110 ps before the latest lane
-# flop. Hung on a leaf net directly, the SRAM's pin and its wire slowed that leaf's flops to 140 ps of slew.
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the net above the nearest leaf buffer of
+# the capture tree, never from one behind a clock gate, so that the pin lands about as early as the capture flops
+# and the registers that launch into it can be held late (EARLY AND LATE SINKS). Fed from the leaf net, the pins
+# came one buffer after the capture flops, and the SRAMs' 50 ps of hold took about 1,100 hold buffers on their
+# data pins (top-groute-3). Hung on a leaf net directly, the SRAM's pin and its wire slowed that leaf's flops to
+# 140 ps of slew.
 if {[info exists ram_clock_pins]} {
     set leaves {}
     foreach net [nets_below $capture_net] {
@@ -44,7 +46,7 @@ if {[info exists ram_clock_pins]} {
                 }
             }
             if {$leaf} {
-                lappend leaves [[$buffer findITerm Y] getNet] [$buffer getBBox]
+                lappend leaves [[$buffer findITerm A] getNet] [$buffer getBBox]
             }
         }
     }
@@ -207,13 +209,91 @@ file mkdir $build/reports
 report_clock_skew -digits 1 > $build/reports/cts_skew.rpt
 report_clock_latency -digits 1 >> $build/reports/cts_skew.rpt
 
-# EARLY SINKS
+# LANE INSERTION
+# The latest lane flop lies behind the lane's clock pin by the max_clock_tree_path of the lane's SS view, read at
+# the slew that the pin sees.
+proc view_insertion {view pin slew {arc_type max_clock_tree_path}} {
+    set text [read [set channel [open $view]]]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set arc [string first $arc_type $text $start]
+    if {$start < 0 || $arc < 0} {
+        error "no $arc_type on $pin in $view"
+    }
+    if {![regexp -start $arc {cell_rise\((\w+)\)\s*\x7b\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "no table of $arc_type on $pin in $view"
+    }
+    if {![regexp "lu_table_template\\($template\\)\\s*\\x7b\[^\\x7d\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+        error "no template $template in $view"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+    set s0 [lindex $slews [expr {$i - 1}]]
+    set s1 [lindex $slews $i]
+    set d0 [lindex $delays [expr {$i - 1}]]
+    set d1 [lindex $delays $i]
+    return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+if {[info exists skew_block]} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set block_view [lsearch -inline -glob [string map {@CORNER@ SS} $::env(FLOW_MACRO_LIBS)] *${skew_block}_SS.lib]
+    set lane_insertion 0.0
+    set lane_insertion_min 1e9
+    foreach lane_clock [get_pins -of_objects [get_cells -filter "ref_name == $skew_block"] -filter "name == clk_smp"] {
+        set slew [get_property $lane_clock slew_max]
+        set lane_insertion [expr {max($lane_insertion, [view_insertion $block_view clk_smp $slew])}]
+        set lane_insertion_min [expr {min($lane_insertion_min, [view_insertion $block_view clk_smp $slew min_clock_tree_path])}]
+    }
+    puts [format "lane insertion: %.1f to %.1f ps at SS from %s" $lane_insertion_min $lane_insertion $block_view]
+}
+
+# EARLY AND LATE SINKS
 # The top's regions spread over 70 to 90 ps behind their synthesized gates, and their earliest flops sat up to
 # 100 ps before the latest lane flop, estimated as the lane pin's arrival plus the lane's own insertion. Every
 # clk_smp register of the top that arrives more than the skew aim before it gets a buffer before the early pins
 # of its leaf net, one round at a time while any pin is early. The gates' enable flops are left out, since they
 # must see the early root clock.
+# The registers that launch into the history SRAMs and into the trim registers are held to a later floor, just under
+# the latest lane flop. The SRAMs want 50 ps of hold at every pin, and the trim registers sit early on their own
+# branch, so a late launch there takes the place of two or three hold buffers on every bit (top-groute-3). Port
+# registers keep the common floor, since their spread is bounded.
 if {[info exists lane_insertion]} {
+    set late_sinks {}
+    if {[info exists late_sink_ends]} {
+        foreach {pattern aim} $late_sink_ends {
+            set ends {}
+            foreach end_pin [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] {
+                if {![get_property $end_pin is_clock] && [get_property $end_pin name] ni {SE SI}} {
+                    lappend ends $end_pin
+                }
+            }
+            dict lappend late_ends $aim {*}$ends
+        }
+        set port_registers {}
+        foreach port_path_pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+                [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+            if {![get_property $port_path_pin is_port]} {
+                dict set port_registers [get_full_name [$port_path_pin instance]] 1
+            }
+        }
+        dict for {aim ends} $late_ends {
+            foreach start [get_fanin -to $ends -startpoints_only -flat] {
+                if {[get_property $start is_port]} continue
+                set register [get_full_name [$start instance]]
+                if {[dict exists $port_registers $register]} continue
+                foreach clock_pin [get_pins -of_objects [$start instance] -filter "is_register_clock"] {
+                    set name [get_full_name $clock_pin]
+                    if {![dict exists $late_sinks $name] || [dict get $late_sinks $name] > $aim} {
+                        dict set late_sinks $name $aim
+                    }
+                }
+            }
+        }
+        puts "late sinks: [dict size $late_sinks] register clock pins"
+    }
     set early_master [[ord::get_db] findMaster $delay_buffer]
     set inserted 0
     for {set round 0} {$round < $early_rounds} {incr round} {
@@ -223,14 +303,16 @@ if {[info exists lane_insertion]} {
         foreach lane_clock [get_pins u_lane*/clk_smp] {
             set lane_pin [expr {max($lane_pin, [get_property $lane_clock arrival_max_rise])}]
         }
-        set floor [expr {$lane_pin + $lane_insertion - $block_skew_aim}]
+        set latest [expr {$lane_pin + $lane_insertion * $view_late_derate}]
+        set floor [expr {$latest - $block_skew_aim}]
         array unset early
         set sinks [get_pins -of_objects [all_registers -clock clk_smp -edge_triggered] -filter "is_register_clock"]
         foreach sink $sinks {
             set name [get_full_name $sink]
             if {[string match u_lane* $name] || [string match u_clk.* $name]} continue
             set arrival [get_property $sink arrival_max_rise]
-            if {$arrival eq "" || $arrival < -1e6 || $arrival >= $floor} continue
+            set sink_floor [expr {[dict exists $late_sinks $name] ? $latest - [dict get $late_sinks $name] : $floor}]
+            if {$arrival eq "" || $arrival < -1e6 || $arrival >= $sink_floor} continue
             lappend early([get_full_name [get_nets -of_objects $sink]]) $name
         }
         if {[array size early] == 0} break
@@ -243,10 +325,41 @@ if {[info exists lane_insertion]} {
                 -buffer_name early_sink_$inserted -net_name early_sink_${inserted}_net
             incr inserted
         }
-        puts [format "early sinks: round %d, floor %.1f ps, %d leaf nets delayed" $round $floor [array size early]]
+        puts [format "early sinks: round %d, floor %.1f ps, latest lane flop %.1f ps, %d leaf nets delayed" \
+            $round $floor $latest [array size early]]
         detailed_placement
     }
     puts "early sinks: $inserted delay buffers"
+
+    # Block skew as the tree stands, over the top's clk_smp registers and SRAM clock pins and the lanes' flops by
+    # their view. The gates' enable flops are left out, as above.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set top_arrivals {}
+    foreach sink [get_pins -of_objects [all_registers -clock clk_smp -edge_triggered] -filter "is_register_clock"] {
+        set name [get_full_name $sink]
+        if {[string match u_lane* $name] || [string match u_clk.* $name]} continue
+        lappend top_arrivals [get_property $sink arrival_max_rise]
+    }
+    foreach ram_pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name == clk"] {
+        lappend top_arrivals [get_property $ram_pin arrival_max_rise]
+    }
+    set lane_low 1e9
+    set lane_high 0.0
+    foreach lane_clock [get_pins u_lane*/clk_smp] {
+        set arrival [get_property $lane_clock arrival_max_rise]
+        set lane_low [expr {min($lane_low, $arrival + $lane_insertion_min * $view_late_derate)}]
+        set lane_high [expr {max($lane_high, $arrival + $lane_insertion * $view_late_derate)}]
+    }
+    set top_low [tcl::mathfunc::min {*}$top_arrivals]
+    set top_high [tcl::mathfunc::max {*}$top_arrivals]
+    puts [format "block skew estimate: top %.1f to %.1f ps, lanes %.1f to %.1f ps, skew %.1f ps at SS" $top_low $top_high \
+        $lane_low $lane_high [expr {max($top_high, $lane_high) - min($top_low, $lane_low)}]]
+}
+
+# SCAN ORDER
+if {[info exists scan_order_by_clock] && $scan_order_by_clock} {
+    source [file join [file dirname [info script]] scan_order.tcl]
 }
 
 # PORT BUDGETS FROM THE TREE

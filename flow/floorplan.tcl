@@ -93,8 +93,16 @@ place_pin -pin_name $pin_centre_south -layer M5 -location [list $centre_x $die_b
 
 set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $pins_south $pin_centre_south]] -region bottom:*
 set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
-set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+if {[info exists side_pins_below_lanes] && $side_pins_below_lanes} {
+    # Side pins stand beside the band and the channel under the lanes, so that their port buffers stay out of the
+    # side channels.
+    set side_span [format "%.3f-%.3f" $die_bottom [expr {$core_y + $band_height + $lane_channel}]]
+    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$side_span
+    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$side_span
+} else {
+    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
+    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 
 write_db $build/floorplan.odb

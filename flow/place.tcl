@@ -46,6 +46,47 @@ if {$level eq "cal_top"} {
     }
 }
 
+# CHANNELS
+# The channels at the north edge, at the west and east ends of the row of lanes and between the lanes are fences
+# that no cell may enter, so every cell of the top stands in the band or in the channel under the lanes. Left open,
+# they took 2,600 repair buffers and ring registers pushed out of a full band (top-groute-2). The taps in them are
+# fixed and join their fence.
+if {$level eq "cal_top"} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set lane_boxes {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        lappend lane_boxes [[$block findInst u_lane$lane] getBBox]
+    }
+    set lane_bottom [[lindex $lane_boxes 0] yMin]
+    set lane_top [[lindex $lane_boxes 0] yMax]
+    set fences [list north [list [$core xMin] $lane_top [$core xMax] [$core yMax]] \
+        west [list [$core xMin] $lane_bottom [[lindex $lane_boxes 0] xMin] $lane_top] \
+        east [list [[lindex $lane_boxes 3] xMax] $lane_bottom [$core xMax] $lane_top]]
+    for {set lane 0} {$lane < 3} {incr lane} {
+        lappend fences between$lane [list [[lindex $lane_boxes $lane] xMax] $lane_bottom \
+            [[lindex $lane_boxes [expr {$lane + 1}]] xMin] $lane_top]
+    }
+    foreach {name box} $fences {
+        lassign $box x0 y0 x1 y1
+        set region [odb::dbRegion_create $block channel_$name]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set group [odb::dbGroup_create $region channel_$name]
+        set taps 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] && [$inst isFixed]} {
+                set inst_box [$inst getBBox]
+                if {[$inst_box xMin] >= $x0 && [$inst_box xMax] <= $x1 && [$inst_box yMin] >= $y0 && [$inst_box yMax] <= $y1} {
+                    $group addInst $inst
+                    incr taps
+                }
+            }
+        }
+        puts "channel $name: fence of [expr {($x1 - $x0) / double($dbu)}] x [expr {($y1 - $y0) / double($dbu)}] um, $taps fixed cells"
+    }
+}
+
 # ROOT AREA
 # The trunk's root, its region gates and their enable flops sit at the south centre, where the lane buses meet the
 # divider and the log queue. Placed to the target density alone, the area reached 62% and the router left 48

@@ -43,15 +43,20 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 # Shift paths run from each scan output to the next scan input, which the functional constraints never time, so
 # hold is repaired again with scan_en held high and a smaller margin, because each is one short wire between
 # neighbouring flops. Setup in shift has a 10 ns clock.
+# Hold repair alone may take the delay cells among the xp cells, where one HB4 gives about the delay of three
+# BUFx2. Freed for every step, they also served as port buffers and slew repeaters, whose slow edges read up to
+# 56 ps worse on global routes than extracted (top-groute-3).
 proc repair_both_modes {} {
     global hold_margin shift_hold_margin
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
-    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold -hold_margin $hold_margin {*}$::env(FLOW_HOLD_OPTIONS)
 
     set_case_analysis 1 [get_ports scan_en]
-    repair_timing -hold -hold_margin $shift_hold_margin
+    repair_timing -hold -hold_margin $shift_hold_margin {*}$::env(FLOW_HOLD_OPTIONS)
     set_case_analysis 0 [get_ports scan_en]
+    set_dont_use {HB*xp67_ASAP7*}
 }

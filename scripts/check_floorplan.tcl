@@ -7,6 +7,9 @@ if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
 }
 
 source [file join [file dirname [info script]] read_layout.tcl]
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,6 +29,7 @@ if {$top_routing_layer ne $required_layer} {
 }
 set highest [[[ord::get_db_tech] findLayer $required_layer] getRoutingLevel]
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             if {[[$box getTechLayer] getRoutingLevel] > $highest} {
@@ -144,6 +148,7 @@ if {[llength $macros]} {
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         set box [$inst getBBox]
         foreach macro $macros {
+            if {[string match u_lane* [$macro getName]]} continue
             set keep [$macro getBBox]
             if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo \
                 && [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
@@ -166,6 +171,75 @@ if {[llength $macros]} {
             lappend failures "channel of [microns $channel] um between lanes, over 10 um"
         }
     }
+}
+
+# CHANNELS
+# The channels at the north edge, at the west and east ends of the row of lanes and between the lanes hold no cell
+# of the top but port buffers and cells on a net with a pin in that channel or on its edge.
+if {$level eq "cal_top"} {
+    set lane_boxes {}
+    foreach edges $lane_edges {
+        foreach macro $macros {
+            if {[string match u_lane* [$macro getName]] && [[$macro getBBox] xMin] == [lindex $edges 0]} {
+                lappend lane_boxes [$macro getBBox]
+            }
+        }
+    }
+    set lane_bottom [[lindex $lane_boxes 0] yMin]
+    set lane_top [[lindex $lane_boxes 0] yMax]
+    set channels [list north [list [$die xMin] $lane_top [$die xMax] [$die yMax]] \
+        west [list [$die xMin] $lane_bottom [[lindex $lane_boxes 0] xMin] $lane_top] \
+        east [list [[lindex $lane_boxes end] xMax] $lane_bottom [$die xMax] $lane_top]]
+    for {set index 1} {$index < [llength $lane_boxes]} {incr index} {
+        lappend channels "between lanes [expr {$index - 1}] and $index" [list [[lindex $lane_boxes $index-1] xMax] \
+            $lane_bottom [[lindex $lane_boxes $index] xMin] $lane_top]
+    }
+    proc in_box {x y box} {
+        lassign $box x0 y0 x1 y1
+        expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+    }
+    proc box_centre {box} {
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # A pin counts where the centre of its shapes lies in the channel or on its edge.
+    proc net_has_pin_in {net box} {
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                if {[in_box {*}[box_centre [$bpin getBBox]] $box]} {
+                    return 1
+                }
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && [in_box {*}[box_centre [$iterm getBBox]] $box]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set channel_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [box_centre [$inst getBBox]] x y
+        foreach {channel box} $channels {
+            if {![in_box $x $y $box]} continue
+            set served 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [net_has_pin_in $net $box]} {
+                    set served 1
+                    break
+                }
+            }
+            if {$served} {
+                incr channel_cells
+            } else {
+                lappend failures "cell [$inst getName] ([$master getName]) stands in the channel $channel"
+            }
+        }
+    }
+    puts "channels: $channel_cells cells on nets with a pin in their channel"
 }
 
 # SCAN CHAINS
@@ -194,6 +268,32 @@ proc find_clock_port {net} {
         set net [[$inst findITerm $input] getNet]
     }
 }
+# Buffers and inverter pairs that repair put on a chain lead on to a scan input, a lockup latch or a scan output.
+proc leads_to_scan {inst} {
+    set front [list $inst]
+    for {set depth 0} {$depth < 20 && [llength $front]} {incr depth} {
+        set next {}
+        foreach buffer $front {
+            if {![regexp {^(BUF|HB|INV)} [[$buffer getMaster] getName]]} continue
+            set net [[$buffer findITerm Y] getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]]} {
+                return 1
+            }
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [[$iterm getInst] getName]])} {
+                    return 1
+                }
+                if {$pin eq "A"} {
+                    lappend next [$iterm getInst]
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
 set chained 0
 foreach {clock span} $scan_chains {
     lassign $span first_chain last_chain
@@ -206,9 +306,15 @@ foreach {clock span} $scan_chains {
             foreach iterm [$net getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set inst [$iterm getInst]
-                if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [$inst getName]]) \
-                    || ($pin eq "A" && [string match scan_out_buffer* [$inst getName]])} {
+                if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [$inst getName]])} {
                     set next $inst
+                }
+            }
+            if {$next eq ""} {
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getMTerm] getName] eq "A" && [leads_to_scan [$iterm getInst]]} {
+                        set next [$iterm getInst]
+                    }
                 }
             }
             if {$next eq ""} {

@@ -27,13 +27,14 @@ top_group() {
 }
 
 # Function of the lane, then the lane through global placement, its equivalence with the RTL, early sign-off and
-# the floorplan targets
+# the floorplan targets, and the top placed around the routed lanes with its channels
 lane_group() {
     step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
     step lane_flow make ci-flow
     step lane_equivalence make ci-equivalence
     step early make ci-early
     step floorplan make ci-floorplan
+    step top_floorplan make ci-top-floorplan
 }
 
 # Proofs of the mutants that no port shows under the stated clocks and reset lengths, the unit benches, and the
@@ -52,7 +53,7 @@ lane_group &
 proof_group &
 wait
 
-expected=12
+expected=13
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

@@ -2,7 +2,7 @@
 
 help:
 	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco"
-	@echo "checks: checks checks-negative signoff clock-rule clock-rule-negative"
+	@echo "checks: checks checks-negative signoff clock-rule clock-rule-negative power-report power-report-negative"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 
 include tools/tools.mk
@@ -251,6 +251,30 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS)
 	! $(call simulate,$(CHECKS)/negative/reset_known.f +skip_reset,reset_known_tb,$(CHECKS)/negative/reset_known.log)
 	grep "RESET KNOWN FAIL" $(CHECKS)/negative/reset_known.log
 	! $(call flat_timing,func,XX,$(CHECKS)/negative)
+
+# POWER REPORT
+# Groups and units of both levels and the lane's registers on the ungated clk_smp, from finished sign-off runs.
+POWER_LANE_RUN ?= build/signoff/cal_lane
+POWER_TOP_RUN ?= build/signoff/cal_top
+POWER_CONFIG = signoff/cal_top.toml
+POWER_BAD_RUN = $(CHECKS)/negative/power_lane
+.PHONY: power-report power-report-negative
+
+power-report:
+	@mkdir -p $(CHECKS)
+	$(PYTHON_EXE) scripts/power_report.py --lane $(POWER_LANE_RUN) --top $(POWER_TOP_RUN) --config $(POWER_CONFIG) \
+		--out $(CHECKS)/power.rst
+
+# The lane's run with its power figures taken out of report.json must be refused.
+power-report-negative:
+	@mkdir -p $(POWER_BAD_RUN)
+	ln -sfn $(abspath $(POWER_LANE_RUN))/power $(POWER_BAD_RUN)/power
+	ln -sfn $(abspath $(POWER_LANE_RUN))/activity $(POWER_BAD_RUN)/activity
+	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["power"]["figures"]; \
+		json.dump(report, open(sys.argv[2], "w"))' $(POWER_LANE_RUN)/report.json $(POWER_BAD_RUN)/report.json
+	! $(PYTHON_EXE) scripts/power_report.py --lane $(POWER_BAD_RUN) --top $(POWER_TOP_RUN) --config $(POWER_CONFIG) \
+		--out $(CHECKS)/negative/power.rst > $(CHECKS)/negative/power.log 2>&1
+	grep "POWER REPORT FAILED: .*power_lane/report.json has no checks.power.figures" $(CHECKS)/negative/power.log
 
 # PICTURES
 # Drawn offscreen from the checked layouts and cut to 64 colours, to stay small.

@@ -153,6 +153,21 @@ foreach pin $sinks {
 set gates {lane0 u_clk.u_lane_gate[0].u_icg lane1 u_clk.u_lane_gate[1].u_icg lane2 u_clk.u_lane_gate[2].u_icg
     lane3 u_clk.u_lane_gate[3].u_icg capture u_clk.u_cap_gate.u_icg trim u_clk.u_trim_gate.u_icg}
 
+# The synthesized gates of the lane's power groups, the registers that load only when they change: the power
+# accumulators, their total, the figure registers and the upper halves of the epoch sums. The worst enable over
+# the four lanes is reported.
+set power_pattern {/u_epoch/(err_acc|slope_acc|total_power|fig_err_pow|fig_slope_pow|g_sum[^/]*/high)[^/]*/CLK$}
+set power_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    if {![string match u_lane* [get_full_name $gate]]} continue
+    foreach sink [get_fanout -from [get_pins -of_objects $gate -filter "name == GCLK"] -endpoints_only -flat] {
+        if {[regexp $power_pattern [get_full_name $sink]]} {
+            lappend power_gates $gate
+            break
+        }
+    }
+}
+
 # TRUNK ARRIVALS
 for {set lane 0} {$lane < 4} {incr lane} {
     set tap [get_nets -of_objects [get_pins trunk_lane${lane}_tap/Y]]
@@ -217,6 +232,16 @@ set pin_values [lmap lane {0 1 2 3} {set pin_arrival($lane)}]
 set trunk_spread [expr {[tcl::mathfunc::max {*}$pin_values] - [tcl::mathfunc::min {*}$pin_values]}]
 puts $table [format "lane pins\t%.1f\t%.1f\t%.1f\t-\t-" [tcl::mathfunc::min {*}$pin_values] [tcl::mathfunc::max {*}$pin_values] $trunk_spread]
 puts $table [format "block\t-\t-\t%.1f\t-\t-" $block_skew]
+if {[llength $power_gates] == 0} {
+    lappend failures "no gates of the lanes' power groups found"
+} else {
+    set power_setup [tcl::mathfunc::min {*}[lmap gate $power_gates {get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_max}]]
+    set power_hold [tcl::mathfunc::min {*}[lmap gate $power_gates {get_property [get_pins -of_objects $gate -filter "name == ENA"] slack_min}]]
+    puts $table [format "lane power gates\t-\t-\t%d\t%.1f\t%.1f" [llength $power_gates] $power_setup $power_hold]
+    if {$power_setup < 0 || $power_hold < 0} {
+        lappend failures [format "gate enable of the lanes' power groups: setup %.1f ps, hold %.1f ps" $power_setup $power_hold]
+    }
+}
 if {[llength $ram_arrivals] != 9} {
     lappend failures "[llength $ram_arrivals] SRAM clock pins timed, not 9"
 } else {

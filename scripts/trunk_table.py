@@ -76,6 +76,14 @@ for gate in GATES:
         values = tables[session][gate]
         row.append(f"{values['enable_setup_ps']} / {values['enable_hold_ps']}")
     rows.append(row)
+counts = {tables[session]["lane power gates"]["skew_ps"] for session in SESSIONS}
+if len(counts) != 1:
+    sys.exit("trunk table: the sessions found different numbers of the lanes' power-group gates")
+row = [f"the lanes' power-group gates ({counts.pop()} in four lanes), worst"]
+for session in SESSIONS:
+    values = tables[session]["lane power gates"]
+    row.append(f"{values['enable_setup_ps']} / {values['enable_hold_ps']}")
+rows.append(row)
 lines += list_table("Gate enable slack, setup / hold (ps)", ["gate"] + header[1:], rows)
 
 # FORWARDED TRIM CLOCK

@@ -25,12 +25,12 @@ PNR_ESTIMATE_RULES = set_extraction_rules_file
 
 # Repair keeps to the limits of slew, load and length. This tool's own cures of nets that switching neighbours
 # might disturb (nets into the lanes and the SRAMs, and wires over them) answer no limit of the design and took
-# 9,188 buffers at the top's global route (top-groute-2), so they are left out.
+# 9,188 buffers at the top's global route (top-groute-3), so they are left out.
 PNR_REPAIR_SETUP = set_signoff_parts -noise_cures 0
 
 # Hold repair pads only the ends that miss the flow's hold margin. Without this option the tool also pads ends that
 # meet it, for coupling and variation and the more under deliberate skew (RSZ-9495), which took about 1,400 hold
-# buffers at the top beyond those that the margin asked for (top-groute-3).
+# buffers at the top beyond those that the margin asked for (top-groute-4).
 PNR_HOLD_OPTIONS = -hold_missed_only
 
 # $(call run_stage,LEVEL,STAGE[,VARIABLES,LOG]). A stage fails on an SDC command whose objects are not found or that

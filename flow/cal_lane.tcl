@@ -2,7 +2,7 @@
 # Cells grow about 10% with the scan swap and by 7.5% with the clock tree and repair, and the routed lane is to sit
 # at 62%, so the core is the synthesized area times 1.10 x 1.075 / 0.62, about 1.91 times. The first routed lane,
 # sized for 15% of tree and repair, grew by 6 to 9% and sat at 57%. With the chains stitched along the tree and
-# hold padded only where it misses, the routed lane grew by 18.3% in all from synthesis (lane-route-2). The plan's
+# hold padded only where it misses, the routed lane grew by 18.3% in all from synthesis (lane-route-3). The plan's
 # height over width (1.356) is kept.
 set target_utilization 0.62
 set scan_growth 1.10

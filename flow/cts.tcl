@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 # the capture tree, never from one behind a clock gate, so that the pin lands about as early as the capture flops
 # and the registers that launch into it can be held late (EARLY AND LATE SINKS). Fed from the leaf net, the pins
 # came one buffer after the capture flops, and the SRAMs' 50 ps of hold took about 1,100 hold buffers on their
-# data pins (top-groute-3). Hung on a leaf net directly, the SRAM's pin and its wire slowed that leaf's flops to
+# data pins (top-groute-4). Hung on a leaf net directly, the SRAM's pin and its wire slowed that leaf's flops to
 # 140 ps of slew.
 if {[info exists ram_clock_pins]} {
     set leaves {}
@@ -258,7 +258,7 @@ if {[info exists skew_block]} {
 # must see the early root clock.
 # The registers that launch into the history SRAMs and into the trim registers are held to a later floor, just under
 # the latest lane flop. The SRAMs want 50 ps of hold at every pin, and the trim registers sit early on their own
-# branch, so a late launch there takes the place of two or three hold buffers on every bit (top-groute-3). Port
+# branch, so a late launch there takes the place of two or three hold buffers on every bit (top-groute-4). Port
 # registers keep the common floor, since their spread is bounded.
 if {[info exists lane_insertion]} {
     set late_sinks {}

@@ -49,7 +49,7 @@ if {$level eq "cal_top"} {
 # CHANNELS
 # The channels at the north edge, at the west and east ends of the row of lanes and between the lanes are fences
 # that no cell may enter, so every cell of the top stands in the band or in the channel under the lanes. Left open,
-# they took 2,600 repair buffers and ring registers pushed out of a full band (top-groute-2). The taps in them are
+# they took 2,600 repair buffers and ring registers pushed out of a full band (top-groute-3). The taps in them are
 # fixed and join their fence.
 if {$level eq "cal_top"} {
     set block [ord::get_db_block]

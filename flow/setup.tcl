@@ -45,7 +45,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 # neighbouring flops. Setup in shift has a 10 ns clock.
 # Hold repair alone may take the delay cells among the xp cells, where one HB4 gives about the delay of three
 # BUFx2. Freed for every step, they also served as port buffers and slew repeaters, whose slow edges read up to
-# 56 ps worse on global routes than extracted (top-groute-3).
+# 56 ps worse on global routes than extracted (top-groute-4).
 proc repair_both_modes {} {
     global hold_margin shift_hold_margin
     unset_case_analysis [get_ports scan_en]

@@ -217,6 +217,9 @@ check-layout: $(LAYOUTS)
 			> $(CHECKS)/layout_$$level.log 2>&1 || { grep "FAILED" $(CHECKS)/layout_$$level.log; exit 1; }; \
 		grep -E "^(slvt|utilization|die|channels|pin edges|layout)" $(CHECKS)/layout_$$level.log; \
 	done
+	CHECK_LEVEL=cal_top CHECK_DEF=$(TOP_LAYOUT) openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+		> $(CHECKS)/floorplan_cal_top.log 2>&1 || { grep "FAILED" $(CHECKS)/floorplan_cal_top.log; exit 1; }
+	grep -E "^(channels|floorplan check)" $(CHECKS)/floorplan_cal_top.log
 
 check-scan: $(LAYOUTS) $(CELL_MODELS)
 	for level in cal_lane cal_top; do \

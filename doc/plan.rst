@@ -226,8 +226,10 @@ Channels. Every cell of the top stands in the band or in the channel between ban
 channels at the north edge, at the west and east ends of the row of lanes and between the lanes are
 placement fences that hold only taps, so they carry wires alone: the lanes' corrected outputs to the
 north pins, the ring hops from lane to lane, and the scan and ring nets to the lanes' side pins. A
-lane's corrected output reaches its north pin as one wire of about 5 um that the lane's own output
-buffer drives, with no buffer of the top, and so does each ring hop across a 5 um channel.
+lane's corrected output reaches its north pin as one wire of about 7 um that the lane's own output
+buffer drives, with no buffer of the top, and so does each ring hop across a 6 um channel. The scan
+nets of the lanes' side pins and lane 3's ring output are ordinary nets, whose repair buffers stand in
+the band, so they run along a channel for up to 114 um with no cell there.
 
 Pins. Sample inputs and trim outputs are on the south edge, each group under its own lane, with
 ``clk_smp``, ``rst_smp_n`` and ``clk_trim_out`` at the centre. Corrected outputs are on the north
@@ -246,14 +248,18 @@ the block stays inside 100 ps. The top's flops and the SRAM clock pins sit near 
 get delay in their own tree to land inside the lane flops' window, and the port registers stay near
 the mean arrival.
 
-Top sinks. The window is measured from the latest lane flop, which is the lane pin's arrival plus the
-lane's insertion from its timing view (``max_clock_tree_path`` of ``clk_smp`` at SS, with the 5%
-late derate). A register of the top that arrives more than 85 ps before it gets a delay buffer
-before its leaf. The registers that launch into the history SRAMs and into the trim registers are
-held to 15 ps before it instead, and each SRAM clock pin has a buffer of its own fed from the net
-above the nearest leaf buffer of the capture tree. The SRAMs want 50 ps of hold at every pin, and
-the trim registers stand behind six delay buffers on their own branch, so these launches come from
-the clock and not from delay cells on every bit. The port registers keep the common floor.
+Top sinks. The window is measured from the latest lane flop of the four lanes, which is the latest
+lane pin's arrival plus the lane's insertion from its timing view (``max_clock_tree_path`` of
+``clk_smp`` at SS, with the 5% late derate). A clk_smp register of the top that arrives more than
+85 ps before it gets a delay buffer before its leaf. The registers that launch into the history
+SRAMs and into the trim registers are held to 15 ps before it instead, and each SRAM clock pin has
+a buffer of its own fed from the net above the nearest leaf buffer of the capture tree. The SRAMs
+want 50 ps of hold at every pin, and the trim registers stand behind six delay buffers on their own
+branch, so these launches come from the clock and not from delay cells on every bit. The port
+registers keep the common floor. The floors only raise early sinks, and the trim registers, on
+clk_trim, are not raised at all. The block-wide skew is taken over the clk_smp sinks (registers
+and SRAM clock pins), and the trunk plan reports it with the insertion of every region, clk_trim's
+against its 420 ps.
 
 Trunk. ``clk_smp`` enters at the south centre and passes the root buffer. The four lane gates stand
 symmetrically about it, and each gated branch is built by script as the same structure (the same
@@ -365,8 +371,9 @@ global placement, in chains of one clock each, balanced to at most about 500 flo
 The lane has 16 chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
 early clock branch gets a lockup latch, no chain ends on a synchroniser's first stage, and
 ``scan_en`` gets a buffer tree. At both levels each chain is stitched again once the clock tree is built.
-It keeps its flops, ports and latches, and follows the tree depth first, latest branch first, so that
-neighbouring flops mostly share a leaf and their hold needs few buffers. Synthesis infers clock gates for
+It keeps its flops, ports and latches, so the latches still stand where the chain passes from one
+regional gate to another, and within each run between latches it follows the tree depth first,
+latest branch first, so that neighbouring flops mostly share a leaf and their hold needs few buffers. Synthesis infers clock gates for
 every enabled register group,
 besides the six gates named above.
 
@@ -440,3 +447,16 @@ Changes after the freeze:
   ``lane_jitter``. It now stands once in the package ``lane_pkg`` (``rtl/lane/lane_pkg.sv``), which both
   import. The lane netlist is unchanged. The equivalence check proves the new RTL equal to the stitched
   netlist of the last lane build, and synthesis of the new RTL writes the same netlist as before.
+- Lane power groups. The power report of release 1.0.2 (run release-1.0.2, ``make power-report``) showed
+  4,524 of the lane's 6,776 flops on the ungated clk_smp, at 9.1 of its 19.8 mW, and among them groups whose
+  value changes on only a small share of the workload's clocks: the four error power accumulators (192 bits,
+  0.044 output toggles a clock, each adds only on its own sub-ADC's words), the upper halves of the eight
+  epoch sums (192 bits, 0.0016 and 0.13), the total of the square sums (48 bits, 0.0008) and the two figure
+  registers (96 bits, 0.004). Each now loads only when its value can change: an accumulator on its own words,
+  an upper half when its step (the term's upper byte and the carry) is not zero, the total in reset and on the
+  clock after an epoch end, and a figure register on the clock after a new select, an epoch end or a reset
+  (``rtl/lane/lane_epoch.sv``, ``rtl/lane/lane_sum.sv``). Synthesis puts them behind 37 more gates (179 gates
+  on 2,722 bits). Every output of the lane is the same at every clock: a k-induction proof of the old against
+  the new ``lane_epoch`` passed, and so did a bounded proof of 45 clocks and 1.2 million clocks of random
+  simulation of both (run lane-power-1). The loop stays at 19 clocks. The upper bytes of the sum terms (32 bits, no toggles in
+  the workload) stay as they are, since they take a new term on every counted clock.

@@ -1,19 +1,19 @@
 name,figure,value
 cal_lane,bench_loop_clocks,19
 cal_lane,bench_samples_per_clock,16
-cal_lane,cell_area_um2,5394.88
+cal_lane,cell_area_um2,5353.06
 cal_lane,core_area_um2,8697.96
 cal_lane,die_area_um2,8902.9
 cal_lane,excepted_endpoints,1984
 cal_lane,exceptions,6
-cal_lane,hold_slack_ns,0.008595
+cal_lane,hold_slack_ns,0.009449
 cal_lane,max_delays_ns,0.94118
 cal_lane,period_ns,0.94118
-cal_lane,power_mw,19.7983
-cal_lane,setup_slack_ns,0.019604
-cal_lane,synth_cells,30107
-cal_lane,timed_endpoints,28234
-cal_lane,wire_length_um,162638
+cal_lane,power_mw,18.9085
+cal_lane,setup_slack_ns,0.018119
+cal_lane,synth_cells,30267
+cal_lane,timed_endpoints,28350
+cal_lane,wire_length_um,152340
 cal_top,bench_loop_clocks,19
 cal_top,bench_samples_per_clock,16
 cal_top,cell_area_um2,3962.45

@@ -44,6 +44,7 @@ proof_group() {
     step divider_proof python3 tests/top/prove_divider_index.py
     step capture_reset_proof python3 tests/top/prove_capture_reset.py
     step valid_reset_proof python3 tests/lane/prove_valid_reset.py
+    step slope_bound_proof python3 tests/lane/prove_slope_bound.py
     step unit make unit-tests
     step clock_rule make clock-rule clock-rule-negative
 }
@@ -53,7 +54,7 @@ lane_group &
 proof_group &
 wait
 
-expected=13
+expected=14
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci
 mkdir -p build/ci
 
-# Each step writes its log and its verdict under build/ci. The three groups below run side by side, and the steps
+# Each step writes its log and its verdict under build/ci. The four groups below run side by side, and the steps
 # inside a group run in turn.
 step() {
     local name=$1
@@ -26,10 +26,14 @@ top_group() {
     step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff-top
 }
 
-# Function of the lane, then the lane through global placement, its equivalence with the RTL, early sign-off and
-# the floorplan targets, and the top placed around the routed lanes with its channels
+# Function of the lane
 lane_group() {
     step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
+}
+
+# The lane through global placement, its equivalence with the RTL, early sign-off and the floorplan targets, and
+# the top placed around the routed lanes with its channels
+flow_group() {
     step lane_flow make ci-flow
     step lane_equivalence make ci-equivalence
     step early make ci-early
@@ -51,6 +55,7 @@ proof_group() {
 
 top_group &
 lane_group &
+flow_group &
 proof_group &
 wait
 

@@ -73,7 +73,9 @@ set gated_buffer BUFx6f_ASAP7_75t_L
 set gated_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f}
 set gated_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
 set gated_slew_aim 45
-set hold_margin 10
+# The top's hold margin is larger than the lane's: the scan inputs into lane 3 met hold by 10.1 ps on global routes
+# and by 1.4 ps extracted, where repair pads only the ends that miss the margin (top-groute-4).
+set hold_margin 15
 set shift_hold_margin 4
 
 # ROUTING

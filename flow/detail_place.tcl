@@ -4,12 +4,26 @@ read_db $build/scan_stitch.odb
 source [file join [file dirname [info script]] timing.tcl]
 
 # PORT BUFFERS AND DESIGN REPAIR
-# A lane output that goes straight to a port on the north edge, and a ring hop from one lane to the next, stays one
-# short wire that the lane's own port buffer drives. These nets cross the channels, which hold no cell of the top.
+buffer_ports -inputs -outputs
+
+# Each corrected output passes the lane's own output buffer, about 7 um of wire and the top's port buffer, which
+# stands in the north channel and joins that channel's fence. The buffer and its two nets stay as they are, and
+# so does each ring hop from one lane to the next, so that repair never looks for room in a channel.
 if {$level eq "cal_top"} {
     set block [ord::get_db_block]
-    set north_nets [get_nets -of_objects [get_ports $pins_north]]
-    set lane_nets {}
+    set north_group [$block findGroup channel_north]
+    set kept {}
+    foreach port [get_ports $pins_north] {
+        set port_net [get_nets -of_objects $port]
+        set buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == output"]]
+        if {[llength $buffer] != 1} {
+            error "north pin [get_full_name $port] has no port buffer"
+        }
+        $north_group addInst [sta::sta_to_db_inst $buffer]
+        set_dont_touch $buffer
+        lappend kept $port_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+    }
+    set hops 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} continue
         set lanes 0
@@ -19,13 +33,13 @@ if {$level eq "cal_top"} {
             }
         }
         if {$lanes >= 2 && $lanes == [llength [$net getITerms]]} {
-            lappend lane_nets [get_nets [$net getName]]
+            lappend kept [get_nets [$net getName]]
+            incr hops
         }
     }
-    set_dont_touch [concat $north_nets $lane_nets]
-    puts "[llength $north_nets] lane outputs to the north pins and [llength $lane_nets] ring hops kept as one wire"
+    set_dont_touch $kept
+    puts "[llength [get_ports $pins_north]] north port buffers in their channel, $hops ring hops kept as one wire"
 }
-buffer_ports -inputs -outputs
 repair_design
 
 # DETAILED PLACEMENT

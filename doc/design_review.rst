@@ -252,8 +252,8 @@ area and pins against the floorplan.
 Review of the floorplan of release 1.1
 --------------------------------------
 
-Release 1.1 keeps every cell of the top out of the north, side and between-lane channels, leaves the lanes'
-corrected outputs and the ring hops as single wires, moves the side pins beside the band, holds the
+Release 1.1 keeps every cell of the top but the north port buffers out of the north, side and between-lane
+channels, leaves the ring hops as single wires, moves the side pins beside the band, holds the
 launches into the SRAMs and the trim registers late, and stitches the chains again along the clock tree
 (plan, sections Floorplan, Clock plan and Scan and test). One reviewer had only the requirements and the
 plan. The figures in the last column are from the routed layouts of release 1.1.
@@ -316,20 +316,22 @@ plan. The figures in the last column are from the routed layouts of release 1.1.
      - Lane 3's ring output and the lanes' scan outputs run along a channel to the band, up to 114 um
        with no top cell, on a driver sized for a 6 um hop.
      - low
-     - Only the ring hops from lane to lane (6.3 um) and the north outputs (6.7 um) are kept as single
-       wires. The others are ordinary nets whose repair buffers stand in the band. The plan now says so.
+     - Only the ring hops from lane to lane (6.3 um) and the north outputs (6.7 um to the top's port
+       buffer) are kept as they are. The others are ordinary nets whose repair buffers stand in the band.
+       The plan now says so.
      - sign-off slew and load (top-release-4)
    * - F8
-     - No failure shown: the ring hops and north outputs have no repair site at the top, so their hold
-       rests on the clk_ring arrivals at neighbouring lanes.
+     - No failure shown: the ring hops have no repair site at the top, so their hold rests on the clk_ring
+       arrivals at neighbouring lanes.
      - none
      - None.
      - sign-off hold at FF in both modes (top-release-4)
    * - F9
-     - No failure shown: the load on the north pins is driven by the lanes' own output buffers.
+     - No failure shown: the load on the north pins would be driven by the lanes' own output buffers.
      - none
-     - *Chip integration* states 4 fF at every output and the lane's output driver.
-     - sign-off slew at the outputs (top-release-4)
+     - Every north pin has a port buffer of the top, which sign-off requires at every port that switches.
+       *Chip integration* states 4 fF at every output.
+     - sign-off's electrical check, port buffers and slew at the outputs (top-release-4)
    * - F10
      - No failure shown: the ten-cycle multicycle on the scan ports needs a hold multiplier of nine.
      - none

@@ -29,13 +29,13 @@ Levels
      - ``cal_lane``
      - 4 (``u_lane0`` to ``u_lane3``, all R0)
      - 26,000 each
-     - about 30,100 each
+     - about 30,300 each
      - M5
    * - top
      - ``cal_top``
      - 1
      - 14,000 own, 118,000 with the lanes
-     - about 10,600 own, 131,000 with the lanes
+     - about 10,600 own, 131,700 with the lanes
      - M7
 
 The lane is about 30,000 cells synthesized even at the shortest differentiator, because the
@@ -191,18 +191,19 @@ each above its own input pins and below its own output pins. A band along the so
 top logic and the SRAMs.
 
 Lane size. The lane is sized from the routed area, not from synthesis. With ``A`` the synthesized
-cell area, scan flops add about 10% and the clock tree and timing repair about 8% (the first routed
-lane grew by 15% from a netlist that missed timing, and by 8% once timing was met), and the routed
-lane is held at 62% utilization for die cost:
+cell area, scan flops add about 10% and the clock tree and timing repair about 7.5% (the first routed
+lane grew by 15% from a netlist that missed timing, by 8% once timing was met, and by 7.5% once the
+chains were stitched along the tree and hold was padded only where it missed), and the routed lane is
+held at 62% utilization for die cost:
 
 .. math::
 
-   A_{core} = A \times 1.10 \times 1.08 / 0.62
+   A_{core} = A \times 1.10 \times 1.075 / 0.62
 
 The plan's 26,000 cells at about 0.125 um2 each would have given a core of 6,227 um2. The lane as built
-synthesizes to 4,545 um2 (30,107 cells at seven taps), which gives a core of 8,709 um2, or
-80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um). The routed lane measured 62.4%
-(run lane-signoff-full-3).
+synthesizes to 4,566 um2 (30,267 cells at seven taps, with the power groups of release 1.1), which gives
+a core of 8,708 um2, or 80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um), the outline
+of release 1.0. The routed lane measured 62.0% (run lane-release-4).
 
 Row. Four lanes and five channels of at most 10 um give a width of about 4 x 81 + 28 = 352 um with
 the channels that the top's floorplan uses (the widest measured 6.2 um).
@@ -222,14 +223,15 @@ lanes, the clock root, the gates, the sequencer and the divider at the centre, a
 the west end. Each lane stage (``u_stageN``) sits at the top of the band, right under the south-edge
 pins of its own lane. Sample inputs cross the band on M5 to M7, over the SRAMs.
 
-Channels. Every cell of the top stands in the band or in the channel between band and lanes. The
-channels at the north edge, at the west and east ends of the row of lanes and between the lanes are
-placement fences that hold only taps, so they carry wires alone: the lanes' corrected outputs to the
-north pins, the ring hops from lane to lane, and the scan and ring nets to the lanes' side pins. A
-lane's corrected output reaches its north pin as one wire of about 7 um that the lane's own output
-buffer drives, with no buffer of the top, and so does each ring hop across a 6 um channel. The scan
-nets of the lanes' side pins and lane 3's ring output are ordinary nets, whose repair buffers stand in
-the band, so they run along a channel for up to 114 um with no cell there.
+Channels. Every cell of the top stands in the band or in the channel between band and lanes, except
+the port buffers of the north pins. The channels at the north edge, at the west and east ends of the
+row of lanes and between the lanes are placement fences. The side and between-lane fences hold only
+taps, and the north fence holds the 196 port buffers of the corrected outputs besides. A lane's
+corrected output passes the lane's own output buffer, about 7 um of wire and the top's port buffer,
+and each ring hop across a 6 um channel is one wire between two lanes. Repair leaves these buffers and
+nets as they are, so it never looks for room in a channel. The scan nets of the lanes' side pins and
+lane 3's ring output are ordinary nets, whose repair buffers stand in the band, so they run along a
+channel for up to 114 um with no cell there.
 
 Pins. Sample inputs and trim outputs are on the south edge, each group under its own lane, with
 ``clk_smp``, ``rst_smp_n`` and ``clk_trim_out`` at the centre. Corrected outputs are on the north

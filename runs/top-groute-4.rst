@@ -43,9 +43,17 @@ Causes and fixes
 
       [WARNING RSZ-9988] The repair is taken back: the rows have no places for its cells. A larger core helps.
 
-  That left the scan enable tree at 1.75 ns of slew. The north outputs now have no port buffer of the top (the
-  lane's output buffer drives the 5 um wire), ring hops from lane to lane are kept as one wire, and the west and
-  east pins stand beside the band, so no cell needs a channel.
+  That left the scan enable tree at 1.75 ns of slew. The west and east pins now stand beside the band, so
+  their port buffers stand there too. The north pins' port buffers join the north fence, and repair leaves
+  them, their nets and the ring hops from lane to lane as they are, so it never looks for room in a channel.
+  A first layout left the north outputs with no port buffer of the top, which sign-off's electrical check
+  refused in the first release run of the top (top-release-4a)::
+
+      fail port_buffers: 196 ports meet logic with no buffer or pad between: out_data[0], out_data[100], ...
+
+- Hold margin. With hold repaired only where it misses the 10 ps margin, the scan inputs into lane 3 met hold
+  by 10.1 ps on global routes and by 1.4 ps extracted (``u_lane3/scan_in[3]``, FF). The top's margin is now
+  15 ps, which took the hold buffers from 794 to 1,250 and left 8.0 ps extracted.
 
 Runs
 ----
@@ -64,7 +72,9 @@ chains along the tree, new lane           16,251    2,188     -21.7 / +10.1  +22
 hold repair of misses only (scratch)      15,153    382       -72.5 / +10.1  -55.4 / +7.9   95.1 ps
 fences of taps only, north outputs bare   13,735    365       +69.1 / +10.1  not routed     66.0 ps
 the same, routed (lane 0.45% larger)      13,931    679       +27.6 / +10.0  +30.6 / +6.2   72.5 ps
-lane outline as released (last run)       14,103    794       +73.3 / +10.0  +74.0 / +7.8   78.0 ps
+lane outline as released                  14,103    794       +73.3 / +10.0  +74.0 / +7.8   78.0 ps
+north port buffers in their fence         not read  not read  +49.6 / +10.1  +58.5 / +1.4   not shown
+hold margin 15 ps (release 1.1)           14,784    1,250     +49.2 / +15.0  +58.4 / +8.0   70.0 ps
 ========================================  ========  ========  =============  =============  ==========
 
 The scratch run with the hold option also had the top's region delays two buffers shorter, which moved the port
@@ -75,10 +85,10 @@ sized from its synthesized area, had grown by 0.45% with the power gates. The la
 routing is now 18.3% (lane-route-3), so its tree and repair share is 7.5% in place of 8%, which gives the
 released lane outline and the released die of 352.03 x 170.91 um.
 
-In the final run the global route and extraction agreed on the worst setup slack within 0.7 ps. On the 102
-endpoints that both list among their worst 30 groups in the run with chains along the tree, most agreed within 5
-ps. The long nets from the lane stages to the log queue and the divider read up to 62 ps worse on global routes,
-with 20 to 35% more wire capacitance than extracted (``rebuffer10381``: 34.8 fF estimated, 28.6 fF extracted). That
-keeps them apart.
+In the run with the released lane outline the global route and extraction agreed on the worst setup slack within
+0.7 ps, and in the last run within 9.2 ps. On the 102 endpoints that both list among their worst 30 groups in the
+run with chains along the tree, most agreed within 5 ps. The long nets from the lane stages to the log queue and
+the divider read up to 62 ps worse on global routes, with 20 to 35% more wire capacitance than extracted
+(``rebuffer10381``: 34.8 fF estimated, 28.6 fF extracted). That keeps them apart.
 
 Not checked here: sign-off. The routed figures are the flow's own extraction.

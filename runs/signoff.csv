@@ -16,17 +16,17 @@ cal_lane,timed_endpoints,28350
 cal_lane,wire_length_um,152340
 cal_top,bench_loop_clocks,19
 cal_top,bench_samples_per_clock,16
-cal_top,cell_area_um2,2547.2
+cal_top,cell_area_um2,2585.76
 cal_top,core_area_um2,59039.9
 cal_top,die_area_um2,60164.8
 cal_top,excepted_endpoints,2972
 cal_top,exceptions,14
-cal_top,hold_slack_ns,0.00639
+cal_top,hold_slack_ns,0.008311
 cal_top,max_delays_ns,10.9412
 cal_top,multicycles,19
 cal_top,period_ns,0.94118
-cal_top,power_mw,100.113
-cal_top,setup_slack_ns,0.082319
+cal_top,power_mw,100.262
+cal_top,setup_slack_ns,0.06758
 cal_top,synth_cells,10592
 cal_top,timed_endpoints,20972
-cal_top,wire_length_um,324954
+cal_top,wire_length_um,325695

@@ -272,29 +272,29 @@ plan. The figures in the last column are from the routed layouts of release 1.1.
        the latest lane flop less 85 ps, about 480 ps by the plan's budgets, over the 420 ps of clk_trim.
      - high
      - The floors apply to clk_smp registers only, and the trim registers on clk_trim are not raised;
-       the plan now says so. The trim registers arrive at 314.5 to 317.4 ps at SS.
+       the plan now says so. The trim registers arrive at 317.8 to 320.3 ps at SS.
      - trunk plan (flat timing fails a clk_trim insertion over 420 ps)
    * - F2
      - The SRAM clock pins had no arrival target; fed beside the launchers' own leaf they would give the
        50 ps of hold nothing, and every macro input would take delay cells.
      - medium
      - The SRAM buffers take the net above the leaf while the launchers are held 15 ps under the
-       latest lane flop. The SRAM pins arrive at 258.0 to 324.4 ps at SS (148.4 to 188.9 ps at FF), and
-       368 hold buffers stand at SRAM inputs, against about 2,100 before (top-groute-3).
+       latest lane flop. The SRAM pins arrive at 267.4 to 315.9 ps at SS (155.1 to 180.8 ps at FF), and
+       351 hold buffers stand at SRAM inputs, against about 2,100 before (top-groute-3).
      - sign-off hold at FF (top-release-4), the hold buffer count (release-1.1)
    * - F3
      - The floors are lower bounds only, so a raised register could pass the latest lane flop and the
        595 ps insertion limit, and the plan mixes derated and plain figures.
      - medium
      - The floors only raise early sinks, and each is computed with the 5% late derate on both sides.
-       The latest top sink arrives at 336.5 ps at SS, 6.6 ps after the latest lane flop.
+       The latest top sink arrives at 334.0 ps at SS, 0.4 ps after the latest lane flop.
      - trunk plan (flat timing fails an insertion over 595 ps in any region)
    * - F4
      - Measured from each register's own lane, the 85 ps floor plus a 25 ps trunk spread would break
        the 100 ps block-wide skew.
      - medium
      - The window is taken from the latest flop of the four lanes (the flow takes the latest lane pin).
-       Block-wide skew is 78.5 ps at SS with the lane pins 3.5 ps apart.
+       Block-wide skew is 66.5 ps at SS with the lane pins 5.8 ps apart.
      - trunk plan (flat timing fails a block skew over 100 ps or a pin spread over 25 ps)
    * - F5
      - The stitch along the tree could step from an early to a late branch, which shift hold at FF
@@ -302,15 +302,15 @@ plan. The figures in the last column are from the routed layouts of release 1.1.
        crossings.
      - medium
      - The chains keep their latches at the changes of regional gate and are ordered only within each run
-       between latches, latest branch first. Hold misses in shift before repair fell from 869 to 98 at
-       the top and from 694 to 48 in the lane, and repair closes the rest.
+       between latches, latest branch first. Scan inputs under the hold margin before repair fell from 1,588
+       to 421 at the top and from 694 to 48 in the lane, and repair closes the rest.
      - sign-off hold in shift (lane-release-4, top-release-4), ``make check-scan``
    * - F6
      - Delay put before each leaf lies below the last common point of two top registers, so OCV would
        take about 33 ps from every top path.
      - medium
      - None needed at these figures: the regions' delay chains are common to each region, and the
-       floors added 46 delay buffers on 46 leaf nets. Top setup is +18.0 ps in flat timing at SS.
+       floors added 36 delay buffers. Top setup is +18.0 ps in flat timing at SS.
      - sign-off setup (top-release-4), trunk plan
    * - F7
      - Lane 3's ring output and the lanes' scan outputs run along a channel to the band, up to 114 um

@@ -297,6 +297,12 @@ The top was planned at about 60 to 80 mW on about 0.047 mm2, of which the SRAMs 
 each for the drop analysis). The static drop limit of 2% is shared out between the levels, since their drops
 add: 0.5% in each lane and 1.5% at the top.
 
+At the workload's activity the block takes 100.3 mW in release 1.1: the four lanes 18.9 mW each, the nine
+SRAMs 20.2 mW (their Liberty power and the 2 mW each), and the top's own logic 4.4 mW. In a lane the
+sequential cells take 8.9 mW, the combinational 7.0 and the clock network 3.0, and 8.3 mW of it is on the
+4,000 flops of the ungated clk_smp, which load on every lane clock. The groups by level and unit are in the
+release record and come from ``make power-report``.
+
 - Lanes: M1 and M2 rails and M5 straps, which are the lane's supply pins.
 - Top: M5 straps over the band and an M4 to M6 grid over each SRAM to reach its M4 supply pins. M6
   pairs every 5.4 um cross the die, with one more pair on the lanes' mid-height. M7 pairs every
@@ -305,8 +311,9 @@ add: 0.5% in each lane and 1.5% at the top.
   and the via arrays between M6 and M7 and between M8 and M9 use the kit's cut pitches.
 
 The static drop is judged at sign-off's workload power, 104 mW for the top with 19.8 mW in each lane
-(28.3 mA at 0.7 V). The analysis loads a lane at the centres of its M5 pins, 15 per rail and about
-1.9 mA each, and all of them lie on the lanes' mid-height (y = 109.914 um). The package's bumps are
+(28.3 mA at 0.7 V) when the grid was planned, and 100.3 mW with 18.9 mW in each lane in release 1.1.
+The analysis loads a lane at the centres of its M5 pins, 15 per rail and about 1.9 mA each, and all
+of them lie on the lanes' mid-height (y = 109.914 um). The package's bumps are
 16 um squares on a 48 um pitch per rail. The VDD bumps lie on rows at y = 13 + 48i, so one row runs
 along the lanes' mid-height, while the VSS rows (y = 37 + 48i) lie 24 um above and below it. The
 limit at the top is 10.5 mV.
@@ -340,7 +347,8 @@ In the mesh, the VSS current leaves the mid-height line at 0.35 mA/um, half of i
 about 8.8 mV (1.3%) on VSS. On VDD the stack and the 3 um of M7 come to 7.3 mV, and the mesh only has
 to carry the current along the bump row on the mid-height to the columns, so we expect about the
 same. Sign-off's ir check measured 6.02 mV (0.86%) on VDD and 6.07 mV (0.87%) on VSS (run
-signoff-h3-2). The figures are below the estimate because M7 over the lanes and the other M8 pairs
+signoff-h3-2), and 5.74 mV (0.82%) and 5.80 mV (0.83%) at the lower power of release 1.1
+(top-release-4). The figures are below the estimate because M7 over the lanes and the other M8 pairs
 also carry current towards the bumps, and the current spreads in both directions of the mesh.
 
 Wider M7 pairs (0.544 um) over the pins left the global route 11,900 tracks short after repair,

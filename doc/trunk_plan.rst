@@ -82,13 +82,16 @@ more than 45 um away, its far sinks are grouped within 25 um and each group gets
 and buffers are sized until the slew at every sink is within 45 ps at SS.
 
 Each SRAM clock pin leaves the capture net while the tree is built, so that it is not put on a macro tree of
-its own. It then gets a buffer beside the pin, fed from the nearest leaf net of the capture tree, so that the
-pin lands one buffer after the capture flops.
+its own. It then gets a buffer beside the pin, fed from the net above the nearest leaf buffer of the capture
+tree, so that the pin lands about as early as the capture flops.
 
-The regions' trees spread over 50 to 90 ps behind their synthesized gates, and their earliest flops came up to
-100 ps before the latest lane flop. After the tree, every clk_smp register of the top that arrives more than
-85 ps before the estimated latest lane flop (the lane pin's arrival plus 215 ps) gets a delay buffer beside its
-leaf net's driver, in up to three rounds. The gates' enable flops stay on the early root clock.
+The regions' trees spread over 50 to 90 ps behind their synthesized gates. After the tree, every clk_smp
+register of the top that arrives more than 85 ps before the estimated latest lane flop gets a delay buffer beside
+its leaf net's driver, in up to six rounds. The latest lane flop is the latest lane pin's arrival plus the lane's
+insertion from its SS view (``max_clock_tree_path`` of clk_smp at the pin's slew, 158.6 ps, with the 5% late
+derate). The registers that launch into the history SRAMs and into the trim registers are held to 15 ps before
+it instead. The gates' enable flops stay on the early root clock. The clock tree stage then stitches the scan
+chains again along the tree.
 
 Measured
 --------
@@ -250,26 +253,26 @@ lanes from ``build/handoff/cal_lane.v`` and ``build/handoff/cal_lane.spef``. Gen
 
 .. trunk table end
 
-On the layout of the run named above the tables every trunk figure is met:
+On the layout of the run named above the tables (trunk-plan-3) every trunk figure is met:
 
-- The four lane clock pins arrive within 6.3 ps of each other at SS and 5.1 ps at FF, against the 10 ps target.
-- The latest sink is at 382.2 ps at SS against 565 ps, and clk_trim reaches its registers by 326.9 ps against
+- The four lane clock pins arrive within 5.8 ps of each other at SS and 4.3 ps at FF, against the 10 ps target.
+- The latest sink is at 334.0 ps at SS against 565 ps, and clk_trim reaches its registers by 320.3 ps against
   420 ps.
-- Every gate enable has slack in both modes at both corners. The least is 39.5 ps for setup (lane 3, func SS)
-  and 279.1 ps for hold (capture, FF).
-- The spread over every clk_smp sink is 94.6 ps at SS and 71.3 ps at FF, against 100 ps. At SS it runs from
-  ``u_cap.log_data[9]`` at 287.6 ps to a flop of lane 0 at 382.2 ps, and the nine SRAM clock pins arrive at
-  304.3 to 344.9 ps.
-- trim_data changes 53.2 to 222.9 ps after clk_trim_out at the south pins at SS, and 23.0 to 109.8 ps at FF.
+- Every gate enable has slack in both modes at both corners. The least of the regional gates is 212.2 ps for
+  setup (lane 0, func SS) and 164.9 ps for hold (capture, FF), and of the lanes' power-group gates 236.0 ps
+  for setup (func SS) and 72.0 ps for hold (FF).
+- The spread over every clk_smp sink is 66.5 ps at SS and 54.2 ps at FF, against 100 ps. At SS it runs from the
+  clock pin of ``u_cap.u_hist_slope[2]`` at 267.4 ps to ``u_cap.hist_data_err[245]`` at 334.0 ps, and the nine
+  SRAM clock pins arrive at 267.4 to 315.9 ps.
+- trim_data changes 37.1 to 227.9 ps after clk_trim_out at the south pins at SS, and 16.0 to 110.5 ps at FF.
 
-The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 10.8 ps (func SS)
-and hold by 4.2 ps (FF), the latter from ``in_data[68]`` to ``u_in_stage.stage_data[68]``, the path on which
-sign-off reads 4.1 ps (runs trunk-plan-2 and top-slack-1).
+The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 18.0 ps (func SS)
+and hold by 9.1 ps (FF), and sign-off of the top reads +67.6 ps and +8.3 ps (top-release-4).
 
 The port budgets count from the register nearest the mean clock arrival, and sign-off reads the lanes as blocks, so
 only the top's own registers enter that mean there. In the flat sessions the lane flops would enter it too, so the
 lanes' clock inputs are disabled while the constraints are read. Both then take the same mean to within 0.1 ps on
-every clock at SS and FF (295.4 and 180.6 ps on clk_smp). With the lane flops the mean would be 29.4 ps later on
-clk_smp at SS (21.7 at FF) and 17.7 ps earlier on clk_ring (9.5 at FF). Flat timing still reads that register's
+every clock at SS and FF (267.8 and 158.0 ps on clk_smp). With the lane flops the mean would be 27.7 ps later on
+clk_smp at SS (24.3 at FF) and 6.6 ps earlier on clk_ring (3.8 at FF). Flat timing still reads that register's
 clock early for an output's setup and late for its hold, the other way from sign-off, so its outputs are the
 stricter of the two (*Chip integration*, section Port budgets).

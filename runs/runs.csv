@@ -49,3 +49,13 @@ release-1.0.2,both,--release PASS at both levels on the layouts of release 1.0; 
 top-release-3a,cal_top,sign-off whole --release FAIL (levels and record: started beside the lane's run),10.4,0.0,4.1,0,0,3962
 signoff-lane-record-2,cal_lane,--only placement routing power slack constrained --record (record renewed),19.6,0.0,8.6,0,0,5395
 signoff-top-record-2,cal_top,--only slack --record (record renewed),10.4,0.0,4.1,,,
+top-groute-3,cal_top,global route (released database; cures of nets that neighbours might disturb left out),45.4,0.0,10.0,,,
+lane-power-1,cal_lane,"bench, equivalence, coverage, mutants and miter proofs of the power groups",,,,,,
+lane-route-3,cal_lane,final (power groups; flow of top-groute-4),11.5,0.0,9.5,0,0,5353
+top-groute-4,cal_top,final and ECO (last of eleven runs: fences; chains along the tree; late sinks; hold of misses at 15 ps),58.4,0.0,8.0,0,0,2586
+signoff-lane-record-3,cal_lane,--only placement routing power slack and more --record (record renewed),18.1,0.0,9.4,0,,5353
+lane-release-4,cal_lane,sign-off whole --release PASS,18.1,0.0,9.4,0,0,5353
+signoff-top-record-3,cal_top,--only placement routing power slack and more --record (layout without north port buffers),82.3,0.0,6.4,0,,2547
+top-release-4a,cal_top,sign-off whole --release FAIL (electrical: 196 north pins without a port buffer),82.3,0.0,6.4,0,0,2547
+signoff-top-record-4,cal_top,--only as above with electrical --record (record renewed),67.6,0.0,8.3,0,,2586
+trunk-plan-3,both,flat timing of the top with its lanes (make trunk-plan),18.0,,9.1,,,

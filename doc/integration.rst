@@ -33,7 +33,7 @@ where that is cheap.
    * - chip-level constraints
      - ``cal_top_MODE_CORNER.sdc``
      - read without unmatched objects in both sessions of the model check
-   * - the lane's timing views that the top's sign-off reads (not handed off)
+   * - the lane's timing views that the top's layout stages and sign-off read (not handed off)
      - ``build/cal_lane/signoff_views/cal_lane_CORNER.lib``
      - against flat timing of the routed lane at its ports, in both modes (``check_handoff_liberty.py``)
 
@@ -53,7 +53,7 @@ of the late and early clock-to-output arcs. A positive difference is a model kin
 model may differ from flat timing by 2 ps in either direction, and the top's by 45 ps more pessimism at
 trim_data. The figures are the same in func and shift.
 
-.. list-table:: Model minus flat slack at the ports, least to greatest (ps), runs handoff-2 and handoff-3
+.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-4
    :header-rows: 1
 
    * - models
@@ -64,50 +64,37 @@ trim_data. The figures are the same in func and shift.
      - result
    * - top, hand-off
      - all but trim_data and the resets
-     - -1.6 to 0.0
-     - -1.1 to 0.0
+     - -1.2 to 0.0
+     - -0.9 to 0.0
      - -0.7 to 0.0
      - pass
    * - top, hand-off
      - trim_data
-     - down to -41.3
-     - down to -29.8
-     - down to -22.9
+     - down to -40.0
+     - down to -28.4
+     - down to -21.6
      - pass
    * - lane, hand-off
      - all
-     - -1.5 to +0.7
-     - -1.1 to +0.6
-     - -1.0 to +0.7
+     - -1.7 to +0.9
+     - -1.3 to +0.8
+     - -1.1 to +0.8
      - pass
-   * - lane, the views of the top's sign-off (handoff-3)
+   * - lane, the views of the top's layout stages and sign-off
      - all
-     - -1.5 to +0.7
-     - -1.1 to +0.6
-     - -1.0 to +0.7
+     - -1.7 to +0.9
+     - -1.3 to +0.8
+     - -1.1 to +0.8
      - pass
-   * - lane, the views of the top's layout stages (handoff-2)
-     - all
-     - -17.4 to +10.8
-     - -10.3 to +7.4
-     - -6.6 to +5.1
-     - not checked
 
 The resets are bounded without clock latency, which a model's setup check cannot leave out. At trim_data flat
 timing removes the common path of the root and the trim gate from the launch and the forwarded clock, and a model
 cannot.
 
-The lane has two sets of views. The top's layout stages read views written from the router's own extraction of
-the lane, which has 10.3% more capacitance than sign-off's (handoff-negative-2). Against flat timing of the lane on
-that extraction they agree within -1.5 to +0.8 ps in every mode and corner, so their difference from the routed
-lane comes from the parasitics alone. They are kinder than the routed lane by more than 2 ps at 716 of 2116 port
-edges at SS, 419 at TT and 142 at FF, mostly on the early clock-to-output of the outputs (ring_out_data[45] by
-10.8 ps at SS and 5.1 ps at FF), and failed this check (handoff-2). The top's sign-off and the hand-off compare
-now read a second set, written by the same view stage from the extraction with sign-off's rules, and these agree
-with the routed lane within -1.5 to +0.7 ps (handoff-3). The top's sign-off with them gives +10.4 ps of setup and
-+4.1 ps of hold (top-slack-2, against +6.2 and +4.1 ps with the layout views). The layout views are kept for the
-released layouts, so that a rebuild gives the same top. The next rebuild of the top should read the sign-off
-views in its layout stages too.
+The lane has one set of timing views, written by the view stage from the extraction with sign-off's rules, one
+corner a session. The top's layout stages, its sign-off and the hand-off compare all read them. They agree with
+the routed lane within -1.7 to +0.9 ps in both modes and every corner, the same figures as the hand-off models
+give (handoff-4). The top's sign-off with them gives +67.6 ps of setup and +8.3 ps of hold (top-release-4).
 
 The func and shift models of each level are compared figure by figure on the arcs and attributes that both
 modes have, and may differ by 1 ps. In shift the top's model marks clk_trim_out as the same signal as clk_smp,
@@ -115,7 +102,7 @@ because the trim gate is held open, and this is the one difference that the mode
 in either mode, since both hold it by case analysis, and the two clock periods (941.18 ps and 10 ns) do not
 enter the models.
 
-.. list-table:: Largest difference between the func and shift models (ps), run handoff-2
+.. list-table:: Largest difference between the func and shift models (ps), run handoff-4
    :header-rows: 1
 
    * - level
@@ -123,22 +110,24 @@ enter the models.
      - TT
      - FF
    * - top
-     - 0.44
-     - 0.34
-     - 0.26
+     - 0.49
+     - 0.22
+     - 0.17
    * - lane
-     - 0.21
-     - 0.13
-     - 0.10
+     - 0.19
+     - 0.11
+     - 0.09
 
-Each largest difference is in the late clock tree path of clk_smp (max_clock_tree_path, falling edge).
+Every largest difference is on a falling clock edge at a clock pin. At SS it is the late clock tree path of
+clk_smp at both levels (max_clock_tree_path). At TT and FF it is the minimum pulse width of clk_smp in the top's
+models and the late clock tree path of clk_ring in the lane's.
 
-No check covers the functional content of the netlists, the models away from the drivers and loads of the
-compare sessions, or the chip-level budgets against the block's own constraints. The chip-level files count
-every budget from the plain mean latency of the top's own registers, read without the clock port's driving
-cell. That mean lies 6.2 to 12.8 ps before the one that sign-off counts from on clk_smp and 9.5 to 24.1 ps on
-clk_ring (FF to SS, handoff-2 against top-slack-1). Every figure that rests on the SRAMs' typical-only views
-(the top's models and constraints, its flat timing and its drop) is an estimate.
+No check covers the functional content of the netlists, the models away from the drivers and loads of the compare
+sessions, or the chip-level budgets against the block's own constraints. The chip-level files count every budget
+from the plain mean latency of the top's own registers, read without the clock port's driving cell. Taken halfway
+between its early and late values, that mean lies 4.6 to 9.9 ps before the one that sign-off counts from on clk_smp
+and 3.8 to 7.7 ps on clk_ring (FF to SS, handoff-4 against top-release-4). Every figure that rests on the SRAMs'
+typical-only views (the top's models and constraints, its flat timing and its drop) is an estimate.
 
 Pins
 ----
@@ -146,6 +135,11 @@ Pins
 Every signal pin is on the die edge, and the abstract blocks all metal from M1 to M9 over the whole outline, so
 the chip routes no wire across the block. Signals must reach each pin on its own layer from outside the outline.
 The supply connects only on the M9 straps.
+
+The ring pins on the west edge and the scan pins on the east edge stand within 55.1 um of the south edge, beside
+the top's band and the channel under the lanes. Every output pin is driven by a port buffer of the top, and
+sign-off found no port that meets logic without one (top-release-4). The buffers of the north pins are placed in
+the north channel.
 
 .. pin map begin
 
@@ -163,37 +157,32 @@ Generated by ``scripts/check_handoff_lef.py --pin-map`` from ``cal_top.lef`` (``
      - M5
      - ``in_data[47:0]``
      - input
-     - x 35.568 to 53.448
+     - x 50.832 to 68.136
    * - south
      - M5
      - ``trim_data[159:0]``
      - output
-     - x 84.816 to 125.352
+     - x 88.176 to 144.360
    * - south
      - M5
      - ``clk_trim_out``
      - output
-     - x 103.824 to 103.848
-   * - south
-     - M5
-     - ``in_valid[1:0]``
-     - input
-     - x 115.728 to 119.976
+     - x 112.944 to 112.968
    * - south
      - M5
      - ``in_data[95:48]``
      - input
-     - x 120.336 to 139.656
+     - x 137.616 to 155.880
+   * - south
+     - M5
+     - ``in_valid[3:0]``
+     - input
+     - x 139.440 to 150.600
    * - south
      - M5
      - ``rst_smp_n``
      - input
      - x 146.064 to 146.088
-   * - south
-     - M5
-     - ``in_valid[3:2]``
-     - input
-     - x 151.152 to 154.536
    * - south
      - M5
      - ``clk_smp``
@@ -203,112 +192,87 @@ Generated by ``scripts/check_handoff_lef.py --pin-map`` from ``cal_top.lef`` (``
      - M5
      - ``in_data[143:96]``
      - input
-     - x 206.736 to 225.864
+     - x 222.096 to 241.128
    * - south
      - M5
      - ``in_data[191:144]``
      - input
-     - x 292.944 to 310.248
+     - x 309.456 to 326.472
    * - north
      - M5
      - ``out_valid[0]``
      - output
-     - x 29.136 to 29.160
+     - x 23.568 to 23.592
    * - north
      - M5
      - ``out_data[47:0]``
      - output
-     - x 74.544 to 81.096
+     - x 29.712 to 36.648
    * - north
      - M5
      - ``out_valid[1]``
      - output
-     - x 115.344 to 115.368
+     - x 109.776 to 109.800
    * - north
      - M5
      - ``out_data[95:48]``
      - output
-     - x 160.752 to 167.304
+     - x 115.920 to 122.856
    * - north
      - M5
      - ``out_valid[2]``
      - output
-     - x 201.552 to 201.576
+     - x 195.984 to 196.008
    * - north
      - M5
      - ``out_data[143:96]``
      - output
-     - x 246.960 to 253.512
+     - x 202.128 to 209.064
    * - north
      - M5
      - ``out_valid[3]``
      - output
-     - x 287.856 to 287.880
+     - x 282.288 to 282.312
    * - north
      - M5
      - ``out_data[191:144]``
      - output
-     - x 333.264 to 339.816
+     - x 288.432 to 295.368
    * - west
      - M4
-     - ``ring_in_data[42:35, 31:0]``
-     - input
-     - y 4.560 to 36.072
-   * - west
-     - M4
-     - ``ring_out_data[40, 31:30, 28, 26:24, 22:21, 19:18, 11:7]``
+     - ``ring_out_data[46:45, 43:42, 40:39, 36:32, 30, 28, 23, 21:19, 15:14, 12:6, 4, 1:0]``
      - output
-     - y 7.728 to 19.656
+     - y 1.200 to 13.992
    * - west
      - M4
-     - ``ring_out_data[23]``
-     - output
-     - y 36.432 to 36.456
-   * - west
-     - M4
-     - ``ring_in_data[47:46, 33]``
+     - ``ring_in_data[47:0]``
      - input
-     - y 46.512 to 53.160
-   * - west
-     - M4
-     - ``ring_out_data[39, 20, 4:3]``
-     - output
-     - y 46.800 to 58.440
-   * - west
-     - M4
-     - ``clk_ring``
-     - input
-     - y 58.512 to 58.536
-   * - west
-     - M4
-     - ``rst_ring_n``
-     - input
-     - y 59.952 to 59.976
-   * - west
-     - M4
-     - ``ring_out_data[45, 36]``
-     - output
-     - y 68.784 to 78.600
-   * - west
-     - M4
-     - ``ring_in_data[45:43, 34, 32]``
-     - input
-     - y 84.336 to 85.512
-   * - west
-     - M4
-     - ``ring_in_valid``
-     - input
-     - y 85.584 to 85.608
+     - y 3.504 to 21.192
    * - west
      - M4
      - ``ring_out_valid``
      - output
-     - y 93.552 to 93.576
+     - y 6.768 to 6.792
    * - west
      - M4
-     - ``ring_out_data[47:46, 44:41, 38:37, 35:32, 29, 27, 17:12, 6:5, 2:0]``
+     - ``ring_in_valid``
+     - input
+     - y 30.000 to 30.024
+   * - west
+     - M4
+     - ``clk_ring``
+     - input
+     - y 34.320 to 34.344
+   * - west
+     - M4
+     - ``rst_ring_n``
+     - input
+     - y 40.080 to 40.104
+   * - west
+     - M4
+     - ``ring_out_data[47, 44, 41, 38:37, 31, 29, 27:24, 22, 18:16, 13, 5, 3:2]``
      - output
-     - y 158.064 to 165.576
+     - y 42.192 to 55.080
    * - east
      - M4
      - ``scan_in[71:64]``
@@ -316,24 +280,19 @@ Generated by ``scripts/check_handoff_lef.py --pin-map`` from ``cal_top.lef`` (``
      - y 1.008 to 1.704
    * - east
      - M4
-     - ``scan_en``
-     - input
-     - y 49.392 to 49.416
-   * - east
-     - M4
-     - ``scan_in[63:58, 55:42, 39:26, 23:10, 7:0]``
-     - input
-     - y 54.192 to 59.496
-   * - east
-     - M4
      - ``scan_out[71:0]``
      - output
-     - y 63.888 to 70.728
+     - y 41.904 to 48.840
    * - east
      - M4
-     - ``scan_in[57:56, 41:40, 25:24, 9:8]``
+     - ``scan_en``
      - input
-     - y 163.248 to 163.944
+     - y 48.912 to 48.936
+   * - east
+     - M4
+     - ``scan_in[63:0]``
+     - input
+     - y 49.008 to 55.080
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -344,12 +303,12 @@ Generated by ``scripts/check_handoff_lef.py --pin-map`` from ``cal_top.lef`` (``
      - width (um)
    * - ``VDD``
      - M9
-     - 22
-     - 1.6
+     - 45
+     - 2
    * - ``VSS``
      - M9
-     - 22
-     - 1.6
+     - 56
+     - 2
 
 .. list-table:: Blockages of the abstract
    :header-rows: 1
@@ -428,14 +387,14 @@ Clocks
      - 10 ns
      - asynchronous to clk_smp, with no phase relation required
 
-The block's insertion from the clk_smp pin to its sinks is 287.6 to 382.2 ps at SS, and the four lane clock pins
-arrive within 6.3 ps of each other (``doc/trunk_plan.rst``, run trunk-plan-1). The tree is balanced inside the block, so the chip
-needs to deliver clk_smp only at the pin, with its own insertion counted in the chip's own timing. The trim data is
-launched on the clk_smp edge that clk_trim_out forwards, and trim_data changes 53.2 to 222.9 ps after clk_trim_out
-at the pins at SS (23.0 to 109.8 ps at FF). The delay lines must take trim_data on the next rising edge of
-clk_trim_out, eight clk_smp periods later. Their hold, plus the chip's skew between the two wires, must stay under
-the earliest change. clk_trim_out runs through rst_smp, and its spacing is defined only after the first rst_smp_n
-after power-up.
+The block's insertion from the clk_smp pin to its sinks is 267.4 to 334.0 ps at SS, and the four lane clock pins
+arrive within 5.8 ps of each other at SS and 4.3 ps at FF (``doc/trunk_plan.rst``, run trunk-plan-3). The tree is
+balanced inside the block, so the chip needs to deliver clk_smp only at the pin, with its own insertion counted in
+the chip's own timing. The trim data is launched on the clk_smp edge that clk_trim_out forwards, and trim_data
+changes 37.1 to 227.9 ps after clk_trim_out at the pins at SS (16.0 to 110.5 ps at FF, trunk-plan-3). The delay
+lines must take trim_data on the next rising edge of clk_trim_out, eight clk_smp periods later. Their hold, plus
+the chip's skew between the two wires, must stay under the earliest change. clk_trim_out runs through rst_smp, and
+its spacing is defined only after the first rst_smp_n after power-up.
 
 Port budgets
 ------------
@@ -481,7 +440,7 @@ delays, late for the latest input and the hold of an output, early for the earli
 output. trim_data is given against clk_trim_out, and its capture is moved to the next clk_trim_out edge by a
 multicycle path. The latencies below come from the model sessions of ``make handoff``.
 
-.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-2
+.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-4
    :header-rows: 1
 
    * - corner
@@ -490,29 +449,32 @@ multicycle path. The latencies below come from the model sessions of ``make hand
      - clk_trim registers
      - clk_trim_out pin
    * - SS
-     - 258.3 / 306.8
-     - 223.4 / 265.7
-     - 270.5 / 311.3
-     - 292.4 / 336.2
+     - 235.5 / 280.3
+     - 243.9 / 289.2
+     - 267.1 / 306.6
+     - 290.6 / 333.3
    * - TT
-     - 195.9 / 230.9
-     - 170.3 / 201.6
-     - 202.2 / 231.6
-     - 218.1 / 249.7
+     - 175.1 / 207.0
+     - 188.1 / 221.9
+     - 196.6 / 224.9
+     - 213.1 / 243.2
    * - FF
-     - 160.5 / 188.5
-     - 141.0 / 166.8
-     - 162.3 / 185.1
-     - 174.8 / 199.2
+     - 141.0 / 165.9
+     - 157.1 / 184.9
+     - 156.4 / 178.2
+     - 168.8 / 192.1
 
 Sign-off counts each budget from the register nearest the mean clock arrival of the top's own registers, since it
-reads the lanes as blocks, and flat timing of the top with its routed lanes takes the same register (run
-trunk-plan-2). At in_data and in_valid the two agree within 0.6 ps. At the outputs flat timing is 27 to 49 ps
-stricter on clk_smp and 13 to 25 ps on clk_ring, because it reads that register's clock arrival early for an
-output's setup and late for its hold, with the common clock path credited, while sign-off reads it late for setup
-and early for hold (at out_valid[0] at FF, 164.7 against 196.8 ps, top-slack-1). The chip-level files count an
-output's setup from the early latency and its hold from the late one, so the chip's budgets follow flat timing's
-reading, the stricter of the two.
+reads the lanes as blocks. Flat timing of the top with its routed lanes takes the same mean to within 0.1 ps on
+every clock at SS and FF (267.8 ps on clk_smp at SS, trunk-plan-3 against top-release-4). At the outputs flat
+timing is the stricter of the two, because it reads that register's clock arrival early for an output's setup and
+late for its hold, with the common clock path credited, while sign-off reads it late for setup and early for hold.
+At out_valid[0], sign-off's worst output at every corner, flat timing leaves +168.7 ps of setup at SS and +278.7 ps
+at FF against sign-off's +210.1 and +300.1 ps (trunk-plan-3, top-release-4). The port-by-port comparison was last
+made on the layouts of release 1.0, where inputs agreed within 0.6 ps and flat timing was 27 to 49 ps stricter at
+the outputs on clk_smp and 13 to 25 ps on clk_ring (trunk-plan-2 against top-slack-1). It has not been repeated on
+release 1.1. The chip-level files count an output's setup from the early latency and its hold from the late one, so
+the chip's budgets follow flat timing's reading.
 
 Outside the budgets the chip must meet these rules:
 
@@ -573,24 +535,24 @@ with the workload case at 941.18 ps (mu shift 8, epochs of 2^8 clocks).
      - top with the lanes
      - run
    * - power at the workload (mW)
-     - 19.8
-     - 105.7, of which 99.4 in the lanes and SRAMs
-     - lane-signoff-3, top-record-1
+     - 18.9
+     - 100.3, of which 95.8 in the lanes and SRAMs
+     - lane-release-4, top-release-4
    * - SRAMs, as counted by the limits (mW)
      -
      - 18.0 (9 x 2.0)
-     - top-record-1
+     - top-release-4
    * - static drop on VDD (% of the supply)
-     - 0.28
-     - 0.86
-     - lane-signoff-3, top-record-1
+     - 0.21
+     - 0.82
+     - lane-release-4, top-release-4
    * - static drop on VSS (% of the supply)
-     - 0.25
-     - 1.03
-     - lane-signoff-3, top-record-1
+     - 0.21
+     - 0.83
+     - lane-release-4, top-release-4
 
-The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.28% comes on top of
-it: 1.3% of the 2% in the worst case.
+The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.21% comes on top of
+it: 1.04% of the 2% in the worst case.
 
 Scan
 ----
@@ -598,7 +560,7 @@ Scan
 The block has 72 chains in full scan. Chains 0 to 63 pass into the lanes, 16 to a lane (chains 16c to 16c+15
 in lane c), and chains 64 to 71 hold the top's own flops. A chain takes the flops of one clock, and a chain that
 passes from a late to an early branch of its clock has a lockup latch. The lengths below are traced through the
-hand-off netlists.
+hand-off netlists (handoff-4).
 
 .. list-table::
    :header-rows: 1
@@ -626,7 +588,6 @@ Open items
 ----------
 
 The README's status and ``signoff/pending`` list what is open with its figure. The flat timing of the top
-with its four routed lanes gives a block-wide clk_smp skew of 94.6 ps at SS, inside the limit of 100 ps by
-5.4 ps (``doc/trunk_plan.rst``). The top's layout stages time the lane with views written from the router's
-extraction, which are kinder than the routed lane by up to 10.8 ps at SS and 5.1 ps at FF. The top's sign-off
-reads views from sign-off's extraction rules instead (section Timing models). Every figure that rests on the SRAMs' typical-only views is an estimate.
+with its four routed lanes gives a block-wide clk_smp skew of 66.5 ps at SS against the limit of 100 ps
+(``doc/trunk_plan.rst``, trunk-plan-3). The top meets hold at sign-off by +8.3 ps at FF (top-release-4). Every
+figure that rests on the SRAMs' typical-only views is an estimate.

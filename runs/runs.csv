@@ -59,3 +59,4 @@ signoff-top-record-3,cal_top,--only placement routing power slack and more --rec
 top-release-4a,cal_top,sign-off whole --release FAIL (electrical: 196 north pins without a port buffer),82.3,0.0,6.4,0,0,2547
 signoff-top-record-4,cal_top,--only as above with electrical --record (record renewed),67.6,0.0,8.3,0,,2586
 trunk-plan-3,both,flat timing of the top with its lanes (make trunk-plan),18.0,,9.1,,,
+handoff-4,both,hand-off views and checks on the layouts of release 1.1 PASS,,,,,,

@@ -301,7 +301,7 @@ At the workload's activity the block takes 100.3 mW in release 1.1: the four lan
 SRAMs 20.2 mW (their Liberty power and the 2 mW each), and the top's own logic 4.4 mW. In a lane the
 sequential cells take 8.9 mW, the combinational 7.0 and the clock network 3.0, and 8.3 mW of it is on the
 4,000 flops of the ungated clk_smp, which load on every lane clock. The groups by level and unit are in the
-release record and come from ``make power-report``.
+release record (run release-1.1) and come from ``make power-report``.
 
 - Lanes: M1 and M2 rails and M5 straps, which are the lane's supply pins.
 - Top: M5 straps over the band and an M4 to M6 grid over each SRAM to reach its M4 supply pins. M6
@@ -375,16 +375,15 @@ M9     2.0         0.0
 Scan and test
 -------------
 
-Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after
-global placement, in chains of one clock each, balanced to at most about 500 flops in the lane and
-600 at the top, where the lane stages bring the top's own clk_smp flops to about 3,500 on six chains.
-The lane has 16 chain ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an
-early clock branch gets a lockup latch, no chain ends on a synchroniser's first stage, and
-``scan_en`` gets a buffer tree. At both levels each chain is stitched again once the clock tree is built.
-It keeps its flops, ports and latches, so the latches still stand where the chain passes from one
-regional gate to another, and within each run between latches it follows the tree depth first,
-latest branch first, so that neighbouring flops mostly share a leaf and their hold needs few buffers. Synthesis infers clock gates for
-every enabled register group,
+Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after global
+placement, in chains of one clock each, balanced to at most about 500 flops in the lane and 600 at the top,
+where the lane stages bring the top's own clk_smp flops to about 3,500 on six chains. The lane has 16 chain
+ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an early clock branch
+gets a lockup latch, no chain ends on a synchroniser's first stage, and ``scan_en`` gets a buffer tree. At
+both levels each chain is stitched again once the clock tree is built. It keeps its flops, ports and latches,
+so the latches still stand where the chain passes from one regional gate to another, and within each run
+between latches it follows the tree depth first, latest branch first, so that neighbouring flops mostly share
+a leaf and their hold needs few buffers. Synthesis infers clock gates for every enabled register group,
 besides the six gates named above.
 
 Timing and size plan
@@ -457,16 +456,16 @@ Changes after the freeze:
   ``lane_jitter``. It now stands once in the package ``lane_pkg`` (``rtl/lane/lane_pkg.sv``), which both
   import. The lane netlist is unchanged. The equivalence check proves the new RTL equal to the stitched
   netlist of the last lane build, and synthesis of the new RTL writes the same netlist as before.
-- Lane power groups. The power report of release 1.0.2 (run release-1.0.2, ``make power-report``) showed
-  4,524 of the lane's 6,776 flops on the ungated clk_smp, at 9.1 of its 19.8 mW, and among them groups whose
-  value changes on only a small share of the workload's clocks: the four error power accumulators (192 bits,
-  0.044 output toggles a clock, each adds only on its own sub-ADC's words), the upper halves of the eight
-  epoch sums (192 bits, 0.0016 and 0.13), the total of the square sums (48 bits, 0.0008) and the two figure
-  registers (96 bits, 0.004). Each now loads only when its value can change: an accumulator on its own words,
-  an upper half when its step (the term's upper byte and the carry) is not zero, the total in reset and on the
-  clock after an epoch end, and a figure register on the clock after a new select, an epoch end or a reset
+- Lane power groups. The power report of release 1.0.2 (run release-1.0.2, ``make power-report``) showed 4,524
+  of the lane's 6,776 flops on the ungated clk_smp, at 9.1 of its 19.8 mW, and among them groups whose value
+  changes on only a small share of the workload's clocks: the four error power accumulators (192 bits, 0.044
+  output toggles a clock, each adds only on its own sub-ADC's words), the upper halves of the eight epoch sums
+  (192 bits, 0.0016 and 0.13), the total of the square sums (48 bits, 0.0008) and the two figure registers (96
+  bits, 0.004). Each now loads only when its value can change: an accumulator on its own words, an upper half
+  when its step (the term's upper byte and the carry) is not zero, the total in reset and on the clock after
+  an epoch end, and a figure register on the clock after a new select, an epoch end or a reset
   (``rtl/lane/lane_epoch.sv``, ``rtl/lane/lane_sum.sv``). Synthesis puts them behind 37 more gates (179 gates
   on 2,722 bits). Every output of the lane is the same at every clock: a k-induction proof of the old against
   the new ``lane_epoch`` passed, and so did a bounded proof of 45 clocks and 1.2 million clocks of random
-  simulation of both (run lane-power-1). The loop stays at 19 clocks. The upper bytes of the sum terms (32 bits, no toggles in
-  the workload) stay as they are, since they take a new term on every counted clock.
+  simulation of both (run lane-power-1). The loop stays at 19 clocks. The upper bytes of the sum terms (32
+  bits, no toggles in the workload) stay as they are, since they take a new term on every counted clock.

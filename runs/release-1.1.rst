@@ -2,9 +2,10 @@ release-1.1
 ===========
 
 Release 1.1 recovers the top's area and measures and reduces the block's power, on the bench that release 1.0.2
-locked. The lane's RTL changed for power (plan, Changes after the freeze), and the flow changed for area
-(top-groute-3, top-groute-4, lane-route-3). The bench, ``tests/cases/`` and the bench runs are those of release
-1.0.2, and ``signoff lock`` passes. Release 1.1 is commit @REL_COMMIT@.
+locked. The lane's RTL changed for power (plan, Changes after the freeze), and the flow changed for area (top-
+groute-3, top-groute-4, lane-route-3). The bench, ``tests/cases/`` and the bench runs are those of release
+1.0.2, and ``signoff lock`` passes. Release 1.1 is commit be71054, which the clean clone of release-1.1 built
+and signed off; the commits after it add only records and documents.
 
 Runs
 ----
@@ -13,12 +14,13 @@ Runs
   commit 1655bb8 and the top of commit da209d7, after the record runs signoff-lane-record-3 and
   signoff-top-record-4 (a release run compares its figures with the record and may not write it). A first
   release run of the top (top-release-4a) failed one check and is described below.
-- release-1.1: one ``make signoff`` from a clean clone of be71054 beside the workspace, so that the lock is
-  in place, with an empty HOME. It built both levels from synthesis and ran sign-off of the lane and the top and
-  ``make checks``. Its layouts equal those of the release runs byte for byte (the lane's DEF and GDS and the top's ECO
-  DEF and GDS have the same checksums).
+- release-1.1: one ``make signoff`` from a clean clone of be71054 beside the workspace, so that the lock is in
+  place, with an empty HOME. It built both levels from synthesis and ran sign-off of the lane and the top and
+  ``make checks``. Its layouts equal those of the release runs byte for byte (the lane's DEF and GDS and the
+  top's ECO DEF and GDS have the same checksums).
 - trunk-plan-3: flat timing of the top with its four routed lanes (``make trunk-plan``).
-- CI: a clean clone of @CI_COMMIT@ with an empty HOME passed ``.ci/run`` (@CI_RESULT@).
+- CI: a clean clone of 705e59e with an empty HOME passed ``.ci/run`` (14 passed, 0 failed, in 544 s beside the
+  clean clone's sign-off of the top).
 
 Release bars
 ------------
@@ -143,7 +145,16 @@ data pipes whose values are small in the workload: the upper bytes of the sum te
 toggles) and the upper row group of the slope squares (112 bits, 0.147 mW, 0.059 toggles a clock). These
 take a new value on every counted clock, so no enable exists for them.
 
+``make checks-negative``, ``make power-report-negative`` and ``make handoff-negative`` ran in the workspace on the
+release layouts, and each check failed its bad input as it must.
+
 What was not run
 ----------------
 
-@NOT_RUN@
+- The proofs that the power groups leave the lane's outputs unchanged ran outside the repository (lane-power-1)
+  and are not part of CI.
+- No gate-level run of the monitor from a random start other than the pause run; sign-off's own gate-level runs
+  do not include the monitor (as in release 1.0.2).
+- The port-by-port comparison of flat timing with sign-off was not repeated (*Chip integration*, section Port
+  budgets, keeps the release 1.0 figures).
+- The outline was not reduced (README, Open items).

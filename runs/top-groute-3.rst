@@ -4,7 +4,7 @@ top-groute-3
 The released top (release 1.0.2) places 28,715 cells for 10,592 synthesized. We took its database after scan
 stitching and ran the detailed placement, clock tree and global route stages again with one change: the
 router's repair no longer cures nets that switching neighbours might disturb (the make include's repair setting,
-``tools/README.rst``). Everything else, lanes and views included, was as released.
+*Tools*, section Notes). Everything else, lanes and views included, was as released.
 
 In the released global route stage, design repair reported::
 

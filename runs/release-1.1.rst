@@ -15,9 +15,12 @@ Runs
   signoff-top-record-4 (a release run compares its figures with the record and may not write it). A first
   release run of the top (top-release-4a) failed one check and is described below.
 - release-1.1: one ``make signoff`` from a clean clone of be71054 beside the workspace, so that the lock is in
-  place, with an empty HOME. It built both levels from synthesis and ran sign-off of the lane and the top and
-  ``make checks``. Its layouts equal those of the release runs byte for byte (the lane's DEF and GDS and the
-  top's ECO DEF and GDS have the same checksums).
+  place, with an empty HOME. It built both levels from synthesis, ran sign-off of the lane and the top and
+  ``make checks``, and ended with exit 0 in 4,645 s: cal_lane SIGNOFF PASS, 28 passed; cal_top SIGNOFF PASS, 30
+  passed; every own check passed, with all 26 monitor runs on the netlists and the trunk plan's tables agreeing
+  with its flat timing. Its layouts equal those of the release runs byte for byte (the lane's DEF and GDS and
+  the top's ECO DEF and GDS have the same checksums), and so do its sign-off figures. Without the release bars
+  the top's mutant check also counts the monitor's extra bench, 93.3% / 100%.
 - trunk-plan-3: flat timing of the top with its four routed lanes (``make trunk-plan``).
 - CI: a clean clone of 705e59e with an empty HOME passed ``.ci/run`` (14 passed, 0 failed, in 544 s beside the
   clean clone's sign-off of the top).

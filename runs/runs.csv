@@ -60,3 +60,5 @@ top-release-4a,cal_top,sign-off whole --release FAIL (electrical: 196 north pins
 signoff-top-record-4,cal_top,--only as above with electrical --record (record renewed),67.6,0.0,8.3,0,,2586
 trunk-plan-3,both,flat timing of the top with its lanes (make trunk-plan),18.0,,9.1,,,
 handoff-4,both,hand-off views and checks on the layouts of release 1.1 PASS,,,,,,
+top-release-4,cal_top,sign-off whole --release PASS,67.6,0.0,8.3,0,0,2586
+release-1.1,both,clean clone make signoff PASS at both levels and make checks (4645 s),67.6,0.0,8.3,0,0,

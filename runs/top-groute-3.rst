@@ -6,12 +6,9 @@ stitching and ran the detailed placement, clock tree and global route stages aga
 router's repair no longer cures nets that switching neighbours might disturb (the make include's repair setting,
 *Tools*, section Notes). Everything else, lanes and views included, was as released.
 
-In the released global route stage, design repair reported::
-
-    [INFO RSZ-9914] 3196 nets meet their limits too narrowly for what routing may add.
-    [INFO RSZ-0037] Found 1361 long wires.
-    [INFO RSZ-9972] Found 4555 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 9188 buffers in 8017 nets.
+In the released global route stage, design repair found 3,196 nets that met their limits too narrowly for what
+routing might add, 1,361 long wires and 4,555 nets into or over blocks that it wanted with sharper edges, and
+inserted 9,188 buffers in 8,017 nets. The router's own lines are quoted in *Tools*, section Notes.
 
 No limit of the design asks for these cures: sign-off checks slew, load and fanout against the kit's limits and
 times the layout without coupling. Traced back to the driver of each chain of repair buffers in the released

@@ -24,12 +24,8 @@ Causes and fixes
   the latest lane flop (``flow/cts.tcl``, EARLY AND LATE SINKS). The trim registers' data pins fell from 366 to
   31 hold buffers with the floor alone.
 - Padding beyond the margin (about 1,400). The router's hold repair also pads ends that meet the flow's 10 ps
-  margin, for coupling and variation, and more so under deliberate skew::
-
-      [INFO RSZ-9495] 90 endpoints meet hold too narrowly for coupling and variation. They are padded for up to
-      0.6 % of the area (3 % under skew on purpose)
-
-  At one global route it found 19 ends that missed and inserted 755 buffers. Hold repair now pads only the ends
+  margin, for coupling and variation, and more so under deliberate skew (*Tools*, section Notes). At one global
+  route it found 19 ends that missed and inserted 755 buffers. Hold repair now pads only the ends
   that miss the margin (the make include's hold option). On the same database the hold buffers fell from 1,236
   to 382 and the hold slack stayed +10.1 ps.
 - Delay cells. The kit's HB delay cells give about three BUFx2 of delay in one cell. Freed for every step, they
@@ -39,11 +35,7 @@ Causes and fixes
 - Channels. The placer filled the channels with repair buffers and ring registers. The channels are now fences
   that hold only taps (``flow/place.tcl``). With the port buffers of the north, west and east edges inside the
   fences, the router put repair buffers behind them into the fences too, found no room, and took back a whole
-  repair::
-
-      [WARNING RSZ-9988] The repair is taken back: the rows have no places for its cells. A larger core helps.
-
-  That left the scan enable tree at 1.75 ns of slew. The west and east pins now stand beside the band, so
+  repair (*Tools*, section Notes). That left the scan enable tree at 1.75 ns of slew. The west and east pins now stand beside the band, so
   their port buffers stand there too. The north pins' port buffers join the north fence, and repair leaves
   them, their nets and the ring hops from lane to lane as they are, so it never looks for room in a channel.
   A first layout left the north outputs with no port buffer of the top, which sign-off's electrical check

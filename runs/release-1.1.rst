@@ -69,7 +69,8 @@ figure                                      release 1.0.2        release 1.1    
 top placed cells (own)                      28,715               14,784                    top-release-4
 top hold buffers                            5,415                1,250                     top-groute-4
 top repair buffers (slew, load, timing)     11,490               1,896                     top-groute-4
-top cells in the channels                   about 2,600          196 (north port buffers)  make checks
+top cells in the channels                   2,600 (2,278 not     196 (north port buffers)  make checks
+                                            on a pin net)
 top cell area (um2)                         3,962                2,586                     top-release-4
 top wire length (um)                        494,712              325,695                   top-release-4
 cells moved to SLVT by the ECO round        183                  0                         top-groute-4

@@ -28,5 +28,7 @@ hold buffers                        5,415          5,065
 setup / hold after repair (ps)      -4.3 / +9.8    +45.4 / +10.0
 ==================================  =============  ==============
 
-The hold buffers stayed, and 734 cells of the top still stood in the channels, 438 of them between the lanes.
-Their causes and fixes are in top-groute-4. This run did not go past global route.
+In the released layout 2,600 cells of the top stood in the channels (945 in the north channel, 1,142 between the
+lanes and 513 at the ends), 2,278 of them on no net with a pin there. With the cures left out the hold buffers
+stayed, and 734 cells of the top still stood in the channels at global route, 438 of them between the lanes. Their
+causes and fixes are in top-groute-4. This run did not go past global route.

@@ -2,6 +2,19 @@ import os
 import subprocess
 
 
+# YOSYS RUN
+# The script is written beside its log and run quietly. Returns whether it ended cleanly and what it printed.
+def run_script(folder, name, script, slang=False):
+    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
+        handle.write(script)
+    command = ["yosys", "-m", "slang"] if slang else ["yosys"]
+    result = subprocess.run(command + ["-q", f"{name}.ys"], cwd=folder, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
+        log.write(output)
+    return result.returncode == 0, output
+
+
 # ABC RUN
 # The miter's AIGER file is reduced by register and signal correspondence, then given to the engine. Only a proof or
 # a counterexample is a verdict; a time-out or any other ending is an error.

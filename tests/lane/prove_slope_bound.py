@@ -1,12 +1,11 @@
 import argparse
 import os
 import shutil
-import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "tests"))
-from miter_proof import abc_verdict, report  # noqa: E402
+from miter_proof import abc_verdict, report, run_script  # noqa: E402
 SOURCE = os.path.join(ROOT, "rtl", "lane", "lane_epoch.sv")
 LANE = os.path.join(ROOT, "rtl", "lane", "cal_lane.sv")
 SUM = os.path.join(ROOT, "rtl", "lane", "lane_sum.sv")
@@ -189,12 +188,7 @@ opt_clean
 setundef -zero
 write_aiger -zinit {name}.aig
 """
-    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
-        handle.write(script)
-    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
-        result = subprocess.run(["yosys", "-m", "slang", "-q", f"{name}.ys"], cwd=folder, stdout=log,
-                                stderr=subprocess.STDOUT)
-    return result.returncode == 0
+    return run_script(folder, name, script, slang=True)[0]
 
 
 # INDUCTION

@@ -1,11 +1,10 @@
 import argparse
 import os
-import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "tests"))
-from miter_proof import abc_verdict, report  # noqa: E402
+from miter_proof import abc_verdict, report, run_script  # noqa: E402
 LANE_FILES = ["rtl/common/sync_bit.sv", "rtl/ring/ring_node.sv", "rtl/ring/lane_regs.sv", "rtl/ring/lane_ring.sv",
               "rtl/lane/lane_pkg.sv", "rtl/lane/lane_correct.sv", "rtl/lane/lane_diff.sv", "rtl/lane/lane_epoch.sv",
               "rtl/lane/lane_jitter.sv", "rtl/lane/lane_lms.sv", "rtl/lane/lane_product.sv",
@@ -128,14 +127,10 @@ opt_clean
 setundef -zero -init
 write_aiger -zinit {name}.aig
 """
-    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
-        handle.write(script)
-    result = subprocess.run(["yosys", "-m", "slang", "-q", f"{name}.ys"], cwd=folder, capture_output=True, text=True)
-    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
-        log.write(result.stdout + result.stderr)
-    if result.returncode == 0:
+    built, output = run_script(folder, name, script, slang=True)
+    if built:
         return "built"
-    if "Assertion failed: selection is not empty" in result.stdout + result.stderr:
+    if "Assertion failed: selection is not empty" in output:
         return "refused"
     return "error"
 

@@ -1,11 +1,10 @@
 import argparse
 import os
-import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "tests"))
-from miter_proof import abc_verdict, report  # noqa: E402
+from miter_proof import abc_verdict, report, run_script  # noqa: E402
 NODE = os.path.join(ROOT, "rtl", "ring", "ring_node.sv")
 REGS = os.path.join(ROOT, "rtl", "ring", "lane_regs.sv")
 SYNC = os.path.join(ROOT, "rtl", "common", "sync_bit.sv")
@@ -86,11 +85,8 @@ opt_clean
 setundef -zero -init
 write_aiger -zinit {name}.aig
 """
-    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
-        handle.write(script)
-    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
-        if subprocess.run(["yosys", "-q", f"{name}.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode:
-            return "error"
+    if not run_script(folder, name, script)[0]:
+        return "error"
     return abc_verdict(folder, name, engine)
 
 

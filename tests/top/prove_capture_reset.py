@@ -1,12 +1,11 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "tests"))
-from miter_proof import abc_verdict, report  # noqa: E402
+from miter_proof import abc_verdict, report, run_script  # noqa: E402
 SOURCE = os.path.join(ROOT, "rtl", "top", "capture.sv")
 SHARED = [os.path.join(ROOT, "rtl", "common", "sync_bit.sv"), os.path.join(ROOT, "rtl", "top", "sequencer.sv")]
 
@@ -320,12 +319,8 @@ opt_clean
 setundef -zero -init
 write_aiger -zinit {name}.aig
 """
-    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
-        handle.write(script)
-    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
-        if subprocess.run(["yosys", "-m", "slang", "-q", f"{name}.ys"], cwd=folder, stdout=log,
-                          stderr=subprocess.STDOUT).returncode:
-            return "error"
+    if not run_script(folder, name, script, slang=True)[0]:
+        return "error"
     return abc_verdict(folder, name, engine, proved=("Property proved", "Networks are equivalent"))
 
 

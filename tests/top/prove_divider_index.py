@@ -1,11 +1,10 @@
 import argparse
 import os
-import subprocess
 import sys
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
 sys.path.insert(0, os.path.join(ROOT, "tests"))
-from miter_proof import abc_verdict  # noqa: E402
+from miter_proof import abc_verdict, run_script  # noqa: E402
 SOURCE = os.path.join(ROOT, "rtl", "top", "jitter_divider.sv")
 LOAD_LINE = "      divide_index <= sample_index;\n"
 DECLARATION = "  logic [3:0]  divide_index;\n"
@@ -52,11 +51,8 @@ opt_clean
 setundef -zero -init
 write_aiger -zinit {name}.aig
 """
-    with open(os.path.join(folder, f"{name}.ys"), "w") as handle:
-        handle.write(script)
-    with open(os.path.join(folder, f"{name}.yosys.log"), "w") as log:
-        if subprocess.run(["yosys", "-q", f"{name}.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode:
-            return "error"
+    if not run_script(folder, name, script)[0]:
+        return "error"
     return abc_verdict(folder, name, engine)
 
 

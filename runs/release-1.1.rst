@@ -152,6 +152,10 @@ take a new value on every counted clock, so no enable exists for them.
 ``make checks-negative``, ``make power-report-negative`` and ``make handoff-negative`` ran in the workspace on the
 release layouts, and each check failed its bad input as it must.
 
+The lane's mutant figures are below those of release 1.0.2, which this release was to keep. ``signoff/pending``
+holds that miss as a row of the project's own (``release:cal_lane:mutants``), added after the release runs; it
+names no sign-off check, and ``signoff lock`` passes with it.
+
 What was not run
 ----------------
 

@@ -23,7 +23,8 @@ Runs
   the top's mutant check also counts the monitor's extra bench, 93.3% / 100%.
 - trunk-plan-3: flat timing of the top with its four routed lanes (``make trunk-plan``).
 - CI: a clean clone of 705e59e with an empty HOME passed ``.ci/run`` (14 passed, 0 failed, in 544 s beside the
-  clean clone's sign-off of the top).
+  clean clone's sign-off of the top), and so did one of ce57800, with the proofs' shared synthesis helper and
+  the pending row (14 passed, 0 failed, in 527 s).
 
 Release bars
 ------------

@@ -5,7 +5,8 @@ Release 1.1 recovers the top's area and measures and reduces the block's power, 
 locked. The lane's RTL changed for power (plan, Changes after the freeze), and the flow changed for area (top-
 groute-3, top-groute-4, lane-route-3). The bench, ``tests/cases/`` and the bench runs are those of release
 1.0.2, and ``signoff lock`` passes. Release 1.1 is commit be71054, which the clean clone of release-1.1 built
-and signed off; the commits after it add only records and documents.
+and signed off; the commits after it change no input of the layouts, and add records, documents, a pending row
+and a helper that the CI proofs share.
 
 Runs
 ----

@@ -305,3 +305,4 @@ signoff: lane-gds top-gds top-eco
 	exit $$status
 
 include clocks.mk
+include eco.mk

@@ -201,7 +201,7 @@ Nodes 1 to 4 (lanes 0 to 3)
 ===========  ==================  ======  ======  ========  ======================================================
 address      name                access  reset   kind      fields and effect
 ===========  ==================  ======  ======  ========  ======================================================
-0x00         CONFIG              RW      0x08A0  clk_smp   [0] freeze (cfg_freeze), [7:4] mu shift (cfg_mu_shift), [12:8] epoch length log2 (cfg_epoch_log2)
+0x00         CONFIG              RW      0x08A0  clk_smp   [0] freeze (cfg_freeze), [1] bypass (cfg_bypass), [7:4] mu shift (cfg_mu_shift), [12:8] epoch length log2 (cfg_epoch_log2)
 0x1E         SNAPSHOT            W       none    command   any write takes a status snapshot
 0x1F         NODE_STATUS         R       0x0     ring      [0] handshake open, [1] copies not valid
 0x20..0x23   SKEW0..SKEW3        R       0x0     snapshot  [15:0] skew estimate of sub-ADC k = address - 0x20, two's complement, sign-extended to [31:16]
@@ -212,9 +212,9 @@ address      name                access  reset   kind      fields and effect
 0x39 + 2k    SLOPE_POWER_HIGHk   R       0x0     snapshot  [15:0] bits 47:32 of the slope power sum, [31:16] zero
 ===========  ==================  ======  ======  ========  ======================================================
 
-CONFIG resets to freeze 0, mu shift 10 and an epoch of 2^8 clocks. The legal mu shifts are 8 to 15, and
-the legal epoch lengths log2 are 8 to 16. A write with either field outside its range is answered ERROR,
-and CONFIG keeps its value. A smaller mu shift would let the skew loop oscillate (*Lane datapath*, section
+CONFIG resets to freeze 0, bypass 0, mu shift 10 and an epoch of 2^8 clocks. The legal mu shifts are 8 to
+15, and the legal epoch lengths log2 are 8 to 16. A write with either field outside its range is answered
+ERROR, and CONFIG keeps its value, bypass included. A smaller mu shift would let the skew loop oscillate (*Lane datapath*, section
 Loop stability). The meaning of the fields, and the epoch end at which a new epoch length is applied, are
 given in *Lane datapath*.
 
@@ -252,6 +252,37 @@ after rst_smp. The host waits for the handshake to close before reading them.
   so the four SKEW values sum to -1, 0, 1 or 2.
 - Node 0: the sixteen jitter figures with their epoch tags, the capture busy flag, the log queue level,
   the log overflow flag and the log write pointer.
+
+Bypass
+~~~~~~
+
+With CONFIG bit 1 (bypass) set, a lane's ``out_data`` carries each sub-ADC's input sample unchanged, in
+place of the corrected sample, with the same latency: the sample that entered on ``in_data`` leaves on
+``out_data`` eight lane clocks later, in the same field, and ``out_valid`` is unchanged. Everything else
+goes on as with bypass clear. The differentiator, the correction, the loop error, the skew estimates, the
+epoch sums, the jitter figures, ``cap_err``, ``cap_slope`` and the estimate log take exactly the values
+that they take with bypass clear, so clearing it gives corrected samples at once, with the estimates
+learned meanwhile. Bypass is meant for bring-up and production test, to read each converter's raw
+samples.
+
+The setting is taken for a whole word, so the four samples of one ``out_data`` word always come from one
+setting. Counted from the clk_ring edge A at which the node answered the CONFIG write OK, CONFIG takes the
+new value on the fourth clk_smp edge after A, or on the fifth where the request synchroniser's first
+stage misses the request (an edge within its setup window of A, or metastability). The word registered
+on ``out_data`` on the next clk_smp edge, the fifth or sixth after A, is the first with the new setting,
+and every later word has it too. Edge A itself is not counted where a clk_smp edge coincides with it.
+
+A CONFIG write that meets other events is ordered as follows:
+
+- Reset. rst_smp clears bypass with the rest of CONFIG. A word registered on ``out_data`` while rst_smp
+  is asserted, or after it, is corrected (and ``out_valid`` is low until samples are taken again). A
+  write lost to rst_smp (see Resets) leaves bypass clear. rst_ring alone leaves bypass as it was, and
+  after the reload a read of CONFIG returns it.
+- Freeze. Freeze and bypass are written together and take effect on the same clk_smp edge. Bypass
+  changes only what leaves on ``out_data``, so a frozen lane with bypass set holds its estimates and
+  passes raw samples.
+- Epoch end. Bypass takes effect on the edge above whatever the epoch count, unlike a new epoch length,
+  which waits for the next epoch end. The epoch sums and figures are the same with either setting.
 
 Trim
 ~~~~

@@ -127,11 +127,11 @@ with it from edge 4 to the accumulators.
      - ``s * est_hi`` and ``s * est_lo`` (the estimate split into bytes), sample
    * - 7
      - correction stage 2
-     - ``y`` and ``yj``
+     - ``y`` and ``yj``; the sample ``x`` again, for the bypass
    * - 8
      - output register, early error sums
-     - ``out_data = y``, ``out_valid``; the first three terms of each ``e``;
-       ``y(m+1)`` is in stage 2
+     - ``out_data = y``, or ``x`` with bypass set, ``out_valid``; the first
+       three terms of each ``e``; ``y(m+1)`` is in stage 2
    * - 9
      - loop error
      - ``e`` of the four samples
@@ -240,6 +240,11 @@ For each sub-ADC,
 
 ``y`` goes to ``out_data`` and the loop error. ``yj`` keeps four more bits for
 the jitter error, so that rounding of the correction does not add to its floor.
+With CONFIG's bypass bit set, the output register takes the sample ``x`` of
+the same word in place of ``y``, for all four sub-ADCs on the same clock. The
+sample passes one more register in stage 2 so that it reaches the output
+register with ``y``. The loop error, the estimates and every later stage still
+take ``y``, so the bypass changes ``out_data`` alone.
 The 16x16 product is split on the estimate: stage 1 forms ``s * est[15:8]``
 (signed) and ``s * est[7:0]`` (unsigned), and stage 2 adds both with the sample
 in one tree.
@@ -574,7 +579,8 @@ The datapath ports behave as follows, in lane clocks.
        ``rst_smp`` is high
    * - ``out_data``, ``out_valid``
      - edge 8
-     - ``y`` of word m, sub-ADC k in ``[12k+11:12k]``
+     - ``y`` of word m, sub-ADC k in ``[12k+11:12k]``, or its sample ``x``
+       with bypass set
    * - ``cap_err``, ``cap_slope``
      - edge 10
      - ``e`` and ``s`` of word m, sub-ADC k in ``[16k+15:16k]``, every clock

@@ -469,3 +469,63 @@ Changes after the freeze:
   the new ``lane_epoch`` passed, and so did a bounded proof of 45 clocks and 1.2 million clocks of random
   simulation of both (run lane-power-1). The loop stays at 19 clocks. The upper bytes of the sum terms (32
   bits, no toggles in the workload) stay as they are, since they take a new term on every counted clock.
+- Bypass (release 1.2). Bring-up and production test must read each converter's raw samples at the
+  corrected outputs while the calibration goes on learning. CONFIG bit 1 of each lane node is now the bypass
+  field (*Interface*, section Bypass). It enters the pipeline at the lane's output register alone: the
+  register takes the sample of the same word in place of ``y``, and the sample passes one more register beside
+  stage 2 (``sample_late`` in ``lane_correct``) so that its latency equals that of ``y``. The loop error and
+  every later stage still take ``y``, so estimates, figures, captures and the log are the same with either
+  setting. The field is a clk_smp register beside the freeze bit, written by the same CONFIG handshake and
+  reset by rst_smp, with its ring copy beside the copy of freeze. The change is made as an ECO of release 1.1
+  (below).
+
+ECO of release 1.2
+------------------
+
+Release 1.1 stays as it was built: its RTL, bench and flow scripts are unchanged, and make still builds its
+databases, whose DEF and GDS checksums are committed (``eco/release-1.1.sha256``, ``make release-1.1-check``).
+The bypass is a patch of the RTL, and its tests a patch of the bench and model, both in ``eco/``, which make
+applies to a copy of the sources under ``build/eco/src``. The lane is not laid out again. A scripted round on
+release 1.1's routed lane makes the change, and the top's layout is release 1.1's.
+
+The round (``make eco``, ``eco.mk``) runs these steps:
+
+1. The patched lane is synthesized again with release 1.1's script. That netlist is only the reference that
+   equivalence reads and that the edits are taken from. It is linked flat, so that its registers carry the
+   routed lane's names.
+2. Registers pair by name (``scripts/eco_patch.py``). The 52 registers that only the reference has
+   (``sample_late`` of the four sub-ADCs, ``cfg_bypass``, ``copy_bypass``, and bit 1 of the node's
+   ``request_data`` and ``exec_data``) are added as scan flops. Each stands beside an anchor, the routed
+   register of the same clock or clock gate with the most similar name, takes the anchor's clock net and scan
+   enable, and joins the anchor's chain just ahead of it. The registers whose data cone in the reference now
+   reaches an added register (``out_data`` and bit 1 of ``ring_out_data``) take a copy of that cone. Each gate
+   of a copied cone is first looked up among the routed gates with the same function and inputs, and reused
+   where one exists. Gates left without a load are removed. No SLVT cell is added.
+3. New cells are placed at the mean place of the cells they connect and legalized with every other cell
+   locked, so no routed cell moves.
+4. Only touched nets are routed: those whose pins changed and those whose wires on M1 or M2 lie over a new
+   cell, where they would shut its pins in. The router's session holds every other net as a special net, whose
+   wires it never changes, and its wiring of the touched nets is spliced back (``flow/eco_route.tcl``,
+   ``scripts/eco_splice.py``).
+5. Timing is judged on the extracted result. Repair buffers new nets for slew and load, sizes cells on paths
+   under 12 ps of setup slack, with no Vt swap and no change to the clock tree, and pads hold only where an
+   end misses 5 ps (4 ps in shift). What it changes is routed again as in step 4.
+6. Fill and supplies are restored, and the lane's GDS, abstract and timing views are written from the ECO
+   database as for release 1.1. The top's GDS is merged again with the new lane.
+
+Each level has a sign-off configuration of its own for release 1.2 (``signoff/cal_lane_eco.toml``,
+``signoff/cal_top_eco.toml``). Both include the level's locked limits, read the patched sources, and add a
+[frozen] table against release 1.1's database with the ECO's targets as goals:
+
+==========  ================================================================================================
+level       held against release 1.1
+==========  ================================================================================================
+lane        ports, pin shapes, pin order and outline; placement (no start cell moved, none removed but those
+            that the change replaces, each listed with its reason); the clock tree, but for the new
+            registers' clock pins; at most 300 cells added and 100 moved
+top         ports, netlist, placement, clock tree, base layers, every metal and via layer, pin shapes, pin
+            order and outline; the lane's abstract equal to release 1.1's
+==========  ================================================================================================
+
+Equivalence compares the ECO netlist with the patched RTL synthesized again, and the rtl check compares it
+with the patched RTL.

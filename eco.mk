@@ -48,7 +48,9 @@ $(ECO_LANE)/reference.v: $(ECO_LANE)/synth/cal_lane.v flow/eco_reference.tcl
 	$(call run_stage,eco/cal_lane,eco_reference,$(eco_lane_env) ECO_REFERENCE=$< ECO_REFERENCE_FLAT=$@,eco_reference)
 $(ECO_LANE)/patch.tcl: $(ECO_LANE)/reference.v build/cal_lane/final.def scripts/eco_patch.py
 	$(PYTHON_EXE) scripts/eco_patch.py --start build/cal_lane/final.v --reference $< --lef $(ECO_LEFS) \
-		--max-added $(ECO_MAX_ADDED) --out $@ --report $(ECO_LANE)/reports/eco_patch.rpt
+		--max-added $(ECO_MAX_ADDED) --out $@ --report $(ECO_LANE)/reports/eco_patch.rpt \
+		--chains build/cal_lane/reports/scan_chains.rpt --chain-order build/cal_lane/reports/scan_order.rpt \
+		--chains-out $(ECO_LANE)/reports/scan_chains.rpt
 # The round runs in five sessions: the edits and their placement, the router on the nets that they touched with
 # every other wire held, timing repair on the extracted result, the router again on what repair touched, and fill
 # with the final database and its views.

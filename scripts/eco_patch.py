@@ -126,6 +126,9 @@ def main():
     parser.add_argument("--out", required=True, help="Tcl edits")
     parser.add_argument("--report", required=True)
     parser.add_argument("--max-added", type=int, required=True)
+    parser.add_argument("--chains", required=True, help="the routed lane's scan chain report, for the chains' clocks")
+    parser.add_argument("--chain-order", required=True, help="the routed lane's chain order report")
+    parser.add_argument("--chains-out", required=True, help="the same report after the edits")
     options = parser.parse_args()
 
     directions = lef_directions(options.lef)
@@ -319,6 +322,79 @@ def main():
             if directions[master][p] == "INPUT":
                 loads[n].discard((instance, p))
                 old_nets.append(n)
+
+    # SCAN CHAINS
+    # Each chain of the routed lane is traced from its scan input, through buffers and lockup latches, to its scan
+    # output. The traced lengths must equal the stitching report's, and each added register lengthens its
+    # anchor's chain by one.
+    def chain_step(net, depth=0):
+        found = []
+        for instance, pin in sorted(start.loads.get(net, [])):
+            master = start.master[instance]
+            if pin == "SI":
+                found.append(("flop", instance))
+            elif master.startswith(("DLL", "DHL")) and pin == "D":
+                found.append(("lockup", instance))
+            elif depth < 6 and function_of(master).startswith(("BUF", "HB", "INV")) and pin == "A":
+                output = start.pins[instance]["Y"]
+                if output in start.ports and output.startswith("scan_out"):
+                    found.append(("end", output))
+                elif chain_step(output, depth + 1):
+                    found.append(("through", output))
+        if net in start.ports and net.startswith("scan_out"):
+            found.append(("end", net))
+        return found
+
+    def trace(index):
+        net = routed_port_net(f"scan_in[{index}]")
+        flops = []
+        lockups = 0
+        while True:
+            steps = chain_step(net)
+            kinds = {kind for kind, _ in steps}
+            if len(steps) != 1:
+                fail(f"scan chain {index} forks or stops at net {net}: {steps}")
+            kind, item = steps[0]
+            if kind == "end":
+                return flops, lockups
+            if kind == "through":
+                net = item
+                while len(chain_step(net)) == 1 and chain_step(net)[0][0] == "through":
+                    net = chain_step(net)[0][1]
+                continue
+            if kind == "lockup":
+                lockups += 1
+                net = start.pins[item]["Q"]
+                continue
+            flops.append(item)
+            net = start.pins[item]["QN"]
+            if len(flops) > 100000:
+                fail(f"scan chain {index} loops")
+
+    report_lines = open(options.chains).read().splitlines()
+    order = {}
+    for line in open(options.chain_order).read().splitlines()[1:]:
+        fields = line.split()
+        order[int(fields[0])] = (int(fields[1]), int(fields[2]), fields[3].replace("\\", ""), fields[4].replace("\\", ""))
+    chain_rows = []
+    members = {}
+    for line in report_lines[1:]:
+        index, clock = line.split()[:2]
+        flops, lockups = trace(int(index))
+        if (len(flops), lockups, flops[0], flops[-1]) != order.get(int(index)):
+            fail(f"scan chain {index} traces as {len(flops)} flops and {lockups} lockups from {flops[0]} to "
+                 f"{flops[-1]}, not as the chain order report says")
+        for flop in flops:
+            members[flop] = int(index)
+        chain_rows.append([int(index), clock, flops, lockups])
+    for name in added:
+        anchor = anchors[name]
+        row = chain_rows[[r[0] for r in chain_rows].index(members[anchor])]
+        row[2].insert(row[2].index(anchor), name)
+    with open(options.chains_out, "w") as out:
+        out.write(report_lines[0] + "\n")
+        for index, clock, flops, lockups in chain_rows:
+            out.write(f"{index} {clock} {len(flops)} {lockups} {escaped(flops[0])} {escaped(flops[-1])}\n")
 
     # REPORT
     with open(options.report, "w") as report:

@@ -130,8 +130,9 @@ with it from edge 4 to the accumulators.
      - ``y`` and ``yj``; the sample ``x`` again, for the bypass
    * - 8
      - output register, early error sums
-     - ``out_data = y``, or ``x`` with bypass set, ``out_valid``; the first
-       three terms of each ``e``; ``y(m+1)`` is in stage 2
+     - ``out_data = y``, or ``x`` with bypass set, ``out_valid``; a copy of
+       ``y`` for the loop; the first three terms of each ``e``; ``y(m+1)`` is
+       in stage 2
    * - 9
      - loop error
      - ``e`` of the four samples
@@ -244,7 +245,9 @@ With CONFIG's bypass bit set, the output register takes the sample ``x`` of
 the same word in place of ``y``, for all four sub-ADCs on the same clock. The
 sample passes one more register in stage 2 so that it reaches the output
 register with ``y``. The loop error, the estimates and every later stage still
-take ``y``, so the bypass changes ``out_data`` alone.
+take ``y``: the early error sums read ``y`` of the last word from a copy of
+their own at edge 8 (``corrected_delay``), not from the output register, so the
+bypass changes ``out_data`` alone.
 The 16x16 product is split on the estimate: stage 1 forms ``s * est[15:8]``
 (signed) and ``s * est[7:0]`` (unsigned), and stage 2 adds both with the sample
 in one tree.

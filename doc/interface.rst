@@ -257,8 +257,9 @@ Bypass
 ~~~~~~
 
 With CONFIG bit 1 (bypass) set, a lane's ``out_data`` carries each sub-ADC's input sample unchanged, in
-place of the corrected sample, with the same latency: the sample that entered on ``in_data`` leaves on
-``out_data`` eight lane clocks later, in the same field, and ``out_valid`` is unchanged. Everything else
+place of the corrected sample, with the same latency (Path and latency): the sample leaves in the same field
+eight lane clocks after the lane took it, nine clk_smp edges after the top's staging register took it from
+the pins, and ``out_valid`` is unchanged. Everything else
 goes on as with bypass clear. The differentiator, the correction, the loop error, the skew estimates, the
 epoch sums, the jitter figures, ``cap_err``, ``cap_slope`` and the estimate log take exactly the values
 that they take with bypass clear, so clearing it gives corrected samples at once, with the estimates
@@ -266,18 +267,22 @@ learned meanwhile. Bypass is meant for bring-up and production test, to read eac
 samples.
 
 The setting is taken for a whole word, so the four samples of one ``out_data`` word always come from one
-setting. Counted from the clk_ring edge A at which the node answered the CONFIG write OK, CONFIG takes the
-new value on the fourth clk_smp edge after A, or on the fifth where the request synchroniser's first
-stage misses the request (an edge within its setup window of A, or metastability). The word registered
-on ``out_data`` on the next clk_smp edge, the fifth or sixth after A, is the first with the new setting,
-and every later word has it too. Edge A itself is not counted where a clk_smp edge coincides with it.
+setting. Counted from the clk_ring edge A at which the node answered the CONFIG write OK, and while the
+lane's clock runs, CONFIG takes the new value on the fourth clk_smp edge after A, or on the fifth where the
+request synchroniser's first stage misses the request (an edge within its setup window of A, or
+metastability). The word registered on ``out_data`` on the next clk_smp edge, the fifth or sixth after A,
+is the first with the new setting, and every later word has it too. Edge A itself is not counted where a
+clk_smp edge coincides with it. A paused lane first gets its clock back through ``ring_busy`` (Pause and
+wake), so CONFIG then changes later, within the bound of 12 cycles under Handshake, while no valid word is
+in the lane.
 
 A CONFIG write that meets other events is ordered as follows:
 
-- Reset. rst_smp clears bypass with the rest of CONFIG. A word registered on ``out_data`` while rst_smp
-  is asserted, or after it, is corrected (and ``out_valid`` is low until samples are taken again). A
-  write lost to rst_smp (see Resets) leaves bypass clear. rst_ring alone leaves bypass as it was, and
-  after the reload a read of CONFIG returns it.
+- Reset. rst_smp clears bypass with the rest of CONFIG, on the same lane clock edge on which it takes
+  ``out_valid`` low. A word that leaves with ``out_valid`` high before that edge keeps the setting that it
+  was registered with, and every word after the reset is corrected until bypass is written again. A write
+  lost to rst_smp (see Resets) leaves bypass clear. rst_ring alone leaves bypass as it was, and after the
+  reload a read of CONFIG returns it.
 - Freeze. Freeze and bypass are written together and take effect on the same clk_smp edge. Bypass
   changes only what leaves on ``out_data``, so a frozen lane with bypass set holds its estimates and
   passes raw samples.

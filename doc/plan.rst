@@ -498,20 +498,26 @@ The round (``make eco``, ``eco.mk``) runs these steps:
    ``request_data`` and ``exec_data``) are added as scan flops. Each stands beside an anchor, the routed
    register of the same clock or clock gate with the most similar name, takes the anchor's clock net and scan
    enable, and joins the anchor's chain just ahead of it. The registers whose data cone in the reference now
-   reaches an added register (``out_data`` and bit 1 of ``ring_out_data``) take a copy of that cone. Each gate
-   of a copied cone is first looked up among the routed gates with the same function and inputs, and reused
-   where one exists. Gates left without a load are removed. No SLVT cell is added.
-3. New cells are placed at the mean place of the cells they connect and legalized with every other cell
-   locked, so no routed cell moves.
+   reaches an added register (``out_data`` and bit 1 of ``ring_out_data``) take a copy of that cone, and each
+   added register takes its own data cone in the same way. Each gate of a copied cone is first looked up among
+   the routed gates with the same function and inputs, and reused where one exists. Gates left without a load
+   are removed. No SLVT cell is added.
+3. Fillers are taken out. An added register is placed on its anchor's place and a new gate at the mean place
+   of the cells that it connects, and both are legalized with every other cell locked, so no routed cell
+   moves. A cell that repair sizes later may move to free sites too, and only it.
 4. Only touched nets are routed: those whose pins changed and those whose wires on M1 or M2 lie over a new
    cell, where they would shut its pins in. The router's session holds every other net as a special net, whose
    wires it never changes, and its wiring of the touched nets is spliced back (``flow/eco_route.tcl``,
    ``scripts/eco_splice.py``).
-5. Timing is judged on the extracted result. Repair buffers new nets for slew and load, sizes cells on paths
-   under 12 ps of setup slack, with no Vt swap and no change to the clock tree, and pads hold only where an
-   end misses 5 ps (4 ps in shift). What it changes is routed again as in step 4.
-6. Fill and supplies are restored, and the lane's GDS, abstract and timing views are written from the ECO
-   database as for release 1.1. The top's GDS is merged again with the new lane.
+5. Timing is judged on the extracted result. Repair buffers any net for slew, load and fanout, sizes cells
+   on paths under 12 ps of setup slack, with no Vt swap and no change to the clock tree, and pads hold only
+   where an end misses 5 ps (4 ps in shift). What it changes is routed again as in step 4. The clock tree's
+   cells stay, but the leaf nets that take new clock pins are routed again, so arrivals and slews at their
+   sinks move a little. Sign-off's timing, clock and slew checks of the ECO lane judge them.
+6. The routed lane's fillers go back under their own names wherever no cell stands now, new fillers close
+   the gaps, and supplies are joined. The lane's GDS, abstract and timing views are written from the ECO
+   database as for release 1.1, and the top's GDS is merged again with the new lane. The abstract blocks
+   every occupied layer over the whole lane, so it equals release 1.1's byte for byte while the pins stay.
 
 Each level has a sign-off configuration of its own for release 1.2 (``signoff/cal_lane_eco.toml``,
 ``signoff/cal_top_eco.toml``). Both include the level's locked limits, read the patched sources, and add a
@@ -520,9 +526,9 @@ Each level has a sign-off configuration of its own for release 1.2 (``signoff/ca
 ==========  ================================================================================================
 level       held against release 1.1
 ==========  ================================================================================================
-lane        ports, pin shapes, pin order and outline; placement (no start cell moved, none removed but those
-            that the change replaces, each listed with its reason); the clock tree, but for the new
-            registers' clock pins; at most 300 cells added and 100 moved
+lane        ports, pin shapes, pin order and outline; placement (no start cell moved, none removed but the
+            gates and fillers that the change replaces, each listed with its reason); the clock tree, but for
+            the new registers' clock pins; at most 300 cells added and 100 moved
 top         ports, netlist, placement, clock tree, base layers, every metal and via layer, pin shapes, pin
             order and outline; the lane's abstract equal to release 1.1's
 ==========  ================================================================================================

@@ -23,6 +23,18 @@ foreach inst [$block getInsts] {
 }
 set start_state [cell_state]
 set start_slvt [llength [lsearch -all -glob [dict values $start_master] *_ASAP7_75t_SL]]
+
+# The fillers go, so that new cells find free sites, and all that no new cell takes are put back in the final
+# session under their own names and places.
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master]} continue
+    lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+}
+set file [open $build/eco_fillers.tcl w]
+puts $file [list set start_fillers $fillers]
+close $file
 remove_fillers
 
 # NETLIST EDITS

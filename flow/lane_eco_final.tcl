@@ -10,7 +10,36 @@ set block [ord::get_db_block]
 set report [open $build/reports/eco_round.rpt a]
 
 # FILL
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# The routed lane's fillers go back where no cell stands now, and new fillers close the gaps left.
+source $build/eco_fillers.tcl
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
+        dict set taken [$box yMin],$x 1
+    }
+}
+set restored 0
+foreach filler $start_fillers {
+    lassign $filler name master x y orient
+    set lib_master [[ord::get_db] findMaster $master]
+    set free 1
+    for {set site $x} {$site < $x + [$lib_master getWidth]} {incr site $site_width} {
+        if {[dict exists $taken $y,$site]} {
+            set free 0
+            break
+        }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block $lib_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+puts $report "fillers: $restored of [llength $start_fillers] put back"
+filler_placement -prefix ECO_FILLER_ {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 join_supplies
 check_placement -verbose
 check_antennas -report_file $build/reports/eco_antenna.rpt
@@ -29,24 +58,30 @@ foreach inst [$block getInsts] {
     }
     if {![dict exists $start_master $name]} {
         incr added
-    } elseif {[dict get $start_master $name] ne $master} {
+        continue
+    }
+    if {[dict get $start_master $name] ne $master} {
         incr resized
-    } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
+    }
+    if {[dict get $start_place $name] ne [$inst getLocation]} {
         lappend moved $name
     }
 }
-set removed 0
+set removed {}
 foreach name [dict keys $start_master] {
     if {[$block findInst $name] eq "NULL"} {
-        incr removed
+        lappend removed $name
     }
 }
 puts $report "cells added: $added"
-puts $report "cells removed: $removed"
+puts $report "cells removed: [llength $removed]"
+foreach name $removed {
+    puts $report "  $name"
+}
 puts $report "cells resized: $resized"
 puts $report "cells moved: [llength $moved]"
 foreach name $moved {
-    puts $report "  $name"
+    puts $report "  $name [dict get $start_master $name] -> [[[$block findInst $name] getMaster] getName]"
 }
 puts $report "slvt cells: $start_slvt before, $slvt after"
 close $report

@@ -58,6 +58,24 @@ reason = "held steady for the whole handshake and taken only after the synchroni
 [frozen]
 start = "build/cal_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # The node's old read cone of bit 1 of ring_out_data, which the copied cone with the bypass bit replaces.
+    "u_ring.u_node._0537_", "u_ring.u_node._0538_", "u_ring.u_node._0539_", "u_ring.u_node._0540_",
+    "u_ring.u_node._0541_", "u_ring.u_node._0542_", "u_ring.u_node._0543_", "u_ring.u_node._0544_",
+    "u_ring.u_node._0545_", "u_ring.u_node._0546_", "u_ring.u_node._0547_", "u_ring.u_node._0548_",
+    "u_ring.u_node._0549_", "u_ring.u_node._0550_", "u_ring.u_node._0551_",
+    # Sized up by the round's setup repair and moved to free sites beside their old places: the inverters
+    # after the corrected registers, which now also feed the output mux, those registers, and two cells of the
+    # loop on the same paths.
+    "_5776_", "_5778_", "_5959_", "error_early[3][14]$_DFF_P_",
+    "g_correct[0].u_correct.corrected[4]$_DFF_P_", "g_correct[1].u_correct.corrected[0]$_DFF_P_",
+    "g_correct[2].u_correct.corrected[4]$_DFF_P_", "g_correct[3].u_correct.corrected[1]$_DFF_P_",
+    "u_lms._4168_", "u_lms._4185_",
+    # The registers that the change adds, each on the clock net of its anchor.
+    "g_correct[*].u_correct.sample_late[*]$_DFF_P_", "u_ring.u_regs.cfg_bypass$_SDFFE_PP0P_",
+    "u_ring.u_regs.copy_bypass$_DFFE_PP_", "u_ring.u_node.exec_data[1]$_DFFE_PP_",
+    "u_ring.u_node.request_data[1]$_DFFE_PP_",
+]
 reason = "a functional ECO: the bypass field of CONFIG in release 1.1's routed lane"
 
 [[goal]]

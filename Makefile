@@ -172,10 +172,11 @@ ci-floorplan: ci-flow
 # The top placed around the routed lanes, with its port buffers, held to the same targets and to its channels. The
 # second run must fail: its edit moves one register of the band into the north channel.
 ci-top-floorplan: build/cal_top/detail_place.def
-	CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def \
+	CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def LANE_LEF=build/cal_lane/cal_lane.lef \
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl
 	! CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def CHECK_EDIT=tests/floorplan/channel_cell.tcl \
-		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl > build/cal_top/reports/check_floorplan_bad.log 2>&1
+		LANE_LEF=build/cal_lane/cal_lane.lef openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+		> build/cal_top/reports/check_floorplan_bad.log 2>&1
 	grep -q "u_seq.* stands in the channel north" build/cal_top/reports/check_floorplan_bad.log
 
 # UNIT BENCHES
@@ -192,15 +193,36 @@ unit-tests:
 	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
 	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
 
+# The checks below default to the ECO's outputs, which eco.mk names.
+include eco.mk
+
+# CHECKED RELEASE
+# The own checks, the hand-off, the power report and the pictures read release 1.2: the ECO's lane with release
+# 1.1's top layout and netlist, the top's GDS merged with that lane, the ECO's sign-off runs, and for the regional
+# clocks the patched sources and the lane's reference synthesis. Release 1.1 is checked by naming its files:
+#   make checks LANE_BUILD=build/cal_lane TOP_GDS=build/cal_top/eco.gds LANE_SIGNOFF=signoff/cal_lane.toml \
+#       TOP_SIGNOFF=signoff/cal_top.toml SOURCES=
+LANE_BUILD ?= $(ECO_LANE)
+TOP_LAYOUT = build/cal_top/eco.def
+TOP_GDS ?= $(ECO_TOP)/final.gds
+LANE_SIGNOFF ?= signoff/cal_lane_eco.toml
+TOP_SIGNOFF ?= signoff/cal_top_eco.toml
+SOURCES ?= $(ECO_SRC)/
+
+# A configuration runs into build/signoff/NAME by default and reads designs/NAME.json.
+LANE_SIGNOFF_RUN = build/signoff/$(basename $(notdir $(LANE_SIGNOFF)))
+TOP_SIGNOFF_RUN = build/signoff/$(basename $(notdir $(TOP_SIGNOFF)))
+TOP_DESIGN = designs/$(basename $(notdir $(TOP_SIGNOFF))).json
+LANE_VIEWS = $(foreach corner,SS TT FF,$(LANE_BUILD)/signoff_views/cal_lane_$(corner).lib)
+
 # OWN CHECKS
 # What sign-off does not measure: layout targets, scan chains, known control outputs after reset, and flat timing
 # of the top with its four routed lanes, which also gives the trunk plan. Results go to build/checks.
 CHECKS = build/checks
 CELL_MODELS = $(CHECKS)/cells.v
 RAM_MODELS = sim/models/fakeram7_128x64.sv $(PLATFORM)/verilog/fakeram_256x64.v
-# The top is checked on the layout that sign-off reads ([files] in signoff/cal_top.toml), which is the ECO round's.
-TOP_LAYOUT = build/cal_top/eco.def
-LAYOUTS = build/cal_lane/final.def $(TOP_LAYOUT)
+# The top is checked on the layout that sign-off reads ([files] in the top's configuration), which is the ECO round's.
+LAYOUTS = $(LANE_BUILD)/final.def $(TOP_LAYOUT)
 # The final and ECO stages write each netlist beside its DEF.
 NETLISTS = $(LAYOUTS:.def=.v)
 .PHONY: checks checks-negative check-layout check-scan check-reset check-flat signoff
@@ -213,17 +235,23 @@ check-layout: $(LAYOUTS)
 	@mkdir -p $(CHECKS)
 	for layout in $(LAYOUTS); do \
 		level=$$(basename $$(dirname $$layout)); \
-		CHECK_LEVEL=$$level CHECK_DEF=$$layout openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
+		CHECK_LEVEL=$$level CHECK_DEF=$$layout LANE_LEF=$(LANE_BUILD)/cal_lane.lef \
+			openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
 			> $(CHECKS)/layout_$$level.log 2>&1 || { grep "FAILED" $(CHECKS)/layout_$$level.log; exit 1; }; \
 		grep -E "^(slvt|utilization|die|channels|pin edges|layout)" $(CHECKS)/layout_$$level.log; \
 	done
-	CHECK_LEVEL=cal_top CHECK_DEF=$(TOP_LAYOUT) openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+	CHECK_LEVEL=cal_top CHECK_DEF=$(TOP_LAYOUT) LANE_LEF=$(LANE_BUILD)/cal_lane.lef \
+		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
 		> $(CHECKS)/floorplan_cal_top.log 2>&1 || { grep "FAILED" $(CHECKS)/floorplan_cal_top.log; exit 1; }
 	grep -E "^(channels|floorplan check)" $(CHECKS)/floorplan_cal_top.log
 
+# Each level's chains as its stitch reported them. The top's are release 1.1's, beside its layout.
+SCAN_INPUTS = --lane-netlist $(LANE_BUILD)/final.v --lane-chains $(LANE_BUILD)/reports/scan_chains.rpt \
+	--top-chains $(dir $(TOP_LAYOUT))reports/scan_chains.rpt
+
 check-scan: $(LAYOUTS) $(CELL_MODELS)
 	for level in cal_lane cal_top; do \
-		$(PYTHON_EXE) scripts/scan_bench.py --level $$level --models $(CELL_MODELS) $(RAM_MODELS) \
+		$(PYTHON_EXE) scripts/scan_bench.py --level $$level --models $(CELL_MODELS) $(RAM_MODELS) $(SCAN_INPUTS) \
 			--top-netlist $(TOP_LAYOUT:.def=.v) --out $(CHECKS) || exit 1; \
 		$(call simulate,$(CHECKS)/scan_shift_$$level.f,scan_shift_tb,$(CHECKS)/scan_shift_$$level.log); \
 		grep "SCAN SHIFT PASS" $(CHECKS)/scan_shift_$$level.log || exit 1; \
@@ -247,7 +275,8 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS)
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
 		> $(CHECKS)/negative/layout.log 2>&1
 	grep "LAYOUT CHECK FAILED" $(CHECKS)/negative/layout.log
-	$(PYTHON_EXE) scripts/scan_bench.py --level cal_lane --models $(CELL_MODELS) $(RAM_MODELS) --out $(CHECKS)/negative --break-chain 3
+	$(PYTHON_EXE) scripts/scan_bench.py --level cal_lane --models $(CELL_MODELS) $(RAM_MODELS) $(SCAN_INPUTS) \
+		--out $(CHECKS)/negative --break-chain 3
 	! $(call simulate,$(CHECKS)/negative/scan_shift_cal_lane.f,scan_shift_tb,$(CHECKS)/negative/scan_shift.log)
 	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift.log
 	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(NETLISTS) scripts/reset_known_tb.sv > $(CHECKS)/negative/reset_known.f
@@ -257,9 +286,9 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS)
 
 # POWER REPORT
 # Groups and units of both levels and the lane's registers on the ungated clk_smp, from finished sign-off runs.
-POWER_LANE_RUN ?= build/signoff/cal_lane
-POWER_TOP_RUN ?= build/signoff/cal_top
-POWER_CONFIG = signoff/cal_top.toml
+POWER_LANE_RUN ?= $(LANE_SIGNOFF_RUN)
+POWER_TOP_RUN ?= $(TOP_SIGNOFF_RUN)
+POWER_CONFIG = $(TOP_SIGNOFF)
 POWER_BAD_RUN = $(CHECKS)/negative/power_lane
 .PHONY: power-report power-report-negative
 
@@ -283,7 +312,7 @@ power-report-negative:
 # Drawn offscreen from the checked layouts and cut to 64 colours, to stay small.
 .PHONY: pictures
 pictures: doc/layout_lane.png doc/layout_top.png
-doc/layout_lane.png: build/cal_lane/final.def scripts/layout_picture.tcl scripts/read_layout.tcl
+doc/layout_lane.png: $(LANE_BUILD)/final.def scripts/layout_picture.tcl scripts/read_layout.tcl
 	@mkdir -p $(CHECKS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_lane PICTURE_DEF=$< PICTURE_WIDTH=400 PICTURE_OUT=$(CHECKS)/layout_lane.png \
 		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_lane.log 2>&1
@@ -291,7 +320,7 @@ doc/layout_lane.png: build/cal_lane/final.def scripts/layout_picture.tcl scripts
 doc/layout_top.png: $(TOP_LAYOUT) scripts/layout_picture.tcl scripts/read_layout.tcl
 	@mkdir -p $(CHECKS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=cal_top PICTURE_DEF=$< PICTURE_WIDTH=800 PICTURE_OUT=$(CHECKS)/layout_top.png \
-		openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_top.log 2>&1
+		LANE_LEF=$(LANE_BUILD)/cal_lane.lef openroad -no_splash -exit scripts/layout_picture.tcl > $(CHECKS)/picture_top.log 2>&1
 	magick $(CHECKS)/layout_top.png -colors 64 PNG8:$@
 
 # SIGN-OFF
@@ -305,4 +334,3 @@ signoff: lane-gds top-gds top-eco
 	exit $$status
 
 include clocks.mk
-include eco.mk

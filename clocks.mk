@@ -6,13 +6,22 @@ include tools/simulate.mk
 # on the RTL as an extra bench, for coverage and mutants only. A run passes when its last line is BENCH PASS and
 # the monitor has printed its five regions.
 CLOCKS = build/clocks
-CLOCK_BENCH = tb/cal_top_tb.sv tb/cal_top_clocks_tb.sv
 CLOCK_RUNS = 0 1 2 3 4 5 6 7 8 9 10 11
-CLOCK_MODELS = $(sort $(wildcard sim/models/*.sv))
 CLOCK_JOBS ?= 6
 
-# plusargs of bench run N from designs/cal_top.json, with the first clock's period as sign-off adds it
-clock_plusargs = $(shell python3 -c 'import json; d = json.load(open("designs/cal_top.json")); \
+# The RTL, the testbench and the models come from SOURCES, the patched copy unless it is empty. The copy has the
+# files of the checkout, so they are listed from there: a wildcard in a folder that the run itself makes may come
+# back empty.
+CLOCK_SOURCES_MADE = $(if $(SOURCES),$(ECO_SRC)/applied)
+CLOCK_RTL = $(addprefix $(SOURCES),$(filter-out rtl/lane/%,$(TOP_RTL)) $(filter rtl/lane/%,$(LANE_RTL)))
+CLOCK_CELLS = $(addprefix $(SOURCES),$(sort $(wildcard sim/cells/*.sv)))
+CLOCK_MODELS = $(addprefix $(SOURCES),$(sort $(wildcard sim/models/*.sv)))
+CLOCK_BENCH = $(addprefix $(SOURCES),tb/cal_top_tb.sv tb/cal_top_clocks_tb.sv)
+CLOCK_LANE_SYNTH = $(LANE_BUILD)/synth/cal_lane.v
+CLOCK_TOP_SYNTH = build/cal_top/synth/cal_top.v
+
+# plusargs of bench run N from the top's design file, with the first clock's period as sign-off adds it
+clock_plusargs = $(shell python3 -c 'import json; d = json.load(open("$(TOP_DESIGN)")); \
 	print(d["bench"]["plusargs"][$(1)], "+period_ns=%s" % d["clocks"][0]["period_ns"])')
 
 define clock_verdict
@@ -20,19 +29,17 @@ define clock_verdict
 		|| { grep -E "ERROR|BENCH|clock rule" $(1) | head -20; exit 1; }
 endef
 
-$(CLOCKS)/stamps/rtl: FORCE
-	$(call stamp,designs/cal_top.json $(TOP_RTL) $(LANE_RTL) $(wildcard sim/cells/*.sv) $(CLOCK_MODELS) $(CLOCK_BENCH))
-$(CLOCKS)/stamps/synth: build/cal_lane/synth/cal_lane.v build/cal_top/synth/cal_top.v $(CELL_MODELS) FORCE
-	$(call stamp,designs/cal_top.json $(filter-out FORCE,$^) $(CLOCK_MODELS) $(CLOCK_BENCH))
-$(CLOCKS)/stamps/final: $(LAYOUTS) $(CELL_MODELS) FORCE
-	$(call stamp,designs/cal_top.json $(NETLISTS) $(CELL_MODELS) $(CLOCK_MODELS) $(CLOCK_BENCH))
+$(CLOCKS)/stamps/rtl: $(CLOCK_SOURCES_MADE) FORCE
+	$(call stamp,$(TOP_DESIGN) $(CLOCK_RTL) $(CLOCK_CELLS) $(CLOCK_MODELS) $(CLOCK_BENCH))
+$(CLOCKS)/stamps/synth: $(CLOCK_LANE_SYNTH) $(CLOCK_TOP_SYNTH) $(CELL_MODELS) $(CLOCK_SOURCES_MADE) FORCE
+	$(call stamp,$(TOP_DESIGN) $(CLOCK_LANE_SYNTH) $(CLOCK_TOP_SYNTH) $(CELL_MODELS) $(CLOCK_MODELS) $(CLOCK_BENCH))
+$(CLOCKS)/stamps/final: $(LAYOUTS) $(CELL_MODELS) $(CLOCK_SOURCES_MADE) FORCE
+	$(call stamp,$(TOP_DESIGN) $(NETLISTS) $(CELL_MODELS) $(CLOCK_MODELS) $(CLOCK_BENCH))
 
 $(CLOCKS)/rtl.f: $(CLOCKS)/stamps/rtl
-	printf '%s\n' $(sort $(wildcard sim/cells/*.sv)) $(CLOCK_MODELS) $(filter-out rtl/lane/%,$(TOP_RTL)) \
-		$(filter rtl/lane/%,$(LANE_RTL)) $(CLOCK_BENCH) > $@
+	printf '%s\n' $(CLOCK_CELLS) $(CLOCK_MODELS) $(CLOCK_RTL) $(CLOCK_BENCH) > $@
 $(CLOCKS)/synth.f: $(CLOCKS)/stamps/synth
-	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) build/cal_lane/synth/cal_lane.v build/cal_top/synth/cal_top.v \
-		$(CLOCK_BENCH) > $@
+	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) $(CLOCK_LANE_SYNTH) $(CLOCK_TOP_SYNTH) $(CLOCK_BENCH) > $@
 $(CLOCKS)/final.f: $(CLOCKS)/stamps/final
 	printf '%s\n' $(CELL_MODELS) $(CLOCK_MODELS) $(NETLISTS) $(CLOCK_BENCH) > $@
 
@@ -66,9 +73,9 @@ check-clocks:
 # bench passes.
 clock-rule-negative: $(CLOCKS)/rtl.f
 	@mkdir -p $(CLOCKS)/negative
-	sed 's/| force_run\[lane\];/| (force_run[lane] ^ (lane == 0));/' rtl/top/sequencer.sv > $(CLOCKS)/negative/sequencer.sv
-	! cmp -s rtl/top/sequencer.sv $(CLOCKS)/negative/sequencer.sv
-	sed 's|^rtl/top/sequencer.sv$$|$(CLOCKS)/negative/sequencer.sv|' $(CLOCKS)/rtl.f > $(CLOCKS)/negative/rtl.f
+	sed 's/| force_run\[lane\];/| (force_run[lane] ^ (lane == 0));/' $(SOURCES)rtl/top/sequencer.sv > $(CLOCKS)/negative/sequencer.sv
+	! cmp -s $(SOURCES)rtl/top/sequencer.sv $(CLOCKS)/negative/sequencer.sv
+	sed 's|^$(SOURCES)rtl/top/sequencer.sv$$|$(CLOCKS)/negative/sequencer.sv|' $(CLOCKS)/rtl.f > $(CLOCKS)/negative/rtl.f
 	grep -qx "$(CLOCKS)/negative/sequencer.sv" $(CLOCKS)/negative/rtl.f
 	$(call simulate_bench,$(CLOCKS)/negative/rtl.f $(call clock_plusargs,6),cal_top_clocks_tb,$(CLOCKS)/negative/run6.log)
 	! tail -n 1 $(CLOCKS)/negative/run6.log | grep -qx "BENCH PASS"

@@ -1,14 +1,18 @@
 # HAND-OFF VIEWS
-# The views are written from the layouts that sign-off reads. Each netlist and GDS sits beside its DEF.
-HANDOFF_TOP_DEF ?= build/cal_top/eco.def
-HANDOFF_LANE_DEF ?= build/cal_lane/final.def
+# The views are written from the layouts that sign-off reads (the checked release, in the Makefile). Each netlist
+# sits beside its DEF, and so does the lane's GDS. The top's GDS is the one merged with the lane.
+HANDOFF_TOP_DEF ?= $(TOP_LAYOUT)
+HANDOFF_TOP_GDS ?= $(TOP_GDS)
+HANDOFF_LANE_DEF ?= $(LANE_BUILD)/final.def
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 3
 
 # Sign-off's own extraction of the same two layouts, from the whole runs of make signoff, which the hand-off SPEF
 # must reproduce.
-HANDOFF_TOP_SIGNOFF_SPEF ?= build/signoff/cal_top/parasitics/SS.spef
-HANDOFF_LANE_SIGNOFF_SPEF ?= build/signoff/cal_lane/parasitics/SS.spef
+HANDOFF_TOP_SIGNOFF_SPEF ?= $(TOP_SIGNOFF_RUN)/parasitics/SS.spef
+HANDOFF_LANE_SIGNOFF_SPEF ?= $(LANE_SIGNOFF_RUN)/parasitics/SS.spef
+# The router's own extraction of the lane, which the SPEF check must refuse.
+HANDOFF_LANE_ROUTER_SPEF ?= $(LANE_BUILD)/parasitics/cal_lane.spef
 
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
@@ -18,7 +22,7 @@ handoff_def_cal_lane = $(HANDOFF_LANE_DEF)
 # The layout stages write into build/NAME, so the hand-off folder runs as a level of its own.
 handoff_name := $(patsubst build/%,%,$(HANDOFF_DIR))
 $(handoff_name)_SDC =
-$(handoff_name)_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
+$(handoff_name)_MACRO_LEFS = $(RAM_LEFS) $(LANE_BUILD)/cal_lane.lef
 $(handoff_name)_MACRO_LIBS = $(RAM_LIBS)
 H = $(HANDOFF_DIR)
 $(H)/%: PNR_THREADS = $(HANDOFF_THREADS)
@@ -36,14 +40,14 @@ handoff-views: $(HANDOFF_VIEWS)
 
 # The layouts have rules of their own in the Makefile that would rebuild them, so they enter only through this hash.
 $(H)/stamps/cal_top: FORCE
-	$(call stamp,$(HANDOFF_TOP_DEF) $(HANDOFF_TOP_DEF:.def=.v) $(HANDOFF_TOP_DEF:.def=.gds) build/cal_lane/cal_lane.lef)
+	$(call stamp,$(HANDOFF_TOP_DEF) $(HANDOFF_TOP_DEF:.def=.v) $(HANDOFF_TOP_GDS) $(LANE_BUILD)/cal_lane.lef)
 $(H)/stamps/cal_lane: FORCE
 	$(call stamp,$(HANDOFF_LANE_DEF) $(HANDOFF_LANE_DEF:.def=.v) $(HANDOFF_LANE_DEF:.def=.gds))
 
 # GDS AND NETLISTS
 # The GDS is the file that sign-off's drc and lvs read, merged with the four lanes and the nine SRAMs.
 $(H)/cal_top.gds: $(H)/stamps/cal_top
-	cp $(HANDOFF_TOP_DEF:.def=.gds) $@
+	cp $(HANDOFF_TOP_GDS) $@
 $(H)/%.v: $(H)/stamps/%
 	cp $(handoff_def_$*:.def=.v) $@
 
@@ -88,7 +92,7 @@ $(H)/compare/model_%.tsv: $(H)/cal_top_%.lib $(handoff_compare_inputs)
 # sign-off reads. The views have rules of their own in the Makefile that would rebuild the lane, so they enter only
 # through this hash.
 $(H)/stamps/lane_views: FORCE
-	$(call stamp,$(LANE_SIGNOFF_VIEWS) build/cal_lane/cal_lane.lef)
+	$(call stamp,$(LANE_VIEWS) $(LANE_BUILD)/cal_lane.lef)
 lane_compare_inputs = flow/handoff_compare.tcl flow/handoff_setup.tcl $(H)/cal_lane.lef $(H)/cal_lane.v $(H)/cal_lane.spef \
 	$(wildcard constraints/cal_lane_*.sdc)
 $(H)/compare/cal_lane_flat_%.tsv: $(lane_compare_inputs)
@@ -97,7 +101,8 @@ $(H)/compare/cal_lane_flat_%.tsv: $(lane_compare_inputs)
 $(H)/compare/cal_lane_model_%.tsv: $(H)/cal_lane_%.lib $(lane_compare_inputs)
 	@mkdir -p $(@D)
 	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session),compare_cal_lane_model_$*)
-lane_view = HANDOFF_MODEL=build/cal_lane/signoff_views/cal_lane_$(word 2,$(subst _, ,$*)).lib HANDOFF_MODEL_LEF=build/cal_lane/cal_lane.lef
+lane_view = HANDOFF_MODEL=$(LANE_BUILD)/signoff_views/cal_lane_$(word 2,$(subst _, ,$*)).lib \
+	HANDOFF_MODEL_LEF=$(LANE_BUILD)/cal_lane.lef
 $(H)/compare/cal_lane_view_%.tsv: $(H)/stamps/lane_views $(lane_compare_inputs)
 	@mkdir -p $(@D)
 	$(call run_stage,$(handoff_name),handoff_compare,HANDOFF_LEVEL=cal_lane HANDOFF_VIEW=model HANDOFF_TABLE=$@ $(handoff_session) $(lane_view),compare_cal_lane_view_$*)
@@ -118,7 +123,7 @@ handoff_mode_reasons = --expected '*/pin(clk_trim_out)/same_signal' 'in shift th
 handoff_lane_tables = $(foreach view,flat model view,$(handoff_pairs:%=$(H)/compare/cal_lane_$(view)_%.tsv))
 handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(handoff_pairs:%=$(H)/compare/model_%.tsv) \
 		$(handoff_lane_tables)
-	cmp $(HANDOFF_TOP_DEF:.def=.gds) $(H)/cal_top.gds
+	cmp $(HANDOFF_TOP_GDS) $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_top.lef --gds $(H)/cal_top.gds
 	$(PYTHON_EXE) scripts/check_handoff_lef.py --lef $(H)/cal_lane.lef --gds $(HANDOFF_LANE_DEF:.def=.gds)
 	$(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/cal_top.v --max-flops $(HANDOFF_SCAN_MAX_FLOPS) > $(H)/logs/scan_chains.log \
@@ -164,7 +169,7 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 	! $(PYTHON_EXE) scripts/check_handoff_scan.py --lane $(H)/cal_lane.v --top $(H)/negative/scan_cut.v --max-flops $(HANDOFF_SCAN_MAX_FLOPS) \
 		> $(H)/negative/scan.log
 	grep "SCAN CHECK FAILED: cal_top chain .*scan_cut has no driver" $(H)/negative/scan.log
-	! $(PYTHON_EXE) scripts/check_handoff_spef.py build/cal_lane/parasitics/cal_lane.spef $(HANDOFF_LANE_SIGNOFF_SPEF) \
+	! $(PYTHON_EXE) scripts/check_handoff_spef.py $(HANDOFF_LANE_ROUTER_SPEF) $(HANDOFF_LANE_SIGNOFF_SPEF) \
 		> $(H)/negative/spef.log
 	grep "SPEF CHECK FAILED" $(H)/negative/spef.log
 	! $(PYTHON_EXE) scripts/check_handoff_liberty.py --flat $(H)/compare/flat_func_SS.tsv --model $(H)/compare/model_func_FF.tsv \

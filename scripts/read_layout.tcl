@@ -6,6 +6,6 @@ foreach library {L R SL} {
 if {$level eq "cal_top"} {
     read_lef $platform/lef/fakeram_256x64.lef
     read_lef $platform/lef/fakeram7_128x64.lef
-    read_lef build/cal_lane/cal_lane.lef
+    read_lef $::env(LANE_LEF)
 }
 read_def $layout

@@ -7,7 +7,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["cal_lane", "cal_top"])
 parser.add_argument("--models", nargs="+", required=True, help="cell and SRAM models")
 parser.add_argument("--out", required=True)
+parser.add_argument("--lane-netlist", required=True, help="the lane netlist that sign-off reads")
+parser.add_argument("--lane-chains", required=True, help="the lane's scan chain report")
 parser.add_argument("--top-netlist", default="build/cal_top/final.v", help="the top netlist that sign-off reads")
+parser.add_argument("--top-chains", required=True, help="the top's scan chain report")
 parser.add_argument("--break-chain", type=int, help="cut the scan input of this chain's first flop, to see the check fail")
 args = parser.parse_args()
 
@@ -25,14 +28,14 @@ def chain_lengths(report):
 
 # CHAINS
 # Lane chains come from the lane's own report. At the top, chain 16c+k is chain k of lane c.
-lane_chains = chain_lengths("build/cal_lane/reports/scan_chains.rpt")
+lane_chains = chain_lengths(args.lane_chains)
 if args.level == "cal_lane":
     chains = lane_chains
-    netlists = [Path("build/cal_lane/final.v")]
+    netlists = [Path(args.lane_netlist)]
 else:
     chains = {16 * lane + chain: value for lane in range(4) for chain, value in lane_chains.items()}
-    chains.update(chain_lengths("build/cal_top/reports/scan_chains.rpt"))
-    netlists = [Path("build/cal_lane/final.v"), Path(args.top_netlist)]
+    chains.update(chain_lengths(args.top_chains))
+    netlists = [Path(args.lane_netlist), Path(args.top_netlist)]
 
 # A broken chain: the first flop of the chain takes 0 in place of its scan input.
 if args.break_chain is not None:

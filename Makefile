@@ -324,13 +324,20 @@ doc/layout_top.png: $(TOP_LAYOUT) scripts/layout_picture.tcl scripts/read_layout
 	magick $(CHECKS)/layout_top.png -colors 64 PNG8:$@
 
 # SIGN-OFF
-# Every level from its sources to GDS, sign-off of the lane and then of the top (one at a time: a whole run of the
-# top takes most of the machine's memory), then the project's own checks. Every part runs, and any failure fails.
+# Release 1.1's layouts rebuilt and held to their checksums, the ECO on them, sign-off of the ECO's lane and then
+# of the top (one at a time: a whole run of the top takes most of the machine's memory), then the project's own
+# checks. Every part runs, and any failure fails. Each part is a line of its own, because make -n carries out
+# every line that names $(MAKE), and the sign-off runs must not start from a dry run.
+ECO_LANE_TARGET = eco-lane-views
+ECO_TOP_TARGET = eco-top-gds
+SIGNOFF_FAILED = build/signoff.failed
 signoff: lane-gds top-gds top-eco
-	status=0; \
-	signoff run signoff/cal_lane.toml -j 8 || status=1; \
-	signoff run signoff/cal_top.toml -j 4 || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	$(MAKE) release-1.1-check || touch $(SIGNOFF_FAILED)
+	$(MAKE) $(ECO_LANE_TARGET) $(ECO_TOP_TARGET) || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cal_lane_eco.toml -j 8 --release || touch $(SIGNOFF_FAILED)
+	signoff run signoff/cal_top_eco.toml -j 4 --release || touch $(SIGNOFF_FAILED)
+	$(MAKE) checks || touch $(SIGNOFF_FAILED)
+	@test ! -e $(SIGNOFF_FAILED)
 
 include clocks.mk

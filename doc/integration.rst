@@ -4,7 +4,7 @@ Chip integration
 ``cal_top`` is one hard block of 352.026 x 170.91 um. Its signals route on M1 to M7 and its supply mesh on M8 and
 M9, and it contains the four lane partitions (``u_lane0`` to ``u_lane3``) and the nine capture SRAMs. The chip
 sees it through the views that ``make handoff`` writes into ``build/handoff``. Each is written from the layouts
-that sign-off reads (``HANDOFF_TOP_DEF`` and ``HANDOFF_LANE_DEF`` in ``handoff.mk``), and each is checked once
+that sign-off reads (``LANE_BUILD``, ``TOP_LAYOUT`` and ``TOP_GDS`` in the ``Makefile``), and each is checked once
 where that is cheap.
 
 .. list-table:: Hand-off views
@@ -34,11 +34,32 @@ where that is cheap.
      - ``cal_top_MODE_CORNER.sdc``
      - read without unmatched objects in both sessions of the model check
    * - the lane's timing views that the top's layout stages and sign-off read (not handed off)
-     - ``build/cal_lane/signoff_views/cal_lane_CORNER.lib``
+     - ``signoff_views/cal_lane_CORNER.lib`` in the lane's build (``build/eco/cal_lane`` in release 1.2)
      - against flat timing of the routed lane at its ports, in both modes (``check_handoff_liberty.py``)
 
 ASAP7 has one set of extraction rules, so sign-off's slow, typical and fast parasitics are the same file and one
 SPEF per level serves every corner.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the bypass field to CONFIG, bit 1 (*Ports and registers*, section Bypass). With bypass set, a
+lane's ``out_data`` carries its input samples in place of the corrected ones with the same latency, and every other
+output is unchanged. The field is written and read over the ring, so the block has no new pin and no new budget.
+
+The field is a functional ECO on release 1.1's routed lane. The top's layout and netlist are release 1.1's, and
+the views change as follows:
+
+- ``cal_lane.v`` and the lane's GDS are the ECO's. ``cal_top.gds`` is release 1.1's top merged again with that
+  lane, so all four lane instances hold it.
+- ``cal_lane.lef`` equals release 1.1's, with the same outline, pins and blockages, and sign-off holds the ECO's
+  abstract to it. ``cal_top.lef`` and ``cal_top.v`` are release 1.1's.
+- The Liberty models of both levels have the same pins and the same kinds of arcs as in release 1.1. Their values,
+  the SPEF of the lane and the chip-level constraints are written again from the ECO's lane.
+- The ECO adds registers to the lane's scan chains, so the lane's chains hold more flops than section Scan gives.
+  The number of chains and the scan pins are unchanged.
+
+The figures below are those of release 1.1 (handoff-4).
 
 Timing models
 -------------

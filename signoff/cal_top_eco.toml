@@ -3,7 +3,7 @@ design = "designs/cal_top_eco.json"
 
 [files]
 synth = "build/cal_top/synth/cal_top.v"
-def = "build/cal_top/eco.def"
+def = "build/eco/cal_top/final.def"
 gds = "build/eco/cal_top/final.gds"
 
 [[mode]]

@@ -62,3 +62,7 @@ trunk-plan-3,both,flat timing of the top with its lanes (make trunk-plan),18.0,,
 handoff-4,both,hand-off views and checks on the layouts of release 1.1 PASS,,,,,,
 top-release-4,cal_top,sign-off whole --release PASS,67.6,0.0,8.3,0,0,2586
 release-1.1,both,clean clone make signoff PASS at both levels and make checks (4645 s),67.6,0.0,8.3,0,0,
+lane-eco-1,cal_lane,ECO round in one session (89 untouched nets rerouted),-3.0,-3.0,-0.5,0,0,5424
+lane-eco-2,cal_lane,ECO round with held wires (make eco),10.1,0.0,9.1,0,0,5425
+signoff-eco-lane-1,cal_lane,sign-off of the ECO lane without bench (frozen failed: no except list yet),17.4,0.0,9.0,0,0,5384
+signoff-eco-top-1,cal_top,sign-off of the top with the ECO lane without bench PASS,67.6,0.0,8.9,0,0,2586

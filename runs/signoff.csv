@@ -14,6 +14,21 @@ cal_lane,setup_slack_ns,0.018119
 cal_lane,synth_cells,30267
 cal_lane,timed_endpoints,28350
 cal_lane,wire_length_um,152340
+cal_lane_eco,bench_loop_clocks,19
+cal_lane_eco,bench_samples_per_clock,16
+cal_lane_eco,cell_area_um2,5383.56
+cal_lane_eco,core_area_um2,8697.96
+cal_lane_eco,die_area_um2,8902.9
+cal_lane_eco,excepted_endpoints,1992
+cal_lane_eco,exceptions,6
+cal_lane_eco,hold_slack_ns,0.00901
+cal_lane_eco,max_delays_ns,0.94118
+cal_lane_eco,period_ns,0.94118
+cal_lane_eco,power_mw,19.1984
+cal_lane_eco,setup_slack_ns,0.017365
+cal_lane_eco,synth_cells,30503
+cal_lane_eco,timed_endpoints,28558
+cal_lane_eco,wire_length_um,158925
 cal_top,bench_loop_clocks,19
 cal_top,bench_samples_per_clock,16
 cal_top,cell_area_um2,2585.76
@@ -30,3 +45,19 @@ cal_top,setup_slack_ns,0.06758
 cal_top,synth_cells,10592
 cal_top,timed_endpoints,20972
 cal_top,wire_length_um,325695
+cal_top_eco,bench_loop_clocks,19
+cal_top_eco,bench_samples_per_clock,16
+cal_top_eco,cell_area_um2,2585.76
+cal_top_eco,core_area_um2,59039.9
+cal_top_eco,die_area_um2,60164.8
+cal_top_eco,excepted_endpoints,2972
+cal_top_eco,exceptions,14
+cal_top_eco,hold_slack_ns,0.008924
+cal_top_eco,max_delays_ns,10.9412
+cal_top_eco,multicycles,19
+cal_top_eco,period_ns,0.94118
+cal_top_eco,power_mw,101.422
+cal_top_eco,setup_slack_ns,0.06758
+cal_top_eco,synth_cells,10592
+cal_top_eco,timed_endpoints,20972
+cal_top_eco,wire_length_um,325695

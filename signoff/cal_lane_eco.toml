@@ -36,6 +36,29 @@ name = "fakeram_256x64"
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
 
+# FIGURE OUTPUTS
+# The testbench inside a monitor of each lane's figure outputs, which the top reads only after an epoch end, so that
+# a figure left over from before a reset shows only at the lane pins. The bypass case run ends with such a reset.
+[[extra_bench]]
+top = "cal_top_figures_tb"
+files = [
+    "build/eco/src/rtl/ring/top_regs.sv",
+    "build/eco/src/rtl/ring/ring_top.sv",
+    "build/eco/src/rtl/top/capture.sv",
+    "build/eco/src/rtl/top/estimate_log.sv",
+    "build/eco/src/rtl/top/hist_buffer.sv",
+    "build/eco/src/rtl/top/in_stage.sv",
+    "build/eco/src/rtl/top/jitter_divider.sv",
+    "build/eco/src/rtl/top/lane_stage.sv",
+    "build/eco/src/rtl/top/sequencer.sv",
+    "build/eco/src/rtl/top/top_clocks.sv",
+    "build/eco/src/rtl/top/trim_regs.sv",
+    "build/eco/src/rtl/top/cal_top.sv",
+    "build/eco/src/tb/cal_top_tb.sv",
+    "build/eco/src/tb/cal_top_figures_tb.sv",
+]
+plusargs = ["+test=jitter +then=bypass_case +cases=build/eco/src/tests/cases"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

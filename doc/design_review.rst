@@ -337,3 +337,63 @@ plan. The figures in the last column are from the routed layouts of release 1.1.
      - none
      - The constraints give it (``constraints/cal_top_func.sdc``).
      - sign-off's exceptions check (top-release-4)
+
+Bypass field of release 1.2
+---------------------------
+
+Release 1.2 adds the bypass field of CONFIG as an ECO (*Ports and registers*, section Bypass), and the field has
+had no review of its own. The testbench of release 1.1 is locked, so its tests are a patch of the testbench
+(``eco/tb.patch``), applied with the RTL patch to the copy under ``build/eco/src``. Sign-off takes at most twelve
+runs and the testbench already had twelve, so each new test follows a run of release 1.1 in the same simulation
+and is named by ``then=NAME`` beside that run's ``test=NAME``. Every run of release 1.1 still does all that it did.
+The model takes bypass as a configuration field (``eco/model.patch``), and ``python3 model/gen_cases.py --bypass``
+in the patched copy writes the gaps case's outputs with bypass set. It stops if bypass changes any epoch of the
+case or any output other than by passing the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - rule
+     - covered by
+   * - CONFIG returns bit 1 as written beside every other field, its unused bits read 0, and its reset value is
+       still 0x08A0.
+     - ``test=ring +then=bypass_config`` in both ring runs (every combination of freeze and bypass, with the
+       copy read in every cycle of the handshake)
+   * - A write with an illegal mu shift or epoch length is answered ERROR and leaves bypass and every other
+       field as they were.
+     - ``test=ring +then=bypass_config`` (read back), ``test=capture +then=bypass_traffic`` (raw words after
+       the refused writes)
+   * - The first word with a new setting leaves on the fifth or sixth clk_smp edge after the OK, and every
+       word is wholly corrected or wholly raw.
+     - ``test=capture +then=bypass_traffic`` (bypass cleared and set again twice in every lane in continuous
+       traffic, on frozen lanes whose estimates the testbench knows, so that corrected and raw words differ),
+       ``test=converge +then=bypass_freeze``
+   * - The raw sample equals the input that the staging register took nine clk_smp edges earlier, over the full
+       12-bit range.
+     - ``test=capture +then=bypass_traffic`` (every value once in every lane, and both ends in every field)
+   * - Estimates, epoch sums, jitter figures, the estimate log and captures are those of the same run with
+       bypass clear.
+     - ``test=jitter +then=bypass_case`` (the gaps case again with bypass set, its outputs from the model,
+       every status register and figure compared with the run without bypass, and every log entry with the
+       model), ``test=capture +then=bypass_traffic`` (one epoch fed with bypass clear and then set, and
+       captures with either)
+   * - Freeze and bypass written together give raw samples while the lane holds its estimates.
+     - ``test=converge +then=bypass_freeze`` (written in the middle of the workload case, the estimates held
+       over two epoch ends, then bypass cleared in traffic and the words corrected with the held estimates).
+       The edge at which freeze takes effect shows at no pin and is not checked.
+   * - rst_smp clears bypass and rst_ring keeps it.
+     - ``test=resets +op=write +then=bypass_resets`` (reads and writes in the clk_ring cycles around the end of
+       each reset, CONFIG of every lane after the reload, writes with bypass cut by rst_smp),
+       ``test=capture +then=bypass_traffic`` (raw words after rst_ring alone)
+   * - A figure output read after a reset with fig_sel unchanged and no epoch end reads 0.
+     - ``test=jitter +then=bypass_case`` in the figure monitor
+
+The top's divider reads a lane's figures only after that lane's epoch end, which reloads them, so a figure left
+over from before a reset never reaches a pin of the top. Lane mutant 106 of release 1.1 drops the reset term of
+that reload. With it, a side run of the top's RTL showed the lane's ``fig_err_pow`` keeping its value through
+rst_smp, while every jitter figure read over the ring stayed as without it, and the testbench passes. We
+therefore watch the lane pins with a monitor around the testbench (``tb/cal_top_figures_tb.sv`` in the patch),
+bound into each lane, which requires both figure outputs to read 0 from a reset until the lane's next epoch end.
+It runs the bypass case, which ends with such a reset, as sign-off's extra bench of the ECO lane. That counts for
+coverage and mutants but not at a release. The mutant is number 107 in the ECO lane's draw.

@@ -338,11 +338,97 @@ plan. The figures in the last column are from the routed layouts of release 1.1.
      - The constraints give it (``constraints/cal_top_func.sdc``).
      - sign-off's exceptions check (top-release-4)
 
-Bypass field of release 1.2
----------------------------
 
-Release 1.2 adds the bypass field of CONFIG as an ECO (*Ports and registers*, section Bypass), and the field has
-had no review of its own. The testbench of release 1.1 is locked, so its tests are a patch of the testbench
+Review of the bypass and its ECO
+--------------------------------
+
+The bypass field of release 1.2 and the plan of its ECO (plan, Changes after the freeze and ECO of
+release 1.2) were reviewed in the same way, by a reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The pipeline table names no copy of ``y`` for the loop, so the early error sums seem to read ``y`` of
+       the last word from the output register, and with bypass set the loop error, estimates, captures,
+       sums and figures would change.
+     - high
+     - No design change: the loop reads its own copy of ``y`` at edge 8 (``corrected_delay``), and only the
+       output register takes the mux. The pipeline table and the correction section now name that copy.
+     - ``test=jitter +then=bypass_case`` (every status register and figure against the run without bypass),
+       ``test=capture +then=bypass_traffic``
+   * - B2
+     - New clock pins hang on existing leaf nets, which the round routes again, so arrivals and slews at old
+       sinks move, and repair may not change the tree.
+     - medium
+     - The plan says so. The leaf nets keep their drivers and rule; sign-off's timing, clock and slew
+       checks of the ECO lane judge the moved arrivals at every corner and mode.
+     - sign-off slack, clocks and electrical of the ECO lane (signoff-eco-lane-2, release-1.2)
+   * - B3
+     - The reset order was stated from rst_smp being asserted, but words already in the lane leave raw until
+       the lane's own reset copy clears bypass.
+     - medium
+     - The interface now states it from the lane edge at which rst_smp takes ``out_valid`` low, on which
+       bypass clears too: a word that leaves valid before it keeps its setting, and every word after the
+       reset is corrected.
+     - ``test=resets +op=write +then=bypass_resets``
+   * - B4
+     - Filler fills every free site, so new cells find no room with every other cell locked, and fill taken
+       out and put in again would count as thousands of removed and added cells.
+     - medium
+     - The round takes the fillers out, places and legalizes the new cells, then puts back the 117,073
+       fillers that no cell overlaps under their own names. Sign-off's [frozen] counts leave fill out.
+       No cell is moved but those that repair sized; the table's 100 is the limit of the ECO's targets.
+     - sign-off frozen of the ECO lane (signoff-eco-lane-2, release-1.2)
+   * - B5
+     - Sizing a cell widens it, so it moves or overlaps a neighbour, and a net rerouted round a new cell or
+       given a new load has no allowed fix for slew or load.
+     - medium
+     - Sized cells alone may move to free sites (10 did), each listed under except. Repair buffers any
+       net, not only new ones. No SLVT cell is added, and the round fails if the SLVT count grows.
+     - sign-off frozen, electrical and slack of the ECO lane (signoff-eco-lane-2, release-1.2); ``reports/eco_round.rpt``
+   * - B6
+     - The cone rule as written copies cones only into registers that reach an added register, so the
+       added registers' own data inputs would not be built.
+     - low
+     - The round already takes each added register's own cone; the plan now says so.
+     - sign-off equiv and rtl of the ECO lane (signoff-eco-lane-2, release-1.2)
+   * - B7
+     - A paused lane gets its clock back through ``ring_busy`` first, so CONFIG changes later than the
+       fourth or fifth clk_smp edge after the OK.
+     - low
+     - The interface states the edge for a running lane and the Handshake bound of 12 cycles for a paused
+       one, with no valid word in the lane.
+     - ``test=ring`` for the bound on paused lanes; the edge itself shows at no pin and is not checked
+   * - B8
+     - The latency was given as eight lane clocks, but a bench at the top's pins counts nine clk_smp
+       edges from the staging register.
+     - low
+     - The interface gives both counts.
+     - ``test=capture +then=bypass_traffic`` (the raw sample against the input nine edges earlier)
+   * - B9
+     - A GDS writer that stamps the time into its records would not reproduce release 1.1's checksums.
+     - low
+     - None needed: a rebuild of release 1.1 from a clean clone gave the same DEF and GDS checksums, which
+       ``make release-1.1-check`` compares.
+     - ``make release-1.1-check`` in release-1.2
+   * - B10
+     - The added cells might push the lane over its utilization target.
+     - low
+     - The lane's target is 62% within two points, which ``make check-layout`` holds it to. The ECO lane
+       is at 62.4%.
+     - ``make check-layout`` in release-1.2
+
+Tests of the bypass field
+-------------------------
+
+Release 1.2 adds the bypass field of CONFIG as an ECO (*Ports and registers*, section Bypass). The testbench of release 1.1 is locked, so its tests are a patch of the testbench
 (``eco/tb.patch``), applied with the RTL patch to the copy under ``build/eco/src``. Sign-off takes at most twelve
 runs and the testbench already had twelve, so each new test follows a run of release 1.1 in the same simulation
 and is named by ``then=NAME`` beside that run's ``test=NAME``. Every run of release 1.1 still does all that it did.

@@ -471,7 +471,7 @@ Changes after the freeze:
   bits, no toggles in the workload) stay as they are, since they take a new term on every counted clock.
 - Bypass (release 1.2). Bring-up and production test must read each converter's raw samples at the
   corrected outputs while the calibration goes on learning. CONFIG bit 1 of each lane node is now the bypass
-  field (*Interface*, section Bypass). It enters the pipeline at the lane's output register alone: the
+  field (*Ports and registers*, section Bypass). It enters the pipeline at the lane's output register alone: the
   register takes the sample of the same word in place of ``y``, and the sample passes one more register beside
   stage 2 (``sample_late`` in ``lane_correct``) so that its latency equals that of ``y``. The loop error and
   every later stage still take ``y``, so estimates, figures, captures and the log are the same with either

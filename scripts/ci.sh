@@ -31,6 +31,15 @@ lane_group() {
     step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
 }
 
+# Function of the lane of release 1.2, on the sources that the patches in eco/ give
+lane_eco() {
+    make eco-src && signoff run signoff/cal_lane_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane-eco
+}
+
+eco_group() {
+    step lane_eco_function lane_eco
+}
+
 # The lane through global placement, its equivalence with the RTL, early sign-off and the floorplan targets, and
 # the top placed around the routed lanes with its channels
 flow_group() {
@@ -55,11 +64,12 @@ proof_group() {
 
 top_group &
 lane_group &
+eco_group &
 flow_group &
 proof_group &
 wait
 
-expected=14
+expected=15
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

@@ -4,6 +4,7 @@ help:
 	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco"
 	@echo "checks: checks checks-negative signoff clock-rule clock-rule-negative power-report power-report-negative"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
+	@echo "proofs: prove-power-groups"
 
 include tools/tools.mk
 include handoff.mk
@@ -191,6 +192,15 @@ unit-tests:
 		$(filter rtl/lane/%,$(LANE_RTL)) tests/top/cal_top_smoke_tb.sv > $(UNIT)/smoke.f
 	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
 	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
+
+# PROOFS
+# The power groups leave every output of lane_epoch as it was released: a k-induction of the released lane_epoch
+# and lane_sum against the current ones, and the same proof with the reset term of fig_refresh dropped, which must
+# end in a counterexample on both figure outputs (lane-power-1). The released modules are read from the history
+# with git, so a shallow clone fails the proof. It takes about 2 minutes and runs in CI's proof group.
+.PHONY: prove-power-groups
+prove-power-groups:
+	python3 tests/lane/prove_power_groups.py
 
 # OWN CHECKS
 # What sign-off does not measure: layout targets, scan chains, known control outputs after reset, and flat timing

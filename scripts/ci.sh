@@ -41,14 +41,15 @@ flow_group() {
     step top_floorplan make ci-top-floorplan
 }
 
-# Proofs of the mutants that no port shows under the stated clocks and reset lengths, the unit benches, and the
-# regional clock rule on the RTL with its bad input
+# Proofs of the mutants that no port shows under the stated clocks and reset lengths, the power groups against the
+# released lane, the unit benches, and the regional clock rule on the RTL with its bad input
 proof_group() {
     step ring_node_proof python3 tests/ring/prove_ring_node.py
     step divider_proof python3 tests/top/prove_divider_index.py
     step capture_reset_proof python3 tests/top/prove_capture_reset.py
     step valid_reset_proof python3 tests/lane/prove_valid_reset.py
     step slope_bound_proof python3 tests/lane/prove_slope_bound.py
+    step power_groups_proof make prove-power-groups
     step unit make unit-tests
     step clock_rule make clock-rule clock-rule-negative
 }
@@ -59,7 +60,7 @@ flow_group &
 proof_group &
 wait
 
-expected=14
+expected=15
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

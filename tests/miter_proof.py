@@ -1,4 +1,5 @@
 import os
+import re
 import subprocess
 
 
@@ -28,6 +29,27 @@ def abc_verdict(folder, name, engine, proved=("Property proved",)):
     if "was asserted" in result.stdout:
         return "differs"
     return "error"
+
+
+# SBY RUN
+# The job is written into the folder and run there. A proof or a counterexample from the start is a verdict, and the
+# second comes with every assertion that failed in that run. An induction that fails without one is undecided, and a
+# time-out or any other ending is an error.
+def sby_verdict(folder, name, job):
+    with open(os.path.join(folder, f"{name}.sby"), "w") as handle:
+        handle.write(job)
+    result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=folder, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    with open(os.path.join(folder, f"{name}.sby.log"), "w") as log:
+        log.write(output)
+    failed = sorted(set(re.findall(r"failed assertion \S+?\.(\w+) at .* step \d+", output)))
+    if "DONE (PASS, rc=0)" in output:
+        return "proved", failed
+    if "DONE (FAIL, rc=2)" in output and failed:
+        return "differs", failed
+    if "DONE (UNKNOWN, rc=4)" in output:
+        return "undecided", failed
+    return "error", failed
 
 
 # REPORT

@@ -29,6 +29,37 @@ is unchanged.
 
 The miter, its proof files and the side simulation were run outside the repository and are not part of CI.
 
+In the repository. We rebuilt the proof as ``make prove-power-groups`` (``tests/lane/prove_power_groups.py`` and
+the miter ``tests/lane/power_groups_miter.sv``), a step of CI's proof group. It reads ``lane_epoch.sv`` and
+``lane_sum.sv`` of ba7e8e8 with git, renames their modules and proves all nine outputs equal from the fourth clock
+on, with the same start and resets as above. It is a k-induction of depth 6 on z3, with the invariants above
+asserted and one more: the induction may start on the last clock of the first reset with the figure registers
+anywhere, so ``fig_refresh`` is also asserted set through that reset. The control is the new module with the
+reset term of ``fig_refresh`` removed (lane mutant 106), and the target passes only if it ends in a
+counterexample that shows ``fig_err_pow`` and ``fig_slope_pow`` differing. A shallow clone has no ba7e8e8 and
+fails the target.
+
+=====================================  ============================================================  =====
+copy of ``lane_epoch``                 verdict                                                       time
+=====================================  ============================================================  =====
+current                                ``successful proof by k-induction``, ``DONE (PASS, rc=0)``    91 s
+``fig_refresh`` without ``rst``        ``DONE (FAIL, rc=2)``, ``fig_err_pow`` and ``fig_slope_pow``  3 s
+                                       differ at step 4
+``fig_refresh`` without ``epoch_end``  run by hand: ``DONE (UNKNOWN, rc=4)``, the induction fails    381 s
+                                       on ``fig_slope_held`` with no trace from the start
+=====================================  ============================================================  =====
+
+The whole target took 96 s on this machine (109 s in an earlier run). ``make ci`` of e8bfcbe in the workspace
+passed (15 passed, 0 failed, in 559 s), with 105 s for this step. The proof group now ends last, 13 s after the
+top's function group. Not run or changed:
+
+- The bounded run of 45 clocks is not part of the target. On the miter before the reset invariant was added, z3
+  reached clock 21 in 25 min and ABC's ``bmc3`` clock 22 in 15 min. Where the induction passes it adds nothing,
+  because the induction holds at every depth.
+- With z3's default state encoding the induction was still undecided after 15 min, so the proof uses the
+  bit-vector encoding (``--stbv``).
+- The epoch-end refresh is still shown by the induction alone, as above.
+
 Equivalence. ``make ci-equivalence`` on the stitched netlist of the new RTL: ``No difference was found``,
 ``EQUIVALENT (exit 0)``, 395 compare points, with registers free and ``scan_en`` held at 0.
 

@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci
 mkdir -p build/ci
 
-# Each step writes its log and its verdict under build/ci. The four groups below run side by side, and the steps
+# Each step writes its log and its verdict under build/ci. The five groups below run side by side, and the steps
 # inside a group run in turn.
 step() {
     local name=$1
@@ -50,14 +50,15 @@ flow_group() {
     step top_floorplan make ci-top-floorplan
 }
 
-# Proofs of the mutants that no port shows under the stated clocks and reset lengths, the unit benches, and the
-# regional clock rule on the RTL with its bad input
+# Proofs of the mutants that no port shows under the stated clocks and reset lengths, the power groups against the
+# released lane, the unit benches, and the regional clock rule on the RTL with its bad input
 proof_group() {
     step ring_node_proof python3 tests/ring/prove_ring_node.py
     step divider_proof python3 tests/top/prove_divider_index.py
     step capture_reset_proof python3 tests/top/prove_capture_reset.py
     step valid_reset_proof python3 tests/lane/prove_valid_reset.py
     step slope_bound_proof python3 tests/lane/prove_slope_bound.py
+    step power_groups_proof make prove-power-groups
     step unit make unit-tests
     step clock_rule make clock-rule clock-rule-negative
 }
@@ -69,7 +70,7 @@ flow_group &
 proof_group &
 wait
 
-expected=15
+expected=16
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

@@ -66,3 +66,4 @@ lane-eco-1,cal_lane,ECO round in one session (89 untouched nets rerouted),-3.0,-
 lane-eco-2,cal_lane,ECO round with held wires (make eco),10.1,0.0,9.1,0,0,5425
 signoff-eco-lane-1,cal_lane,sign-off of the ECO lane without bench (frozen failed: no except list yet),17.4,0.0,9.0,0,0,5384
 signoff-eco-top-1,cal_top,sign-off of the top with the ECO lane without bench PASS,67.6,0.0,8.9,0,0,2586
+ci-eco-1,both,CI from a clean clone of 32d88f8 with an empty HOME: 16 passed 0 failed (685 s),,,,,,

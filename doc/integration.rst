@@ -59,7 +59,7 @@ the views change as follows:
 - The ECO adds registers to the lane's scan chains, so the lane's chains hold more flops than section Scan gives.
   The number of chains and the scan pins are unchanged.
 
-The figures below are those of release 1.1 (handoff-4).
+The figures below are those of release 1.2 (handoff-5, ``make handoff`` in the clean clone of release-1.2).
 
 Timing models
 -------------
@@ -74,7 +74,7 @@ of the late and early clock-to-output arcs. A positive difference is a model kin
 model may differ from flat timing by 2 ps in either direction, and the top's by 45 ps more pessimism at
 trim_data. The figures are the same in func and shift.
 
-.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-4
+.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-5
    :header-rows: 1
 
    * - models
@@ -97,15 +97,15 @@ trim_data. The figures are the same in func and shift.
      - pass
    * - lane, hand-off
      - all
-     - -1.7 to +0.9
-     - -1.3 to +0.8
-     - -1.1 to +0.8
+     - -1.7 to +1.0
+     - -1.3 to +0.9
+     - -1.2 to +0.9
      - pass
    * - lane, the views of the top's layout stages and sign-off
      - all
-     - -1.7 to +0.9
-     - -1.3 to +0.8
-     - -1.1 to +0.8
+     - -1.7 to +1.0
+     - -1.3 to +0.9
+     - -1.2 to +0.9
      - pass
 
 The resets are bounded without clock latency, which a model's setup check cannot leave out. At trim_data flat
@@ -114,8 +114,8 @@ cannot.
 
 The lane has one set of timing views, written by the view stage from the extraction with sign-off's rules, one
 corner a session. The top's layout stages, its sign-off and the hand-off compare all read them. They agree with
-the routed lane within -1.7 to +0.9 ps in both modes and every corner, the same figures as the hand-off models
-give (handoff-4). The top's sign-off with them gives +67.6 ps of setup and +8.3 ps of hold (top-release-4).
+the routed lane within -1.7 to +1.0 ps in both modes and every corner, the same figures as the hand-off models
+give (handoff-5). The top's sign-off with them gives +67.6 ps of setup and +8.9 ps of hold (release-1.2).
 
 The func and shift models of each level are compared figure by figure on the arcs and attributes that both
 modes have, and may differ by 1 ps. In shift the top's model marks clk_trim_out as the same signal as clk_smp,
@@ -123,7 +123,7 @@ because the trim gate is held open, and this is the one difference that the mode
 in either mode, since both hold it by case analysis, and the two clock periods (941.18 ps and 10 ns) do not
 enter the models.
 
-.. list-table:: Largest difference between the func and shift models (ps), run handoff-4
+.. list-table:: Largest difference between the func and shift models (ps), run handoff-5
    :header-rows: 1
 
    * - level
@@ -135,7 +135,7 @@ enter the models.
      - 0.22
      - 0.17
    * - lane
-     - 0.19
+     - 0.06
      - 0.11
      - 0.09
 
@@ -409,10 +409,10 @@ Clocks
      - asynchronous to clk_smp, with no phase relation required
 
 The block's insertion from the clk_smp pin to its sinks is 267.4 to 334.0 ps at SS, and the four lane clock pins
-arrive within 5.8 ps of each other at SS and 4.3 ps at FF (``doc/trunk_plan.rst``, run trunk-plan-3). The tree is
+arrive within 5.8 ps of each other at SS and 4.3 ps at FF (``doc/trunk_plan.rst``, run trunk-plan-4). The tree is
 balanced inside the block, so the chip needs to deliver clk_smp only at the pin, with its own insertion counted in
 the chip's own timing. The trim data is launched on the clk_smp edge that clk_trim_out forwards, and trim_data
-changes 37.1 to 227.9 ps after clk_trim_out at the pins at SS (16.0 to 110.5 ps at FF, trunk-plan-3). The delay
+changes 37.1 to 227.9 ps after clk_trim_out at the pins at SS (16.0 to 110.5 ps at FF, trunk-plan-4). The delay
 lines must take trim_data on the next rising edge of clk_trim_out, eight clk_smp periods later. Their hold, plus
 the chip's skew between the two wires, must stay under the earliest change. clk_trim_out runs through rst_smp, and
 its spacing is defined only after the first rst_smp_n after power-up.
@@ -461,7 +461,7 @@ delays, late for the latest input and the hold of an output, early for the earli
 output. trim_data is given against clk_trim_out, and its capture is moved to the next clk_trim_out edge by a
 multicycle path. The latencies below come from the model sessions of ``make handoff``.
 
-.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-4
+.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-5
    :header-rows: 1
 
    * - corner
@@ -556,21 +556,21 @@ with the workload case at 941.18 ps (mu shift 8, epochs of 2^8 clocks).
      - top with the lanes
      - run
    * - power at the workload (mW)
-     - 18.9
-     - 100.3, of which 95.8 in the lanes and SRAMs
-     - lane-release-4, top-release-4
+     - 19.2
+     - 101.4, of which 97.0 in the lanes and SRAMs
+     - release-1.2
    * - SRAMs, as counted by the limits (mW)
      -
      - 18.0 (9 x 2.0)
-     - top-release-4
+     - release-1.2
    * - static drop on VDD (% of the supply)
      - 0.21
-     - 0.82
-     - lane-release-4, top-release-4
+     - 0.83
+     - release-1.2
    * - static drop on VSS (% of the supply)
      - 0.21
-     - 0.83
-     - lane-release-4, top-release-4
+     - 0.84
+     - release-1.2
 
 The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.21% comes on top of
 it: 1.04% of the 2% in the worst case.
@@ -581,7 +581,7 @@ Scan
 The block has 72 chains in full scan. Chains 0 to 63 pass into the lanes, 16 to a lane (chains 16c to 16c+15
 in lane c), and chains 64 to 71 hold the top's own flops. A chain takes the flops of one clock, and a chain that
 passes from a late to an early branch of its clock has a lockup latch. The lengths below are traced through the
-hand-off netlists (handoff-4).
+hand-off netlists (handoff-5).
 
 .. list-table::
    :header-rows: 1
@@ -591,10 +591,10 @@ hand-off netlists (handoff-4).
      - flops each
    * - 16c to 16c+13 (lane c)
      - clk_smp
-     - 444 or 445
+     - 444 to 468 (chains 16c+10 and 16c+11 hold 468 and 465)
    * - 16c+14 and 16c+15 (lane c)
      - clk_ring
-     - 275
+     - 275 and 277
    * - 64 to 69 (top, the trim registers and the lane stages included)
      - clk_smp
      - 588, 589 on chain 67 (lockup latches on chains 68 and 69)
@@ -609,6 +609,6 @@ Open items
 ----------
 
 The README's status and ``signoff/pending`` list what is open with its figure. The flat timing of the top
-with its four routed lanes gives a block-wide clk_smp skew of 66.5 ps at SS against the limit of 100 ps
-(``doc/trunk_plan.rst``, trunk-plan-3). The top meets hold at sign-off by +8.3 ps at FF (top-release-4). Every
+with its four routed lanes gives a block-wide clk_smp skew of 72.1 ps at SS against the limit of 100 ps
+(``doc/trunk_plan.rst``, trunk-plan-4). The top meets hold at sign-off by +8.9 ps at FF (release-1.2). Every
 figure that rests on the SRAMs' typical-only views is an estimate.

@@ -253,21 +253,24 @@ flat timing sessions in ``build/handoff/trunk``.
 
 .. trunk table end
 
-On the layout of the run named above the tables (trunk-plan-3) every trunk figure is met:
+On the layouts of release 1.2 (trunk-plan-4, the flat timing of ``make checks`` in release-1.2) every trunk figure
+is met:
 
 - The four lane clock pins arrive within 5.8 ps of each other at SS and 4.3 ps at FF, against the 10 ps target.
-- The latest sink is at 334.0 ps at SS against 565 ps, and clk_trim reaches its registers by 320.3 ps against
+- The latest sink is at 339.6 ps at SS against 565 ps, and clk_trim reaches its registers by 320.3 ps against
   420 ps.
 - Every gate enable has slack in both modes at both corners. The least of the regional gates is 212.2 ps for
-  setup (lane 0, func SS) and 164.9 ps for hold (capture, FF), and of the lanes' power-group gates 236.0 ps
-  for setup (func SS) and 72.0 ps for hold (FF).
-- The spread over every clk_smp sink is 66.5 ps at SS and 54.2 ps at FF, against 100 ps. At SS it runs from the
-  clock pin of ``u_cap.u_hist_slope[2]`` at 267.4 ps to ``u_cap.hist_data_err[245]`` at 334.0 ps, and the nine
-  SRAM clock pins arrive at 267.4 to 315.9 ps.
+  setup (lane 0, func SS) and 164.9 ps for hold (capture, FF), and of the lanes' power-group gates 226.1 ps
+  for setup (func SS) and 71.7 ps for hold (FF).
+- The spread over every clk_smp sink is 72.1 ps at SS and 57.2 ps at FF, against 100 ps. At SS it runs from the
+  clock pin of ``u_cap.u_hist_slope[2]`` at 267.4 ps to the latest flop of lane 0 at 339.6 ps, and the nine SRAM
+  clock pins arrive at 267.4 to 315.9 ps. In release 1.1 the latest sink was ``u_cap.hist_data_err[245]`` at
+  334.0 ps. The ECO lane's new registers load the leaves of its correction stage, and its latest flop now
+  arrives 6.0 ps later.
 - trim_data changes 37.1 to 227.9 ps after clk_trim_out at the south pins at SS, and 16.0 to 110.5 ps at FF.
 
-The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 18.0 ps (func SS)
-and hold by 9.1 ps (FF), and sign-off of the top reads +67.6 ps and +8.3 ps (top-release-4).
+The clock tree is the same in both modes, so the arrivals are too. Flat timing meets setup by 17.1 ps (func SS)
+and hold by 9.0 ps (FF), and sign-off of the top reads +67.6 ps and +8.9 ps (release-1.2).
 
 The port budgets count from the register nearest the mean clock arrival, and sign-off reads the lanes as blocks, so
 only the top's own registers enter that mean there. In the flat sessions the lane flops would enter it too, so the

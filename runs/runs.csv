@@ -67,3 +67,9 @@ lane-eco-2,cal_lane,ECO round with held wires (make eco),10.1,0.0,9.1,0,0,5425
 signoff-eco-lane-1,cal_lane,sign-off of the ECO lane without bench (frozen failed: no except list yet),17.4,0.0,9.0,0,0,5384
 signoff-eco-top-1,cal_top,sign-off of the top with the ECO lane without bench PASS,67.6,0.0,8.9,0,0,2586
 ci-eco-1,both,CI from a clean clone of 32d88f8 with an empty HOME: 16 passed 0 failed (685 s),,,,,,
+signoff-eco-lane-2,cal_lane,sign-off of the ECO lane on the locked bench (only record failed: no row yet),17.4,0.0,9.0,0,0,5384
+signoff-eco-lane-record,cal_lane,--only figure checks --record (record written),17.4,0.0,9.0,0,,5384
+signoff-eco-top-record,cal_top,--only figure checks --record (record written),67.6,0.0,8.9,0,,2586
+release-1.2,both,clean clone of a1d9c23: make signoff PASS at both levels of the ECO design and make checks (5557 s),67.6,0.0,8.9,0,0,
+trunk-plan-4,both,flat timing of release 1.1's top with the ECO lanes (make checks in release-1.2),17.1,,9.0,,,
+handoff-5,both,hand-off views and checks of the ECO design in the clean clone of release-1.2 PASS,,,,,,

@@ -73,3 +73,4 @@ signoff-eco-top-record,cal_top,--only figure checks --record (record written),67
 release-1.2,both,clean clone of a1d9c23: make signoff PASS at both levels of the ECO design and make checks (5557 s),67.6,0.0,8.9,0,0,
 trunk-plan-4,both,flat timing of release 1.1's top with the ECO lanes (make checks in release-1.2),17.1,,9.0,,,
 handoff-5,both,hand-off views and checks of the ECO design in the clean clone of release-1.2 PASS,,,,,,
+ci-eco-2,both,CI from a clean clone of 55108e2 with an empty HOME: 16 passed 0 failed (932 s),,,,,,

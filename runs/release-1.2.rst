@@ -22,6 +22,20 @@ and abstract and its merged top GDS equal the workspace's byte for byte (lane-ec
 - cal_top_eco: SIGNOFF PASS, 32 passed, frozen, rebuilt, levels and record included, 3,211 s to its last check at -j 4.
 - Own checks: passed: the layout figures of both levels (lane SLVT 7.4%, utilization 62.4%), the floorplan check of the top (only the 196 north port buffers in the channels), the scan shift through all 16 chains of the ECO lane (532 cycles) and all 72 of the top (653 cycles), the four-state reset check, the regional clock monitor on 26 runs of the patched bench on both netlists, and flat timing, whose tables agree with doc/trunk_plan.rst (trunk-plan-4).
 
+Excerpts of the two release runs::
+
+    PASS  frozen       7 of 7 items passed, 140 s
+    PASS  mutants      2 of 2 items passed, 1126 s
+            note: survivor 107 (control): build/eco/src/rtl/lane/lane_epoch.sv:231: ... 'rst || epoch_end' ...
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cal_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  frozen       25 of 25 items passed, 144 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cal_top_eco: 32 passed; not applicable: antenna, faults
+
 Before it, the record runs signoff-eco-lane-record and signoff-eco-top-record wrote the ECO configurations'
 rows of ``runs/signoff.csv`` (a release run compares with the record and may not write it), and the workspace
 runs signoff-eco-lane-1, signoff-eco-lane-2 and signoff-eco-top-1 found two things to mend: the lane's [frozen]

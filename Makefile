@@ -159,8 +159,8 @@ ci-equivalence: ci-flow
 	$(call equivalence,cal_lane,build/cal_lane/scan_stitch.v,$(LANE_RTL),build/cal_lane/synth/hints,build/cal_lane/equivalence)
 
 ci-early: ci-flow build/cal_top/synth/cal_top.v
-	signoff run signoff/cal_lane.toml --early build/cal_lane/scan_stitch.def --out build/signoff-early-lane
-	signoff run signoff/cal_top.toml --early build/cal_top/synth/cal_top.v --out build/signoff-early-top
+	signoff run $(LANE_SIGNOFF) --early build/cal_lane/scan_stitch.def --out build/signoff-early-lane
+	signoff run $(TOP_SIGNOFF) --early build/cal_top/synth/cal_top.v --out build/signoff-early-top
 
 # The second run must fail: its settings put the ring input on the east edge, against the requirements.
 ci-floorplan: ci-flow
@@ -194,21 +194,15 @@ unit-tests:
 	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
 	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
 
-# The checks below default to the ECO's outputs, which eco.mk names.
-include eco.mk
-
-# CHECKED RELEASE
-# The own checks, the hand-off, the power report and the pictures read release 1.2: the ECO's lane with release
-# 1.1's top layout and netlist, the top's GDS merged with that lane, the ECO's sign-off runs, and for the regional
-# clocks the patched sources and the lane's reference synthesis. Release 1.1 is checked by naming its files:
-#   make checks LANE_BUILD=build/cal_lane TOP_GDS=build/cal_top/eco.gds LANE_SIGNOFF=signoff/cal_lane.toml \
-#       TOP_SIGNOFF=signoff/cal_top.toml SOURCES=
-LANE_BUILD ?= $(ECO_LANE)
+# CHECKED LAYOUTS
+# The own checks, the hand-off, the power report and the pictures read the grade's layouts: the routed lane, and the
+# top after its timing ECO with the top's GDS merged with that lane, as the sign-off configurations name them.
+LANE_BUILD ?= build/cal_lane
 TOP_LAYOUT = build/cal_top/eco.def
-TOP_GDS ?= $(ECO_TOP)/final.gds
-LANE_SIGNOFF ?= signoff/cal_lane_eco.toml
-TOP_SIGNOFF ?= signoff/cal_top_eco.toml
-SOURCES ?= $(ECO_SRC)/
+TOP_GDS ?= build/cal_top/eco.gds
+LANE_SIGNOFF ?= signoff/cal_lane_4g8.toml
+TOP_SIGNOFF ?= signoff/cal_top_4g8.toml
+SOURCES ?=
 
 # A configuration runs into build/signoff/NAME by default and reads designs/NAME.json.
 LANE_SIGNOFF_RUN = build/signoff/$(basename $(notdir $(LANE_SIGNOFF)))
@@ -334,19 +328,15 @@ doc/layout_top.png: $(TOP_LAYOUT) scripts/layout_picture.tcl scripts/read_layout
 	magick $(CHECKS)/layout_top.png -colors 64 PNG8:$@
 
 # SIGN-OFF
-# Release 1.1's layouts rebuilt and held to their checksums, the ECO on them, sign-off of the ECO's lane and then
-# of the top (one at a time: a whole run of the top takes most of the machine's memory), then the project's own
-# checks. Every part runs, and any failure fails. Each part is a line of its own, because make -n carries out
-# every line that names $(MAKE), and the sign-off runs must not start from a dry run.
-ECO_LANE_TARGET = eco-lane-views
-ECO_TOP_TARGET = eco-top-gds
+# Both levels of the grade built to GDS with the lane's views, sign-off of the lane and then of the top (one at a
+# time: a whole run of the top takes most of the machine's memory), then the project's own checks. Every part runs,
+# and any failure fails. Each part is a line of its own, because make -n carries out every line that names
+# $(MAKE), and the sign-off runs must not start from a dry run.
 SIGNOFF_FAILED = build/signoff.failed
 signoff: lane-gds top-gds top-eco
 	@rm -f $(SIGNOFF_FAILED)
-	$(MAKE) release-1.1-check || touch $(SIGNOFF_FAILED)
-	$(MAKE) $(ECO_LANE_TARGET) $(ECO_TOP_TARGET) || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cal_lane_eco.toml -j 8 --release || touch $(SIGNOFF_FAILED)
-	signoff run signoff/cal_top_eco.toml -j 4 --release || touch $(SIGNOFF_FAILED)
+	signoff run $(LANE_SIGNOFF) -j 8 --release || touch $(SIGNOFF_FAILED)
+	signoff run $(TOP_SIGNOFF) -j 4 --release || touch $(SIGNOFF_FAILED)
 	$(MAKE) checks || touch $(SIGNOFF_FAILED)
 	@test ! -e $(SIGNOFF_FAILED)
 

@@ -9,10 +9,9 @@ CLOCKS = build/clocks
 CLOCK_RUNS = 0 1 2 3 4 5 6 7 8 9 10 11
 CLOCK_JOBS ?= 6
 
-# The RTL, the testbench and the models come from SOURCES, the patched copy unless it is empty. The copy has the
-# files of the checkout, so they are listed from there: a wildcard in a folder that the run itself makes may come
-# back empty.
-CLOCK_SOURCES_MADE = $(if $(SOURCES),$(ECO_SRC)/applied)
+# The RTL, the testbench and the models come from the checkout, or from a copy of it under SOURCES where that is
+# set. Files are listed from the checkout: a wildcard in a folder that a run itself makes may come back empty.
+CLOCK_SOURCES_MADE =
 CLOCK_RTL = $(addprefix $(SOURCES),$(filter-out rtl/lane/%,$(TOP_RTL)) $(filter rtl/lane/%,$(LANE_RTL)))
 CLOCK_CELLS = $(addprefix $(SOURCES),$(sort $(wildcard sim/cells/*.sv)))
 CLOCK_MODELS = $(addprefix $(SOURCES),$(sort $(wildcard sim/models/*.sv)))

@@ -9,13 +9,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # BOUNDARY BUDGETS
-# Every lane input goes straight into a flop and every output leaves straight from one, so the lane needs only a
-# port buffer with a setup or clock-to-Q, about 150 ps at SS with derates. The top gets 565 ps (60% of the period)
-# for its part. Its longest route is fig_sel from the divider at the die centre to lane 0, about 150 um with two
-# repeaters and a clock-to-Q, about 300 ps. Outputs to the north pins need 490 ps for the top's output budget and
-# 40 ps for the 5 um channel and the top's port buffer, 530 ps in all, also inside 565. Ring hops cross one 5 um
-# channel on a 10 ns clock, so ring ports get 4 ns outside. Hold is judged at the top with the lane's views, so
-# every minimum is 0.
+# The budgets are the grade's (the lane's grade constraints give their derivation). Hold is judged at the top with
+# the lane's views, so every minimum is 0.
 source /opt/signoff/sdc.tcl
 
 # clk_smp: samples, corrected samples, capture and figures
@@ -27,30 +22,30 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend smp_outputs [get_ports "scan_out\[$chain\]"]
 }
 set smp_clock [at_mean_arrival clk_smp]
-set_input_delay {*}$smp_clock -max 565 $smp_inputs
+set_input_delay {*}$smp_clock -max $grade_smp_port_budget $smp_inputs
 set_input_delay {*}$smp_clock -min 0 $smp_inputs
-set_output_delay {*}$smp_clock -max 565 $smp_outputs
+set_output_delay {*}$smp_clock -max $grade_smp_port_budget $smp_outputs
 set_output_delay {*}$smp_clock -min 0 $smp_outputs
 
 # clk_ring: ring hop and busy flag
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid rst_ring scan_in[14] scan_in[15]}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_valid ring_busy scan_out[14] scan_out[15]}]
 set ring_clock [at_mean_arrival clk_ring]
-set_input_delay {*}$ring_clock -max 4000 $ring_inputs
+set_input_delay {*}$ring_clock -max $grade_ring_port_budget $ring_inputs
 set_input_delay {*}$ring_clock -min 0 $ring_inputs
-set_output_delay {*}$ring_clock -max 4000 $ring_outputs
+set_output_delay {*}$ring_clock -max $grade_ring_port_budget $ring_outputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 
 # scan enable, held by case analysis in both modes
-set_input_delay -clock clk_smp -max 565 [get_ports scan_en]
+set_input_delay -clock clk_smp -max $grade_smp_port_budget [get_ports scan_en]
 set_input_delay -clock clk_smp -min 0 [get_ports scan_en]
 
 # CROSSINGS
 # The ring handshakes, the rst_smp synchroniser into clk_ring and the data that the handshakes hold steady are the
 # only paths between clk_smp and clk_ring. Each is bounded to one clk_smp period without clock latency, and its
 # hold check is dropped because the receiving synchroniser or handshake decides when the value is taken.
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay $grade_smp_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 # Same bound and reason for the acknowledges and status snapshots going back into clk_ring.
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_max_delay $grade_smp_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]

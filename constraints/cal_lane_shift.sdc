@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] cal_lane_grade.sdc]
+
 # CLOCKS
-create_clock -name clk_smp -period 10000 [get_ports clk_smp]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+create_clock -name clk_smp -period $grade_shift_period [get_ports clk_smp]
+create_clock -name clk_ring -period $grade_shift_period [get_ports clk_ring]
 
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

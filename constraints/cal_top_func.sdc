@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] cal_top_grade.sdc]
+
 # CLOCKS
-create_clock -name clk_smp -period 941.18 [get_ports clk_smp]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+create_clock -name clk_smp -period $grade_smp_period [get_ports clk_smp]
+create_clock -name clk_ring -period $grade_ring_period [get_ports clk_ring]
 
 # The trim divider is a clock gate that opens one clk_smp cycle in eight, so clk_trim keeps edges 1, 2 and 17 of
 # clk_smp. The gate is the kit's latch-based ICG, whose enable has no arc to GCLK, so the latency is traced through

@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] cal_top_grade.sdc]
+
 # CLOCKS
-create_clock -name clk_smp -period 10000 [get_ports clk_smp]
-create_clock -name clk_ring -period 10000 [get_ports clk_ring]
+create_clock -name clk_smp -period $grade_shift_period [get_ports clk_smp]
+create_clock -name clk_ring -period $grade_shift_period [get_ports clk_ring]
 
 # In shift the trim gate is held open by its test enable, so clk_trim is clk_smp itself behind the gate.
 create_generated_clock -name clk_trim -source [get_ports clk_smp] -divide_by 1 [get_pins u_clk.u_trim_gate.u_icg/GCLK]

@@ -57,16 +57,19 @@ set forward_latency [list [get_property $forward_port arrival_min_rise] [get_pro
 set report "latency at $corner, early / late: clk_smp %.1f / %.1f, clk_ring %.1f / %.1f, clk_trim %.1f / %.1f,"
 puts [format "$report clk_trim_out pin %.1f / %.1f ps" {*}$smp_latency {*}$ring_latency {*}$trim_latency {*}$forward_latency]
 
+# The grade's clocks and budgets, the numbers that the project's own constraints read
+source constraints/${level}_grade.sdc
+
 set chip [open $build/${level}_${mode}_$corner.sdc w]
 puts $chip "# CLOCKS"
 if {$mode eq "func"} {
-    puts $chip {create_clock -name clk_smp -period 941.18 [get_ports clk_smp]}
-    puts $chip {create_clock -name clk_ring -period 10000 [get_ports clk_ring]}
+    puts $chip "create_clock -name clk_smp -period $grade_smp_period \[get_ports clk_smp\]"
+    puts $chip "create_clock -name clk_ring -period $grade_ring_period \[get_ports clk_ring\]"
     puts $chip {# clk_trim_out is clk_smp divided by 8 inside the block (edges 1, 2 and 17), forwarded beside trim_data.}
     puts $chip {create_generated_clock -name clk_trim_out -source [get_ports clk_smp] -edges {1 2 17} [get_ports clk_trim_out]}
 } else {
-    puts $chip {create_clock -name clk_smp -period 10000 [get_ports clk_smp]}
-    puts $chip {create_clock -name clk_ring -period 10000 [get_ports clk_ring]}
+    puts $chip "create_clock -name clk_smp -period $grade_shift_period \[get_ports clk_smp\]"
+    puts $chip "create_clock -name clk_ring -period $grade_shift_period \[get_ports clk_ring\]"
     puts $chip {# In shift the trim gate is held open, so clk_trim_out follows clk_smp.}
     puts $chip {create_generated_clock -name clk_trim_out -source [get_ports clk_smp] -divide_by 1 [get_ports clk_trim_out]}
 }
@@ -110,12 +113,12 @@ puts $chip [format "# clk_smp registers, early / late: %.1f / %.1f ps after the 
 puts $chip [format "# clk_ring registers: %.1f / %.1f ps after the pin" {*}$ring_latency]
 puts $chip [format "# trim registers: %.1f / %.1f ps after the clk_smp pin" {*}$trim_latency]
 puts $chip [format "# clk_trim_out: %.1f / %.1f ps after the clk_smp pin" {*}$forward_latency]
-budget_lines $chip clk_smp $smp_latency 330 {in_data[*] in_valid[*]}
-budget_lines $chip clk_smp $smp_latency 490 {out_data[*] out_valid[*]} output
+budget_lines $chip clk_smp $smp_latency $grade_in_budget {in_data[*] in_valid[*]}
+budget_lines $chip clk_smp $smp_latency $grade_out_budget {out_data[*] out_valid[*]} output
 set trim_offset [lmap trim $trim_latency forward $forward_latency {expr {$trim - $forward}}]
-budget_lines $chip clk_trim_out $trim_offset 3800 {trim_data[*]} output
-budget_lines $chip clk_ring $ring_latency 4500 {ring_in_data[*] ring_in_valid}
-budget_lines $chip clk_ring $ring_latency 4500 {ring_out_data[*] ring_out_valid} output
+budget_lines $chip clk_trim_out $trim_offset $grade_trim_budget {trim_data[*]} output
+budget_lines $chip clk_ring $ring_latency $grade_ring_budget {ring_in_data[*] ring_in_valid}
+budget_lines $chip clk_ring $ring_latency $grade_ring_budget {ring_out_data[*] ring_out_valid} output
 
 # Chains 16c+14 and 16c+15 of lane c and chains 70 and 71 shift on clk_ring, all others on clk_smp.
 set smp_chains {}
@@ -127,26 +130,26 @@ for {set chain 0} {$chain < 72} {incr chain} {
         lappend smp_chains $chain
     }
 }
-foreach {clock latency budget chains} [list clk_smp $smp_latency 565 $smp_chains clk_ring $ring_latency 4000 $ring_chains] {
+foreach {clock latency budget chains} [list clk_smp $smp_latency $grade_smp_scan_budget $smp_chains clk_ring $ring_latency $grade_ring_scan_budget $ring_chains] {
     budget_lines $chip $clock $latency $budget [join [lmap chain $chains {format "scan_in\[%d\]" $chain}]]
     budget_lines $chip $clock $latency $budget [join [lmap chain $chains {format "scan_out\[%d\]" $chain}]] output
 }
-puts $chip {set_input_delay -clock clk_smp -max 565 [get_ports scan_en]
+puts $chip [string map [list @SCAN@ $grade_smp_scan_budget @SMP@ $grade_smp_period @RING@ $grade_ring_period] {set_input_delay -clock clk_smp -max @SCAN@ [get_ports scan_en]
 set_input_delay -clock clk_smp -min 0 [get_ports scan_en]
 
 # RESETS
 # Each reset pin enters only its own synchroniser, so it is bounded to one period of that clock and has no hold check.
 set_input_delay 0 -clock clk_smp [get_ports rst_smp_n]
 set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
-set_max_delay 941.18 -ignore_clock_latency -from [get_ports rst_smp_n]
+set_max_delay @SMP@ -ignore_clock_latency -from [get_ports rst_smp_n]
 set_false_path -hold -from [get_ports rst_smp_n]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay @RING@ -ignore_clock_latency -from [get_ports rst_ring_n]
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # CROSSINGS
 # clk_ring is asynchronous to clk_smp. Inside the block every crossing passes a synchroniser or a held handshake.
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_max_delay @SMP@ -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]
-set_max_delay 941.18 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]}
+set_max_delay @SMP@ -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]}]
 close $chip

@@ -97,8 +97,9 @@ def jitter_figure(err_pow, slope_pow):
 
 
 class Config:
-    def __init__(self, freeze=0, mu_shift=10, epoch_log2=10):
+    def __init__(self, freeze=0, mu_shift=10, epoch_log2=10, bypass=0):
         self.freeze = freeze
+        self.bypass = bypass
         self.mu_shift = mu_shift
         self.epoch_log2 = epoch_log2
 
@@ -216,6 +217,7 @@ class LaneModel:
             yjnew.append(sat((t + (1 << 11)) >> 12, 16))
         y = [ynew] + self.y[:2]
         yj = [yjnew] + self.yj[:4]
+        sample_late = list(self.xcorr)
 
         # LOOP ERROR
         ym1, y0, yp1 = self.y[2], self.y[1], self.y[0]
@@ -332,7 +334,7 @@ class LaneModel:
         self.update = update
         self.update_permit = update_permit
         self.skew_acc = skew_acc
-        self.out_data = list(self.y[0])
+        self.out_data = sample_late if cfg.bypass else list(self.y[0])
         self.out_valid = self.valids[EDGE_OUT - 1]
         self.epoch_index = epoch_index
         self.log2_count = log2_count

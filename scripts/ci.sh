@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 rm -rf build/ci
 mkdir -p build/ci
 
-# Each step writes its log and its verdict under build/ci. The five groups below run side by side, and the steps
+# Each step writes its log and its verdict under build/ci. The four groups below run side by side, and the steps
 # inside a group run in turn.
 step() {
     local name=$1
@@ -20,29 +20,20 @@ step() {
     fi
 }
 
-# Function of the top: lock, design, bench, coverage and mutants, with the monitor of the regional clocks as an
-# extra bench
+# Function of the grade's top: lock, design, bench, coverage and mutants, with the monitor of the regional clocks as
+# an extra bench
 top_group() {
-    step top_function signoff run signoff/cal_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff-top
+    step top_function signoff run signoff/cal_top_4g8.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff-top
 }
 
-# Function of the lane
+# Function of the grade's lane, whose bench is the testbench inside the monitor of the lanes' figure outputs
 lane_group() {
-    step lane_function signoff run signoff/cal_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
+    step lane_function signoff run signoff/cal_lane_4g8.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
 }
 
-# Function of the lane of release 1.2, on the sources that the patches in eco/ give
-lane_eco() {
-    make eco-src && signoff run signoff/cal_lane_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane-eco
-}
-
-eco_group() {
-    step lane_eco_function lane_eco
-}
-
-# The lane through global placement, its equivalence with the RTL, early sign-off and the floorplan targets, and
-# the top placed around the routed lanes with its channels
-flow_group() {
+# The grade's lane at 833.33 ps through global placement and scan stitching, its equivalence with the RTL, early
+# sign-off of both levels and the floorplan targets, and the top placed around the routed lanes with its channels
+grade_group() {
     step lane_flow make ci-flow
     step lane_equivalence make ci-equivalence
     step early make ci-early
@@ -65,12 +56,11 @@ proof_group() {
 
 top_group &
 lane_group &
-eco_group &
-flow_group &
+grade_group &
 proof_group &
 wait
 
-expected=16
+expected=15
 passed=$(grep -lx pass build/ci/*.status 2>/dev/null | wc -l)
 failed=$(grep -lx fail build/ci/*.status 2>/dev/null | wc -l)
 echo "$passed passed, $failed failed"

@@ -35,6 +35,7 @@ module cal_lane #(
   logic         rst_ring_local;
 
   logic         cfg_freeze;
+  logic         cfg_bypass;
   logic [3:0]   cfg_mu_shift;
   logic [4:0]   cfg_epoch_log2;
   logic [15:0]  epoch_count;
@@ -49,6 +50,7 @@ module cal_lane #(
   logic [63:0]  estimate;
 
   logic [47:0]  corrected;            // edge 7
+  logic [47:0]  sample_late;          // edge 7, input samples for the bypass
   logic [47:0]  corrected_delay;      // edge 8
   logic [63:0]  jitter_sample;        // edge 7
   logic [63:0]  jitter_delay [8:11];
@@ -154,13 +156,20 @@ module cal_lane #(
       .slope        (slope[16 * k +: 16]),
       .estimate     (estimate[16 * k +: 16]),
       .corrected    (corrected[12 * k +: 12]),
+      .sample_late  (sample_late[12 * k +: 12]),
       .jitter_sample(jitter_sample[16 * k +: 16])
     );
   end
 
   // OUTPUT REGISTER
+  // The bypass selects all four samples of a word at once, and only here, so the loop and the estimates
+  // never see it.
   always_ff @(posedge clk_smp) begin
-    out_data <= corrected;
+    if (cfg_bypass) begin
+      out_data <= sample_late;
+    end else begin
+      out_data <= corrected;
+    end
   end
 
   always_ff @(posedge clk_smp) begin
@@ -339,6 +348,7 @@ module cal_lane #(
     .ring_out_valid(ring_out_valid),
     .ring_busy     (ring_busy),
     .cfg_freeze    (cfg_freeze),
+    .cfg_bypass    (cfg_bypass),
     .cfg_mu_shift  (cfg_mu_shift),
     .cfg_epoch_log2(cfg_epoch_log2),
     .st_skew       (est_skew),

@@ -5,6 +5,7 @@ module lane_correct (
   input  logic signed [15:0] slope,
   input  logic signed [15:0] estimate,
   output logic signed [11:0] corrected,
+  output logic signed [11:0] sample_late,      // input sample with the latency of corrected
   output logic signed [15:0] jitter_sample     // corrected sample in 1/16 LSB
 );
 
@@ -30,6 +31,8 @@ module lane_correct (
   end
 
   always_ff @(posedge clk) begin
+    sample_late <= sample_held;
+
     if (rounded > 33'sd2047) begin
       corrected <= 12'sd2047;
     end else if (rounded < -33'sd2048) begin

@@ -21,6 +21,7 @@ module lane_regs (
   output logic         exec_wait,
 
   output logic         cfg_freeze,
+  output logic         cfg_bypass,
   output logic [3:0]   cfg_mu_shift,
   output logic [4:0]   cfg_epoch_log2,
   input  logic [63:0]  st_skew,
@@ -46,6 +47,7 @@ module lane_regs (
   logic [191:0] snapshot_slope_power;
 
   logic         copy_freeze;
+  logic         copy_bypass;
   logic [3:0]   copy_mu_shift;
   logic [4:0]   copy_epoch_log2;
   logic [63:0]  copy_skew;
@@ -66,10 +68,12 @@ module lane_regs (
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
       cfg_freeze <= 1'b0;
+      cfg_bypass <= 1'b0;
       cfg_mu_shift <= RESET_MU_SHIFT;
       cfg_epoch_log2 <= RESET_EPOCH_LOG2;
     end else if (apply && (exec_address == ADDRESS_CONFIG)) begin
       cfg_freeze <= exec_data[0];
+      cfg_bypass <= exec_data[1];
       cfg_mu_shift <= exec_data[7:4];
       cfg_epoch_log2 <= exec_data[12:8];
     end
@@ -107,6 +111,7 @@ module lane_regs (
   always_ff @(posedge clk_ring) begin
     if (copy_load) begin
       copy_freeze <= cfg_freeze;
+      copy_bypass <= cfg_bypass;
       copy_mu_shift <= cfg_mu_shift;
       copy_epoch_log2 <= cfg_epoch_log2;
       copy_skew <= snapshot_skew;
@@ -142,7 +147,7 @@ module lane_regs (
     read_data = '0;
     if (decode_address == ADDRESS_CONFIG) begin
       read_copy = 1'b1;
-      read_data = {19'd0, copy_epoch_log2, copy_mu_shift, 3'd0, copy_freeze};
+      read_data = {19'd0, copy_epoch_log2, copy_mu_shift, 2'd0, copy_bypass, copy_freeze};
     end else if (decode_address == ADDRESS_NODE_STATUS) begin
       read_ring = 1'b1;
       read_data = {30'd0, status_reload, status_open};

@@ -12,6 +12,7 @@ module lane_ring (
   output logic         ring_busy,
 
   output logic         cfg_freeze,
+  output logic         cfg_bypass,
   output logic [3:0]   cfg_mu_shift,
   output logic [4:0]   cfg_epoch_log2,
   input  logic [63:0]  st_skew,
@@ -85,6 +86,7 @@ module lane_ring (
     .exec_data     (exec_data),
     .exec_wait     (exec_wait),
     .cfg_freeze    (cfg_freeze),
+    .cfg_bypass    (cfg_bypass),
     .cfg_mu_shift  (cfg_mu_shift),
     .cfg_epoch_log2(cfg_epoch_log2),
     .st_skew       (st_skew),

@@ -1,5 +1,5 @@
-include = "signoff/cal_top.limits.toml"
-design = "designs/cal_top.json"
+include = "signoff/cal_top_4g8.limits.toml"
+design = "designs/cal_top_4g8.json"
 
 [files]
 synth = "build/cal_top/synth/cal_top.v"
@@ -26,6 +26,7 @@ name = "cal_lane"
 lef = "build/cal_lane/cal_lane.lef"
 gds = "build/cal_lane/final.gds"
 lib = { slow = "build/cal_lane/signoff_views/cal_lane_SS.lib", typical = "build/cal_lane/signoff_views/cal_lane_TT.lib", fast = "build/cal_lane/signoff_views/cal_lane_FF.lib" }
+report = "build/signoff/cal_lane_4g8/report.json"
 
 # REGIONAL CLOCKS
 # The testbench inside a monitor of the lanes' clock pins and the capture gate, which the testbench itself may
@@ -36,16 +37,16 @@ files = ["tb/cal_top_tb.sv", "tb/cal_top_clocks_tb.sv"]
 plusargs = [
     "+test=workload",
     "+test=loop",
-    "+test=resets +op=write",
+    "+test=resets +op=write +then=bypass_resets",
     "+test=resets +op=snapshot +ring_ns=10.1",
-    "+test=ring",
-    "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2",
+    "+test=ring +then=bypass_config",
+    "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2 +then=bypass_config",
     "+test=pause",
-    "+test=capture",
+    "+test=capture +then=bypass_traffic +watchdog_us=400",
     "+test=trim +ring_spread_ns=0.1 +seed=3",
-    "+test=jitter",
+    "+test=jitter +then=bypass_case +cases=tests/cases",
     "+test=jitter +case=blips",
-    "+test=converge",
+    "+test=converge +then=bypass_freeze",
 ]
 
 [[inserted]]
@@ -56,8 +57,8 @@ reason = "scan flops, chains and lockup latches are inserted after the floorplan
 
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.33]
-output_ns = [0.0, 0.49]
+input_ns = [0.0, 0.292]
+output_ns = [0.0, 0.434]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -122,3 +123,4 @@ reason = "request and acknowledge of node 0's handshake, and each lane's ring_bu
 scheme = "qualified"
 from = ["u_ring.u_node.request_*", "u_ring.u_regs.*", "u_trim.trim_shadow", "u_cap.rdbk_data"]
 reason = "held steady for the whole handshake and taken only after the synchronised request or acknowledge has risen"
+

@@ -35,8 +35,8 @@
  "clocks": [
   {
    "port": "clk_smp",
-   "period_ns": 0.94118,
-   "target_ns": 0.94118
+   "period_ns": 0.83333,
+   "target_ns": 0.83333
   },
   {
    "port": "clk_ring",
@@ -69,16 +69,16 @@
   "plusargs": [
    "+test=workload",
    "+test=loop",
-   "+test=resets +op=write",
+   "+test=resets +op=write +then=bypass_resets",
    "+test=resets +op=snapshot +ring_ns=10.1",
-   "+test=ring",
-   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2",
+   "+test=ring +then=bypass_config",
+   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2 +then=bypass_config",
    "+test=pause",
-   "+test=capture",
+   "+test=capture +then=bypass_traffic +watchdog_us=400",
    "+test=trim +ring_spread_ns=0.1 +seed=3",
-   "+test=jitter",
+   "+test=jitter +then=bypass_case +cases=tests/cases",
    "+test=jitter +case=blips",
-   "+test=converge"
+   "+test=converge +then=bypass_freeze"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
-include = "signoff/cal_lane.limits.toml"
-design = "designs/cal_lane.json"
+include = "signoff/cal_lane_4g8.limits.toml"
+design = "designs/cal_lane_4g8.json"
 
 [files]
 synth = "build/cal_lane/synth/cal_lane.v"
@@ -20,11 +20,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after the floorplan"
 
-# The lane's port budgets are the project's, derived from the top's floorplan in the lane's interface constraints.
+# The lane's port budgets are the project's, derived from the top's floorplan in the lane's grade constraints.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.565]
-output_ns = [0.0, 0.565]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
@@ -35,6 +35,11 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
+
+# FIGURE OUTPUTS
+# The lane's bench (designs/cal_lane_4g8.json) is the testbench inside a monitor of each lane's figure outputs, which
+# the top reads only after an epoch end, so that a figure left over from before a reset shows at the lane pins.
+# Every run of the bench is also a run of the monitor, and the release bars count what it kills.
 
 # CROSSINGS
 [[crossing]]
@@ -51,3 +56,4 @@ reason = "rst_smp enters clk_ring through its own two-stage synchroniser, so the
 scheme = "qualified"
 from = ["u_ring.u_node.request_*", "u_ring.u_regs.cfg_*", "u_ring.u_regs.snapshot_*"]
 reason = "held steady for the whole handshake and taken only after the synchronised request or acknowledge has risen"
+

@@ -23,8 +23,8 @@
  "clocks": [
   {
    "port": "clk_smp",
-   "period_ns": 0.94118,
-   "target_ns": 0.94118
+   "period_ns": 0.83333,
+   "target_ns": 0.83333
   },
   {
    "port": "clk_ring",
@@ -45,7 +45,7 @@
   }
  ],
  "bench": {
-  "top": "cal_top_tb",
+  "top": "cal_top_figures_tb",
   "files": [
    "rtl/ring/top_regs.sv",
    "rtl/ring/ring_top.sv",
@@ -59,27 +59,28 @@
    "rtl/top/top_clocks.sv",
    "rtl/top/trim_regs.sv",
    "rtl/top/cal_top.sv",
-   "tb/cal_top_tb.sv"
+   "tb/cal_top_tb.sv",
+   "tb/cal_top_figures_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
-  "instance": "dut.u_lane0",
+  "instance": "tb.dut.u_lane0",
   "plusargs": [
    "+test=workload",
    "+test=loop",
-   "+test=resets +op=write",
+   "+test=resets +op=write +then=bypass_resets",
    "+test=resets +op=snapshot +ring_ns=10.1",
-   "+test=ring",
-   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2",
+   "+test=ring +then=bypass_config",
+   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2 +then=bypass_config",
    "+test=pause",
-   "+test=capture",
+   "+test=capture +then=bypass_traffic +watchdog_us=400",
    "+test=trim +ring_spread_ns=0.1 +seed=3",
-   "+test=jitter",
+   "+test=jitter +then=bypass_case +cases=tests/cases",
    "+test=jitter +case=blips",
-   "+test=converge"
+   "+test=converge +then=bypass_freeze"
   ]
  },
  "spec": "doc/datapath.rst",

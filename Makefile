@@ -13,7 +13,7 @@ include handoff.mk
 # Every stage writes its database under build/LEVEL/. A stage runs again only when the content of one of its
 # inputs has changed: its stamp holds a hash of those inputs and is rewritten only when the hash differs.
 PLATFORM = $(FLOW_HOME)/platforms/asap7
-LIBERTY_SS = $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+LIBERTY_SS = $(foreach vt,LVT RVT SLVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
 	$(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
 		AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
 

@@ -16,8 +16,8 @@ if {$level eq "cal_top"} {
 # One corner a session, so that no view or report mixes the clock-to-output of two corners.
 if {[info exists ::env(HANDOFF_CORNER)]} {
     set corner $::env(HANDOFF_CORNER)
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
     foreach vt {LVT RVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
         read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz

@@ -45,7 +45,7 @@
   }
  ],
  "bench": {
-  "top": "cal_top_figures_tb",
+  "top": "cal_top_tb",
   "files": [
    "rtl/ring/top_regs.sv",
    "rtl/ring/ring_top.sv",
@@ -59,15 +59,14 @@
    "rtl/top/top_clocks.sv",
    "rtl/top/trim_regs.sv",
    "rtl/top/cal_top.sv",
-   "tb/cal_top_tb.sv",
-   "tb/cal_top_figures_tb.sv"
+   "tb/cal_top_tb.sv"
   ],
   "inc": [],
   "data": [
    "tests/cases"
   ],
   "seconds": 40,
-  "instance": "tb.dut.u_lane0",
+  "instance": "dut.u_lane0",
   "plusargs": [
    "+test=workload",
    "+test=loop",

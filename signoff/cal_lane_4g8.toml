@@ -37,9 +37,28 @@ name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
 
 # FIGURE OUTPUTS
-# The lane's bench (designs/cal_lane_4g8.json) is the testbench inside a monitor of each lane's figure outputs, which
-# the top reads only after an epoch end, so that a figure left over from before a reset shows at the lane pins.
-# Every run of the bench is also a run of the monitor, and the release bars count what it kills.
+# The testbench inside a monitor of each lane's figure outputs, which the top reads only after an epoch end, so that
+# a figure left over from before a reset shows only at the lane pins. The bypass case run ends with such a reset.
+# The monitor binds into the lane, which the design check refuses of a main bench, so it stays an extra bench.
+[[extra_bench]]
+top = "cal_top_figures_tb"
+files = [
+    "rtl/ring/top_regs.sv",
+    "rtl/ring/ring_top.sv",
+    "rtl/top/capture.sv",
+    "rtl/top/estimate_log.sv",
+    "rtl/top/hist_buffer.sv",
+    "rtl/top/in_stage.sv",
+    "rtl/top/jitter_divider.sv",
+    "rtl/top/lane_stage.sv",
+    "rtl/top/sequencer.sv",
+    "rtl/top/top_clocks.sv",
+    "rtl/top/trim_regs.sv",
+    "rtl/top/cal_top.sv",
+    "tb/cal_top_tb.sv",
+    "tb/cal_top_figures_tb.sv",
+]
+plusargs = ["+test=jitter +then=bypass_case +cases=tests/cases"]
 
 # CROSSINGS
 [[crossing]]

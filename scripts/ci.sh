@@ -26,7 +26,7 @@ top_group() {
     step top_function signoff run signoff/cal_top_4g8.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/signoff-top
 }
 
-# Function of the grade's lane, whose bench is the testbench inside the monitor of the lanes' figure outputs
+# Function of the grade's lane, with the monitor of the lanes' figure outputs as an extra bench
 lane_group() {
     step lane_function signoff run signoff/cal_lane_4g8.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-lane
 }

@@ -59,7 +59,7 @@ build/cal_top/synth/cal_top.v: build/cal_top/stamps/synth
 # layout stages, each on the DEF of the one before
 .SECONDEXPANSION:
 build/%/stamps/floorplan: build/$$*/synth/$$*.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_MACRO_LEFS) $($*_BLOCK_VIEWS))
+	$(call stamp,$< flow/floorplan.tcl flow/$*.tcl flow/pins/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_MACRO_LEFS) $($*_BLOCK_VIEWS))
 build/%/stamps/pdn: build/%/floorplan.def FORCE
 	$(call stamp,$< flow/pdn.tcl flow/$*.tcl $(FLOW_COMMON))
 build/%/stamps/scan_swap: build/%/pdn.def FORCE

@@ -1,18 +1,15 @@
 # FLOORPLAN
-# Cells grow about 10% with the scan swap and by 7.5% with the clock tree and repair, and the routed lane is to sit
-# at 62%, so the core is the synthesized area times 1.10 x 1.075 / 0.62, about 1.91 times. The first routed lane,
-# sized for 15% of tree and repair, grew by 6 to 9% and sat at 57%. With the chains stitched along the tree and
-# hold padded only where it misses, the routed lane grew by 18.3% in all from synthesis (lane-route-3). The plan's
-# height over width (1.356) is kept.
+# The outline is release 1.2's, fixed, with its pins (flow/pins/cal_lane.tcl): 1,484 sites by 402 rows, 80.136 x
+# 108.54 um inside a 0.54 um margin. It was sized once as the synthesized area times 1.10 for the scan swap and 1.075
+# for the clock tree and repair, over 62% utilization, at the plan's height over width of 1.356. The grade's netlist
+# no longer sizes it. The routed lane is still to sit near 62%, and the floorplan check projects the placed cells
+# by the same growth.
 set target_utilization 0.62
-set scan_growth 1.10
 set tree_growth 1.075
-set core_aspect 1.356
-set core_margin 0.54
 set top_routing_layer M5
 
-# Pin edges. The lane sits above its own input pins and below its own output pins, with the ring running west to
-# east through the row of lanes.
+# Pin edges, which the floorplan check holds the pins to. The lane sits above its own input pins and below its own
+# output pins, with the ring running west to east through the row of lanes.
 set pins_south {in_data[*] in_valid rst_smp rst_ring clk_ring cap_err[*] cap_slope[*] est_skew[*] fig_sel[*] fig_err_pow[*] fig_slope_pow[*] fig_epoch[*] ring_busy}
 set pins_north {out_data[*] out_valid}
 set pins_west {ring_in_data[*] ring_in_valid}

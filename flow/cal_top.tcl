@@ -1,6 +1,7 @@
 # FLOORPLAN
 # Four lanes with 5 um channels between them and at the west, east and north edges, over a band 49 um tall for the
-# SRAMs and the top logic, with a 5 um channel between band and lanes. The die is about 305 x 154 um.
+# SRAMs and the top logic, with a 5 um channel between band and lanes. With release 1.2's lane this gives its outline
+# of 352.026 x 170.91 um, which the pin table (flow/pins/cal_top.tcl) holds with the pins.
 set lane_channel 5.0
 set band_height 49.0
 set stage_rows 8                 ;# rows of the band under each lane that its stage registers may also take
@@ -12,7 +13,6 @@ set pins_north {out_data[*] out_valid[*]}
 set pins_west {clk_ring rst_ring_n ring_in_data[*] ring_in_valid ring_out_data[*] ring_out_valid}
 set pins_east {scan_en scan_in[*] scan_out[*]}
 set pin_centre_south clk_smp
-set side_pins_below_lanes 1
 
 # Macro keep-out, for the fakeram pin buffers and the macro grid
 set macro_halo 2.0

@@ -6,25 +6,20 @@ source [file join [file dirname [info script]] timing.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_name asap7sc7p5t
-set site_width 0.054
-set row_height 0.27
+source [file join [file dirname [info script]] pins $level.tcl]
+if {$dbu != $pin_table_dbu} {
+    error "the pin table is in $pin_table_dbu units a micron, the design in $dbu"
+}
 
 # CORE AND ROWS
-if {$level eq "cal_lane"} {
-    set cell_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-    }
-    set core_area [expr {$cell_area * $scan_growth * $tree_growth / $target_utilization}]
-    set sites [expr {round(sqrt($core_area / $core_aspect) / $site_width)}]
-    set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
-    puts [format "core sizing: cells %.1f um2, core %.1f um2, %d sites x %d rows (%.2f x %.2f um)" \
-        $cell_area $core_area $sites $rows [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
-    initialize_floorplan -sites $sites -rows $rows -core_space $core_margin -site $site_name
-} else {
-    # The lanes stand in one row above the band, with a channel on every side.
+# Both outlines are release 1.2's, so that the grade takes its place in the chip.
+proc to_dbu {values} {
+    lmap value $values {expr {round($value * $::dbu)}}
+}
+if {$level eq "cal_top"} {
+    # The lanes stand in one row above the band, with a channel on every side, and that must give the table's outline.
+    set site_width 0.054
+    set row_height 0.27
     set lane_master [[ord::get_db] findMaster cal_lane]
     set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
     set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
@@ -32,8 +27,28 @@ if {$level eq "cal_lane"} {
     set core_height [expr {$band_height + $lane_channel + $lane_height + $lane_channel}]
     set sites [expr {int(ceil($core_width / $site_width))}]
     set rows [expr {int(ceil($core_height / $row_height))}]
-    initialize_floorplan -sites $sites -rows $rows -core_space $core_margin -site $site_name
+    set core_right [expr {$core_margin + $sites * $site_width}]
+    set core_top [expr {$core_margin + $rows * $row_height}]
+    set derived_core [to_dbu [list $core_margin $core_margin $core_right $core_top]]
+    set derived_die [to_dbu [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]]]
+    if {$derived_core ne [to_dbu $pin_table_core] || $derived_die ne [to_dbu $pin_table_die]} {
+        error "lanes and channels give core $derived_core and die $derived_die, the pin table\
+            [to_dbu $pin_table_core] and [to_dbu $pin_table_die]"
+    }
 }
+initialize_floorplan -die_area $pin_table_die -core_area $pin_table_core -site $pin_table_site
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row_sites [lsort -unique -integer [lmap row [$block getRows] {$row getSiteCount}]]
+set row_count [llength [$block getRows]]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [to_dbu $pin_table_die]
+    || [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne [to_dbu $pin_table_core]
+    || $row_sites ne $pin_table_sites || $row_count != $pin_table_rows} {
+    error "the floorplan has die [$die xMin] [$die yMin] [$die xMax] [$die yMax], core [$core xMin] [$core yMin]\
+        [$core xMax] [$core yMax] and rows of $row_sites sites x $row_count, not the pin table's outline"
+}
+puts "core and rows: $pin_table_sites sites x $row_count rows, die $pin_table_die um"
 
 source $platform/openRoad/make_tracks.tcl
 align_tracks
@@ -83,27 +98,56 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
     -halo_width_x 2.0 -halo_width_y 2.0
 
 # PINS
-# clk_smp enters at the centre of the south edge, where the top's trunk meets every lane at the same point.
-set die [$block getDieArea]
-set die_left [expr {double([$die xMin]) / $dbu}]
-set die_right [expr {double([$die xMax]) / $dbu}]
-set die_bottom [expr {double([$die yMin]) / $dbu}]
-set centre_x [expr {($die_left + $die_right) / 2.0}]
-place_pin -pin_name $pin_centre_south -layer M5 -location [list $centre_x $die_bottom] -force_to_die_boundary
-
-set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $pins_south $pin_centre_south]] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
-if {[info exists side_pins_below_lanes] && $side_pins_below_lanes} {
-    # Side pins stand beside the band and the channel under the lanes, so that their port buffers stay out of the
-    # side channels.
-    set side_span [format "%.3f-%.3f" $die_bottom [expr {$core_y + $band_height + $lane_channel}]]
-    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:$side_span
-    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:$side_span
-} else {
-    set_io_pin_constraint -pin_names [get_ports $pins_west] -region left:*
-    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+# Every signal pin stands where release 1.2 had it, and the netlist must have exactly the table's ports.
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
+set listed [lmap pin $pin_table_pins {lindex $pin 0}]
+set missing {}
+foreach name $listed {
+    if {$name ni $ports} {
+        lappend missing $name
+    }
+}
+set unlisted {}
+foreach name $ports {
+    if {$name ni $listed} {
+        lappend unlisted $name
+    }
+}
+if {[llength $missing] || [llength $unlisted]} {
+    error "pin table ports missing from the design: [lrange $missing 0 9], design ports missing from the table:\
+        [lrange $unlisted 0 9]"
+}
+
+# Pins are placed fixed, and each shape is read back, because place_pin may snap a location to a track.
+foreach pin $pin_table_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+set moved 0
+foreach pin $pin_table_pins {
+    lassign $pin name layer x y width height
+    set wanted [to_dbu [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] \
+        [expr {$y + $height / 2}]]]
+    set got {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend got [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$got ne [list [list $layer {*}$wanted]]} {
+        puts "pin $name is at $got, the table has $layer $wanted"
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved pins differ from the pin table"
+}
+puts "pins: [llength $pin_table_pins] placed from the pin table"
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def

@@ -123,7 +123,8 @@ if {[llength $missing] || [llength $unlisted]} {
         [lrange $unlisted 0 9]"
 }
 
-# Pins are placed fixed, and each shape is read back, because place_pin may snap a location to a track.
+# Pins are placed fixed. Each shape is read back, so that a pin placed or sized otherwise than the table stops the
+# stage.
 foreach pin $pin_table_pins {
     lassign $pin name layer x y width height
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]

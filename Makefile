@@ -2,7 +2,7 @@
 
 help:
 	@echo "flow: lane-synth lane-floorplan lane-place lane-route lane-gds top-synth top-floorplan top-route top-gds top-eco"
-	@echo "checks: checks checks-negative signoff clock-rule clock-rule-negative power-report power-report-negative"
+	@echo "checks: checks checks-negative check-abstract check-abstract-negative signoff clock-rule clock-rule-negative power-report power-report-negative"
 	@echo "ci:   ci-flow ci-equivalence ci-early ci-floorplan"
 	@echo "proofs: prove-power-groups"
 
@@ -270,11 +270,36 @@ check-reset: $(LAYOUTS) $(CELL_MODELS)
 # the same layouts.
 check-flat: trunk-plan
 
-checks: check-layout check-scan check-reset check-flat check-clocks
+# The grade's abstracts must equal release 1.2's, so that the grade is a drop-in for the chip: the flow's lane LEF, which
+# the top reads, and the hand-off LEFs of both levels. Each is compared with release 1.2's as recorded in
+# tests/abstract in size, class, every pin's direction, use, layers and rectangles, and the OBS layers and rectangles.
+# The flow writes OBS as the whole outline on every occupied layer (-bloat_occupied_layers), so it never follows the
+# routed wires and is compared exactly too. A lane that leaves a layer unused, SLVT among them, therefore differs.
+ABSTRACT_LEFS = $(LANE_BUILD)/cal_lane.lef $(H)/cal_lane.lef $(H)/cal_top.lef
+ABSTRACT_TABLES = tests/abstract/cal_lane_flow.txt tests/abstract/cal_lane_handoff.txt tests/abstract/cal_top_handoff.txt
+.PHONY: check-abstract check-abstract-negative
+check-abstract: $(ABSTRACT_LEFS)
+	status=0; set -- $(ABSTRACT_TABLES); for lef in $(ABSTRACT_LEFS); do \
+		$(PYTHON_EXE) scripts/abstract_table.py $$lef --check $$1 --name $$lef || status=1; shift; \
+	done; exit $$status
+
+# The lane's LEF with in_data[0] moved east by 1 um must be refused, naming that pin.
+check-abstract-negative: $(LANE_BUILD)/cal_lane.lef
+	@mkdir -p $(CHECKS)/negative
+	awk '/PIN in_data\[0\]$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 1; $$4 += 1; pin = 0 } { print }' $< \
+		> $(CHECKS)/negative/abstract_pin_moved.lef
+	! cmp -s $< $(CHECKS)/negative/abstract_pin_moved.lef
+	! $(PYTHON_EXE) scripts/abstract_table.py $(CHECKS)/negative/abstract_pin_moved.lef \
+		--check tests/abstract/cal_lane_flow.txt --name "pin moved" > $(CHECKS)/negative/abstract.log
+	cat $(CHECKS)/negative/abstract.log
+	grep -q "ABSTRACT CHECK FAILED pin moved: pin in_data\[0\] differs" $(CHECKS)/negative/abstract.log
+
+checks: check-layout check-scan check-reset check-flat check-clocks check-abstract
 
 # Each check on an input that it must refuse: the lane before its clock tree and repair, a scan chain cut at its
-# first flop, the top run from X without its resets, and timing read at a corner that has no libraries.
-checks-negative: $(LAYOUTS) $(CELL_MODELS)
+# first flop, the top run from X without its resets, timing read at a corner that has no libraries, and the lane's
+# abstract with one pin moved.
+checks-negative: $(LAYOUTS) $(CELL_MODELS) check-abstract-negative
 	@mkdir -p $(CHECKS)/negative
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
 		> $(CHECKS)/negative/layout.log 2>&1

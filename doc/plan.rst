@@ -205,6 +205,13 @@ synthesizes to 4,566 um2 (30,267 cells at seven taps, with the power groups of r
 a core of 8,708 um2, or 80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um), the outline
 of release 1.0. The routed lane measured 62.0% (run lane-release-4).
 
+Fixed outline. From the 4.8 GS/s grade on, the outline no longer follows the netlist. The grade must be a
+drop-in for the chip, so both levels keep release 1.2's die, rows and signal pins, each pin fixed with its layer
+and shape, and the lane keeps 1,484 sites by 402 rows. The grade's lane synthesizes to 4,696 um2 (31,485 cells),
+for which the rule above would give a core of 8,956 um2. In the fixed core of 8,698 um2 the routed lane sits
+at 63.7%, and the floorplan check still projects the placed cells against 62% within 4 points. The top's
+outline is derived below from the lane and the channels, and it must come out equal to release 1.2's.
+
 Row. Four lanes and five channels of at most 10 um give a width of about 4 x 81 + 28 = 352 um with
 the channels that the top's floorplan uses (the widest measured 6.2 um).
 

@@ -209,8 +209,9 @@ Fixed outline. From the 4.8 GS/s grade on, the outline no longer follows the net
 drop-in for the chip, so both levels keep release 1.2's die, rows and signal pins, each pin fixed with its layer
 and shape, and the lane keeps 1,484 sites by 402 rows. The grade's lane synthesizes to 4,696 um2 (31,485 cells),
 for which the rule above would give a core of 8,956 um2. In the fixed core of 8,698 um2 the routed lane sits
-at 63.7%, and the floorplan check still projects the placed cells against 62% within 4 points. The top's
-outline is derived below from the lane and the channels, and it must come out equal to release 1.2's.
+at 63.7% (run abstract-1), and the floorplan check still projects the placed cells against 62% within 4
+points. The top's outline is derived below from the lane and the channels, and it must come out equal to
+release 1.2's.
 
 Row. Four lanes and five channels of at most 10 um give a width of about 4 x 81 + 28 = 352 um with
 the channels that the top's floorplan uses (the widest measured 6.2 um).

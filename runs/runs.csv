@@ -74,3 +74,5 @@ release-1.2,both,clean clone of a1d9c23: make signoff PASS at both levels of the
 trunk-plan-4,both,flat timing of release 1.1's top with the ECO lanes (make checks in release-1.2),17.1,,9.0,,,
 handoff-5,both,hand-off views and checks of the ECO design in the clean clone of release-1.2 PASS,,,,,,
 ci-eco-2,both,CI from a clean clone of 55108e2 with an empty HOME: 16 passed 0 failed (932 s),,,,,,
+abstract-1,cal_lane,final and GDS in release 1.2's outline and pins (abstract check PASS),5.8,0.0,9.4,0,0,5537
+abstract-1,cal_top,final and ECO in release 1.2's outline and pins (abstract check PASS),44.0,0.0,10.4,129,0,

@@ -3,7 +3,8 @@ Skew and jitter calibration engine
 
 The engine corrects the timing skew of four time-interleaved converters and estimates the random
 aperture jitter of each of their sixteen sub-ADCs. Each converter delivers four 12-bit samples per
-clock at 1.0625 GHz (941.176 ps). One hardened lane partition per converter corrects its four
+clock at 1.0625 GHz (941.176 ps), or at 1.2 GHz (833.33 ps) in the 4.8 GS/s grade (section The 4.8 GS/s
+grade). One hardened lane partition per converter corrects its four
 samples every clock and learns the four skews from a background chirp. The top holds what the four
 lanes share: the register ring master, the update sequencer with the regional clock gates, the
 jitter divider, the trim registers for the analog delay lines and the capture memories.
@@ -543,3 +544,79 @@ top         ports, netlist, placement, clock tree, base layers, every metal and 
 
 Equivalence compares the ECO netlist with the patched RTL synthesized again, and the rtl check compares it
 with the patched RTL.
+
+The 4.8 GS/s grade
+------------------
+
+The grade serves converters at 4.8 GS/s: ``clk_smp`` at 1.2 GHz (833.33 ps), ``clk_trim`` at ``clk_smp``/8
+(150 MHz), ``clk_ring`` and scan shift at 100 MHz, and 16 samples a clock (19.2 GS/s). It carries release 1.2's
+function, the bypass field included, and is a drop-in for the chip: both levels keep release 1.2's outlines, pins,
+pin order and bump map (section Floorplan, Fixed outline). Main builds only this grade. Release 1.2 is rebuilt
+from its own commit.
+
+===========================================  ==========================  ==========================
+item                                         release 1.2 (4.25 GS/s)     grade (4.8 GS/s)
+===========================================  ==========================  ==========================
+``clk_smp`` / ``clk_trim``                   941.18 / 7,529.4 ps         833.33 / 6,666.7 ps
+sample inputs / corrected outputs            330 / 490 ps                292 / 434 ps
+trim outputs on ``clk_trim``, ring           3.8 / 4.5 ns                3.8 / 4.5 ns
+lane ports on ``clk_smp``                    565 ps (60%)                500 ps (60%)
+uncertainty, insertion, skew limits          unchanged                   unchanged
+loop, error to own corrected output          20 clocks                   20 clocks of the faster clock
+===========================================  ==========================  ==========================
+
+The sample and output budgets keep their share of the period (35.1% and 52.1%), because the converters'
+back-end and the downconverter run on the same clock. The trim budget is set by the delay lines' latches and
+stays absolute, as do the uncertainty, insertion and skew limits. Each level's constraints take the period and
+the budgets from one file of grade numbers (``constraints/cal_lane_grade.sdc``, ``constraints/cal_top_grade.sdc``),
+which every mode and the hand-off model read, so that another grade changes only those numbers.
+
+Lane port budgets. Every lane input goes straight into a flop and every output leaves straight from one, so the
+lane needs a port buffer and a setup or a clock-to-Q, about 150 ps at SS with derates, and we keep 40% of the
+period for that. The top's side is 60%, 500 ps. Its longest route into a lane, ``fig_sel`` from the divider at
+the die centre to lane 0, is about 150 um with two repeaters and a clock-to-Q, about 300 ps. A corrected output
+needs the top's output budget of 434 ps and about 40 ps for the 5 um channel and the top's port buffer, 474 ps,
+also inside 500. Scan ports at the top take the same 500 ps on ``clk_smp`` and 4 ns on ``clk_ring``.
+
+Insertion and gate enables. The trunk and the lane trees are built as for release 1.2, so insertion (latest
+``clk_smp`` sink 339.6 ps in release 1.2, against 595) and skew do not depend on the period. A regional gate
+enable comes from a flop beside its gate whose clock is the late leaf clock, so the enable has about half a
+period less the leaf-to-gate arrival difference. The review of the grade's targets put the least enable setup at
+about 104 ps at 833.33 ps, and the trunk plan measures every region's enable slack at SS and FF in both modes.
+
+The loop. The loop from a sub-ADC's error to its own corrected output takes 19 clocks in release 1.2, and it
+keeps 19 in the grade, with the 20th clock of the limit still in reserve, because no stage was added to it.
+The bench measures it at the pins (``bench_loop_clocks``) for a running lane and for a woken one.
+
+Stages outside the loop. Only feed-forward stages may be added, such as the multipliers ahead of the
+accumulators, the jitter interpolator and squarer, or a datapath of the top. A single-cycle feedback path takes
+no stage: an accumulate add, the divider's restoring step, the skew update, a counter or a state machine. The
+divider takes 16 steps a figure and one clock to load the next during the last step, so sixteen figures take
+256 clocks, which the shortest epoch (256 clocks) still covers. A stage inside the step would double that.
+
+Closing the lane. At 941.18 ps the lane closed with +17.4 ps and 7.4% SLVT, so about 90 ps had to come out of
+its longest stages to reach zero slack at 833.33 ps (108 ps to keep release 1.2's margin). The means were ordered
+by the area they cost, because the outline is fixed:
+
+1. SLVT on the cells of the critical paths, which repair chooses by slack, within the 32% cap.
+2. SLVT launch and capture flops on the critical stages. Flops are synthesized and swapped for scan flops in
+   LVT, and repair may move one to SLVT as it does a gate.
+3. Restructured arithmetic inside the existing stages (carry-save forms, Booth, split adder trees).
+4. At most one added stage on the loop, which would use the reserve clock.
+5. Upsizing, last.
+
+The trial placements at 833.33 ps (run grade-trial-1) showed what each step gives. Synthesized at 833.33 ps, the lane took 4,695.6
+um2 (31,485 cells, 2.1% above release 1.2's 4,599.2 um2), and with LVT flops it placed at -72.4 ps, the worst
+stages ending in the jitter squarer (``u_jitter_square.product_high``, from ``u_jitter.error``), the
+differentiator's partial sums (``u_diff.partial``) and the jitter interpolator's partial products. With flops of
+all three flavours open to repair, the same netlist placed at -12.9 ps, and after the tree and repair the routed
+lane met timing in the flow (+9.5 / +6.3 ps on the router's extraction). No stage was added and no arithmetic
+had to change for timing. The stage-by-stage table from 941.18 to 833.33 ps is in the release record.
+
+Utilization. The requirement of 62% holds for the grade. Release 1.2's lane stood at 62.4% (5,384 um2 of cells).
+At 833.33 ps the routed lane takes about 5,490 um2 of cells (63.6% with the taps): synthesis spends 2% more,
+and repair sizes more cells on the critical stages. Synthesis at 941.18 ps with layout at 833.33 ps, synthesis for
+area, and a recovery of area on paths with slack after routing each left it within 0.5% of that, because
+repair then takes back what synthesis left (run grade-trial-1). The remaining gap of about 1.2 points is the area that speed costs in
+this RTL, and it is open until arithmetic of less area replaces it (Open items of the README).
+

@@ -76,3 +76,6 @@ handoff-5,both,hand-off views and checks of the ECO design in the clean clone of
 ci-eco-2,both,CI from a clean clone of 55108e2 with an empty HOME: 16 passed 0 failed (932 s),,,,,,
 abstract-1,cal_lane,final and GDS in release 1.2's outline and pins (abstract check PASS),5.8,0.0,9.4,0,0,5537
 abstract-1,cal_top,final and ECO in release 1.2's outline and pins (abstract check PASS),44.0,0.0,10.4,129,0,
+grade-trial-1,cal_lane,final (1: synthesis and layout at 833.33 ps with LVT flops; placed -72.4 ps),11.1,0.0,7.1,0,,5532
+grade-trial-1,cal_lane,final (3: synthesis at 941.18 ps; placed -76.6 ps),12.5,0.0,8.5,0,,5549
+grade-trial-1,cal_lane,final (8: flops of all three Vt open to repair; placed -12.9 ps),5.5,0.0,8.8,0,,5530

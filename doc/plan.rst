@@ -491,8 +491,11 @@ Changes after the freeze:
 ECO of release 1.2
 ------------------
 
-Release 1.1 stays as it was built: its RTL, bench and flow scripts are unchanged, and make still builds its
-databases, whose DEF and GDS checksums are committed (``eco/release-1.1.sha256``, ``make release-1.1-check``).
+Release 1.2 is commit a1d9c23, and this section describes the ECO as that commit holds it. Main no longer holds
+the ECO's patches, round or configurations: the bypass is now part of the RTL, and the grade below is laid out
+again from it. In release 1.2, release 1.1 stays as it was built: its RTL, bench and flow scripts are unchanged,
+and make still builds its databases, whose DEF and GDS checksums are committed (``eco/release-1.1.sha256``,
+``make release-1.1-check``).
 The bypass is a patch of the RTL, and its tests a patch of the bench and model, both in ``eco/``, which make
 applies to a copy of the sources under ``build/eco/src``. The lane is not laid out again. A scripted round on
 release 1.1's routed lane makes the change, and the top's layout is release 1.1's.

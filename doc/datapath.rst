@@ -76,7 +76,7 @@ Every value is two's complement unless the table says otherwise.
      - 16 integer and 17 fraction bits, held as the estimate plus half an LSB
    * - skew estimate ``est``
      - 16
-     - 2^-15 sample period (7.18 fs)
+     - 2^-15 sample period (6.36 fs at 4.8 GS/s, 7.18 fs at 4.25 GS/s)
      - upper 16 bits of ``a``
    * - jitter error ``ej``
      - 16
@@ -87,7 +87,8 @@ Every value is two's complement unless the table says otherwise.
      - 2^-16 LSB^2, 1/4 LSB^2 per period^2
      - error power held at zero or above
 
-The sample period ``Ts`` is 235.29 ps (4.25 GS/s), so +5 ps is an estimate of 696.
+The sample period ``Ts`` is 208.33 ps at 4.8 GS/s, so +5 ps is an estimate of 786 (696 at 4.25 GS/s, where ``Ts``
+is 235.29 ps).
 
 Pipeline
 --------
@@ -541,7 +542,7 @@ The top's divider computes, for each sub-ADC,
     q = min(0xFFFF, floor(E * 2^16 / S))        otherwise
 
 from ``E = fig_err_pow`` and ``S = fig_slope_pow``. ``q`` is the squared effective
-jitter in units of (2^-15 Ts)^2, so ``sigma_eff = 7.18 fs * sqrt(q)`` and the
+jitter in units of (2^-15 Ts)^2, so ``sigma_eff = 6.36 fs * sqrt(q)`` (7.18 fs at 4.25 GS/s) and the
 top of the range, 0xFFFF, is 1.84 ps.
 
 ``sigma_eff`` mixes the sub-ADC's own jitter with that of the neighbours in the

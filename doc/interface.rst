@@ -2,7 +2,7 @@ Ports and registers
 ===================
 
 The engine is seen from outside as three clock domains. Samples enter and corrected samples leave on
-clk_smp (1.0625 GHz), the trim codes leave on clk_trim (clk_smp divided by 8, forwarded on
+clk_smp (1.2 GHz in the 4.8 GS/s grade that main builds, 1.0625 GHz in release 1.2), the trim codes leave on clk_trim (clk_smp divided by 8, forwarded on
 ``clk_trim_out``), and every setting and reading goes through the register ring on clk_ring (100 MHz,
 asynchronous to the other two). The ring passes through node 0 in the top and nodes 1 to 4 in lanes 0
 to 3. Reads are answered at once from clk_ring copies. Writes reach the clk_smp registers through one
@@ -28,12 +28,12 @@ time order) in bits ``12k+11:12k``. Sub-ADC index i = 4c + k uses ``trim_data[10
 ==============  ===  =====  ========  =================================  ==========================
 port            dir  width  clock     timing                             value in and after reset
 ==============  ===  =====  ========  =================================  ==========================
-clk_smp         in   1                1.0625 GHz (941.176 ps)
+clk_smp         in   1                1.2 GHz (833.33 ps)    
 rst_smp_n       in   1      async     active low, minimum 50 ns
-in_data         in   192    clk_smp   input delay 330 ps                 ignored while rst_smp
-in_valid        in   4      clk_smp   input delay 330 ps                 ignored while rst_smp
-out_data        out  192    clk_smp   output delay 490 ps                not defined while out_valid is 0
-out_valid       out  4      clk_smp   output delay 490 ps                0
+in_data         in   192    clk_smp   input delay 292 ps                 ignored while rst_smp
+in_valid        in   4      clk_smp   input delay 292 ps                 ignored while rst_smp
+out_data        out  192    clk_smp   output delay 434 ps                not defined while out_valid is 0
+out_valid       out  4      clk_smp   output delay 434 ps                0
 trim_data       out  160    clk_trim  output delay 3.8 ns                0x200 per field within rst_smp      
 clk_trim_out    out  1      clk_trim  forwarded clk_trim                 every 8 cycles, also in rst_smp   
 clk_ring        in   1                100 MHz, asynchronous
@@ -494,7 +494,7 @@ A reset must be long enough to clear every pipeline and to close every handshake
 pin-to-flop delays are equal for the assertion and the release, so they do not count, except one cycle
 of synchroniser uncertainty.
 
-rst_smp_n must stay low for at least 50 ns (54 clk_smp cycles, 5 clk_ring cycles):
+rst_smp_n must stay low for at least 50 ns (60 clk_smp cycles at 833.33 ps, 54 at 941.18 ps, 5 clk_ring cycles):
 
 ================================================================  ===========  ==========
 step                                                              clk_smp      clk_ring
@@ -504,16 +504,16 @@ request cleared                                                                1
 request low at the first clk_smp stage before the release         2
 lane gate opening, which shortens the lane's copy of rst_smp      3
 synchroniser uncertainty at the pin                               1
-total                                                             6 (5.6 ns)   4 (40 ns)
+total                                                             6 (5.0 ns)   4 (40 ns)
 ================================================================  ===========  ==========
 
-The total is 45.6 ns, or 46.0 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The lane
+The total is 45.0 ns (45.6 ns at 941.18 ps), or 45.4 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The lane
 pipeline (flushed by 16 lane clocks, *Lane datapath*) and the 3-stage clk_smp synchroniser are
 cleared well within this. The trim shadow takes its reset codes one cycle after rst_smp rises, and the
 next clk_trim edge, at most 9 cycles later, copies them to ``trim_data``, so 50 ns also covers the trim
 outputs.
 
-rst_ring_n must stay low for at least 60 ns (6 clk_ring cycles, 64 clk_smp cycles):
+rst_ring_n must stay low for at least 60 ns (6 clk_ring cycles, 72 clk_smp cycles at 833.33 ps, 64 at 941.18 ps):
 
 ================================================================  ===========  ==========
 step                                                              clk_smp      clk_ring

@@ -202,8 +202,8 @@ held at 62% utilization for die cost:
    A_{core} = A \times 1.10 \times 1.075 / 0.62
 
 The plan's 26,000 cells at about 0.125 um2 each would have given a core of 6,227 um2. The lane as built
-synthesizes to 4,566 um2 (30,267 cells at seven taps, with the power groups of release 1.1), which gives
-a core of 8,708 um2, or 80.14 x 108.54 um (1,484 sites of 0.054 um by 402 rows of 0.27 um), the outline
+synthesizes to 4,566 um2 (30,267 cells at seven taps, with the power groups of release 1.1), which the rule
+rounds to a core of 80.14 x 108.54 um, 8,698 um2 (1,484 sites of 0.054 um by 402 rows of 0.27 um), the outline
 of release 1.0. The routed lane measured 62.0% (run lane-release-4).
 
 Fixed outline. From the 4.8 GS/s grade on, the outline no longer follows the netlist. The grade must be a
@@ -584,18 +584,25 @@ also inside 500. Scan ports at the top take the same 500 ps on ``clk_smp`` and 4
 Insertion and gate enables. The trunk and the lane trees are built as for release 1.2, so insertion (latest
 ``clk_smp`` sink 339.6 ps in release 1.2, against 595) and skew do not depend on the period. A regional gate
 enable comes from a flop beside its gate whose clock is the late leaf clock, so the enable has about half a
-period less the leaf-to-gate arrival difference. The review of the grade's targets put the least enable setup at
-about 104 ps at 833.33 ps, and the trunk plan measures every region's enable slack at SS and FF in both modes.
+period less the leaf-to-gate arrival difference. The enable flops are top sinks raised to the common floor (the
+latest lane flop less 85 ps), so their slack falls one for one with lane and trunk insertion: at 833.33 ps the
+enables close only while the latest clk_smp sink stays under about 440 ps with the late derate, against 595 ps
+for insertion alone and 356.6 ps in release 1.2. The grade keeps release 1.2's trees, and the trunk plan measures
+every region's enable slack and the latest sink at SS and FF in both modes.
 
-The loop. The loop from a sub-ADC's error to its own corrected output takes 19 clocks in release 1.2, and it
-keeps 19 in the grade, with the 20th clock of the limit still in reserve, because no stage was added to it.
-The bench measures it at the pins (``bench_loop_clocks``) for a running lane and for a woken one.
+The loop. The loop from a sub-ADC's error to its own corrected output takes 19 clocks at the top's pins in
+release 1.2 (one less at the lane's), and it keeps 19 in the grade, with the 20th clock of the limit still in
+reserve, because no stage was added to it. The bench measures it at the top's pins (``bench_loop_clocks``) for
+a running lane and for a woken one.
 
 Stages outside the loop. Only feed-forward stages may be added, such as the multipliers ahead of the
 accumulators, the jitter interpolator and squarer, or a datapath of the top. A single-cycle feedback path takes
 no stage: an accumulate add, the divider's restoring step, the skew update, a counter or a state machine. The
 divider takes 16 steps a figure and one clock to load the next during the last step, so sixteen figures take
-256 clocks, which the shortest epoch (256 clocks) still covers. A stage inside the step would double that.
+256 clocks, exactly the shortest epoch (256 clocks), so the divider has no clock to spare: with all four lanes
+ending an epoch on one edge, the sixteenth figure is written on the clock on which the next epoch's first is
+taken. No clock may be added to a figure, and a stage inside the step would double the count. The schedule is
+in clocks, so it is the same at both grades.
 
 Closing the lane. At 941.18 ps the lane closed with +17.4 ps and 7.4% SLVT, so about 90 ps had to come out of
 its longest stages to reach zero slack at 833.33 ps (108 ps to keep release 1.2's margin). The means were ordered

@@ -79,3 +79,5 @@ abstract-1,cal_top,final and ECO in release 1.2's outline and pins (abstract che
 grade-trial-1,cal_lane,final (1: synthesis and layout at 833.33 ps with LVT flops; placed -72.4 ps),11.1,0.0,7.1,0,,5532
 grade-trial-1,cal_lane,final (3: synthesis at 941.18 ps; placed -76.6 ps),12.5,0.0,8.5,0,,5549
 grade-trial-1,cal_lane,final (8: flops of all three Vt open to repair; placed -12.9 ps),5.5,0.0,8.8,0,,5530
+grade-signoff-1,cal_lane,sign-off (SIGNOFF PASS 27 passed; utilization 63.6%),13.6,0.0,7.7,0,0,5489
+grade-signoff-1,cal_top,sign-off slack clocks electrical (port skew 42.6 ps over 41.7),40.6,0.0,9.9,,,

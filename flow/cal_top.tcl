@@ -61,7 +61,9 @@ set block_skew_aim 85.0
 set early_rounds 6
 # Registers that launch into these cells arrive no earlier than the latest lane flop less the aim beside them. The
 # history registers between the lanes and the SRAMs also take the lanes' outputs, whose hold bounds them from above.
-set late_sink_ends {u_cap.u_hist_*.u_macro 15.0 u_trim.trim_data* 15.0}
+# Launches into the trim registers stand 25 ps before it: at 15 ps the trim shadow registers, which are port
+# registers, came 42.6 ps after the port registers' mean, over the grade's window of 41.7 ps (grade-signoff-1).
+set late_sink_ends {u_cap.u_hist_*.u_macro 15.0 u_trim.trim_data* 25.0}
 set clock_max_skew 40
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -20,7 +20,14 @@ module lane_lms (
   localparam logic signed [ACC_BITS+1:0] RESET_SUM = 35'sd262144;    // four times HALF
 
   logic signed [31:0]          raw [4];
-  logic signed [51:0]          scaled [4];
+  logic [5:0]                  amount;
+  logic [31:0]                 band;               // bits of the gradient that land from bit 19 to bit 51
+  logic [82:0]                 extended [4];
+  logic [G_BITS-1:0]           kept [4];
+  logic [31:0]                 change [4];         // bit t set where gradient bits t - 1 and t differ, below bit 0 a zero
+  logic                        fits [4];
+  logic [63:0]                 upper [4];          // bit a lands at bit 51 for an amount of a
+  logic                        upper_sign [4];
   logic signed [G_BITS-1:0]    normalized [4];
   logic                        norm_permit;
   logic signed [D_BITS-1:0]    total;
@@ -35,25 +42,37 @@ module lane_lms (
   logic signed [U_BITS+2:0]    sum_next;
 
   // NORMALIZATION SHIFT
+  // Both directions are one right shift, by 31 - shift, of the gradient set between 31 zeros and copies of its
+  // sign, and only the 20 kept bits are shifted. The 52-bit shifted word fits in them when the gradient changes
+  // sign nowhere in the band of bits that land from bit 19 to bit 51, and else saturates by the bit at 51.
+  assign amount = 6'(7'sd31 - 7'(shift));
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      band[t] = (int'(amount) <= t + 11) && (t <= int'(amount) + 20);
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       raw[k] = gradient[32 * k +: 32];
-      if (shift >= 0) begin
-        scaled[k] = 52'(raw[k]) <<< shift;
-      end else begin
-        scaled[k] = 52'(raw[k]) >>> (-shift);
-      end
+      extended[k] = {{20{raw[k][31]}}, raw[k], 31'd0};
+      kept[k] = 20'(extended[k] >> amount);
+      change[k] = raw[k] ^ {raw[k][30:0], 1'b0};
+      fits[k] = (change[k] & band) == '0;
+      upper[k] = {{52{raw[k][31]}}, raw[k][31:20]};
+      upper_sign[k] = upper[k][amount];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (scaled[k] > 52'sd524287) begin
-        normalized[k] <= 20'sd524287;
-      end else if (scaled[k] < -52'sd524288) begin
+      if (fits[k]) begin
+        normalized[k] <= kept[k];
+      end else if (upper_sign[k]) begin
         normalized[k] <= -20'sd524288;
       end else begin
-        normalized[k] <= scaled[k][G_BITS-1:0];
+        normalized[k] <= 20'sd524287;
       end
     end
   end

@@ -39,8 +39,8 @@ module lane_epoch (
   logic signed [47:0]  err_acc [4];
   logic [47:0]         slope_acc [4];
   logic                acc_add [4];
-  logic signed [47:0]  err_sum [4];
-  logic [47:0]         slope_sum [4];
+  logic signed [47:0]  err_sum;
+  logic [47:0]         slope_sum;
   logic signed [47:0]  err_next [4];
   logic [47:0]         slope_next [4];
   logic [47:0]         hold_err [4];
@@ -132,16 +132,18 @@ module lane_epoch (
   end
 
   // POWER ACCUMULATORS
-  // The error sums start below zero by the quantization floor of the epoch ahead.
+  // The error sums start below zero by the quantization floor of the epoch ahead. Only the pair of the rotated
+  // sub-ADC adds on a clock, so one adder of each kind serves all four.
   assign floor_start = -$signed(JIT_FLOOR << (log2_count - 5'd2));
+
+  assign err_sum = err_acc[tag_rotation[TAG_STAGES - 1]] + $signed({16'd0, jitter_square});
+  assign slope_sum = slope_acc[tag_rotation[TAG_STAGES - 1]] + {16'd0, slope_square};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       acc_add[k] = tag_counted[TAG_STAGES - 1] && (tag_rotation[TAG_STAGES - 1] == 2'(k));
-      err_sum[k] = err_acc[k] + $signed({16'd0, jitter_square});
-      slope_sum[k] = slope_acc[k] + {16'd0, slope_square};
-      err_next[k] = acc_add[k] ? err_sum[k] : err_acc[k];
-      slope_next[k] = acc_add[k] ? slope_sum[k] : slope_acc[k];
+      err_next[k] = acc_add[k] ? err_sum : err_acc[k];
+      slope_next[k] = acc_add[k] ? slope_sum : slope_acc[k];
     end
   end
 
@@ -156,8 +158,8 @@ module lane_epoch (
         err_acc[k] <= floor_start;
         slope_acc[k] <= '0;
       end else if (acc_add[k]) begin
-        err_acc[k] <= err_sum[k];
-        slope_acc[k] <= slope_sum[k];
+        err_acc[k] <= err_sum;
+        slope_acc[k] <= slope_sum;
       end
     end
   end

@@ -30,8 +30,10 @@ cal_top_SDC = constraints/cal_top_func.sdc
 cal_top_SDC_ALL = constraints/cal_top_func.sdc constraints/cal_top_io.sdc
 cal_top_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
 cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/signoff_views/cal_lane_@CORNER@.lib
-# The lane's abstract and timing views are inputs of the top's floorplan, so that a new lane rebuilds the top.
+# The lane's abstract and timing views are inputs of the top's floorplan, so that a new lane rebuilds the top. The
+# top's stitch fills the lanes' chains from the lane's chain report.
 cal_top_BLOCK_VIEWS = build/cal_lane/cal_lane.lef $(LANE_SIGNOFF_VIEWS)
+cal_top_SCAN_INPUTS = build/cal_lane/reports/scan_chains.rpt
 
 FLOW_COMMON = flow/setup.tcl flow/timing.tcl tools/tools.mk
 
@@ -67,7 +69,7 @@ build/%/stamps/scan_swap: build/%/pdn.def FORCE
 build/%/stamps/place: build/%/scan_swap.def FORCE
 	$(call stamp,$< flow/place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/scan_stitch: build/%/place.def FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/checks.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+	$(call stamp,$< flow/scan_stitch.tcl flow/checks.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_SCAN_INPUTS))
 build/%/stamps/detail_place: build/%/scan_stitch.def FORCE
 	$(call stamp,$< flow/detail_place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/cts: build/%/detail_place.def FORCE
@@ -249,7 +251,7 @@ check-layout: $(LAYOUTS)
 		> $(CHECKS)/floorplan_cal_top.log 2>&1 || { grep "FAILED" $(CHECKS)/floorplan_cal_top.log; exit 1; }
 	grep -E "^(channels|floorplan check)" $(CHECKS)/floorplan_cal_top.log
 
-# Each level's chains as its stitch reported them. The top's are release 1.1's, beside its layout.
+# Each level's chains as its stitch reported them, the top's beside its layout.
 SCAN_INPUTS = --lane-netlist $(LANE_BUILD)/final.v --lane-chains $(LANE_BUILD)/reports/scan_chains.rpt \
 	--top-chains $(dir $(TOP_LAYOUT))reports/scan_chains.rpt
 

@@ -112,8 +112,9 @@ $(H)/compare/cal_lane_view_%.tsv: $(H)/stamps/lane_views $(lane_compare_inputs)
 # the trim registers. Flat timing takes that common path out, the model cannot, so it may be more pessimistic there.
 handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_LIMIT_PS = 2
-# The top's chains may take up to 600 flops (flow/cal_top.tcl), the lane's 500.
-HANDOFF_SCAN_MAX_FLOPS = 600
+# Every chain takes at most 500 flops, a top chain counted through the lane chain that it passes (scan_max_length in
+# flow/cal_top.tcl and flow/cal_lane.tcl).
+HANDOFF_SCAN_MAX_FLOPS = 500
 HANDOFF_TRIM_PESSIMISM_PS = 45
 # The two modes share one layout and one clock tree, so their models must agree in every figure within this limit.
 HANDOFF_MODE_LIMIT_PS = 1

@@ -34,9 +34,13 @@ set root_density 45
 
 # SCAN
 # Chains 64 to 69 take the top's clk_smp flops, with the trim registers behind their gate, and chains 70 and 71 the
-# clk_ring flops. The lane stages bring the clk_smp flops to about 3,500, so a chain may take up to 600.
+# clk_ring flops. The lane stages bring the clk_smp flops to about 3,500, more than six chains of 500 hold, so the
+# lanes' clk_smp chains continue at the top after each lane's scan output and take the rest. Every clk_smp chain is
+# then about as long as the others, counted through the lane. The clk_ring flops fit on their own two chains.
 set scan_chains {clk_smp {64 69} clk_ring {70 71}}
-set scan_max_length 600
+set scan_max_length 500
+set scan_lane_clocks {clk_smp}
+set lane_chain_report build/cal_lane/reports/scan_chains.rpt
 # Once the tree is in, each chain is stitched again along its clock tree, latest branch first. Branches whose latest
 # arrivals at FF lie within 5 ps of each other are taken by nearest neighbour, which keeps the chain wire about as
 # long as the stitch by location left it.

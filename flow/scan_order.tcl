@@ -151,35 +151,54 @@ set misses_before [scan_hold_misses $hold_margin]
 # CHAINS FROM THE NETLIST
 # Each chain is cut into runs at its lockup latches. A run keeps the net at its first scan input and the pin that
 # its last flop drives.
+proc walk_chain {chain net} {
+    global runs clock_arrival
+    set flops {}
+    while {1} {
+        set iterm [next_scan_pin $net]
+        set inst [$iterm getInst]
+        set pin_name [[$iterm getMTerm] getName]
+        if {$pin_name eq "SI"} {
+            if {![llength $flops]} {
+                set head [$iterm getNet]
+            }
+            if {![info exists clock_arrival($inst)]} {
+                error "scan order: [$inst getName] has no clock arrival at FF"
+            }
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+            continue
+        }
+        lappend runs [list $chain $head $flops $iterm]
+        set flops {}
+        if {$pin_name eq "A"} break
+        set net [[$inst findITerm Q] getNet]
+    }
+}
+
 set scan_buffers {}
 set runs {}
 foreach {clock span} $scan_chains {
     lassign $span first_chain last_chain
     for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set flops {}
-        while {1} {
-            set iterm [next_scan_pin $net]
-            set inst [$iterm getInst]
-            set pin_name [[$iterm getMTerm] getName]
-            if {$pin_name eq "SI"} {
-                if {![llength $flops]} {
-                    set head [$iterm getNet]
-                }
-                if {![info exists clock_arrival($inst)]} {
-                    error "scan order: [$inst getName] has no clock arrival at FF"
-                }
-                lappend flops $inst
-                set net [[$inst findITerm QN] getNet]
-                continue
-            }
-            lappend runs [list $chain $head $flops $iterm]
-            set flops {}
-            if {$pin_name eq "A"} break
-            set net [[$inst findITerm Q] getNet]
-        }
+        walk_chain $chain [[$block findBTerm "scan_in\[$chain\]"] getNet]
     }
 }
+
+# The top's flops after a lane's chain start at the lane's scan output. The stitch reported them with flops of
+# both levels.
+set chain_report [open $build/reports/scan_chains.rpt]
+set columns [split [gets $chain_report]]
+while {[gets $chain_report line] >= 0} {
+    foreach column $columns value [split $line] {
+        set field($column) $value
+    }
+    if {[info exists field(lane_flops)] && $field(lane_flops) > 0 && $field(top_flops) > 0} {
+        set lane [$block findInst u_lane[expr {$field(chain) / 16}]]
+        walk_chain $field(chain) [[$lane findITerm "scan_out\[[expr {$field(chain) % 16}]\]"] getNet]
+    }
+}
+close $chain_report
 
 # ORDER
 # Units are single flops or whole synchronisers, stages in order. Each run follows its clock tree depth first,

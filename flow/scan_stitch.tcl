@@ -41,9 +41,16 @@ proc clock_root {net} {
     }
 }
 
-proc unit_location {unit} {
-    set box [[lindex $unit 0] getBBox]
+proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc unit_location {unit} {
+    box_centre [[lindex $unit 0] getBBox]
+}
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
 # A net never takes the name of an instance, which a Verilog netlist cannot hold.
@@ -137,46 +144,215 @@ if {[info exists synchronisers]} {
 
 # CHAINS
 file mkdir $build/reports
-set chain_report [open $build/reports/scan_chains.rpt w]
-puts $chain_report "chain clock flops lockups first last"
 set core [$block getCoreArea]
 set band [expr {10 * $dbu}]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
 set lockup_count 0
+
+# Region by region, a snake over 10 um bands, bottom to top.
+proc snake {units} {
+    global core band
+    set keyed {}
+    foreach unit $units {
+        lassign [unit_location [lindex $unit 0]] x y
+        set row [expr {($y - [$core yMin]) / $band}]
+        lappend keyed [list [lindex $unit 1] $row [expr {$row % 2 ? -$x : $x}] $unit]
+    }
+    lmap item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $item 3}
+}
+
+# Stitches the units after net and drives the chain's scan output port. Returns the flops, the lockup latches and
+# the names of the first and last flop.
+proc stitch {chain net units} {
+    global block latch_master leaf_master lockup_count scan_en
+    set length 0
+    set lockups 0
+    set previous_region ""
+    set previous_flop ""
+    set first_flop [lindex $units 0 0 0]
+    foreach unit $units {
+        lassign $unit flops region
+
+        # A chain that passes from one regional clock gate to another, or to the root, gets a latch that is
+        # open while the launching clock is low, so that the two branches may differ by up to half a period.
+        if {$previous_region ne "" && $region ne $previous_region} {
+            set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockup_count]
+            $latch setLocation {*}[$previous_flop getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $net
+            [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+            set net [new_net $block scan_lockup_${lockup_count}_q]
+            [$latch findITerm Q] connect $net
+            incr lockup_count
+            incr lockups
+        }
+
+        foreach flop $flops {
+            [$flop findITerm SE] connect $scan_en
+            [$flop findITerm SI] connect $net
+            set qn [$flop findITerm QN]
+            set net [$qn getNet]
+            if {$net eq "NULL"} {
+                set net [new_net $block "[$flop getName]_scan"]
+                $qn connect $net
+            }
+            set previous_flop $flop
+            incr length
+        }
+        set previous_region $region
+    }
+
+    # The RTL ties each scan output low. The tie cell goes, and a buffer beside the last flop drives the port, so
+    # that the functional net of that flop does not carry the wire to the edge.
+    set out_buffer [odb::dbInst_create $block $leaf_master scan_out_buffer_$chain]
+    $out_buffer setLocation {*}[$previous_flop getLocation]
+    $out_buffer setPlacementStatus PLACED
+    [$out_buffer findITerm A] connect $net
+    set net [new_net $block scan_out_buffer_${chain}_out]
+    [$out_buffer findITerm Y] connect $net
+    move_port [$block findBTerm "scan_out\[$chain\]"] $net
+    list $length $lockups [$first_flop getName] [$previous_flop getName]
+}
+
+# LANE CHAIN LENGTHS
+# Chain 16c+k of the top passes chain k of lane c, whose clock and flops the lane's own chain report gives.
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_lane(\d)$} [$inst getName] -> lane]} {
+        lappend lanes $lane $inst
+    }
+}
+set lanes [lsort -integer -stride 2 -index 0 $lanes]
+set lane_chains {}
+if {[llength $lanes]} {
+    set lane_report [open $lane_chain_report]
+    set columns [split [gets $lane_report]]
+    while {[gets $lane_report line] >= 0} {
+        foreach column $columns value [split $line] {
+            set field($column) $value
+        }
+        dict set lane_chains $field(chain) [list $field(clock) $field(flops)]
+    }
+    close $lane_report
+}
+
+# Each line: clock, flops of this level, flops in the lane, lockup latches, first and last flop of this level.
+set chain_lines {}
 foreach {clock span} $scan_chains {
     lassign $span first_chain last_chain
     set chain_count [expr {$last_chain - $first_chain + 1}]
     if {![dict exists $units $clock]} {
         error "no flops found on $clock for chains $first_chain to $last_chain"
     }
-
-    # Region by region, a snake over 10 um bands, bottom to top, then cut into pieces of equal length.
-    set keyed {}
-    foreach unit [dict get $units $clock] {
-        lassign [unit_location [lindex $unit 0]] x y
-        set row [expr {($y - [$core yMin]) / $band}]
-        lappend keyed [list [lindex $unit 1] $row [expr {$row % 2 ? -$x : $x}] $unit]
-    }
-    set ordered {}
+    set clock_units [dict get $units $clock]
     set flop_total 0
-    foreach item [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-        lappend ordered [lindex $item 3]
-        incr flop_total [llength [lindex $item 3 0]]
+    foreach unit $clock_units {
+        incr flop_total [llength [lindex $unit 0]]
     }
+
+    # AFTER THE LANES
+    # The level is the greatest length to which the top's flops can fill the top's own chains and the lanes' chains
+    # of this clock alike. Each lane chain is filled up to the level with single top flops after the lane's scan
+    # output, and the own chains share the rest, so they hold the level or a few flops more. A lane takes the flops
+    # that lengthen the wire from its scan outputs to the scan output ports least, nearest to the lane first.
+    set lane_lengths {}
+    dict for {lane_chain value} $lane_chains {
+        lassign $value lane_clock length
+        if {$lane_clock eq $clock} {
+            dict set lane_lengths $lane_chain $length
+        }
+    }
+    if {[info exists scan_lane_clocks] && $clock in $scan_lane_clocks && [dict size $lane_lengths]} {
+        set level 0
+        while {1} {
+            set held [expr {$chain_count * ($level + 1)}]
+            foreach length [dict values $lane_lengths] {
+                incr held [expr {[dict size $lanes] * max(0, $level + 1 - $length)}]
+            }
+            if {$held > $flop_total} break
+            incr level
+        }
+        set taken {}
+        dict for {lane inst} $lanes {
+            set pins {}
+            set ports {}
+            set quota 0
+            dict for {lane_chain length} $lane_lengths {
+                lappend pins [box_centre [[$inst findITerm "scan_out\[$lane_chain\]"] getBBox]]
+                set port [$block findBTerm "scan_out\[[expr {16 * $lane + $lane_chain}]\]"]
+                lappend ports [box_centre [[lindex [$port getBPins] 0] getBBox]]
+                incr quota [expr {max(0, $level - $length)}]
+            }
+            set pin [list [expr {[tcl::mathop::+ {*}[lmap point $pins {lindex $point 0}]] / [llength $pins]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $pins {lindex $point 1}]] / [llength $pins]}]]
+            set port [list [expr {[tcl::mathop::+ {*}[lmap point $ports {lindex $point 0}]] / [llength $ports]}] \
+                [expr {[tcl::mathop::+ {*}[lmap point $ports {lindex $point 1}]] / [llength $ports]}]]
+            set direct [distance $pin $port]
+            set candidates {}
+            set index 0
+            foreach unit $clock_units {
+                if {[llength [lindex $unit 0]] == 1 && ![dict exists $taken $index]} {
+                    set here [unit_location [lindex $unit 0]]
+                    set reach [distance $pin $here]
+                    lappend candidates [list [expr {$reach + [distance $here $port] - $direct}] $reach $index]
+                }
+                incr index
+            }
+            if {[llength $candidates] < $quota} {
+                error "lane $lane takes $quota top flops on $clock, and only [llength $candidates] are left"
+            }
+            set chosen {}
+            foreach candidate [lrange [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] 0 [expr {$quota - 1}]] {
+                dict set taken [lindex $candidate 2] 1
+                lappend chosen [lindex $clock_units [lindex $candidate 2]]
+            }
+
+            # The first top flop takes the lane's scan output without a latch. The launching flop's clock is inside
+            # the lane, and a latch on the lane's clock at the top would load its trunk branch.
+            set chosen [snake $chosen]
+            dict for {lane_chain length} $lane_lengths {
+                set size [expr {max(0, $level - $length)}]
+                if {$size == 0} continue
+                set lane_pin [$inst findITerm "scan_out\[$lane_chain\]"]
+                set net [$lane_pin getNet]
+                if {$net eq "NULL"} {
+                    set net [new_net $block "[$inst getName]_scan_out_${lane_chain}_out"]
+                    $lane_pin connect $net
+                }
+                set chain [expr {16 * $lane + $lane_chain}]
+                lassign [stitch $chain $net [lrange $chosen 0 [expr {$size - 1}]]] own lockups first last
+                set chosen [lrange $chosen $size end]
+                dict set chain_lines $chain [list $clock $own $length $lockups $first $last]
+            }
+        }
+        set left {}
+        set index 0
+        foreach unit $clock_units {
+            if {![dict exists $taken $index]} {
+                lappend left $unit
+            }
+            incr index
+        }
+        set clock_units $left
+        set flop_total [expr {$flop_total - [dict size $taken]}]
+        puts "scan: $clock level $level, [dict size $taken] top flops after the lanes' chains"
+    }
+
+    # OWN CHAINS
+    # The snake is cut into pieces of equal length.
     set per_chain [expr {double($flop_total) / $chain_count}]
     if {$per_chain > $scan_max_length} {
         error "$clock has $flop_total flops for $chain_count chains, over $scan_max_length a chain"
     }
     set assigned {}
     set done 0
-    foreach unit $ordered {
+    foreach unit [snake $clock_units] {
         set size [llength [lindex $unit 0]]
         set slot [expr {min($chain_count - 1, int(($done + $size / 2.0) / $per_chain))}]
         dict lappend assigned [expr {$first_chain + $slot}] $unit
         incr done $size
     }
-
     dict for {chain chain_units} $assigned {
         set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
         set net [$scan_in_port getNet]
@@ -184,72 +360,47 @@ foreach {clock span} $scan_chains {
             set net [new_net $block "scan_in\[$chain\]"]
             $scan_in_port connect $net
         }
-        set length 0
-        set lockups 0
-        set previous_region ""
-        set previous_flop ""
-        set first_flop [lindex $chain_units 0 0 0]
-        foreach unit $chain_units {
-            lassign $unit flops region
+        lassign [stitch $chain $net $chain_units] own lockups first last
+        dict set chain_lines $chain [list $clock $own 0 $lockups $first $last]
+    }
+}
 
-            # A chain that passes from one regional clock gate to another, or to the root, gets a latch that is
-            # open while the launching clock is low, so that the two branches may differ by up to half a period.
-            if {$previous_region ne "" && $region ne $previous_region} {
-                set latch [odb::dbInst_create $block $latch_master scan_lockup_$lockup_count]
-                $latch setLocation {*}[$previous_flop getLocation]
-                $latch setPlacementStatus PLACED
-                [$latch findITerm D] connect $net
-                [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
-                set net [new_net $block scan_lockup_${lockup_count}_q]
-                [$latch findITerm Q] connect $net
-                incr lockup_count
-                incr lockups
-            }
-
-            foreach flop $flops {
-                [$flop findITerm SE] connect $scan_en
-                [$flop findITerm SI] connect $net
-                set qn [$flop findITerm QN]
-                set net [$qn getNet]
-                if {$net eq "NULL"} {
-                    set net [new_net $block "[$flop getName]_scan"]
-                    $qn connect $net
-                }
-                set previous_flop $flop
-                incr length
-            }
-            set previous_region $region
+# LANE CHAINS
+# The RTL ties every top scan output low, so each port of a lane chain that takes no top flop is moved onto the
+# lane's own scan output.
+dict for {lane inst} $lanes {
+    dict for {lane_chain value} $lane_chains {
+        set chain [expr {16 * $lane + $lane_chain}]
+        if {[dict exists $chain_lines $chain]} continue
+        set lane_pin [$inst findITerm "scan_out\[$lane_chain\]"]
+        set net [$lane_pin getNet]
+        if {$net eq "NULL"} {
+            set net [new_net $block "[$inst getName]_scan_out_${lane_chain}_out"]
+            $lane_pin connect $net
         }
-
-        # The RTL ties each scan output low. The tie cell goes, and a buffer beside the last flop drives the port, so
-        # that the functional net of that flop does not carry the wire to the edge.
-        set out_buffer [odb::dbInst_create $block $leaf_master scan_out_buffer_$chain]
-        $out_buffer setLocation {*}[$previous_flop getLocation]
-        $out_buffer setPlacementStatus PLACED
-        [$out_buffer findITerm A] connect $net
-        set net [new_net $block scan_out_buffer_${chain}_out]
-        [$out_buffer findITerm Y] connect $net
         move_port [$block findBTerm "scan_out\[$chain\]"] $net
-        puts $chain_report "$chain $clock $length $lockups [$first_flop getName] [$previous_flop getName]"
+        lassign $value lane_clock length
+        dict set chain_lines $chain [list $lane_clock 0 $length 0 - -]
+    }
+}
+
+# CHAIN REPORT
+# At the top each chain is counted from its scan input port to its scan output port, the lane's flops included.
+set chain_report [open $build/reports/scan_chains.rpt w]
+if {[llength $lanes]} {
+    puts $chain_report "chain clock top_flops lane_flops flops lockups first last"
+} else {
+    puts $chain_report "chain clock flops lockups first last"
+}
+foreach chain [lsort -integer [dict keys $chain_lines]] {
+    lassign [dict get $chain_lines $chain] clock own lane_flops lockups first last
+    if {[llength $lanes]} {
+        puts $chain_report "$chain $clock $own $lane_flops [expr {$own + $lane_flops}] $lockups $first $last"
+    } else {
+        puts $chain_report "$chain $clock $own $lockups $first $last"
     }
 }
 close $chain_report
-
-# LANE CHAINS
-# Chain 16c+k of the top is chain k of lane c. The RTL ties every top scan output low, so each of these ports is
-# moved onto the lane's own scan output.
-foreach inst [$block getInsts] {
-    if {![regexp {^u_lane(\d)$} [$inst getName] -> lane]} continue
-    for {set chain 0} {$chain < 16} {incr chain} {
-        set lane_pin [$inst findITerm "scan_out\[$chain\]"]
-        set net [$lane_pin getNet]
-        if {$net eq "NULL"} {
-            set net [new_net $block "[$inst getName]_scan_out_${chain}_out"]
-            $lane_pin connect $net
-        }
-        move_port [$block findBTerm "scan_out\[[expr {16 * $lane + $chain}]\]"] $net
-    }
-}
 
 # SCAN ENABLE TREE
 # Each 10 um tile gets a BUFx4 for its scan enable pins, each column of tiles a BUFx12f, and a root BUFx12f by the

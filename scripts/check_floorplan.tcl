@@ -244,7 +244,7 @@ if {$level eq "cal_top"} {
 
 # SCAN CHAINS
 # Each chain runs from its scan_in port through SI pins (and lockup latches) to its scan_out port, on one clock,
-# within the length limit, and never ends inside a synchroniser.
+# within the length limit, and never ends inside a synchroniser. At the top a chain may pass a lane's chain first.
 proc clock_port {net} {
     set start [$net getName]
     if {[info exists ::clock_of($start)]} {
@@ -294,63 +294,87 @@ proc leads_to_scan {inst} {
     }
     return 0
 }
+# Follows a chain from net to its scan_out port and returns its flops. Runs of the top that follow a lane's chain
+# start at the lane's scan output and count the lane's flops in lane_flops.
+proc trace_chain {chain clock net lane_flops} {
+    global failures chain_next scan_max_length
+    set length 0
+    set last ""
+    while {$net ne "NULL" && ![llength [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]]} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [$inst getName]])} {
+                set next $inst
+            }
+        }
+        if {$next eq ""} {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "A" && [leads_to_scan [$iterm getInst]]} {
+                    set next [$iterm getInst]
+                }
+            }
+        }
+        if {$next eq ""} {
+            lappend failures "chain $chain breaks at net [$net getName]"
+            break
+        }
+        if {[string match SDFH* [[$next getMaster] getName]]} {
+            incr length
+            if {$last ne ""} {
+                set chain_next([$last getName]) [$next getName]
+            }
+            set last $next
+            set flop_clock [clock_port [[$next findITerm CLK] getNet]]
+            if {$flop_clock ne $clock} {
+                lappend failures "chain $chain is on $clock but [$next getName] is on $flop_clock"
+            }
+            set net [[$next findITerm QN] getNet]
+        } elseif {[string match scan_lockup* [$next getName]]} {
+            set net [[$next findITerm Q] getNet]
+        } else {
+            set net [[$next findITerm Y] getNet]
+        }
+    }
+    set bterms [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+    if {"scan_out\[$chain\]" ni $bterms} {
+        lappend failures "chain $chain does not end at scan_out\[$chain\]"
+    }
+    if {$length + $lane_flops > $scan_max_length} {
+        lappend failures "chain $chain has [expr {$length + $lane_flops}] flops, over $scan_max_length"
+    }
+    if {$last ne "" && [regexp {stage\\?\[(\d+)\\?\]} [$last getName] -> stage] && $stage == 0} {
+        lappend failures "chain $chain ends on synchroniser stage [$last getName]"
+    }
+    puts "chain $chain on $clock: [expr {$length + $lane_flops}] flops, $length of this level"
+    return $length
+}
+
 set chained 0
 foreach {clock span} $scan_chains {
     lassign $span first_chain last_chain
     for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set length 0
-        set last ""
-        while {$net ne "NULL" && ![llength [lsearch -all -inline -glob [lmap bterm [$net getBTerms] {$bterm getName}] scan_out*]]} {
-            set next ""
-            foreach iterm [$net getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set inst [$iterm getInst]
-                if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup* [$inst getName]])} {
-                    set next $inst
-                }
-            }
-            if {$next eq ""} {
-                foreach iterm [$net getITerms] {
-                    if {[[$iterm getMTerm] getName] eq "A" && [leads_to_scan [$iterm getInst]]} {
-                        set next [$iterm getInst]
-                    }
-                }
-            }
-            if {$next eq ""} {
-                lappend failures "chain $chain breaks at net [$net getName]"
-                break
-            }
-            if {[string match SDFH* [[$next getMaster] getName]]} {
-                incr length
-                if {$last ne ""} {
-                    set chain_next([$last getName]) [$next getName]
-                }
-                set last $next
-                set flop_clock [clock_port [[$next findITerm CLK] getNet]]
-                if {$flop_clock ne $clock} {
-                    lappend failures "chain $chain is on $clock but [$next getName] is on $flop_clock"
-                }
-                set net [[$next findITerm QN] getNet]
-            } elseif {[string match scan_lockup* [$next getName]]} {
-                set net [[$next findITerm Q] getNet]
-            } else {
-                set net [[$next findITerm Y] getNet]
-            }
-        }
-        set bterms [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
-        if {"scan_out\[$chain\]" ni $bterms} {
-            lappend failures "chain $chain does not end at scan_out\[$chain\]"
-        }
-        if {$length > $scan_max_length} {
-            lappend failures "chain $chain has $length flops, over $scan_max_length"
-        }
-        if {$last ne "" && [regexp {stage\\?\[(\d+)\\?\]} [$last getName] -> stage] && $stage == 0} {
-            lappend failures "chain $chain ends on synchroniser stage [$last getName]"
-        }
-        puts "chain $chain on $clock: $length flops"
-        incr chained $length
+        incr chained [trace_chain $chain $clock [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]
     }
+}
+
+# Chain 16c+k of the top passes chain k of lane c, whose clock and flops the lane's chain report beside its abstract
+# gives.
+if {$level eq "cal_top"} {
+    set lane_report [open [file join [file dirname $::env(LANE_LEF)] reports scan_chains.rpt]]
+    set columns [split [gets $lane_report]]
+    while {[gets $lane_report line] >= 0} {
+        foreach column $columns value [split $line] {
+            set field($column) $value
+        }
+        for {set lane 0} {$lane < 4} {incr lane} {
+            set chain [expr {16 * $lane + $field(chain)}]
+            set lane_pin [[$block findInst u_lane$lane] findITerm "scan_out\[$field(chain)\]"]
+            incr chained [trace_chain $chain $field(clock) [$lane_pin getNet] $field(flops)]
+        }
+    }
+    close $lane_report
 }
 set scan_flops 0
 foreach inst [$block getInsts] {

@@ -40,14 +40,15 @@ def read_netlist(path, top):
 
 
 def trace(instances, drivers, port, lane_chains):
-    """Walk from a scan output port back to its scan input port."""
+    """Walk from a scan output port back to its scan input port, counting the flops of this level and of the lane."""
     flops = 0
+    lane_flops = 0
     lockups = 0
     net = port
     seen = set()
     while True:
         if re.fullmatch(r"scan_in\[\d+\]", net):
-            return net, flops, lockups
+            return net, flops, lane_flops, lockups
         if net in seen or net not in drivers:
             raise ValueError(f"net {net} has no driver on the chain" if net not in drivers else f"loop at {net}")
         seen.add(net)
@@ -63,8 +64,8 @@ def trace(instances, drivers, port, lane_chains):
             net = pins["A"]
         elif cell == "cal_lane" and lane_chains is not None:
             chain = int(re.fullmatch(r"scan_out\[(\d+)\]", pin).group(1))
-            flops += lane_chains[chain][1]
-            lockups += lane_chains[chain][2]
+            lane_flops += lane_chains[chain][1] + lane_chains[chain][2]
+            lockups += lane_chains[chain][3]
             net = pins[f"scan_in[{chain}]"]
         else:
             raise ValueError(f"net {net} is driven by {cell} {name}/{pin}")
@@ -76,13 +77,13 @@ def chains_of(path, top, count, lane_chains=None):
     failures = []
     for chain in range(count):
         try:
-            start, flops, lockups = trace(instances, drivers, f"scan_out[{chain}]", lane_chains)
+            start, flops, lane_flops, lockups = trace(instances, drivers, f"scan_out[{chain}]", lane_chains)
         except ValueError as error:
             failures.append(f"{top} chain {chain}: {error}")
             continue
         if start != f"scan_in[{chain}]":
             failures.append(f"{top} chain {chain} starts at {start}")
-        chains[chain] = (start, flops, lockups)
+        chains[chain] = (start, flops, lane_flops, lockups)
     scan_flops = sum(1 for cell, _ in instances.values() if cell.startswith("SDF"))
     return chains, scan_flops, failures
 
@@ -94,27 +95,32 @@ parser.add_argument("--max-flops", type=int, default=500)
 args = parser.parse_args()
 
 # LANE, THEN THE TOP THROUGH ITS FOUR LANES
+# A chain of the top counts the top's flops on it and those of the lane chain that it passes, and the limit holds
+# for the two together.
 lane, lane_flops, failures = chains_of(args.lane, "cal_lane", 16)
 top, top_flops, top_failures = chains_of(args.top, "cal_top", 72, lane) if not failures else ({}, 0, [])
 failures += top_failures
-on_lane_chains = sum(flops for _, flops, _ in lane.values())
-on_top_chains = sum(flops for chain, (_, flops, _) in top.items() if chain >= 64)
+on_lane_chains = sum(flops for _, flops, _, _ in lane.values())
+on_top_chains = sum(flops for _, flops, _, _ in top.values())
 if not failures:
     if on_lane_chains != lane_flops:
         failures.append(f"the lane has {lane_flops} scan flops and {on_lane_chains} on its chains")
     if on_top_chains != top_flops:
-        failures.append(f"the top has {top_flops} scan flops of its own and {on_top_chains} on chains 64 to 71")
+        failures.append(f"the top has {top_flops} scan flops of its own and {on_top_chains} on its chains")
 for level, chains in (("cal_lane", lane), ("cal_top", top)):
-    for chain, (_, flops, lockups) in sorted(chains.items()):
-        print(f"scan {level} chain {chain}: {flops} flops, lockup latches {lockups}")
-        if flops == 0 or flops > args.max_flops:
-            failures.append(f"{level} chain {chain} has {flops} flops, limit 1 to {args.max_flops}")
+    for chain, (_, flops, in_lane, lockups) in sorted(chains.items()):
+        total = flops + in_lane
+        print(f"scan {level} chain {chain}: {total} flops ({flops} of this level, {in_lane} in the lane), "
+              f"lockup latches {lockups}")
+        if total == 0 or total > args.max_flops:
+            failures.append(f"{level} chain {chain} has {total} flops, limit 1 to {args.max_flops}")
 
 lengths = Counter()
-for chain, (_, flops, _) in top.items():
-    lengths[flops] += 1
-print(f"scan: lane {lane_flops} flops on 16 chains, top {top_flops} own flops on chains 64 to 71, "
-      f"{len(top)} top chains traced, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
+for chain, (_, flops, in_lane, _) in top.items():
+    lengths[flops + in_lane] += 1
+after_lanes = sum(flops for chain, (_, flops, _, _) in top.items() if chain < 64)
+print(f"scan: lane {lane_flops} flops on 16 chains, top {top_flops} own flops, {after_lanes} of them on the lanes' "
+      f"chains, {len(top)} top chains traced, lengths {min(lengths, default=0)} to {max(lengths, default=0)}")
 for failure in failures[:20]:
     print(f"SCAN CHECK FAILED: {failure}")
 if failures:

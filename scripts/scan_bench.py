@@ -18,23 +18,31 @@ out = Path(args.out)
 out.mkdir(parents=True, exist_ok=True)
 
 
-def chain_lengths(report):
-    lengths = {}
-    for line in Path(report).read_text().splitlines()[1:]:
-        chain, clock, flops, lockups, first, last = line.split()
-        lengths[int(chain)] = (int(flops), first)
-    return lengths
+def read_chains(report):
+    lines = Path(report).read_text().splitlines()
+    columns = lines[0].split()
+    return {int(fields["chain"]): fields for fields in (dict(zip(columns, line.split())) for line in lines[1:])}
 
 
 # CHAINS
-# Lane chains come from the lane's own report. At the top, chain 16c+k is chain k of lane c.
-lane_chains = chain_lengths(args.lane_chains)
+# Each chain's length and the first flop of the level that is simulated. At the top, chain 16c+k passes chain k of
+# lane c, and its flops are the top's part from the top's report and the lane's from the lane's own report.
+lane_chains = read_chains(args.lane_chains)
 if args.level == "cal_lane":
-    chains = lane_chains
+    chains = {chain: (int(fields["flops"]), fields["first"]) for chain, fields in lane_chains.items()}
     netlists = [Path(args.lane_netlist)]
 else:
-    chains = {16 * lane + chain: value for lane in range(4) for chain, value in lane_chains.items()}
-    chains.update(chain_lengths(args.top_chains))
+    chains = {}
+    for chain, fields in read_chains(args.top_chains).items():
+        top, lane, first = int(fields["top_flops"]), int(fields["lane_flops"]), fields["first"]
+        if chain < 64:
+            lane_chain = lane_chains[chain % 16]
+            if lane != int(lane_chain["flops"]):
+                sys.exit(f"scan shift: the top was stitched with {lane} flops in lane chain {chain % 16}, "
+                         f"the lane's report gives {lane_chain['flops']}")
+            if top == 0:
+                first = lane_chain["first"]
+        chains[chain] = (top + lane, first)
     netlists = [Path(args.lane_netlist), Path(args.top_netlist)]
 
 # A broken chain: the first flop of the chain takes 0 in place of its scan input.

@@ -173,7 +173,8 @@ ci-floorplan: ci-flow
 	grep -q "ring_in_data.* must be on the west edge" build/cal_lane/reports/check_floorplan_bad.log
 
 # The top placed around the routed lanes, with its port buffers, held to the same targets and to its channels. The
-# second run must fail: its edit moves one register of the band into the north channel.
+# second run must fail: its edit moves one register of the band into the north channel. So must the third, whose edit
+# cuts chain 3 between lane 0's scan output and the first top flop after it.
 ci-top-floorplan: build/cal_top/detail_place.def
 	CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def LANE_LEF=build/cal_lane/cal_lane.lef \
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl
@@ -181,6 +182,10 @@ ci-top-floorplan: build/cal_top/detail_place.def
 		LANE_LEF=build/cal_lane/cal_lane.lef openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
 		> build/cal_top/reports/check_floorplan_bad.log 2>&1
 	grep -q "u_seq.* stands in the channel north" build/cal_top/reports/check_floorplan_bad.log
+	! CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def CHECK_EDIT=tests/floorplan/scan_cut.tcl \
+		LANE_LEF=build/cal_lane/cal_lane.lef openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+		> build/cal_top/reports/check_floorplan_scan_cut.log 2>&1
+	grep -q "chain 3 breaks at net" build/cal_top/reports/check_floorplan_scan_cut.log
 
 # UNIT BENCHES
 # The divider against the model's figures, its saturation edges among them, and a smoke run of the top's RTL.
@@ -274,8 +279,9 @@ check-flat: trunk-plan
 
 checks: check-layout check-scan check-reset check-flat check-clocks
 
-# Each check on an input that it must refuse: the lane before its clock tree and repair, a scan chain cut at its
-# first flop, the top run from X without its resets, and timing read at a corner that has no libraries.
+# Each check on an input that it must refuse: the lane before its clock tree and repair, a lane chain cut at its
+# first flop, a top chain cut at the first top flop after its lane chain, the top run from X without its resets, and
+# timing read at a corner that has no libraries.
 checks-negative: $(LAYOUTS) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/negative
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
@@ -285,6 +291,11 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS)
 		--out $(CHECKS)/negative --break-chain 3
 	! $(call simulate,$(CHECKS)/negative/scan_shift_cal_lane.f,scan_shift_tb,$(CHECKS)/negative/scan_shift.log)
 	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift.log
+	$(PYTHON_EXE) scripts/scan_bench.py --level cal_top --models $(CELL_MODELS) $(RAM_MODELS) $(SCAN_INPUTS) \
+		--top-netlist $(TOP_LAYOUT:.def=.v) --out $(CHECKS)/negative/top --break-chain 3
+	! $(call simulate,$(CHECKS)/negative/top/scan_shift_cal_top.f,scan_shift_tb,$(CHECKS)/negative/scan_shift_top.log)
+	grep -E "^chain 3: (wrong|unknown)" $(CHECKS)/negative/scan_shift_top.log
+	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift_top.log
 	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(NETLISTS) scripts/reset_known_tb.sv > $(CHECKS)/negative/reset_known.f
 	! $(call simulate,$(CHECKS)/negative/reset_known.f +skip_reset,reset_known_tb,$(CHECKS)/negative/reset_known.log)
 	grep "RESET KNOWN FAIL" $(CHECKS)/negative/reset_known.log

@@ -151,7 +151,7 @@ set misses_before [scan_hold_misses $hold_margin]
 # CHAINS FROM THE NETLIST
 # Each chain is cut into runs at its lockup latches. A run keeps the net at its first scan input and the pin that
 # its last flop drives.
-proc walk_chain {chain net} {
+proc walk_chain {chain net from_port} {
     global runs clock_arrival
     set flops {}
     while {1} {
@@ -169,8 +169,9 @@ proc walk_chain {chain net} {
             set net [[$inst findITerm QN] getNet]
             continue
         }
-        lappend runs [list $chain $head $flops $iterm]
+        lappend runs [list $chain $head $flops $iterm $from_port]
         set flops {}
+        set from_port 0
         if {$pin_name eq "A"} break
         set net [[$inst findITerm Q] getNet]
     }
@@ -181,7 +182,7 @@ set runs {}
 foreach {clock span} $scan_chains {
     lassign $span first_chain last_chain
     for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
-        walk_chain $chain [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        walk_chain $chain [[$block findBTerm "scan_in\[$chain\]"] getNet] 1
     }
 }
 
@@ -195,7 +196,7 @@ while {[gets $chain_report line] >= 0} {
     }
     if {[info exists field(lane_flops)] && $field(lane_flops) > 0 && $field(top_flops) > 0} {
         set lane [$block findInst u_lane[expr {$field(chain) / 16}]]
-        walk_chain $field(chain) [[$lane findITerm "scan_out\[[expr {$field(chain) % 16}]\]"] getNet]
+        walk_chain $field(chain) [[$lane findITerm "scan_out\[[expr {$field(chain) % 16}]\]"] getNet] 0
     }
 }
 close $chain_report
@@ -205,9 +206,12 @@ close $chain_report
 # latest branch first, so that neighbours in the chain mostly share a leaf or a branch. Sorting flops by arrival
 # alone put neighbours on different leaves, where the early and late derates of the branches that they do not share
 # cost more hold than the arrivals gained.
+# Where the tree stage holds some sinks to a later floor (late_sink_ends), the unit at a scan input port and the one
+# at a scan output buffer keep their places. The tree stage kept them at the common floor as port registers, and late
+# sinks moved to the ports lay up to 52 ps from the mean arrival at SS, where sign-off allows 5% of the period.
 set order_figures {}
 foreach run $runs {
-    lassign $run chain head flops tail
+    lassign $run chain head flops tail from_port
 
     set units {}
     set group ""
@@ -222,6 +226,16 @@ foreach run $runs {
             set group ""
         }
         lappend units [list $flop]
+    }
+    set first_units {}
+    set last_units {}
+    if {[info exists late_sink_ends] && $from_port} {
+        set units [lassign $units first_unit]
+        set first_units [list $first_unit]
+    }
+    if {[info exists late_sink_ends] && [string match scan_out_buffer_* [[$tail getInst] getName]] && [llength $units]} {
+        set last_units [list [lindex $units end]]
+        set units [lrange $units 0 end-1]
     }
 
     array unset tree
@@ -251,14 +265,18 @@ foreach run $runs {
     }
 
     set start [centre [lindex $flops 0]]
-    set point $start
-    set ordered {}
+    set ordered [concat {*}$first_units]
+    set point [centre [lindex $flops [expr {max(0, [llength $ordered] - 1)}]]]
     set root_keys {}
     foreach root $roots {
         lappend root_keys [list $tree(latest,$root) $root]
     }
     foreach item [lsort -real -decreasing -index 0 $root_keys] {
         walk_clock_tree tree [lindex $item 1] point ordered
+    }
+    foreach unit $last_units {
+        lappend ordered {*}$unit
+        set point [centre [lindex $unit end]]
     }
     if {[llength $ordered] != [llength $flops]} {
         error "scan order: chain $chain ordered [llength $ordered] of [llength $flops] flops"

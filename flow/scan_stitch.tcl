@@ -237,6 +237,65 @@ if {[llength $lanes]} {
     close $lane_report
 }
 
+# LATE SINKS
+# The registers that launch into the cells of late_sink_ends. The tree stage holds them to a later floor than the
+# rest, but a port register keeps the common floor, so that the ports stay near the mean arrival. No chain starts
+# or ends on a late sink, and none goes after a lane. With them there, six SRAM pins held by 2.7 to 6.9 ps in the
+# flow's extraction and one missed by 0.4 ps at sign-off (top-scan-1).
+set late_registers {}
+if {[info exists late_sink_ends]} {
+    foreach {pattern aim} $late_sink_ends {
+        set ends {}
+        foreach end_pin [get_pins -of_objects [get_cells $pattern] -filter "direction == input"] {
+            if {![get_property $end_pin is_clock] && [get_property $end_pin name] ni {SE SI}} {
+                lappend ends $end_pin
+            }
+        }
+        foreach start [get_fanin -to $ends -startpoints_only -flat] {
+            if {![get_property $start is_port]} {
+                dict set late_registers [sta::sta_to_db_inst [$start instance]] 1
+            }
+        }
+    }
+}
+
+proc is_late {unit} {
+    global late_registers
+    foreach flop [lindex $unit 0] {
+        if {[dict exists $late_registers $flop]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A late unit at either end of a chain trades places with the nearest unit of the same region that is not late.
+proc clear_ends {units} {
+    set last [expr {[llength $units] - 1}]
+    if {$last < 1} {
+        return $units
+    }
+    if {[is_late [lindex $units 0]]} {
+        for {set index 1} {$index <= $last} {incr index} {
+            set unit [lindex $units $index]
+            if {[lindex $unit 1] eq [lindex $units 0 1] && ![is_late $unit]} {
+                set units [linsert [lreplace $units $index $index] 0 $unit]
+                break
+            }
+        }
+    }
+    if {[is_late [lindex $units end]]} {
+        for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
+            set unit [lindex $units $index]
+            if {[lindex $unit 1] eq [lindex $units end 1] && ![is_late $unit]} {
+                set units [linsert [lreplace $units $index $index] end $unit]
+                break
+            }
+        }
+    }
+    return $units
+}
+
 # Each line: clock, flops of this level, flops in the lane, lockup latches, first and last flop of this level.
 set chain_lines {}
 foreach {clock span} $scan_chains {
@@ -255,7 +314,8 @@ foreach {clock span} $scan_chains {
     # The level is the greatest length to which the top's flops can fill the top's own chains and the lanes' chains
     # of this clock alike. Each lane chain is filled up to the level with single top flops after the lane's scan
     # output, and the own chains share the rest, so they hold the level or a few flops more. A lane takes the flops
-    # that lengthen the wire from its scan outputs to the scan output ports least, nearest to the lane first.
+    # that lengthen the wire from its scan outputs to the scan output ports least, nearest to the lane first, late
+    # sinks aside.
     set lane_lengths {}
     dict for {lane_chain value} $lane_chains {
         lassign $value lane_clock length
@@ -273,8 +333,9 @@ foreach {clock span} $scan_chains {
             if {$held > $flop_total} break
             incr level
         }
+        # The lanes choose east to west, since the east lane has no top flop on its way to the ports.
         set taken {}
-        dict for {lane inst} $lanes {
+        foreach {lane inst} [lsort -integer -decreasing -stride 2 -index 0 $lanes] {
             set pins {}
             set ports {}
             set quota 0
@@ -292,7 +353,7 @@ foreach {clock span} $scan_chains {
             set candidates {}
             set index 0
             foreach unit $clock_units {
-                if {[llength [lindex $unit 0]] == 1 && ![dict exists $taken $index]} {
+                if {[llength [lindex $unit 0]] == 1 && ![dict exists $taken $index] && ![is_late $unit]} {
                     set here [unit_location [lindex $unit 0]]
                     set reach [distance $pin $here]
                     lappend candidates [list [expr {$reach + [distance $here $port] - $direct}] $reach $index]
@@ -311,9 +372,19 @@ foreach {clock span} $scan_chains {
             # The first top flop takes the lane's scan output without a latch. The launching flop's clock is inside
             # the lane, and a latch on the lane's clock at the top would load its trunk branch.
             set chosen [snake $chosen]
+            set added 0
             dict for {lane_chain length} $lane_lengths {
                 set size [expr {max(0, $level - $length)}]
                 if {$size == 0} continue
+                set point [box_centre [[$inst findITerm "scan_out\[$lane_chain\]"] getBBox]]
+                set port [box_centre [[lindex [[$block findBTerm "scan_out\[[expr {16 * $lane + $lane_chain}]\]"] getBPins] 0] getBBox]]
+                incr added [expr {-[distance $point $port]}]
+                foreach unit [lrange $chosen 0 [expr {$size - 1}]] {
+                    set here [unit_location [lindex $unit 0]]
+                    incr added [distance $point $here]
+                    set point $here
+                }
+                incr added [distance $point $port]
                 set lane_pin [$inst findITerm "scan_out\[$lane_chain\]"]
                 set net [$lane_pin getNet]
                 if {$net eq "NULL"} {
@@ -325,6 +396,8 @@ foreach {clock span} $scan_chains {
                 set chosen [lrange $chosen $size end]
                 dict set chain_lines $chain [list $clock $own $length $lockups $first $last]
             }
+            puts [format "scan: lane %d takes %d top flops on %s, its scan outputs' wires %.0f um longer" \
+                $lane $quota $clock [expr {double($added) / $dbu}]]
         }
         set left {}
         set index 0
@@ -360,7 +433,7 @@ foreach {clock span} $scan_chains {
             set net [new_net $block "scan_in\[$chain\]"]
             $scan_in_port connect $net
         }
-        lassign [stitch $chain $net $chain_units] own lockups first last
+        lassign [stitch $chain $net [clear_ends $chain_units]] own lockups first last
         dict set chain_lines $chain [list $clock $own 0 $lockups $first $last]
     }
 }

@@ -219,10 +219,13 @@ area and pins against the floorplan.
      - Top chains of up to 600 flops make the block's shift load 5.84 us in place of 5.01 us at
        100 MHz, 17% more test time.
      - medium
-     - None. No requirement bounds the chain length, and a seventh chain would add two scan ports to
-       the top's RTL, its abstract and the chip's test wiring. The chain lengths are stated in *Chip
-       integration*, section Scan.
-     - hand-off scan check (every chain traced, lengths reported)
+     - None in release 1.2. A seventh chain would add two scan ports to the top's RTL, its abstract
+       and the chip's test wiring. In the 4.8 GS/s grade, whose requirement bounds every chain to
+       500 flops, the lanes' clk_smp chains continue at the top after each lane and take the top's
+       surplus, so no chain holds more than 463 (*Skew and jitter calibration engine*, section Scan
+       and test).
+     - hand-off scan check (every chain traced through both levels, at most 500 flops), the
+       floorplan check and ``make check-scan``
    * - D3
      - The units table said the stages are gated with the lane, while the clock plan has them on
        their own synthesized gates with an enable one clock late.

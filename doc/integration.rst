@@ -578,29 +578,34 @@ it: 1.04% of the 2% in the worst case.
 Scan
 ----
 
-The block has 72 chains in full scan. Chains 0 to 63 pass into the lanes, 16 to a lane (chains 16c to 16c+15
-in lane c), and chains 64 to 71 hold the top's own flops. A chain takes the flops of one clock, and a chain that
-passes from a late to an early branch of its clock has a lockup latch. The lengths below are traced through the
-hand-off netlists (handoff-5).
+The block has 72 chains in full scan. Chain 16c+k passes chain k of lane c (chains 0 to 63), and chains 64 to 71
+hold only the top's own flops. Each clk_smp chain of a lane (16c to 16c+13) continues after the lane's scan output
+through 13 or 14 of the top's flops before it reaches its scan output pin. A chain takes the flops of one clock,
+and a chain that passes from a late to an early branch of its clock has a lockup latch. Every chain holds at most
+500 flops, counted from its scan input pin to its scan output pin. The lengths below are the 4.8 GS/s grade's,
+traced through the final netlists of its layouts (top-scan-1). In release 1.2 chains 0 to 63 held only lane flops
+and chains 64 to 69 up to 589 flops.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
+     - flops each, in the lane / at the top
    * - 16c to 16c+13 (lane c)
      - clk_smp
-     - 444 to 468 (chains 16c+10 and 16c+11 hold 468 and 465)
+     - 462, of which 448 / 14 or 449 / 13 (a lockup latch at the top on chain 24)
    * - 16c+14 and 16c+15 (lane c)
      - clk_ring
-     - 275 and 277
+     - 276, all in the lane
    * - 64 to 69 (top, the trim registers and the lane stages included)
      - clk_smp
-     - 588, 589 on chain 67 (lockup latches on chains 68 and 69)
+     - 462, 463 on chain 67 (lockup latches on chains 67 and 69)
    * - 70 and 71 (top)
      - clk_ring
      - 387
+
+A scan load takes 463 shift clocks, 4.63 us at 100 MHz.
 
 scan_en must be 1 while shifting and 0 in function mode. In shift every clock runs at 10 ns and every clock gate
 is held open by its test enable, clk_trim_out included. scan_en feeds a buffer tree inside the block.

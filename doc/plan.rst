@@ -376,15 +376,43 @@ Scan and test
 -------------
 
 Full scan. Flops are swapped for scan flops after the floorplan and stitched by location after global
-placement, in chains of one clock each, balanced to at most about 500 flops in the lane and 600 at the top,
-where the lane stages bring the top's own clk_smp flops to about 3,500 on six chains. The lane has 16 chain
-ports, and the top 72, of which 64 pass to the lanes. A chain that passes from a late to an early clock branch
-gets a lockup latch, no chain ends on a synchroniser's first stage, and ``scan_en`` gets a buffer tree. At
-both levels each chain is stitched again once the clock tree is built. It keeps its flops, ports and latches,
-so the latches still stand where the chain passes from one regional gate to another, and within each run
-between latches it follows the tree depth first, latest branch first, so that neighbouring flops mostly share
-a leaf and their hold needs few buffers. Synthesis infers clock gates for every enabled register group,
-besides the six gates named above.
+placement, in chains of one clock each. Every chain holds at most 500 flops, and a chain of the top is counted
+from its scan input pin to its scan output pin, through the lane chain that it passes. The lane has 16 chain
+ports, and the top 72, of which 64 pass through the lanes. A chain that passes from a late to an early clock
+branch gets a lockup latch, no chain ends on a synchroniser's first stage, and ``scan_en`` gets a buffer tree.
+At both levels each chain is stitched again once the clock tree is built. It keeps its flops, ports and
+latches, so the latches still stand where the chain passes from one regional gate to another, and within each
+run between latches it follows the tree depth first, latest branch first, so that neighbouring flops mostly
+share a leaf and their hold needs few buffers. At the top the flop at each scan port keeps its place. The tree
+stage holds port registers to the common floor, and a history or trim register, held later, would stand too far
+from the mean clock arrival at a port. Synthesis infers clock gates for every enabled register group, besides the
+six gates named above.
+
+Chain lengths. The lane stages bring the top's own clk_smp flops to 3,529, more than its six clk_smp chains
+(64 to 69) hold at 500. The lanes' clk_smp chains (16c to 16c+13) therefore continue at the top after each
+lane's scan output and take the rest:
+
+- The 62 clk_smp chains of the top hold 3,529 top flops and 56 lane chains of 448 or 449 flops, 28,645 flops
+  in all, or 462.0 a chain. We fill each lane chain up to 462 with 13 or 14 top flops (756 in all), and the six
+  own chains share the other 2,773 (462 or 463 each).
+- A lane takes the top flops that lengthen the wire from its scan outputs (east edge, 17 to 27 um above its
+  bottom) to the scan output pins least, nearest the lane first. The lanes choose east to west, because lane 3
+  has no top flop on its way to the pins. Lane 3 takes its own stage registers and part of the input stage,
+  lane 2 the rest of lane 2's stage and the divider's sample registers, lane 1 lane 2's stage and the log
+  queue's words, and lane 0 lane 1's stage. This lengthens the scan output wires of lanes 2 and 3 by about
+  120 um a chain and those of lanes 0 and 1 by 20 to 40 um.
+- The registers that launch into the history SRAMs and the trim registers are held to a later clock floor by the
+  tree stage, but a port register is not. None of them goes after a lane, and no chain of the top starts or ends
+  on one, so that the SRAMs keep their hold margin.
+- The top flops go after the lane and not ahead of it, so that the lanes' scan inputs stay on the scan input
+  pins, as in the RTL. Sign-off's equivalence checks compare every input of a hardened block in functional
+  mode, and they leave out only the block's own scan outputs.
+- The first top flop after a lane takes the lane's scan output without a lockup latch, because the launching
+  flop's clock is inside the lane and a latch on the lane's clock branch at the top would load the trunk. That
+  path is timed through the lane's view and repaired for hold in shift like any other.
+- The 774 clk_ring flops stay on chains 70 and 71 (387 each), so the lanes' clk_ring chains take none.
+
+The longest chain falls from 589 to 463 flops, so a scan load at 100 MHz takes 4.63 us in place of 5.89 us.
 
 Timing and size plan
 --------------------

@@ -74,3 +74,4 @@ release-1.2,both,clean clone of a1d9c23: make signoff PASS at both levels of the
 trunk-plan-4,both,flat timing of release 1.1's top with the ECO lanes (make checks in release-1.2),17.1,,9.0,,,
 handoff-5,both,hand-off views and checks of the ECO design in the clean clone of release-1.2 PASS,,,,,,
 ci-eco-2,both,CI from a clean clone of 55108e2 with an empty HOME: 16 passed 0 failed (932 s),,,,,,
+top-scan-1,cal_top,ECO round and sign-off slack clocks crossings lock design equiv rtl (partial runs),42.3,0.0,10.4,5,0,45440

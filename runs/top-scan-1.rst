@@ -99,6 +99,5 @@ Checks on the final layout, all passed:
   electrical, constrained, exceptions and sdc passed.
 
 Not run: a whole sign-off, ``make handoff`` (the scan check ran by hand on the build's netlists), the hand-off
-models and ``make trunk-plan``, whose tables follow the new clock tree and will differ from
-``doc/trunk_plan.rst``. The top's pins are those of main's grade, compared name by name and shape by shape in
-the two DEFs.
+models and ``make trunk-plan``, whose tables follow the new clock tree and will differ from the *Clock trunk
+plan*. The top's pins are those of main's grade, compared name by name and shape by shape in the two DEFs.

@@ -24,19 +24,19 @@ equal, the lanes' 64 scan inputs among them, which a chain with top flops ahead 
 top latches.
 
 The first layout failed sign-off's port skew. The re-stitch along the tree had moved registers that the tree
-holds late (those that launch into the history SRAMs and the trim registers) next to the scan ports:
+holds late (those that launch into the history SRAMs and the trim registers) next to the scan ports::
 
     fail port_skew/func/SS/clk_smp: 0.052229 ns (at most 0.041667), u_cap.hist_data_slope[97]$_DFFE_PP_/CLK at 0.3268, mean 0.2746; 4 of 284 port registers over
 
 Main fails the same item already, by less (45.1 ps, two first flops of chains 64 to 69). Keeping the flops at
 the ports through the re-stitch passed port skew, but with history registers among the flops after the lanes,
-six SRAM address pins held by 2.7 to 6.9 ps in the flow's extraction and sign-off found one miss:
+six SRAM address pins held by 2.7 to 6.9 ps in the flow's extraction and sign-off found one miss::
 
     fail hold/func/FF: -0.000351 ns (at least 0), u_cap.hist_address[8]$_DFFE_PP_/QN to u_cap.u_hist_slope[1].u_macro/addr_in[0]; 1 of 9348 endpoints miss, by 0.000351 ns in all
 
 So the late registers go after no lane and start or end no chain. The lanes then choose east to west, since lane
 3 has no top flop on its way to the pins, and the stitch reports how much longer each lane's scan output wires
-get:
+get::
 
     scan: lane 3 takes 189 top flops on clk_smp, its scan outputs' wires 1726 um longer
     scan: lane 2 takes 189 top flops on clk_smp, its scan outputs' wires 1617 um longer

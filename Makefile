@@ -30,8 +30,10 @@ cal_top_SDC = constraints/cal_top_func.sdc
 cal_top_SDC_ALL = constraints/cal_top_func.sdc constraints/cal_top_io.sdc
 cal_top_MACRO_LEFS = $(RAM_LEFS) build/cal_lane/cal_lane.lef
 cal_top_MACRO_LIBS = $(RAM_LIBS) build/cal_lane/signoff_views/cal_lane_@CORNER@.lib
-# The lane's abstract and timing views are inputs of the top's floorplan, so that a new lane rebuilds the top.
+# The lane's abstract and timing views are inputs of the top's floorplan, so that a new lane rebuilds the top. The
+# top's stitch fills the lanes' chains from the lane's chain report.
 cal_top_BLOCK_VIEWS = build/cal_lane/cal_lane.lef $(LANE_SIGNOFF_VIEWS)
+cal_top_SCAN_INPUTS = build/cal_lane/reports/scan_chains.rpt
 
 FLOW_COMMON = flow/setup.tcl flow/timing.tcl tools/tools.mk
 
@@ -67,7 +69,7 @@ build/%/stamps/scan_swap: build/%/pdn.def FORCE
 build/%/stamps/place: build/%/scan_swap.def FORCE
 	$(call stamp,$< flow/place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/scan_stitch: build/%/place.def FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/checks.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
+	$(call stamp,$< flow/scan_stitch.tcl flow/checks.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL) $($*_SCAN_INPUTS))
 build/%/stamps/detail_place: build/%/scan_stitch.def FORCE
 	$(call stamp,$< flow/detail_place.tcl flow/$*.tcl $(FLOW_COMMON) $($*_SDC_ALL))
 build/%/stamps/cts: build/%/detail_place.def FORCE
@@ -171,7 +173,8 @@ ci-floorplan: ci-flow
 	grep -q "ring_in_data.* must be on the west edge" build/cal_lane/reports/check_floorplan_bad.log
 
 # The top placed around the routed lanes, with its port buffers, held to the same targets and to its channels. The
-# second run must fail: its edit moves one register of the band into the north channel.
+# second run must fail: its edit moves one register of the band into the north channel. So must the third, whose edit
+# cuts chain 3 between lane 0's scan output and the first top flop after it.
 ci-top-floorplan: build/cal_top/detail_place.def
 	CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def LANE_LEF=build/cal_lane/cal_lane.lef \
 		openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl
@@ -179,6 +182,10 @@ ci-top-floorplan: build/cal_top/detail_place.def
 		LANE_LEF=build/cal_lane/cal_lane.lef openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
 		> build/cal_top/reports/check_floorplan_bad.log 2>&1
 	grep -q "u_seq.* stands in the channel north" build/cal_top/reports/check_floorplan_bad.log
+	! CHECK_LEVEL=cal_top CHECK_DEF=build/cal_top/detail_place.def CHECK_EDIT=tests/floorplan/scan_cut.tcl \
+		LANE_LEF=build/cal_lane/cal_lane.lef openroad -no_splash -threads 2 -exit scripts/check_floorplan.tcl \
+		> build/cal_top/reports/check_floorplan_scan_cut.log 2>&1
+	grep -q "chain 3 breaks at net" build/cal_top/reports/check_floorplan_scan_cut.log
 
 # UNIT BENCHES
 # The divider against the model's figures, its saturation edges among them, and a smoke run of the top's RTL.
@@ -249,7 +256,7 @@ check-layout: $(LAYOUTS)
 		> $(CHECKS)/floorplan_cal_top.log 2>&1 || { grep "FAILED" $(CHECKS)/floorplan_cal_top.log; exit 1; }
 	grep -E "^(channels|floorplan check)" $(CHECKS)/floorplan_cal_top.log
 
-# Each level's chains as its stitch reported them. The top's are release 1.1's, beside its layout.
+# Each level's chains as its stitch reported them, the top's beside its layout.
 SCAN_INPUTS = --lane-netlist $(LANE_BUILD)/final.v --lane-chains $(LANE_BUILD)/reports/scan_chains.rpt \
 	--top-chains $(dir $(TOP_LAYOUT))reports/scan_chains.rpt
 
@@ -296,9 +303,9 @@ check-abstract-negative: $(LANE_BUILD)/cal_lane.lef
 
 checks: check-layout check-scan check-reset check-flat check-clocks check-abstract
 
-# Each check on an input that it must refuse: the lane before its clock tree and repair, a scan chain cut at its
-# first flop, the top run from X without its resets, timing read at a corner that has no libraries, and the lane's
-# abstract with one pin moved.
+# Each check on an input that it must refuse: the lane before its clock tree and repair, a lane chain cut at its
+# first flop, a top chain cut at the first top flop after its lane chain, the top run from X without its resets,
+# timing read at a corner that has no libraries, and the lane's abstract with one pin moved.
 checks-negative: $(LAYOUTS) $(CELL_MODELS) check-abstract-negative
 	@mkdir -p $(CHECKS)/negative
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
@@ -308,6 +315,11 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS) check-abstract-negative
 		--out $(CHECKS)/negative --break-chain 3
 	! $(call simulate,$(CHECKS)/negative/scan_shift_cal_lane.f,scan_shift_tb,$(CHECKS)/negative/scan_shift.log)
 	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift.log
+	$(PYTHON_EXE) scripts/scan_bench.py --level cal_top --models $(CELL_MODELS) $(RAM_MODELS) $(SCAN_INPUTS) \
+		--top-netlist $(TOP_LAYOUT:.def=.v) --out $(CHECKS)/negative/top --break-chain 3
+	! $(call simulate,$(CHECKS)/negative/top/scan_shift_cal_top.f,scan_shift_tb,$(CHECKS)/negative/scan_shift_top.log)
+	grep -E "^chain 3: (wrong|unknown)" $(CHECKS)/negative/scan_shift_top.log
+	grep "SCAN SHIFT FAIL" $(CHECKS)/negative/scan_shift_top.log
 	printf '%s\n' $(CELL_MODELS) $(RAM_MODELS) $(NETLISTS) scripts/reset_known_tb.sv > $(CHECKS)/negative/reset_known.f
 	! $(call simulate,$(CHECKS)/negative/reset_known.f +skip_reset,reset_known_tb,$(CHECKS)/negative/reset_known.log)
 	grep "RESET KNOWN FAIL" $(CHECKS)/negative/reset_known.log

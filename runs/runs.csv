@@ -81,3 +81,4 @@ grade-trial-1,cal_lane,final (3: synthesis at 941.18 ps; placed -76.6 ps),12.5,0
 grade-trial-1,cal_lane,final (8: flops of all three Vt open to repair; placed -12.9 ps),5.5,0.0,8.8,0,,5530
 grade-signoff-1,cal_lane,sign-off (SIGNOFF PASS 27 passed; utilization 63.6%),13.6,0.0,7.7,0,0,5489
 grade-signoff-1,cal_top,sign-off slack clocks electrical (port skew 42.6 ps over 41.7),40.6,0.0,9.9,,,
+top-scan-1,cal_top,ECO round and sign-off slack clocks crossings lock design equiv rtl (partial runs),42.3,0.0,10.4,5,0,45440

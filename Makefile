@@ -303,7 +303,8 @@ check-abstract-negative: $(LANE_BUILD)/cal_lane.lef
 
 checks: check-layout check-scan check-reset check-flat check-clocks check-abstract
 
-# Each check on an input that it must refuse: the lane before its clock tree and repair, a lane chain cut at its
+# Each check on an input that it must refuse: the lane before its clock tree and repair, the routed lane with 120 um2
+# of buffers added (its growth at 833.33 ps before the grade's area changes), a lane chain cut at its
 # first flop, a top chain cut at the first top flop after its lane chain, the top run from X without its resets,
 # timing read at a corner that has no libraries, and the lane's abstract with one pin moved.
 checks-negative: $(LAYOUTS) $(CELL_MODELS) check-abstract-negative
@@ -311,6 +312,9 @@ checks-negative: $(LAYOUTS) $(CELL_MODELS) check-abstract-negative
 	! CHECK_LEVEL=cal_lane CHECK_DEF=build/cal_lane/pdn.def openroad -no_splash -threads 2 -exit scripts/check_layout.tcl \
 		> $(CHECKS)/negative/layout.log 2>&1
 	grep "LAYOUT CHECK FAILED" $(CHECKS)/negative/layout.log
+	! CHECK_LEVEL=cal_lane CHECK_DEF=$(LANE_BUILD)/final.def CHECK_EDIT=tests/layout/utilization_cells.tcl \
+		openroad -no_splash -threads 2 -exit scripts/check_layout.tcl > $(CHECKS)/negative/utilization.log 2>&1
+	grep "lane utilization .* does not round to 60 to 62%" $(CHECKS)/negative/utilization.log
 	$(PYTHON_EXE) scripts/scan_bench.py --level cal_lane --models $(CELL_MODELS) $(RAM_MODELS) $(SCAN_INPUTS) \
 		--out $(CHECKS)/negative --break-chain 3
 	! $(call simulate,$(CHECKS)/negative/scan_shift_cal_lane.f,scan_shift_tb,$(CHECKS)/negative/scan_shift.log)

@@ -1,6 +1,9 @@
 set level $::env(CHECK_LEVEL)
 set layout $::env(CHECK_DEF)
 source [file join [file dirname [info script]] read_layout.tcl]
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -40,12 +43,13 @@ if {$slvt_share > 32.0} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as sign-off counts it. The lane is held within two points of 62%.
+# Cells, taps and macros over the core, as sign-off counts it. The lane must round to 62% or less, and a lane under
+# 60% would waste die.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization: %.1f%% of %.1f um2" $utilization $core_area]
-if {$level eq "cal_lane" && abs($utilization - 62.0) > 2.0} {
-    lappend failures [format "lane utilization %.1f%% is not within two points of 62%%" $utilization]
+if {$level eq "cal_lane" && ($utilization >= 62.5 || $utilization < 60.0)} {
+    lappend failures [format "lane utilization %.1f%% does not round to 60 to 62%%" $utilization]
 }
 
 # DIE AND CHANNELS

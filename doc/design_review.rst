@@ -486,3 +486,112 @@ therefore watch the lane pins with a monitor around the testbench (``tb/cal_top_
 bound into each lane, which requires both figure outputs to read 0 from a reset until the lane's next epoch end.
 It runs the bypass case, which ends with such a reset, as sign-off's extra bench of the ECO lane. That counts for
 coverage and mutants but not at a release. The mutant is number 107 in the ECO lane's draw.
+
+Review of the 4.8 GS/s grade
+----------------------------
+
+The grade's targets were reviewed first (rows S1 to S3), and the plan's section on the grade (*Skew and jitter
+calibration engine*, section The 4.8 GS/s grade) was then given to one reviewer with only the requirements, the
+grade's table of targets and the limits, who worked concrete cases through it at 833.33 ps (rows R1 to R9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The lane's core is fixed at 8,698 um2 and release 1.2's cells take 5,384 um2 (62.4%). Letting utilization
+       rise to 65% relaxes the 62% requirement, and one added loop stage alone is about 280 scan flops (100 um2).
+     - high
+     - The 62% requirement holds. The means are ordered by area: SLVT on critical cells and SLVT flops on the
+       critical stages first, then restructured arithmetic, at most one loop stage, and upsizing last. SLVT
+       alone closed timing (placed -72.4 to -12.9 ps) but left the lane at 63.6%, so the arithmetic changed
+       for area (R1), and no stage was added.
+     - the trial placements (grade-trial-1), the lane's sign-off (grade-signoff-1, release-2.0) and
+       ``make check-layout``
+   * - S2
+     - A stage in a single-cycle feedback path breaks it: in the divider's radix-2 step it doubles 256 clocks
+       for sixteen figures to 512, past the shortest epoch, and in a 48-bit accumulate it leaves two
+       interleaved partial sums.
+     - low
+     - Only feed-forward stages may be added, and none was. The divider's clocks per figure are stated
+       against the shortest epoch in the plan.
+     - the locked testbench's jitter and epoch cases on the grade's RTL and on both netlists (sign-off bench
+       and gatesim of both levels, release-2.0)
+   * - S3
+     - The window for skew at port registers narrows from 47.1 to 41.7 ps (5% of the period).
+     - note
+     - Measured at the top's first layouts of the grade: 42.6 ps and 45.1 ps, over the window, from the trim
+       shadow registers, which the tree raised to 15 ps before the latest lane flop, and from late registers
+       that the re-stitch along the tree had moved to the scan ports. The trim launches now stand 25 ps before
+       it, and the flops at the scan ports keep their places (top-scan-1).
+     - sign-off's port register skew at the top (grade-signoff-1, top-scan-1, release-2.0)
+   * - R1
+     - The routed lane held 5,490 um2 of cells (63.6%), 140 um2 over 62% with the taps, and the layout check,
+       which allowed two points either way, passed it. The growth follows synthesis at 833.33 ps (+2.1%).
+     - high
+     - Restructured arithmetic, with the function and every register unchanged: the LMS normalization is one
+       right shift of the 20 kept bits with the saturation taken from sign changes of the gradient, and one
+       error power adder and one slope power adder serve the four sub-ADCs, since only the rotated sub-ADC's
+       pair adds on a clock. The routed lane fell to 5,321 um2 of cells (61.6%). The layout check now fails a
+       lane that does not round to 62% or less, and refuses the routed lane with 120 um2 of buffers added.
+     - ``make check-layout`` and ``make checks-negative``; equivalence of the new RTL with the previous
+       lane's netlist; the power groups' proof (``make prove-power-groups``); sign-off of the lane (release-2.0)
+   * - R2
+     - The enable flops of the regional gates are top sinks raised to the floor below the latest lane flop,
+       so their slack falls one for one with insertion: at 833.33 ps the enables close only while the latest
+       sink stays under about 440 ps with the derate, far inside the 595 ps insertion limit.
+     - medium
+     - The plan states the coupling and the ceiling. The grade keeps release 1.2's trees, and the trunk plan
+       reports the latest sink and every region's enable slack at SS and FF in both modes.
+     - flat timing and the trunk plan (*Clock trunk plan*) in ``make checks`` (release-2.0)
+   * - R3
+     - The divider has no clock to spare: sixteen figures of 16 clocks take 256 clocks, the shortest epoch, so
+       one more clock a figure would let a lane's next epoch reload its figure register before the divider
+       took it.
+     - low
+     - The plan states the zero margin as a rule: no clock may be added to a figure. The divider is unchanged.
+     - ``test=workload`` (37 epochs of 256 clocks ending on one edge in all four lanes, the last figures and
+       their epoch tags against the model) and the divider bench (``make unit-tests``); no test reads every
+       intermediate figure
+   * - R4
+     - Power and drop are not restated for the grade. Scaled by 1.129, a lane takes about 21.3 mW and the block
+       about 111 mW, and the top's drop about 0.94%.
+     - low
+     - Measured at the grade and given in the release record and the README.
+     - sign-off's power and ir checks of both levels and ``make power-report`` (release-2.0)
+   * - R5
+     - No SLVT share is given for the grade.
+     - note
+     - Measured: the lane's share rose from 7.4% to 11.9% with the SLVT flops and cells that repair chose.
+     - ``make check-layout`` (release-2.0)
+   * - R6
+     - The plan does not say at which pins the 19-clock loop is counted.
+     - note
+     - At the top's pins, for a running and a woken lane. At the lane's pins it is one clock less.
+     - ``test=loop`` (``bench_loop_clocks`` in sign-off of both levels)
+   * - R7
+     - Reset lengths in clk_smp cycles are 11.5% shorter in time at the grade.
+     - note
+     - The minimum lengths are given in ns (50 and 60 ns), and *Ports and registers* now gives their clk_smp
+       cycles at both periods (60 and 72 at 833.33 ps).
+     - ``test=resets`` at 833.33 ps (sign-off bench of both levels)
+   * - R8
+     - The plan's release 1.0 core of 8,708 um2 is 8,698 um2; five channels seem to average 6.29 um against a
+       widest of 6.2 um; the corrected output is given as a 5 um channel and as about 7 um of wire.
+     - note
+     - 8,698 um2 corrected (8,708 was the rule's figure before rounding to sites and rows). The channels are
+       computed from the lane's die of 81.216 um, not its core of 80.136 um, and are 5 um; the widest gap that
+       the layout check measures is to the north edge. The 7 um of wire is the route from the lane's pin to
+       the port buffer across the 5 um channel. No change.
+     - ``make check-layout`` (channels)
+   * - R9
+     - Top closure and FF hold at 833.33 ps are not worked.
+     - note
+     - Laid out and signed off: the top's worst stage, the divider's restoring step, went from +67.6 to
+       +40.6 ps, with hold +9.9 ps at FF on the first layout of the grade.
+     - sign-off of the top (grade-signoff-1, top-scan-1, release-2.0), flat timing in ``make checks``

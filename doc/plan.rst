@@ -652,9 +652,20 @@ lane met timing in the flow (+9.5 / +6.3 ps on the router's extraction). No stag
 had to change for timing. The stage-by-stage table from 941.18 to 833.33 ps is in the release record.
 
 Utilization. The requirement of 62% holds for the grade. Release 1.2's lane stood at 62.4% (5,384 um2 of cells).
-At 833.33 ps the routed lane takes about 5,490 um2 of cells (63.6% with the taps): synthesis spends 2% more,
-and repair sizes more cells on the critical stages. Synthesis at 941.18 ps with layout at 833.33 ps, synthesis for
-area, and a recovery of area on paths with slack after routing each left it within 0.5% of that, because
-repair then takes back what synthesis left (run grade-trial-1). The remaining gap of about 1.2 points is the area that speed costs in
-this RTL, and it is open until arithmetic of less area replaces it (Open items of the README).
+At 833.33 ps the same RTL routed to about 5,490 um2 of cells (63.6% with the taps): synthesis spends 2% more,
+and repair keeps it. Synthesis at 941.18 ps with layout at 833.33 ps, synthesis for area, and a recovery of area
+on paths with slack after routing each left it within 0.5% of that, because repair then takes back what synthesis
+left (run grade-trial-1). Two changes of the arithmetic then took the area out, with every register and its
+value unchanged (the equivalence checker proved the new RTL equal to the previous lane's netlist):
+
+- LMS normalization. The shift of each gradient by ``-16`` to ``+19`` into 20 bits with saturation was a
+  52-bit shifter in both directions and two 52-bit compares. It is now one right shift, by ``31 - shift``, of
+  the gradient set between zeros and copies of its sign, of the 20 kept bits only, and the result saturates
+  when the gradient changes sign anywhere in the band of bits that the shift would move above bit 19, toward
+  the sign that the band's top bit gives.
+- Epoch power sums. Only the rotated sub-ADC's error power and slope power accumulators add on a clock, so one
+  48-bit adder of each kind serves the four, behind a select by the rotation, in place of four of each.
+
+The routed lane then took 5,321 um2 of cells, 61.6% with the taps, at +3.5 ps on the router's extraction. The
+layout check now fails a lane whose utilization does not round to 62% or less.
 

@@ -658,7 +658,7 @@ on paths with slack after routing each left it within 0.5% of that, because repa
 left (run grade-trial-1). Two changes of the arithmetic then took the area out, with every register and its
 value unchanged (the equivalence checker proved the new RTL equal to the previous lane's netlist):
 
-- LMS normalization. The shift of each gradient by ``-16`` to ``+19`` into 20 bits with saturation was a
+- LMS normalization. The shift of each gradient by -12 to +19 places into 20 bits with saturation was a
   52-bit shifter in both directions and two 52-bit compares. It is now one right shift, by ``31 - shift``, of
   the gradient set between zeros and copies of its sign, of the 20 kept bits only, and the result saturates
   when the gradient changes sign anywhere in the band of bits that the shift would move above bit 19, toward

@@ -21,7 +21,7 @@ module lane_lms (
 
   logic signed [31:0]          raw [4];
   logic [5:0]                  amount;
-  logic [31:0]                 band;               // bits of the gradient that land from bit 19 to bit 51
+  logic [31:0]                 band;               // changes whose two bits both land from bit 19 to bit 51
   logic [82:0]                 extended [4];
   logic [G_BITS-1:0]           kept [4];
   logic [31:0]                 change [4];         // bit t set where gradient bits t - 1 and t differ, below bit 0 a zero

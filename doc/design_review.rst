@@ -542,12 +542,14 @@ grade's table of targets and the limits, who worked concrete cases through it at
      - ``make check-layout`` and ``make checks-negative``; equivalence of the new RTL with the previous
        lane's netlist; the power groups' proof (``make prove-power-groups``); sign-off of the lane (release-2.0)
    * - R2
-     - The enable flops of the regional gates are top sinks raised to the floor below the latest lane flop,
-       so their slack falls one for one with insertion: at 833.33 ps the enables close only while the latest
-       sink stays under about 440 ps with the derate, far inside the 595 ps insertion limit.
+     - If the enable flops of the regional gates were top sinks raised to the floor below the latest lane flop,
+       their slack would fall one for one with insertion: at 833.33 ps the enables would close only while the
+       latest sink stayed under about 440 ps with the derate, far inside the 595 ps insertion limit.
      - medium
-     - The plan states the coupling and the ceiling. The grade keeps release 1.2's trees, and the trunk plan
-       reports the latest sink and every region's enable slack at SS and FF in both modes.
+     - The enable flops stay on the early root clock and are not raised to that floor, so the coupling does not
+       arise; the plan says so and gives the ceiling that it would set. The trunk plan reports the latest sink
+       and every region's enable slack at SS and FF in both modes: the least setup is 96.1 ps (lane 3, func SS),
+       against 212.2 ps at 941.18 ps.
      - flat timing and the trunk plan (*Clock trunk plan*) in ``make checks`` (release-2.0)
    * - R3
      - The divider has no clock to spare: sixteen figures of 16 clocks take 256 clocks, the shortest epoch, so

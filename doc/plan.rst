@@ -612,11 +612,12 @@ also inside 500. Scan ports at the top take the same 500 ps on ``clk_smp`` and 4
 Insertion and gate enables. The trunk and the lane trees are built as for release 1.2, so insertion (latest
 ``clk_smp`` sink 339.6 ps in release 1.2, against 595) and skew do not depend on the period. A regional gate
 enable comes from a flop beside its gate whose clock is the late leaf clock, so the enable has about half a
-period less the leaf-to-gate arrival difference. The enable flops are top sinks raised to the common floor (the
-latest lane flop less 85 ps), so their slack falls one for one with lane and trunk insertion: at 833.33 ps the
-enables close only while the latest clk_smp sink stays under about 440 ps with the late derate, against 595 ps
-for insertion alone and 356.6 ps in release 1.2. The grade keeps release 1.2's trees, and the trunk plan measures
-every region's enable slack and the latest sink at SS and FF in both modes.
+period less the leaf-to-gate arrival difference. The enable flops stay on the early root clock and take no delay
+from the floor that raises the other top sinks, so an enable loses slack one for one with the period and with the
+spread between its own leaf and the gate, not with the lanes' insertion. Had the enable flops been raised to that
+floor (the latest lane flop less 85 ps), the enables would close at 833.33 ps only while the latest clk_smp sink
+stayed under about 440 ps with the late derate. The trunk plan measures every region's enable slack and the latest
+sink at SS and FF in both modes (*Clock trunk plan*).
 
 The loop. The loop from a sub-ADC's error to its own corrected output takes 19 clocks at the top's pins in
 release 1.2 (one less at the lane's), and it keeps 19 in the grade, with the 20th clock of the limit still in

@@ -82,3 +82,4 @@ grade-trial-1,cal_lane,final (8: flops of all three Vt open to repair; placed -1
 grade-signoff-1,cal_lane,sign-off (SIGNOFF PASS 27 passed; utilization 63.6%),13.6,0.0,7.7,0,0,5489
 grade-signoff-1,cal_top,sign-off slack clocks electrical (port skew 42.6 ps over 41.7),40.6,0.0,9.9,,,
 top-scan-1,cal_top,ECO round and sign-off slack clocks crossings lock design equiv rtl (partial runs),42.3,0.0,10.4,5,0,45440
+lane-area-1,cal_lane,final (two arithmetic changes in a scratch checkout; cells 5504.4 -> 5334.5 um2),11.4,0.0,9.5,0,,5334

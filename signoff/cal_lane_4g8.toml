@@ -65,7 +65,7 @@ plusargs = ["+test=jitter +then=bypass_case +cases=tests/cases"]
 # CONFIG write only when write_legal holds, which needs 8 to 16. Release 1.2 left the same branch uncovered.
 [[coverage.exclude]]
 module = "lane_epoch"
-text = ["end else if (epoch_log2 > 5'd16) begin", "log2_request = 5'd16;"]
+text = ["end else if (epoch_log2 > 5'd16) begin"]
 reason = "cfg_epoch_log2 is 8 from reset and CONFIG writes outside 8 to 16 are refused (lane_regs write_legal), so the clamp above 16 is unreachable"
 
 # CROSSINGS

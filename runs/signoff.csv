@@ -14,6 +14,21 @@ cal_lane,setup_slack_ns,0.018119
 cal_lane,synth_cells,30267
 cal_lane,timed_endpoints,28350
 cal_lane,wire_length_um,152340
+cal_lane_4g8,bench_loop_clocks,19
+cal_lane_4g8,bench_samples_per_clock,16
+cal_lane_4g8,cell_area_um2,5321.18
+cal_lane_4g8,core_area_um2,8697.96
+cal_lane_4g8,die_area_um2,8902.9
+cal_lane_4g8,excepted_endpoints,1992
+cal_lane_4g8,exceptions,6
+cal_lane_4g8,hold_slack_ns,0.009131
+cal_lane_4g8,max_delays_ns,0.83333
+cal_lane_4g8,period_ns,0.83333
+cal_lane_4g8,power_mw,21.2007
+cal_lane_4g8,setup_slack_ns,0.009255
+cal_lane_4g8,synth_cells,29939
+cal_lane_4g8,timed_endpoints,28590
+cal_lane_4g8,wire_length_um,156534
 cal_lane_eco,bench_loop_clocks,19
 cal_lane_eco,bench_samples_per_clock,16
 cal_lane_eco,cell_area_um2,5383.56

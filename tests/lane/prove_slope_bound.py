@@ -11,7 +11,7 @@ LANE = os.path.join(ROOT, "rtl", "lane", "cal_lane.sv")
 SUM = os.path.join(ROOT, "rtl", "lane", "lane_sum.sv")
 
 LAST_PORT = "  output logic [191:0]       hold_square\n);\n"
-SLOPE_SUM = "      slope_sum[k] = slope_acc[k] + {16'd0, slope_square};\n"
+SLOPE_SUM = "  assign slope_sum = slope_acc[tag_rotation[TAG_STAGES - 1]] + {16'd0, slope_square};\n"
 SLOPE_RESET = ("        err_acc[k] <= -$signed(JIT_FLOOR << (log2_request - 5'd2));\n"
                "        slope_acc[k] <= '0;\n")
 
@@ -24,8 +24,9 @@ LANE_LINES = ["  logic [27:0]  square [4];           // edge 13\n",
 BASE_FRAMES = 20
 
 
-# Sign-off's lane mutant 3 holds bit 45 of slope_sum at 0. The proof shows that the bit is never set once rst has
-# been high, and the mutant then changes no output.
+# Sign-off's lane mutant 3 of releases 1.1 and 1.2 held bit 45 of slope_sum at 0. The proof shows that the bit is
+# never set once rst has been high, so a mutant that holds it changes no output. One sum now serves the rotated
+# sub-ADC's accumulator.
 def unchanged(text):
     return text
 
@@ -33,7 +34,7 @@ def unchanged(text):
 # Controls that set bit 45 soon after a reset: the square added 16 bits up, which three words of one sub-ADC take
 # past 2^45, and the slope accumulators left out of the reset, which then keep their power-up value.
 def square_raised(text):
-    return text.replace(SLOPE_SUM, "      slope_sum[k] = slope_acc[k] + {slope_square, 16'd0};\n")
+    return text.replace(SLOPE_SUM, "  assign slope_sum = slope_acc[tag_rotation[TAG_STAGES - 1]] + {slope_square, 16'd0};\n")
 
 
 def kept_in_reset(text):
@@ -103,11 +104,10 @@ def check(lemmas):
     end else begin
       lemmas = lemmas && (17'(index) == newer) && (passed + older <= 17'h10000);
     end
-    reached = 1'b0;
     for (int k = 0; k < 4; k++) begin
       lemmas = lemmas && (slope_acc[k][47:28] <= 20'(passed));
-      reached = reached || slope_sum[k][45];
     end
+    reached = slope_sum[45];
   end
 
   assign bound_broken = reset_seen && ({broken});

@@ -670,3 +670,13 @@ value unchanged (the equivalence checker proved the new RTL equal to the previou
 The routed lane then took 5,321 um2 of cells, 61.6% with the taps, at +3.5 ps on the router's extraction. The
 layout check now fails a lane whose utilization does not round to 62% or less.
 
+SLVT. Repair spends SLVT where a path needs it, on gates and on flops of the critical stages, within the 32% cap:
+the grade's lane has 11.9% SLVT cells (7.4% in release 1.2) and the top 5.3% (3.1%), by ``make check-layout``.
+
+The top. At 941.18 ps the top's worst stage was the divider's restoring step (``u_div.remainder``, +67.6 ps), so
+the review of the targets expected about -40 ps at 833.33 ps. With flops of every flavour open to repair, the
+first layout of the grade met timing at sign-off with +40.6 ps on that step and +9.9 ps of hold at FF
+(grade-signoff-1), and no RTL change was needed at the top. The top's remaining work was the port register window
+of 41.7 ps: the trim registers' launches now stand 25 ps before the latest lane flop (section Clock plan, and
+*Clock trunk plan*), and the re-stitch of the scan chains keeps the flops at the scan ports in place.
+

@@ -83,3 +83,8 @@ grade-signoff-1,cal_lane,sign-off (SIGNOFF PASS 27 passed; utilization 63.6%),13
 grade-signoff-1,cal_top,sign-off slack clocks electrical (port skew 42.6 ps over 41.7),40.6,0.0,9.9,,,
 top-scan-1,cal_top,ECO round and sign-off slack clocks crossings lock design equiv rtl (partial runs),42.3,0.0,10.4,5,0,45440
 lane-area-1,cal_lane,final (two arithmetic changes in a scratch checkout; cells 5504.4 -> 5334.5 um2),11.4,0.0,9.5,0,,5334
+grade-signoff-2,cal_lane,sign-off (SIGNOFF PASS 27 passed; utilization 61.6%),9.3,0.0,9.1,0,0,5321
+grade-signoff-2,cal_top,sign-off (SIGNOFF PASS 29 passed; port skew 22.0 ps),52.5,0.0,10.8,0,0,2559
+ci-grade-1,both,CI from a clean clone of 3474614 with an empty HOME: 14 passed 1 failed (slope bound proof) (934 s),,,,,,
+handoff-6,both,hand-off views and checks of the grade on the workspace build of 7910db7 PASS,,,,,,
+trunk-plan-5,both,flat timing of the grade's top with its lanes (make trunk-plan-update),9.0,,9.1,,,

@@ -60,6 +60,22 @@ cal_top,setup_slack_ns,0.06758
 cal_top,synth_cells,10592
 cal_top,timed_endpoints,20972
 cal_top,wire_length_um,325695
+cal_top_4g8,bench_loop_clocks,19
+cal_top_4g8,bench_samples_per_clock,16
+cal_top_4g8,cell_area_um2,2558.63
+cal_top_4g8,core_area_um2,59039.9
+cal_top_4g8,die_area_um2,60164.8
+cal_top_4g8,excepted_endpoints,2972
+cal_top_4g8,exceptions,14
+cal_top_4g8,hold_slack_ns,0.010757
+cal_top_4g8,max_delays_ns,10.8333
+cal_top_4g8,multicycles,19
+cal_top_4g8,period_ns,0.83333
+cal_top_4g8,power_mw,110.337
+cal_top_4g8,setup_slack_ns,0.052508
+cal_top_4g8,synth_cells,10395
+cal_top_4g8,timed_endpoints,20978
+cal_top_4g8,wire_length_um,323286
 cal_top_eco,bench_loop_clocks,19
 cal_top_eco,bench_samples_per_clock,16
 cal_top_eco,cell_area_um2,2585.76

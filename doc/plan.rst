@@ -146,11 +146,11 @@ Clocks and modes
      - tree
    * - clk_smp
      - port, from the converters' clock divider
-     - 941.176 ps
+     - 833.33 ps in the grade (941.176 ps in release 1.2)
      - root buffer, five regional gates, four matched trunk branches to the lanes
    * - clk_trim
      - output of ``u_clk.u_trim_gate``, enabled one clock in eight
-     - 7529.41 ps
+     - 6666.67 ps in the grade (7529.41 ps in release 1.2)
      - own branch off the root, trim output registers only, forwarded on ``clk_trim_out``
    * - clk_ring
      - port, asynchronous

@@ -432,7 +432,8 @@ Timing and size plan
   setup and 8 ps for hold, and 5% OCV. Port budgets count from the mean clock arrival at the port
   registers.
 - Lane first. The lane is placed alone with scan, clock gates, OCV and uncertainty in, until its
-  slow-corner placed timing is within about 5% of the period (WNS no worse than -47 ps).
+  slow-corner placed timing is within about 5% of the period (WNS no worse than -47 ps at 941.18 ps and -42 ps
+  at 833.33 ps, where the grade's lane placed at -12.9 ps).
 - Flat timing of the top with the four routed lanes is the project's own check.
 
 Verification

@@ -34,32 +34,39 @@ where that is cheap.
      - ``cal_top_MODE_CORNER.sdc``
      - read without unmatched objects in both sessions of the model check
    * - the lane's timing views that the top's layout stages and sign-off read (not handed off)
-     - ``signoff_views/cal_lane_CORNER.lib`` in the lane's build (``build/eco/cal_lane`` in release 1.2)
+     - ``signoff_views/cal_lane_CORNER.lib`` in the lane's build (``build/cal_lane``)
      - against flat timing of the routed lane at its ports, in both modes (``check_handoff_liberty.py``)
 
 ASAP7 has one set of extraction rules, so sign-off's slow, typical and fast parasitics are the same file and one
 SPEF per level serves every corner.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds the bypass field to CONFIG, bit 1 (*Ports and registers*, section Bypass). With bypass set, a
-lane's ``out_data`` carries its input samples in place of the corrected ones with the same latency, and every other
-output is unchanged. The field is written and read over the ring, so the block has no new pin and no new budget.
+Release 2.0 is the 4.8 GS/s grade (*Skew and jitter calibration engine*, section The 4.8 GS/s grade). It has
+release 1.2's function, the bypass field included, and drops into the chip in release 1.2's place. The changes
+for the chip are these:
 
-The field is a functional ECO on release 1.1's routed lane. The top's layout and netlist are release 1.1's, and
-the views change as follows:
+- clk_smp runs at 833.33 ps (1.2 GHz) in place of 941.18 ps, and clk_trim_out at 6,666.67 ps in place of
+  7,529.41 ps. clk_ring and the scan shift stay at 10 ns.
+- The sample inputs take 292 ps in place of 330 and the corrected outputs 434 ps in place of 490, the same
+  shares of the period as before. The scan ports on clk_smp and scan_en take 500 ps in place of 565. The trim
+  outputs keep 3.8 ns, the ring 4.5 ns and the scan ports on clk_ring 4 ns (section Port budgets).
+- The Liberty models of both levels have release 1.2's pins and the same kinds of arcs, with new values. The
+  chip-level constraints are written with the new period and budgets.
+- Both levels were laid out again at the new period, so ``cal_top.v``, ``cal_lane.v``, ``cal_top.gds`` and both
+  SPEF files come from new layouts.
+- ``cal_top.lef`` and ``cal_lane.lef`` are release 1.2's abstracts. ``make check-abstract`` holds both to release
+  1.2's item by item (size, class, every pin's direction, use, layers and rectangles, and the blockages), and they
+  are equal (abstract-1). The outline, pins, pin order and bump map are unchanged.
+- The estimates' unit in time scales with the sample period. One unit of ``est_skew``, and of SKEW0 to SKEW3 on
+  the ring, is 2^-15 of the sample period, which is 6.36 fs at 4.8 GS/s and was 7.18 fs at 4.25 GS/s. Software
+  that converts the estimates or the jitter figure to time must use the grade's period (*Lane datapath*,
+  sections Number formats and Jitter error and figure).
+- The scan chains changed length, but the number of chains and the scan pins did not (section Scan).
 
-- ``cal_lane.v`` and the lane's GDS are the ECO's. ``cal_top.gds`` is release 1.1's top merged again with that
-  lane, so all four lane instances hold it.
-- ``cal_lane.lef`` equals release 1.1's, with the same outline, pins and blockages, and sign-off holds the ECO's
-  abstract to it. ``cal_top.lef`` and ``cal_top.v`` are release 1.1's.
-- The Liberty models of both levels have the same pins and the same kinds of arcs as in release 1.1. Their values,
-  the SPEF of the lane and the chip-level constraints are written again from the ECO's lane.
-- The ECO adds registers to the lane's scan chains, so the lane's chains hold more flops than section Scan gives.
-  The number of chains and the scan pins are unchanged.
-
-The figures below are those of release 1.2 (handoff-5, ``make handoff`` in the clean clone of release-1.2).
+The figures below are those of release 2.0 (handoff-6, ``make handoff`` and ``make handoff-negative`` on the
+workspace build of commit 7910db7). Every hand-off check passed, and each refused its bad input.
 
 Timing models
 -------------
@@ -74,7 +81,7 @@ of the late and early clock-to-output arcs. A positive difference is a model kin
 model may differ from flat timing by 2 ps in either direction, and the top's by 45 ps more pessimism at
 trim_data. The figures are the same in func and shift.
 
-.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-5
+.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-6
    :header-rows: 1
 
    * - models
@@ -85,27 +92,27 @@ trim_data. The figures are the same in func and shift.
      - result
    * - top, hand-off
      - all but trim_data and the resets
-     - -1.2 to 0.0
-     - -0.9 to 0.0
+     - -1.1 to 0.0
      - -0.7 to 0.0
+     - -0.5 to 0.0
      - pass
    * - top, hand-off
      - trim_data
-     - down to -40.0
-     - down to -28.4
-     - down to -21.6
+     - down to -40.3
+     - down to -28.7
+     - down to -22.0
      - pass
    * - lane, hand-off
      - all
-     - -1.7 to +1.0
-     - -1.3 to +0.9
-     - -1.2 to +0.9
+     - -1.6 to +0.8
+     - -1.2 to +0.7
+     - -1.1 to +0.7
      - pass
    * - lane, the views of the top's layout stages and sign-off
      - all
-     - -1.7 to +1.0
-     - -1.3 to +0.9
-     - -1.2 to +0.9
+     - -1.6 to +0.8
+     - -1.2 to +0.7
+     - -1.1 to +0.7
      - pass
 
 The resets are bounded without clock latency, which a model's setup check cannot leave out. At trim_data flat
@@ -114,16 +121,16 @@ cannot.
 
 The lane has one set of timing views, written by the view stage from the extraction with sign-off's rules, one
 corner a session. The top's layout stages, its sign-off and the hand-off compare all read them. They agree with
-the routed lane within -1.7 to +1.0 ps in both modes and every corner, the same figures as the hand-off models
-give (handoff-5). The top's sign-off with them gives +67.6 ps of setup and +8.9 ps of hold (release-1.2).
+the routed lane within -1.6 to +0.8 ps in both modes and every corner, the same figures as the hand-off models
+give (handoff-6). The top's sign-off with them gives +52.5 ps of setup and +10.8 ps of hold (grade-signoff-2).
 
 The func and shift models of each level are compared figure by figure on the arcs and attributes that both
 modes have, and may differ by 1 ps. In shift the top's model marks clk_trim_out as the same signal as clk_smp,
 because the trim gate is held open, and this is the one difference that the modes must have. scan_en has no arc
-in either mode, since both hold it by case analysis, and the two clock periods (941.18 ps and 10 ns) do not
+in either mode, since both hold it by case analysis, and the two clock periods (833.33 ps and 10 ns) do not
 enter the models.
 
-.. list-table:: Largest difference between the func and shift models (ps), run handoff-5
+.. list-table:: Largest difference between the func and shift models (ps), run handoff-6
    :header-rows: 1
 
    * - level
@@ -131,23 +138,24 @@ enter the models.
      - TT
      - FF
    * - top
-     - 0.49
-     - 0.22
-     - 0.17
+     - 0.40
+     - 0.30
+     - 0.24
    * - lane
-     - 0.06
-     - 0.11
      - 0.09
+     - 0.09
+     - 0.04
 
-Every largest difference is on a falling clock edge at a clock pin. At SS it is the late clock tree path of
-clk_smp at both levels (max_clock_tree_path). At TT and FF it is the minimum pulse width of clk_smp in the top's
-models and the late clock tree path of clk_ring in the lane's.
+In the top's models the largest difference is on the falling edge of the late clock tree path of clk_smp
+(max_clock_tree_path) at every corner. In the lane's it is the minimum pulse width of clk_ring at SS, the hold
+check of ``fig_sel[1]`` against clk_smp for a falling data edge at TT, and the late clock tree path of clk_smp at
+FF.
 
 No check covers the functional content of the netlists, the models away from the drivers and loads of the compare
 sessions, or the chip-level budgets against the block's own constraints. The chip-level files count every budget
 from the plain mean latency of the top's own registers, read without the clock port's driving cell. Taken halfway
-between its early and late values, that mean lies 4.6 to 9.9 ps before the one that sign-off counts from on clk_smp
-and 3.8 to 7.7 ps on clk_ring (FF to SS, handoff-4 against top-release-4). Every figure that rests on the SRAMs'
+between its early and late values, that mean lies 4.6 to 9.7 ps before the one that sign-off counts from on clk_smp
+and 3.8 to 7.9 ps on clk_ring (FF to SS, handoff-6 against grade-signoff-2). Every figure that rests on the SRAMs'
 typical-only views (the top's models and constraints, its flat timing and its drop) is an estimate.
 
 Pins
@@ -159,7 +167,7 @@ The supply connects only on the M9 straps.
 
 The ring pins on the west edge and the scan pins on the east edge stand within 55.1 um of the south edge, beside
 the top's band and the channel under the lanes. Every output pin is driven by a port buffer of the top, and
-sign-off found no port that meets logic without one (top-release-4). The buffers of the north pins are placed in
+sign-off found no port that meets logic without one (grade-signoff-2). The buffers of the north pins are placed in
 the north channel.
 
 .. pin map begin
@@ -397,22 +405,22 @@ Clocks
      - how it must arrive
    * - clk_smp
      - south edge centre, M5
-     - 941.18 ps in func, 10 ns in shift
+     - 833.33 ps in func, 10 ns in shift
      - from the converters' clock divider, ungated, 50% duty cycle as constrained, driven no weaker than a BUFx4
    * - clk_trim_out
      - south edge, M5, beside trim_data
-     - 7529.41 ps (clk_smp divided by 8)
+     - 6,666.67 ps (clk_smp divided by 8)
      - an output: the block divides clk_smp by 8 with a clock gate and forwards the result beside its data
    * - clk_ring
      - west edge, M4
      - 10 ns
      - asynchronous to clk_smp, with no phase relation required
 
-The block's insertion from the clk_smp pin to its sinks is 267.4 to 334.0 ps at SS, and the four lane clock pins
-arrive within 5.8 ps of each other at SS and 4.3 ps at FF (``doc/trunk_plan.rst``, run trunk-plan-4). The tree is
+The block's insertion from the clk_smp pin to its sinks is 256.4 to 340.6 ps at SS, and the four lane clock pins
+arrive within 3.8 ps of each other at SS and 2.7 ps at FF (*Clock trunk plan*, run trunk-plan-5). The tree is
 balanced inside the block, so the chip needs to deliver clk_smp only at the pin, with its own insertion counted in
 the chip's own timing. The trim data is launched on the clk_smp edge that clk_trim_out forwards, and trim_data
-changes 37.1 to 227.9 ps after clk_trim_out at the pins at SS (16.0 to 110.5 ps at FF, trunk-plan-4). The delay
+changes 40.3 to 234.2 ps after clk_trim_out at the pins at SS (16.1 to 110.6 ps at FF, trunk-plan-5). The delay
 lines must take trim_data on the next rising edge of clk_trim_out, eight clk_smp periods later. Their hold, plus
 the chip's skew between the two wires, must stay under the earliest change. clk_trim_out runs through rst_smp, and
 its spacing is defined only after the first rst_smp_n after power-up.
@@ -421,8 +429,8 @@ Port budgets
 ------------
 
 The block's constraints count every budget from the mean clock arrival at its own port registers
-(``constraints/cal_top_io.sdc``, and the limits in ``signoff/cal_top.limits.toml``). The chip must meet these
-budgets at the pins.
+(``constraints/cal_top_io.sdc`` with the grade's figures from ``constraints/cal_top_grade.sdc``, and the limits in
+``signoff/cal_top_4g8.limits.toml``). The chip must meet these budgets at the pins.
 
 .. list-table:: Budgets (ps), the same in both modes
    :header-rows: 1
@@ -432,10 +440,10 @@ budgets at the pins.
      - input or output delay, max / min
    * - ``in_data``, ``in_valid``
      - clk_smp
-     - input 330 / 0
+     - input 292 / 0
    * - ``out_data``, ``out_valid``
      - clk_smp
-     - output 490 / 0
+     - output 434 / 0
    * - ``trim_data``
      - clk_trim
      - output 3800 / 0
@@ -447,13 +455,13 @@ budgets at the pins.
      - output 4500 / 0
    * - ``scan_in``, ``scan_out``, chains on clk_smp
      - clk_smp
-     - 565 / 0, ten cycles in func
+     - 500 / 0, ten cycles in func
    * - ``scan_in``, ``scan_out``, chains on clk_ring
      - clk_ring
      - 4000 / 0, ten cycles in func
    * - ``scan_en``
      - clk_smp, from the pin
-     - input 565 / 0
+     - input 500 / 0
 
 The chip sees only the pins, so ``build/handoff/cal_top_MODE_CORNER.sdc`` gives the same budgets against the clock
 pins. Each file adds the mean register latency of its corner to the input delays and takes it off the output
@@ -461,7 +469,7 @@ delays, late for the latest input and the hold of an output, early for the earli
 output. trim_data is given against clk_trim_out, and its capture is moved to the next clk_trim_out edge by a
 multicycle path. The latencies below come from the model sessions of ``make handoff``.
 
-.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-5
+.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-6
    :header-rows: 1
 
    * - corner
@@ -470,32 +478,29 @@ multicycle path. The latencies below come from the model sessions of ``make hand
      - clk_trim registers
      - clk_trim_out pin
    * - SS
-     - 235.5 / 280.3
-     - 243.9 / 289.2
-     - 267.1 / 306.6
-     - 290.6 / 333.3
+     - 232.5 / 276.4
+     - 248.8 / 290.7
+     - 267.2 / 306.9
+     - 289.5 / 332.3
    * - TT
-     - 175.1 / 207.0
-     - 188.1 / 221.9
-     - 196.6 / 224.9
-     - 213.1 / 243.2
+     - 173.3 / 204.8
+     - 190.1 / 221.3
+     - 197.2 / 225.5
+     - 213.2 / 243.7
    * - FF
-     - 141.0 / 165.9
-     - 157.1 / 184.9
-     - 156.4 / 178.2
-     - 168.8 / 192.1
+     - 140.1 / 164.9
+     - 157.7 / 183.1
+     - 157.2 / 179.1
+     - 169.6 / 193.1
 
 Sign-off counts each budget from the register nearest the mean clock arrival of the top's own registers, since it
 reads the lanes as blocks. Flat timing of the top with its routed lanes takes the same mean to within 0.1 ps on
-every clock at SS and FF (267.8 ps on clk_smp at SS, trunk-plan-3 against top-release-4). At the outputs flat
+every clock at SS and FF (264.2 ps on clk_smp at SS, handoff-6 against grade-signoff-2). At the outputs flat
 timing is the stricter of the two, because it reads that register's clock arrival early for an output's setup and
 late for its hold, with the common clock path credited, while sign-off reads it late for setup and early for hold.
-At out_valid[0], sign-off's worst output at every corner, flat timing leaves +168.7 ps of setup at SS and +278.7 ps
-at FF against sign-off's +210.1 and +300.1 ps (trunk-plan-3, top-release-4). The port-by-port comparison was last
-made on the layouts of release 1.0, where inputs agreed within 0.6 ps and flat timing was 27 to 49 ps stricter at
-the outputs on clk_smp and 13 to 25 ps on clk_ring (trunk-plan-2 against top-slack-1). It has not been repeated on
-release 1.1. The chip-level files count an output's setup from the early latency and its hold from the late one, so
-the chip's budgets follow flat timing's reading.
+The two were last compared port by port on the layouts of release 1.0, and the comparison has not been repeated
+on the grade's. The chip-level files count an output's setup from the early latency and its hold from the late
+one, so the chip's budgets follow flat timing's reading.
 
 Outside the budgets the chip must meet these rules:
 
@@ -507,7 +512,7 @@ Outside the budgets the chip must meet these rules:
   that bound, so the chip times only its own path to the pins and keeps them free of glitches.
 - clk_ring and clk_smp are asynchronous. Every crossing inside the block passes a synchroniser or a held
   handshake, so the chip adds no path between them.
-- scan_en is 0 in function mode and 1 in shift, and it must be settled 565 ps after the clk_smp edge at the pin.
+- scan_en is 0 in function mode and 1 in shift, and it must be settled 500 ps after the clk_smp edge at the pin.
 
 The models' agreement with flat timing at these budgets is given in section Timing models.
 
@@ -524,7 +529,7 @@ independent, so no order is required between them. Both clocks must run while ei
      - minimum low
      - after the release
    * - ``rst_smp_n``
-     - 50 ns (54 clk_smp cycles)
+     - 50 ns (60 clk_smp cycles)
      - samples are taken from clk_smp edge 5, and trim_data holds 0x200 in every field until TRIM is written
    * - ``rst_ring_n``
      - 60 ns (6 clk_ring cycles)
@@ -542,11 +547,11 @@ The supply pins are ``VDD`` and ``VSS`` on M9: fingers 2 um wide on a 3.35 um pi
 of VSS in every 24 um, so that each bump column (x = 7.68 + 48j um for VDD, 21.08 + 48j um for VSS) falls on a
 finger of its own rail. The lanes' own pins are M5 straps that the top's grid joins, so the chip connects to
 the top's M9 fingers alone. Drop was analysed with bumps 16 um square on a 48 um pitch for each rail
-(``[power]`` in ``signoff/cal_top.toml``), and a chip whose bumps stand elsewhere must rerun that analysis.
+(``[power]`` in ``signoff/cal_top_4g8.toml``), and a chip whose bumps stand elsewhere must rerun that analysis.
 
 The 2% static drop limit is taken inside the block, 0.5% in each lane and 1.5% in the top, since the two add.
 The chip's own package and grid come on top of it. Power is given at sign-off's workload, all four lanes fed
-with the workload case at 941.18 ps (mu shift 8, epochs of 2^8 clocks).
+with the workload case at 833.33 ps (mu shift 8, epochs of 2^8 clocks).
 
 .. list-table:: Power and drop at TT, from sign-off's power and ir checks
    :header-rows: 1
@@ -556,24 +561,24 @@ with the workload case at 941.18 ps (mu shift 8, epochs of 2^8 clocks).
      - top with the lanes
      - run
    * - power at the workload (mW)
-     - 19.2
-     - 101.4, of which 97.0 in the lanes and SRAMs
-     - release-1.2
+     - 21.2
+     - 110.3, of which 105.2 in the lanes and SRAMs
+     - grade-signoff-2
    * - SRAMs, as counted by the limits (mW)
      -
      - 18.0 (9 x 2.0)
-     - release-1.2
+     - grade-signoff-2
    * - static drop on VDD (% of the supply)
-     - 0.21
-     - 0.83
-     - release-1.2
+     - 0.25
+     - 0.92
+     - grade-signoff-2
    * - static drop on VSS (% of the supply)
-     - 0.21
-     - 0.84
-     - release-1.2
+     - 0.25
+     - 0.93
+     - grade-signoff-2
 
-The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.21% comes on top of
-it: 1.04% of the 2% in the worst case.
+The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.25% comes on top of
+it: 1.18% of the 2% in the worst case.
 
 Scan
 ----
@@ -583,8 +588,9 @@ hold only the top's own flops. Each clk_smp chain of a lane (16c to 16c+13) cont
 through 13 or 14 of the top's flops before it reaches its scan output pin. A chain takes the flops of one clock,
 and a chain that passes from a late to an early branch of its clock has a lockup latch. Every chain holds at most
 500 flops, counted from its scan input pin to its scan output pin. The lengths below are the 4.8 GS/s grade's,
-traced through the final netlists of its layouts (top-scan-1). In release 1.2 chains 0 to 63 held only lane flops
-and chains 64 to 69 up to 589 flops.
+traced through the final netlists of its layouts (top-scan-1), and the hand-off scan check traces the same 276 to
+463 flops through the hand-off netlists (handoff-6). In release 1.2 chains 0 to 63 held only lane flops and chains
+64 to 69 up to 589 flops.
 
 .. list-table::
    :header-rows: 1
@@ -614,6 +620,6 @@ Open items
 ----------
 
 The README's status and ``signoff/pending`` list what is open with its figure. The flat timing of the top
-with its four routed lanes gives a block-wide clk_smp skew of 72.1 ps at SS against the limit of 100 ps
-(``doc/trunk_plan.rst``, trunk-plan-4). The top meets hold at sign-off by +8.9 ps at FF (release-1.2). Every
-figure that rests on the SRAMs' typical-only views is an estimate.
+with its four routed lanes gives a block-wide clk_smp skew of 84.2 ps at SS against the limit of 100 ps, and it
+meets setup by 9.0 ps at func SS (*Clock trunk plan*, trunk-plan-5). The top meets hold at sign-off by +10.8 ps at
+FF (grade-signoff-2). Every figure that rests on the SRAMs' typical-only views is an estimate.

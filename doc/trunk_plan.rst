@@ -277,7 +277,7 @@ and hold by 9.1 ps (FF).
 The port budgets count from the register nearest the mean clock arrival, and sign-off reads the lanes as blocks, so
 only the top's own registers enter that mean there. In the flat sessions the lane flops would enter it too, so the
 lanes' clock inputs are disabled while the constraints are read. Both then take the same mean to within 0.1 ps on
-every clock at SS and FF (267.8 and 158.0 ps on clk_smp). With the lane flops the mean would be 27.7 ps later on
-clk_smp at SS (24.3 at FF) and 6.6 ps earlier on clk_ring (3.8 at FF). Flat timing still reads that register's
+every clock at SS and FF (264.2 and 157.1 ps on clk_smp, trunk-plan-5 against grade-signoff-2). With the lane
+flops the mean would be 25.0 ps later on clk_smp at SS (20.7 at FF) and 10.4 ps earlier on clk_ring (3.5 at FF). Flat timing still reads that register's
 clock early for an output's setup and late for its hold, the other way from sign-off, so its outputs are the
 stricter of the two (*Chip integration*, section Port budgets).

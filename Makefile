@@ -188,7 +188,10 @@ ci-top-floorplan: build/cal_top/detail_place.def
 	grep -q "chain 3 breaks at net" build/cal_top/reports/check_floorplan_scan_cut.log
 
 # UNIT BENCHES
-# The divider against the model's figures, its saturation edges among them, and a smoke run of the top's RTL.
+# The divider against the model's figures, its saturation edges among them, a smoke run of the top's RTL, and the
+# LMS normalization against the 52-bit shift and saturation that it replaced. The last must also refuse a copy of
+# the LMS whose sign-change band misses bit 20 of sub-ADC 3, the top's mutant 10 of the grade's draw, which the
+# locked testbench leaves alive (release-2.0).
 UNIT = build/unit
 .PHONY: unit-tests
 unit-tests:
@@ -200,6 +203,15 @@ unit-tests:
 		$(filter rtl/lane/%,$(LANE_RTL)) tests/top/cal_top_smoke_tb.sv > $(UNIT)/smoke.f
 	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
 	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
+	printf '%s\n' rtl/lane/lane_lms.sv tests/lane/lms_norm_tb.sv > $(UNIT)/lms_norm.f
+	$(call simulate_rtl,$(UNIT)/lms_norm.f,lms_norm_tb,$(UNIT)/lms_norm.log)
+	grep "lms_norm_tb: [0-9]* passed, 0 failed" $(UNIT)/lms_norm.log
+	sed "s/fits\[k\] = (change\[k\] & band) == '0;/fits[k] = (change[k] \& band \& ~((k == 3) ? 32'h0010_0000 : 32'h0)) == '0;/" \
+		rtl/lane/lane_lms.sv > $(UNIT)/lane_lms_band_cut.sv
+	! cmp -s rtl/lane/lane_lms.sv $(UNIT)/lane_lms_band_cut.sv
+	printf '%s\n' $(UNIT)/lane_lms_band_cut.sv tests/lane/lms_norm_tb.sv > $(UNIT)/lms_norm_cut.f
+	! $(call simulate_rtl,$(UNIT)/lms_norm_cut.f,lms_norm_tb,$(UNIT)/lms_norm_cut.log)
+	grep "lms_norm_tb: [0-9]* passed, [1-9][0-9]* failed" $(UNIT)/lms_norm_cut.log
 
 # CHECKED LAYOUTS
 # The own checks, the hand-off, the power report and the pictures read the grade's layouts: the routed lane, and the

@@ -88,3 +88,9 @@ grade-signoff-2,cal_top,sign-off (SIGNOFF PASS 29 passed; port skew 22.0 ps),52.
 ci-grade-1,both,CI from a clean clone of 3474614 with an empty HOME: 14 passed 1 failed (slope bound proof) (934 s),,,,,,
 handoff-6,both,hand-off views and checks of the grade on the workspace build of 7910db7 PASS,,,,,,
 trunk-plan-5,both,flat timing of the grade's top with its lanes (make trunk-plan-update),9.0,,9.1,,,
+ci-grade-2,both,CI from a clean clone of 5b9fb6b with an empty HOME: 15 passed 0 failed (909 s),,,,,,
+release-2.0,cal_lane,clean clone of 5b9fb6b: make signoff (SIGNOFF PASS --release 28 passed),9.3,0.0,9.1,0,0,5321
+release-2.0,cal_top,clean clone of 5b9fb6b: make signoff (SIGNOFF FAIL --release 29 passed mutants 83.3% against 85%),52.5,0.0,10.8,0,0,2559
+release-2.0,both,clean clone of 5b9fb6b: make signoff exit 2 in 6989 s; every own check passed,,,,,,
+ci-grade-3,both,CI from a clean clone of 24a6e77 with an empty HOME: 14 passed 1 failed (top_function: the pending row under the sign-off key) (841 s),,,,,,
+release-2.0,both,clean clone of 5b9fb6b after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,

@@ -94,3 +94,4 @@ release-2.0,cal_top,clean clone of 5b9fb6b: make signoff (SIGNOFF FAIL --release
 release-2.0,both,clean clone of 5b9fb6b: make signoff exit 2 in 6989 s; every own check passed,,,,,,
 ci-grade-3,both,CI from a clean clone of 24a6e77 with an empty HOME: 14 passed 1 failed (top_function: the pending row under the sign-off key) (841 s),,,,,,
 release-2.0,both,clean clone of 5b9fb6b after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,
+ci-grade-4,both,CI from a clean clone of 83ff09e with an empty HOME: 15 passed 0 failed (778 s),,,,,,

@@ -131,13 +131,16 @@ def item_of(line):
     return words[1]
 
 
-def compare(lines, reference):
-    ours = defaultdict(set)
-    theirs = defaultdict(set)
+def grouped(lines):
+    items = defaultdict(set)
     for line in lines:
-        ours[item_of(line)].add(line)
-    for line in reference:
-        theirs[item_of(line)].add(line)
+        items[item_of(line)].add(line)
+    return items
+
+
+def compare(lines, reference):
+    ours = grouped(lines)
+    theirs = grouped(reference)
     differences = []
     for item in sorted(set(ours) | set(theirs)):
         if item not in ours:

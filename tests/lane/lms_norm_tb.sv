@@ -92,8 +92,9 @@ module lms_norm_tb;
     for (int amount = -12; amount <= 19; amount++) begin
       for (int step = -1; step <= 1; step++) begin
         for (int k = 0; k < 4; k++) begin
-          words[k] = (k % 2 == 0) ? 32'((64'sd524287 >>> amount) + step) : 32'((-64'sd524288 >>> amount) + step);
-          if (amount < 0) begin
+          if (amount >= 0) begin
+            words[k] = (k % 2 == 0) ? 32'((64'sd524287 >>> amount) + step) : 32'((-64'sd524288 >>> amount) + step);
+          end else begin
             words[k] = (k % 2 == 0) ? 32'((64'sd524287 <<< (-amount)) + step) : 32'((-64'sd524288 <<< (-amount)) + step);
           end
         end

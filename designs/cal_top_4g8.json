@@ -72,7 +72,7 @@
    "+test=resets +op=write +then=bypass_resets",
    "+test=resets +op=snapshot +ring_ns=10.1",
    "+test=ring +then=bypass_config",
-   "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2 +then=bypass_config",
+   "+test=jitter +case=band",
    "+test=pause",
    "+test=capture +then=bypass_traffic +watchdog_us=400",
    "+test=trim +ring_spread_ns=0.1 +seed=3",

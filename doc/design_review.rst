@@ -448,7 +448,8 @@ case or any output other than by passing the input.
    * - CONFIG returns bit 1 as written beside every other field, its unused bits read 0, and its reset value is
        still 0x08A0.
      - ``test=ring +then=bypass_config`` in both ring runs (every combination of freeze and bypass, with the
-       copy read in every cycle of the handshake)
+       copy read in every cycle of the handshake); from release 2.0.1 the run at 9.9 ns with spread runs in the
+       extra benches only, where sign-off counts it for coverage and mutants but not at a release
    * - A write with an illegal mu shift or epoch length is answered ERROR and leaves bypass and every other
        field as they were.
      - ``test=ring +then=bypass_config`` (read back), ``test=capture +then=bypass_traffic`` (raw words after

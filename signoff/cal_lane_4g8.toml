@@ -58,7 +58,12 @@ files = [
     "tb/cal_top_tb.sv",
     "tb/cal_top_figures_tb.sv",
 ]
-plusargs = ["+test=jitter +then=bypass_case +cases=tests/cases"]
+plusargs = [
+    "+test=jitter +then=bypass_case +cases=tests/cases",
+    # The ring run at 9.9 ns with spread, which left the main bench to make room for the band case (a bench
+    # holds twelve runs at most), runs here and in the top's regional clock monitor.
+    "+test=ring +ring_ns=9.9 +ring_spread_ns=0.1 +seed=2 +then=bypass_config",
+]
 
 # COVERAGE
 # The upper clamp of the epoch length request never acts: cfg_epoch_log2 resets to 8, and the ring node executes a

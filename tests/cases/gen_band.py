@@ -293,9 +293,24 @@ def range_goals(lo, hi, rng, count=16):
     return goals
 
 
+def extreme_values(probe, lo, hi, budget):
+    """For the largest products: the seven samples at full scale, each sign in turn."""
+    for signs in range(128):
+        values = [2047 if (signs >> j) & 1 else -2048 for j in range(7)]
+        e, s, power = probe.evaluate(values)
+        if lo <= e * s <= hi and power <= budget:
+            return values, e * s, power
+    return None
+
+
 def plan(stream, k, lo, hi, rng, exact, budget):
     """Seven samples that give sub-ADC k's next target sample a product in [lo, hi], or None."""
     probe = Probe(stream, k)
+    if min(abs(lo), abs(hi)) >= 1 << 26:
+        found = extreme_values(probe, lo, hi, budget)
+        if found:
+            values, product, power = found
+            return probe, values, product, power
     goals = factor_pairs(lo, rng) if exact else range_goals(lo, hi, rng)
     for e_goal, s_goal in goals:
         for _ in range(3):
@@ -378,21 +393,23 @@ def walk_tasks(shift, top_bit):
 # the pattern equally often and the updates of the pattern cancel over it. It sets the slope power of the epoch.
 
 FILLER_PATTERN = (1, 1, -1, -1, 0)
+STRONG_PATTERN = (1, 1, -1)    # about twice the slope power a sample, for the filler that sets shift -8
 WALK_SHIFTS = (12, 8, 4, 0, -4)
 WALK_NEXT = -3
 WALK_FILLER = 40          # words kept for the filler after a walk
 
 
-def filler_words(amplitude, blocks):
-    samples = [amplitude * FILLER_PATTERN[i % 5] for i in range(20 * blocks)]
-    return [samples[4 * w: 4 * w + 4] for w in range(5 * blocks)]
+def filler_words(amplitude, blocks, pattern=FILLER_PATTERN):
+    period = len(pattern)
+    samples = [amplitude * pattern[i % period] for i in range(4 * period * blocks)]
+    return [samples[4 * w: 4 * w + 4] for w in range(period * blocks)]
 
 
 def slope_power(x, first_word, last_word):
     return sum(slope(x, i) ** 2 for i in range(4 * first_word, 4 * last_word + 4))
 
 
-def choose_filler(stream, p_low, p_high, room):
+def choose_filler(stream, p_low, p_high, room, pattern=FILLER_PATTERN):
     """Filler words whose slope power, with the epoch's so far, lands in [p_low, p_high): None for none needed."""
     x = stream.samples(0)
     start = len(stream.words)
@@ -407,18 +424,18 @@ def choose_filler(stream, p_low, p_high, room):
         return None
     if so_far >= p_high:
         raise RuntimeError(f"slope power {so_far} of the epoch is over {p_high} before its filler")
-    for blocks in range(1, room // 5 + 1):
-        if power(filler_words(2047, blocks)) < p_low:
+    for blocks in range(1, room // len(pattern) + 1):
+        if power(filler_words(2047, blocks, pattern)) < p_low:
             continue
         low, high = 1, 2047
         while low < high:
             middle = (low + high) // 2
-            if power(filler_words(middle, blocks)) >= p_low:
+            if power(filler_words(middle, blocks, pattern)) >= p_low:
                 high = middle
             else:
                 low = middle + 1
         for amplitude in (low, low + 1, low + 2):
-            words = filler_words(amplitude, blocks)
+            words = filler_words(amplitude, blocks, pattern)
             if p_low <= power(words) < p_high:
                 return words
     raise RuntimeError(f"no filler of {room} words gives a slope power in [{p_low}, {p_high})")
@@ -487,8 +504,8 @@ class Builder:
     def budget(self, cap, remaining):
         return max(0, (cap - self.epoch_power()) // (remaining + 1))
 
-    def steer(self, shift, cap):
-        for _ in range(8):
+    def steer(self, shift, cap, rounds=8, largest=None):
+        for _ in range(rounds):
             start = len(self.stream.words)
             est = self.stream.estimates_ahead(SLOT + 2)[start + 1 + CORRECT_DELAY]
             k = max(range(4), key=lambda i: abs(est[i]))
@@ -496,7 +513,7 @@ class Builder:
                 return
             g = max(-G_MAX, min(G_MAX, -est[k] * 1024 // 3))
             magnitude = abs(g) >> shift if shift >= 0 else abs(g) << (-shift)
-            magnitude = max(1, magnitude)
+            magnitude = max(1, magnitude if largest is None else min(largest, magnitude))
             sign = 1 if g > 0 else -1
             lo, hi = sorted((sign * max(1, magnitude // 2), sign * magnitude))
             task = Task("steer", shift, k, lo, hi, False, "brings an estimate back towards zero")
@@ -553,6 +570,79 @@ class Builder:
                 i += 1
         return shift
 
+    def settled(self):
+        """Estimates once every word fed so far has made its update."""
+        ahead = self.stream.estimates_ahead(SLOT + 16)
+        return ahead[max(ahead)]
+
+    def spike(self, m):
+        """One full-scale sample on sub-ADC m between idle words. Its neighbours take products of about
+        -6.2 and +6.2 times its square, which saturate g at a shift of -5 or more: the estimate of sub-ADC
+        m - 1 moves down by 2,048 and that of m + 1 up by 2,048 (the products two samples away cancel)."""
+        word = [0, 0, 0, 0]
+        word[m] = 2047
+        self.stream.feed([0, 0, 0, 0])
+        self.stream.feed(word)
+        self.stream.feed([0, 0, 0, 0])
+        self.stream.feed([0, 0, 0, 0])
+
+    def bit_28(self):
+        """For each sub-ADC k: an epoch at a shift of -5 or -4 whose filler sets shift -8 and whose spikes then
+        drive the estimates of sub-ADCs k - 1 and k + 1 to about +20,000 and -20,000; then an epoch at shift -8
+        with a product of each sign whose leading sign change is bit 28. The next epoch's spikes first undo
+        the estimates before its filler."""
+        shift = WALK_NEXT
+        # The walks leave estimates of several thousand: an epoch of steering products first.
+        epoch = self.position()[0] + (self.position()[1] >= GUARD)
+        self.to_epoch_start(epoch)
+        self.shifts.append((epoch, shift))
+        self.steer(shift, 1 << 40, 48, 1 << 26)
+        shift = self.low_shift()
+        self.finish_epoch(epoch)
+        previous = None
+        for k in range(4):
+            epoch = self.position()[0] + (self.position()[1] >= GUARD)
+            self.to_epoch_start(epoch)
+            self.shifts.append((epoch, shift))
+            if previous is not None:
+                while self.settled()[(previous - 1) % 4] > 1024 and self.room() > 120:
+                    self.spike(previous)
+            self.steer(shift, 1 << 40, 12, 1 << 26)
+            p_low, p_high = power_window(-8)
+            room = EPOCH - FILLER_END - self.position()[1] - 60
+            for word in choose_filler(self.stream, p_low, (p_low * 3) // 2, room, STRONG_PATTERN) or []:
+                self.stream.feed(word)
+            while self.room() > SLOT + FILLER_END:
+                est = self.settled()
+                if est[(k - 1) % 4] >= 20000 and est[(k + 1) % 4] <= -20000:
+                    break
+                self.spike((k + 2) % 4)
+            print(f"bit 28, sub-ADC {k}: estimates {self.settled()}")
+            self.finish_epoch(epoch)
+            epoch += 1
+            self.to_epoch_start(epoch)
+            self.shifts.append((epoch, -8))
+            for sign in (1, -1):
+                lo, hi = (1 << 27, (1 << 28) - 1) if sign > 0 else (-(1 << 28), -(1 << 27) - 1)
+                task = Task("walk", -8, k, lo, hi, False, "only sign change in the band at bit 28")
+                if not self.place(task, 1 << 40):
+                    self.missed.append(task)
+            shift = self.low_shift()
+            self.finish_epoch(epoch)
+            previous = (k + 2) % 4
+
+    def low_shift(self):
+        """Filler for the next epoch's shift: the one that this epoch's slope power gives, held to -5 or -4,
+        where a spike's products saturate g."""
+        power = self.epoch_power()
+        shift = min(-4, SHIFT_OFFSET + EPOCH_LOG2 - leading_one(max(power, 1)))
+        if shift < -5:
+            raise RuntimeError(f"slope power {power} leaves shift {shift}, below -5")
+        p_low, p_high = power_window(shift)
+        for word in choose_filler(self.stream, p_low, p_high, EPOCH - FILLER_END - self.position()[1]) or []:
+            self.stream.feed(word)
+        return shift
+
     def fix_shift(self, shift):
         """An idle epoch whose slope power sets the shift."""
         epoch = self.position()[0] + (self.position()[1] >= GUARD)
@@ -582,6 +672,8 @@ def build(seed):
     for walk_shift in WALK_SHIFTS:
         b.fix_shift(walk_shift)
         b.run_epoch(walk_shift, walk_tasks(walk_shift, 27), WALK_NEXT, walk=True)
+    # Phase 3: bit 28, which needs a product of 2^27 or more and so large estimates of the right signs.
+    b.bit_28()
     return b, b.position()[0]
 
 
@@ -645,6 +737,8 @@ def main():
     walks = [task for task in b.done if task.kind == "walk"]
     windows = sum(1 for task in walks if task.lo <= task.product <= task.hi)
     steers = sum(1 for task in b.done if task.kind == "steer")
+    tops = sorted(task.product for task in walks if task.shift == -8)
+    print(f"bit 28 products: {tops}")
     print(f"bound products {len(bounds)}, {edges} of them the edge product itself; walk products {len(walks)}, "
           f"{windows} with no other sign change in the band; {steers} steering products")
     for task in b.done:

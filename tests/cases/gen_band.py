@@ -589,8 +589,8 @@ class Builder:
     def bit_28(self):
         """For each sub-ADC k: an epoch at a shift of -5 or -4 whose filler sets shift -8 and whose spikes then
         drive the estimates of sub-ADCs k - 1 and k + 1 to about +20,000 and -20,000; then an epoch at shift -8
-        with a product of each sign whose leading sign change is bit 28. The next epoch's spikes first undo
-        the estimates before its filler."""
+        with a product of each sign whose leading sign change is bit 28. The estimates are not driven back: the
+        next sub-ADC's epoch starts from those that its predecessor left."""
         shift = WALK_NEXT
         # The walks leave estimates of several thousand: an epoch of steering products first.
         epoch = self.position()[0] + (self.position()[1] >= GUARD)
@@ -599,14 +599,10 @@ class Builder:
         self.steer(shift, 1 << 40, 48, 1 << 26)
         shift = self.low_shift()
         self.finish_epoch(epoch)
-        previous = None
         for k in range(4):
             epoch = self.position()[0] + (self.position()[1] >= GUARD)
             self.to_epoch_start(epoch)
             self.shifts.append((epoch, shift))
-            if previous is not None:
-                while self.settled()[(previous - 1) % 4] > 1024 and self.room() > 120:
-                    self.spike(previous)
             self.steer(shift, 1 << 40, 12, 1 << 26)
             p_low, p_high = power_window(-8)
             room = EPOCH - FILLER_END - self.position()[1] - 60
@@ -629,7 +625,6 @@ class Builder:
                     self.missed.append(task)
             shift = self.low_shift()
             self.finish_epoch(epoch)
-            previous = (k + 2) % 4
 
     def low_shift(self):
         """Filler for the next epoch's shift: the one that this epoch's slope power gives, held to -5 or -4,

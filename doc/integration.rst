@@ -40,6 +40,13 @@ where that is cheap.
 ASAP7 has one set of extraction rules, so sign-off's slow, typical and fast parasitics are the same file and one
 SPEF per level serves every corner.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with one more case in the testbench's list (the band case, which sweeps the
+saturation of the lanes' LMS normalization). The RTL, the constraints, the flow and the layouts are release
+2.0's, and every view of the hand-off is built from the same layouts. Nothing changes for the chip.
+
 Release 2.0
 -----------
 

@@ -671,10 +671,12 @@ value unchanged (the equivalence checker proved the new RTL equal to the previou
 The routed lane then took 5,321 um2 of cells, 61.6% with the taps, at +3.5 ps on the router's extraction. The
 layout check now fails a lane whose utilization does not round to 62% or less.
 
-The new normalization drew one mutant in the top's release run that the locked testbench cannot reach (bit 20 of
-one sub-ADC's sign-change band cut), which took the top's mutant figure at the release bars to 83.3%, under 85%.
-A unit bench of the normalization against the 52-bit form (``tests/lane/lms_norm_tb.sv``) kills it, but a release
-counts the main bench alone (release-2.0).
+The new normalization drew one mutant in the top's release run that none of the locked testbench's cases reached
+(bit 20 of one sub-ADC's sign-change band cut), which took the top's mutant figure at the release bars to 83.3%,
+under 85% (release-2.0). A unit bench of the normalization against the 52-bit form (``tests/lane/lms_norm_tb.sv``)
+kills it, but a release counts the main bench alone. Release 2.0.1 adds a case for the locked testbench, the band
+case, which sweeps every bit of the band that a product can reach, bits 1 to 28, in every sub-ADC and for both
+signs. It kills that mutant and takes the figure to 86.7% (release-2.0.1).
 
 SLVT. Repair spends SLVT where a path needs it, on gates and on flops of the critical stages, within the 32% cap:
 the grade's lane has 11.9% SLVT cells (7.4% in release 1.2) and the top 5.3% (3.1%), by ``make check-layout``.

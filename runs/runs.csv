@@ -95,3 +95,13 @@ release-2.0,both,clean clone of 5b9fb6b: make signoff exit 2 in 6989 s; every ow
 ci-grade-3,both,CI from a clean clone of 24a6e77 with an empty HOME: 14 passed 1 failed (top_function: the pending row under the sign-off key) (841 s),,,,,,
 release-2.0,both,clean clone of 5b9fb6b after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,
 ci-grade-4,both,CI from a clean clone of 83ff09e with an empty HOME: 15 passed 0 failed (778 s),,,,,,
+band-case-1,cal_top,band case in the main bench (5e06099): mutants only (top mutant 10 caught by test=jitter case=band; 86.7% by the bench alone),,,,,,
+band-case-1,cal_lane,band case in the main bench (5e06099): mutants only (96.7% / 85% by the bench alone as in release 2.0),,,,,,
+band-case-1,cal_top,band case with bit 28 (de233b5): mutants only (mutant 10 caught by the band run; 86.7% / 95% by the bench alone),,,,,,
+band-case-1,cal_lane,band case with bit 28 (de233b5): mutants only (96.7% / 85% by the bench alone),,,,,,
+ci-band-1,both,CI from a clean clone of de233b5 with an empty HOME: 15 passed 0 failed (817 s),,,,,,
+release-2.0.1,cal_lane,clean clone of fa06134 (first band case): make signoff (SIGNOFF PASS --release 28 passed); stopped during the top's sign-off when the case with bit 28 superseded it,9.3,0.0,9.1,0,0,5321
+release-2.0.1,cal_lane,clean clone of de233b5: make signoff (SIGNOFF PASS --release 28 passed),9.3,0.0,9.1,0,0,5321
+release-2.0.1,cal_top,clean clone of de233b5: make signoff (SIGNOFF PASS --release 30 passed; mutants 86.7% by the bench alone),52.5,0.0,10.8,0,0,2559
+release-2.0.1,both,clean clone of de233b5: make signoff exit 0 in 5473 s; every own check passed,,,,,,
+release-2.0.1,both,clean clone of de233b5 after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,

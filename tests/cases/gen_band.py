@@ -1,15 +1,3 @@
-"""Write the band case of tests/cases from the lane model.
-
-The case sweeps the saturation of the LMS normalization: g = e*s shifted by the normalization shift and held to
-20 bits. The hardware saturates when the 32-bit product changes sign anywhere in the band of bits that land from
-bit 19 to bit 51 of the shifted word, which for a shift s are bits 20 - s and up. The case drives products whose
-leading sign change lies on each bit of that band, for both signs, in every sub-ADC, at every shift that the slope
-power of an epoch gives and that a product can reach, and the products on either side of each saturation bound.
-
-All four lanes take the same words. Each product is planned against the estimates that the lane model will hold
-when its samples are corrected, and checked in the model afterwards; the script fails if any planned product is
-not what the model normalizes.
-"""
 import argparse
 import copy
 from collections import Counter
@@ -71,7 +59,7 @@ def band_bottom(shift):
 
 
 def hw_normalize(p, shift, cut=None):
-    """The hardware's normalization, by its band of sign changes; cut = (bit) removes one change bit."""
+    """The hardware's normalization, by its band of sign changes; cut removes one bit of the change vector."""
     raw = p & 0xFFFFFFFF
     amount = 31 - shift
     band = [(amount <= t + 11) and (t <= amount + 20) for t in range(32)]
@@ -80,8 +68,6 @@ def hw_normalize(p, shift, cut=None):
         change[cut] = 0
     fits = not any(change[t] and band[t] for t in range(32))
     extended = (((-1 if p < 0 else 0) << 63) | (raw << 31)) & ((1 << 83) - 1)
-    if p < 0:
-        extended |= ((1 << 20) - 1) << 63
     kept = (extended >> amount) & ((1 << 20) - 1)
     if fits:
         return kept - (1 << 20) if kept >> 19 else kept
@@ -94,7 +80,7 @@ class Lane(LaneModel):
     def step(self, in_data, in_valid, rst_smp=0, fig_sel=0):
         if self.trace is not None:
             permit = bool(self.counted[EDGE_PRODUCT - 4] and self.primed)
-            self.trace.append((list(self.es[1]), self.shift, permit, self.estimates()))
+            self.trace.append((list(self.es[1]), self.shift, permit))
         super().step(in_data, in_valid, rst_smp, fig_sel)
 
 
@@ -277,9 +263,9 @@ def factor_pairs(target, rng):
     return goals
 
 
-def range_goals(lo, hi, rng, count=16):
+def range_goals(lo, hi, rng):
     goals = []
-    for _ in range(count):
+    for _ in range(16):
         target = rng.randint(lo, hi)
         magnitude = abs(target)
         s_low = max(1, -(-magnitude // (E_MAX - 3000)))
@@ -333,9 +319,7 @@ class Task:
         self.exact = exact
         self.note = note
         self.fallback = fallback
-        self.tries = 0
         self.product = None
-        self.word = None
 
 
 def window(t, shift, sign):
@@ -343,9 +327,9 @@ def window(t, shift, sign):
     band's bottom up to t - 1 equal."""
     bottom = band_bottom(shift)
     if sign > 0:
-        lo = max(1 << (t - 1), (1 << t) - (1 << (bottom - 1)) if bottom >= 1 else (1 << t) - 1)
+        lo = max(1 << (t - 1), (1 << t) - (1 << (bottom - 1)))
         return lo, (1 << t) - 1
-    hi = min(-(1 << (t - 1)) - 1, -(1 << t) + (1 << (bottom - 1)) - 1 if bottom >= 1 else -(1 << t))
+    hi = min(-(1 << (t - 1)) - 1, -(1 << t) + (1 << (bottom - 1)) - 1)
     return -(1 << t), hi
 
 
@@ -360,7 +344,7 @@ def largest_tasks(shift):
 
 def bound_tasks(shift):
     """Both sides of the saturation bound in every sub-ADC: the exact edge products, or the nearest that the
-    samples reach where no pair of e and s makes the edge itself (2^17 - 1 is prime, for example)."""
+    search finds where it does not find the edge itself (no e and s within reach make 2^17 - 1, a prime)."""
     tasks = []
     edge = 1 << (19 - shift)
     near = max(1, edge >> 6)
@@ -457,7 +441,7 @@ class Builder:
         self.rng = random.Random(seed)
         self.done = []
         self.missed = []
-        self.planned = {}        # word -> (target sample, product)
+        self.planned = {}        # word -> (target sample, product, task)
         self.shifts = []
 
     def idle(self, count=1, valid=1):
@@ -481,11 +465,8 @@ class Builder:
         first = start - self.stream.counted_index(start) % EPOCH
         return slope_power(self.stream.samples(4), first, start - 1)
 
-    def place(self, task, budget, defer=True):
+    def place(self, task, budget):
         found = plan(self.stream, task.k, task.lo, task.hi, self.rng, task.exact, budget)
-        task.tries += 1
-        if found is None and task.fallback is not None and task.tries == 1 and defer:
-            return False
         if found is None and task.fallback is not None:
             lo, hi = task.fallback
             found = plan(self.stream, task.k, lo, hi, self.rng, False, budget)
@@ -497,7 +478,6 @@ class Builder:
             self.stream.feed(word)
         self.planned[probe.start + 1] = (probe.n, product, task)
         task.product = product
-        task.word = probe.start + 1
         self.done.append(task)
         return True
 
@@ -523,7 +503,7 @@ class Builder:
     def run_epoch(self, shift, tasks, next_shift, walk=False):
         """Tasks at this epoch's shift, within the slope power that still lets the next epoch run at this
         shift (for a walk, at the next shift); then filler for the next shift. Returns the tasks left for
-        another epoch at this shift."""
+        another epoch at this shift and the shift of the next epoch."""
         epoch = self.position()[0] + (self.position()[1] >= GUARD)
         self.to_epoch_start(epoch)
         self.shifts.append((epoch, shift))
@@ -532,7 +512,7 @@ class Builder:
         left = []
         for i, task in enumerate(tasks):
             budget = (cap - self.epoch_power()) // 2 if walk else self.budget(cap, len(tasks) - i)
-            if self.room() < SLOT + 10 + FILLER_END + WALK_FILLER * walk or not self.place(task, budget, defer=False):
+            if self.room() < SLOT + 10 + FILLER_END + WALK_FILLER * walk or not self.place(task, budget):
                 left.append(task)
         if left and walk:
             self.missed += left
@@ -620,7 +600,7 @@ class Builder:
             self.shifts.append((epoch, -8))
             for sign in (1, -1):
                 lo, hi = (1 << 27, (1 << 28) - 1) if sign > 0 else (-(1 << 28), -(1 << 27) - 1)
-                task = Task("walk", -8, k, lo, hi, False, "only sign change in the band at bit 28")
+                task = Task("bit 28", -8, k, lo, hi, False, "only sign change in the band at bit 28")
                 if not self.place(task, 1 << 40):
                     self.missed.append(task)
             shift = self.low_shift()
@@ -669,7 +649,7 @@ def build(seed):
         b.run_epoch(walk_shift, walk_tasks(walk_shift, 27), WALK_NEXT, walk=True)
     # Phase 3: bit 28, which needs a product of 2^27 or more and so large estimates of the right signs.
     b.bit_28()
-    return b, b.position()[0]
+    return b
 
 
 def check(b):
@@ -678,7 +658,7 @@ def check(b):
     problems = []
     for word, (n, product, task) in sorted(b.planned.items()):
         step = word + NORM_DELAY
-        products, shift, permit, _ = trace[step]
+        products, shift, permit = trace[step]
         seen = products[n % 4]
         if seen != product:
             problems.append(f"word {word} sub-ADC {n % 4}: planned {product}, model {seen}")
@@ -694,7 +674,7 @@ def coverage(b):
     trace = b.stream.model.trace
     seen = {}
     mismatch = 0
-    for products, shift, permit, _ in trace:
+    for products, shift, permit in trace:
         if not permit:
             continue
         for k in range(4):
@@ -716,36 +696,40 @@ def main():
     parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--report", action="store_true", help="print the sweep and write nothing")
+    parser.add_argument("--top-bit", type=int, default=28,
+                        help="every bit from 1 to this one must hold a product with no other sign change in the band")
     args = parser.parse_args()
-    b, epochs = build(args.seed)
+    b = build(args.seed)
     b.idle(TAIL_WORDS, valid=0)
     problems = check(b)
     for line in problems[:20]:
         print("planned product not met:", line)
     seen, mismatch = coverage(b)
     print("epochs per shift:", sorted(Counter(shift for _, shift in b.shifts).items(), reverse=True))
-    print(f"{len(b.stream.words)} clocks, {epochs} epochs, {len(b.done)} products placed, {len(b.missed)} not found, "
+    print(f"{len(b.stream.words)} clocks, {len(b.done)} products placed, {len(b.missed)} not found, "
           f"{mismatch} normalizations where the band differs from the model")
-    bounds = [task for task in b.done if task.kind in ("fits", "saturates") and task.shift > -8]
-    edges = sum(1 for task in bounds if task.product == (1 << (19 - task.shift)) * (1 if task.product > 0 else -1)
-                - (task.kind == "fits" and task.product > 0) - (task.kind == "saturates" and task.product < 0))
+    bounds = [task for task in b.done if task.kind in ("fits", "saturates") and task.lo == task.hi]
+    edges = sum(1 for task in bounds if task.product == task.lo)
     walks = [task for task in b.done if task.kind == "walk"]
     windows = sum(1 for task in walks if task.lo <= task.product <= task.hi)
     steers = sum(1 for task in b.done if task.kind == "steer")
-    tops = sorted(task.product for task in walks if task.shift == -8)
-    print(f"bit 28 products: {tops}")
     print(f"bound products {len(bounds)}, {edges} of them the edge product itself; walk products {len(walks)}, "
           f"{windows} with no other sign change in the band; {steers} steering products")
-    for task in b.done:
-        if task.kind in ("fits", "saturates") and not task.exact:
-            print(f"nearest: shift {task.shift} sub-ADC {task.k} {task.kind} [{task.lo}, {task.hi}] got {task.product}")
+    print(f"bit 28 products: {sorted(task.product for task in b.done if task.kind == 'bit 28')}")
+    for task in bounds:
+        if task.product != task.lo:
+            print(f"nearest: shift {task.shift} sub-ADC {task.k} {task.kind} edge {task.lo} got {task.product}")
     for task in b.missed:
-        print(f"not found: shift {task.shift} sub-ADC {task.k} {task.kind} [{task.lo}, {task.hi}]")
+        print(f"not found: shift {task.shift} sub-ADC {task.k} {task.kind} [{task.lo}, {task.hi}] ({task.note})")
+    missing = []
     for k in range(4):
         for sign in (1, -1):
             bits = [t for t in range(1, 32) if (k, t, sign) in seen]
             print(f"sub-ADC {k} {'+' if sign > 0 else '-'}: only-change bits {bits}")
-    if problems or mismatch or b.stream.first_valid != LEAD_WORDS:
+            missing += [(k, t, sign) for t in range(1, args.top_bit + 1) if t not in bits]
+    for k, t, sign in missing:
+        print(f"no product of sub-ADC {k} with its only sign change in the band at bit {t}, sign {sign:+d}")
+    if problems or mismatch or missing or b.stream.first_valid != LEAD_WORDS:
         return 1
     if args.report:
         return 0
@@ -770,7 +754,7 @@ def main():
             data |= pack(words[clock], 12) << (48 * lane)
         lines.append(f"{(valid[clock] * 0xF << 192) | data:049x}")
     write(os.path.join(args.out, "band_in.hex"), lines, COMMAND)
-    print(f"band: {len(outputs)} outputs and {len(epoch_rows)} epochs in each lane, all four lanes alike")
+    print(f"band: {len(outputs)} outputs and {len(epoch_rows)} epoch ends in each lane, all four lanes alike")
     return 0
 
 

@@ -674,7 +674,7 @@ layout check now fails a lane whose utilization does not round to 62% or less.
 The new normalization drew one mutant in the top's release run that none of the locked testbench's cases reached
 (bit 20 of one sub-ADC's sign-change band cut), which took the top's mutant figure at the release bars to 83.3%,
 under 85% (release-2.0). A unit bench of the normalization against the 52-bit form (``tests/lane/lms_norm_tb.sv``)
-kills it, but a release counts the main bench alone. Release 2.0.1 adds a case for the locked testbench, the band
+refuses the same cut in another sub-ADC, but a release counts the main bench alone. Release 2.0.1 adds a case for the locked testbench, the band
 case, which sweeps every bit of the band that a product can reach, bits 1 to 28, in every sub-ADC and for both
 signs. It kills that mutant and takes the figure to 86.7% (release-2.0.1).
 

@@ -15,7 +15,7 @@ Sweeps bits 1 to 27 of the band in every sub-ADC, both signs; 11,305 clocks.
 - The locked bench, as sign-off built it for the grade's top (``build/signoff/cal_top_4g8/bench``), passed
   ``+test=jitter +case=band`` on the RTL in 0.72 s.
 - The same bench built with top mutant 10 of the grade's draw (``u_lane2.u_lms.change[116]`` stuck at 0: bit 20
-  of sub-ADC 3's sign changes cut from lane 2's band check) failed it, 1,055 errors, the first::
+  of sub-ADC 0's sign changes cut from lane 2's band check) failed it, 1,055 errors, the first::
 
       ERROR at 6426.595 ns: lane 2 output 5907: got ffb 000 000 000, expected ffc 000 000 000
 
@@ -58,3 +58,17 @@ product whose only sign change in the band lies at each of bits 1 to 28. The eig
   proofs), 0 and 19 caught by the regional clock monitor alone, control survivor 109, as with the first case.
 
 Both cases were rebuilt from the generator a second time into another folder and came out byte for byte the same.
+
+The sub-ADC of mutant 10
+------------------------
+
+Release 2.0's records read ``change[116]`` as bit 20 of sub-ADC 3. The change vector is an unpacked array of four
+32-bit words, which the mutant tool flattens with element 0 in the top word, so bit 116 is bit 20 of sub-ADC 0. The
+lane model agrees: on the band case, cutting bit 20 of sub-ADC 0 alone gives the bench's first error exactly
+(output 5,907 of lane 2 reads ``ffb 000 000 000`` for ``ffc 000 000 000``), and the same cut in sub-ADC 1, 2 or 3
+first differs at output 6,181, 5,907 (``ffd``) or 5,651. The records of this release name sub-ADC 0.
+
+The steering products read the estimates before the updates of the two products ahead of them have landed, so a
+run of them overshoots. The epoch of steering before the bit-28 epochs took the largest estimate from 2,533 to
+5,169 (through 9,940), not near zero. The largest estimate anywhere in the case is 30,361, in epoch 52, and the
+model refused no update.

@@ -49,12 +49,13 @@ Excerpts::
 
 The top's survivors 0, 8, 9 and 19 are release 1.2's: the slope buffer's enable in reset, the ring node's settle
 term and the divider's index bit, which CI's proofs decide, and the sequencer's forced run, which the regional
-clock monitor kills as the top's extra bench. Survivor 10 is new. It cuts bit 20 of sub-ADC 3's sign-change band
+clock monitor kills as the top's extra bench. Survivor 10 is new. It cuts bit 20 of sub-ADC 0's sign-change band (this record first said sub-ADC 3; the
+flattened vector holds sub-ADC 0 in its top word, band-case-1)
 in lane 2's LMS normalization, the code that the grade rewrote for area (lane-area-1): with it the normalization
 misses a saturation when the gradient's only sign change in the band lies between bits 19 and 20. The locked
 testbench drives no such gradient. The LMS normalization bench that followed this run (``tests/lane/lms_norm_tb.sv``,
 ``make unit-tests``) compares the normalization with the 52-bit form it replaced over every shift, single sign
-changes at every bit, the saturation bounds and random words, and it refuses a copy with that bit cut (8 of
+changes at every bit, the saturation bounds and random words, and it refuses a copy with bit 20 of sub-ADC 3 cut (8 of
 32,256 checks fail). A release counts the main bench alone, and the bench is locked, so the item stays open in
 ``signoff/pending``. Control survivor 109 (a lane's snapshot enable held high in the gradient copy) is release
 1.2's too. In the workspace run of the same layouts without the release bars (grade-signoff-2) the monitor's kills

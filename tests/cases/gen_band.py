@@ -323,8 +323,8 @@ class Task:
 
 
 def window(t, shift, sign):
-    """Products whose only sign change in the band is at bit t: the leading change at t, and bits from the
-    band's bottom up to t - 1 equal."""
+    """Products whose only sign change in the band is at bit t: the leading change at t, and bits from one below
+    the band's bottom up to t - 1 equal."""
     bottom = band_bottom(shift)
     if sign > 0:
         lo = max(1 << (t - 1), (1 << t) - (1 << (bottom - 1)))

@@ -106,3 +106,4 @@ release-2.0.1,cal_top,clean clone of de233b5: make signoff (SIGNOFF PASS --relea
 release-2.0.1,both,clean clone of de233b5: make signoff exit 0 in 5473 s; every own check passed,,,,,,
 release-2.0.1,both,clean clone of de233b5 after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,
 ci-band-2,both,CI from a clean clone of 2d6d58f with an empty HOME: 15 passed 0 failed (685 s),,,,,,
+ci-band-3,both,CI from a clean clone of f4e0418 with an empty HOME: 15 passed 0 failed (676 s),,,,,,

@@ -83,6 +83,20 @@ def write(path, lines, command):
     assert size < 2_000_000, f"{path} is {size} bytes"
 
 
+def write_lane(folder, name, lane, outputs, epochs, command):
+    """A lane's outputs, epoch snapshots and epoch sums, as the bench reads them."""
+    write(os.path.join(folder, f"{name}_out_lane{lane}.hex"), [f"{pack(o, 12):012x}" for o in outputs], command)
+    lines = []
+    sums = []
+    for figures, skew, slope_pow, err_pow, gradient, slope_power in epochs:
+        value = (pack(err_pow, 48) | (pack(slope_pow, 48) << 192)
+                 | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
+        lines.append(f"{value:0128x}")
+        sums.append(f"{pack(gradient, 48) | (pack(slope_power, 48) << 192):096x}")
+    write(os.path.join(folder, f"{name}_epoch_lane{lane}.hex"), lines, command)
+    write(os.path.join(folder, f"{name}_sums_lane{lane}.hex"), sums, command)
+
+
 def lane_input(name, case, seed, lane):
     clocks = case["clocks"]
     pattern = valid_gaps if name == "gaps" else valid_workload
@@ -101,17 +115,7 @@ def generate(name, case, seed, folder, command):
         all_words.append(words)
         all_valid.append(valid)
         outputs, epochs = run_lane(words, valid)
-        write(os.path.join(folder, f"{name}_out_lane{lane}.hex"),
-              [f"{pack(o, 12):012x}" for o in outputs], command)
-        lines = []
-        sums = []
-        for figures, skew, slope_pow, err_pow, gradient, slope_power in epochs:
-            value = (pack(err_pow, 48) | (pack(slope_pow, 48) << 192)
-                     | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
-            lines.append(f"{value:0128x}")
-            sums.append(f"{pack(gradient, 48) | (pack(slope_power, 48) << 192):096x}")
-        write(os.path.join(folder, f"{name}_epoch_lane{lane}.hex"), lines, command)
-        write(os.path.join(folder, f"{name}_sums_lane{lane}.hex"), sums, command)
+        write_lane(folder, name, lane, outputs, epochs, command)
         print(f"{name} lane {lane}: {len(outputs)} outputs, {len(epochs)} epochs")
     lines = []
     for clock in range(clocks):

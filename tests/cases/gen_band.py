@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from gen_cases import EPOCH_LOG2, MU_SHIFT, pack, run_lane, write  # noqa: E402
+from gen_cases import EPOCH_LOG2, MU_SHIFT, pack, run_lane, write, write_lane  # noqa: E402
 from lane_model import (DIFF_COEFFS, DIFF_SHIFT, DIFF_TAPS, EDGE_PRODUCT, SHIFT_MAX, SHIFT_OFFSET, Config,  # noqa: E402
                         LaneModel, leading_one, normalize, sat)
 
@@ -737,16 +737,7 @@ def main():
     valid = b.stream.valid
     outputs, epoch_rows = run_lane(words, valid)
     for lane in range(4):
-        write(os.path.join(args.out, f"band_out_lane{lane}.hex"), [f"{pack(o, 12):012x}" for o in outputs], COMMAND)
-        lines = []
-        sums = []
-        for figures, skew, slope_pow, err_pow, gradient, slope_power in epoch_rows:
-            value = (pack(err_pow, 48) | (pack(slope_pow, 48) << 192)
-                     | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
-            lines.append(f"{value:0128x}")
-            sums.append(f"{pack(gradient, 48) | (pack(slope_power, 48) << 192):096x}")
-        write(os.path.join(args.out, f"band_epoch_lane{lane}.hex"), lines, COMMAND)
-        write(os.path.join(args.out, f"band_sums_lane{lane}.hex"), sums, COMMAND)
+        write_lane(args.out, "band", lane, outputs, epoch_rows, COMMAND)
     lines = []
     for clock in range(len(words)):
         data = 0

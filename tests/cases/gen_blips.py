@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from gen_cases import pack, run_lane, write, write_lane  # noqa: E402
+from gen_cases import pack, run_lane, write  # noqa: E402
 
 CLOCKS = 4000
 SPACING = 10      # samples from one blip to the next, before the random extra of 0 to 2
@@ -46,7 +46,16 @@ def main():
         words = blip_words(lane, CLOCKS, args.seed) * valid[:, None]
         all_words.append(words)
         outputs, epochs = run_lane(words, valid)
-        write_lane(args.out, "blips", lane, outputs, epochs, command)
+        write(os.path.join(args.out, f"blips_out_lane{lane}.hex"), [f"{pack(o, 12):012x}" for o in outputs], command)
+        lines = []
+        sums = []
+        for figures, skew, slope_pow, err_pow, gradient, slope_power in epochs:
+            value = (pack(err_pow, 48) | (pack(slope_pow, 48) << 192)
+                     | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
+            lines.append(f"{value:0128x}")
+            sums.append(f"{pack(gradient, 48) | (pack(slope_power, 48) << 192):096x}")
+        write(os.path.join(args.out, f"blips_epoch_lane{lane}.hex"), lines, command)
+        write(os.path.join(args.out, f"blips_sums_lane{lane}.hex"), sums, command)
         print(f"blips lane {lane}: {len(outputs)} outputs, {len(epochs)} epochs")
     lines = []
     for clock in range(CLOCKS):

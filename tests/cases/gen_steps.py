@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from gen_cases import MU_SHIFT, EPOCH_LOG2, pack, write, write_lane  # noqa: E402
+from gen_cases import MU_SHIFT, EPOCH_LOG2, pack, write  # noqa: E402
 from lane_model import ACC_HALF, DIFF_TAPS, Config, LaneModel, jitter_figure, leading_one  # noqa: E402
 
 LEVELS = [-150, -50, 50, 150]
@@ -758,7 +758,16 @@ def main():
             print(f"steps lane {c}: {name} changes the held estimates from epoch {epoch} on")
         counts.append(len(epochs))
 
-        write_lane(args.out, "steps", c, outputs, epochs, command)
+        write(os.path.join(args.out, f"steps_out_lane{c}.hex"), [f"{pack(o, 12):012x}" for o in outputs], command)
+        lines = []
+        sums = []
+        for figures, skew, slope_power, error_power, gradient, square in epochs:
+            value = (pack(error_power, 48) | (pack(slope_power, 48) << 192)
+                     | (pack(skew, 16) << 384) | (pack(figures, 16) << 448))
+            lines.append(f"{value:0128x}")
+            sums.append(f"{pack(gradient, 48) | (pack(square, 48) << 192):096x}")
+        write(os.path.join(args.out, f"steps_epoch_lane{c}.hex"), lines, command)
+        write(os.path.join(args.out, f"steps_sums_lane{c}.hex"), sums, command)
         print(f"steps lane {c}: {len(outputs)} outputs, {len(epochs)} epochs")
 
     # the bench reads all epochs of all lanes from the estimate log

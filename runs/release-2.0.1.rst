@@ -6,7 +6,8 @@ It is commit de233b5, which the clean clone of this run built and signed off. Th
 and the scripts that build the layouts are release 2.0's, and the layouts came out byte for byte the same. The
 commits after de233b5 add records and documents and change no input of the layouts or of sign-off: f816ab3 drops a
 loop of the band case's generator that never ran and corrects the cases' README, and the generator rebuilds the
-13 vector files byte for byte the same.
+13 vector files byte for byte the same. One later commit did change inputs of sign-off: a5c0ad1 (see After the
+release, below), undone in 2debce4.
 
 Run
 ---
@@ -90,3 +91,24 @@ lane mutants, all / control, bench alone        96.7% / 85%               96.7% 
 top mutants, all / control, bench alone         83.3% / 95%               86.7% / 95%
 lane / top coverage, bench alone                100% / 100%, 99.1% / 99%  the same
 ==============================================  ========================  ========================
+
+After the release
+-----------------
+
+a5c0ad1 gave the case generators one shared writer of a lane's output, epoch and sums files, and in doing so changed
+two locked files, the blips and steps generators. The project's CI on that commit failed (ci-band-4, exit 2 after
+725 s, 12 passed and 3 failed): the lock item of the lane's early run and of both levels' function runs gave
+``fail files: 2 of 67 locked files are missing or changed: tests/cases/gen_blips.py, tests/cases/gen_steps.py``.
+2debce4 restores both files to their locked text; the workload, gaps and band generators keep the shared writer,
+and the blips and steps vectors rebuild byte for byte the same. De233b5, the release, is not touched by this:
+its release runs compared the lock and passed it (0 of 67 locked files missing or changed).
+
+The clean clones of ci-band-1 to ci-band-3 were made by the same script, in the same place, as that of ci-band-5
+(2debce4, 15 passed, 0 failed, 738 s), where sign-off finds no lock: ci-band-5's lock items read ``N/A lock there
+is no ... lock, so nothing was compared``, and a lock item that is not compared cannot catch a change such as
+a5c0ad1's (which was not put through that CI before it was submitted). CI runs from ci-band-6 on were made from a clone where the lock is in
+place, so that the lock item is compared as the project's CI compares it.
+
+ci-band-5 also tried the tool: row again: sign-off 1.6d's mutant proof still gives lane mutant 23 of the grade's
+draw ``equivalent`` (``23,all,equivalent,,"rtl/lane/lane_epoch.sv:154: u_epoch.g_sum[0].u_gradient.rst stuck at 0
+as the condition of 'if (rst) begin', in the logic of u_epoch.slope_acc"``).

@@ -99,11 +99,13 @@ band-case-1,cal_top,band case in the main bench (5e06099): mutants only (top mut
 band-case-1,cal_lane,band case in the main bench (5e06099): mutants only (96.7% / 85% by the bench alone as in release 2.0),,,,,,
 band-case-1,cal_top,band case with bit 28 (de233b5): mutants only (mutant 10 caught by the band run; 86.7% / 95% by the bench alone),,,,,,
 band-case-1,cal_lane,band case with bit 28 (de233b5): mutants only (96.7% / 85% by the bench alone),,,,,,
-ci-band-1,both,CI from a clean clone of de233b5 with an empty HOME: 15 passed 0 failed (817 s),,,,,,
+ci-band-1,both,CI from a clean clone of de233b5 with an empty HOME: 15 passed 0 failed (817 s); lock item not compared (clone where no lock lay as for ci-band-5),,,,,,
 release-2.0.1,cal_lane,clean clone of fa06134 (first band case): make signoff (SIGNOFF PASS --release 28 passed); stopped during the top's sign-off when the case with bit 28 superseded it,9.3,0.0,9.1,0,0,5321
 release-2.0.1,cal_lane,clean clone of de233b5: make signoff (SIGNOFF PASS --release 28 passed),9.3,0.0,9.1,0,0,5321
 release-2.0.1,cal_top,clean clone of de233b5: make signoff (SIGNOFF PASS --release 30 passed; mutants 86.7% by the bench alone),52.5,0.0,10.8,0,0,2559
 release-2.0.1,both,clean clone of de233b5: make signoff exit 0 in 5473 s; every own check passed,,,,,,
 release-2.0.1,both,clean clone of de233b5 after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,
-ci-band-2,both,CI from a clean clone of 2d6d58f with an empty HOME: 15 passed 0 failed (685 s),,,,,,
-ci-band-3,both,CI from a clean clone of f4e0418 with an empty HOME: 15 passed 0 failed (676 s),,,,,,
+ci-band-2,both,CI from a clean clone of 2d6d58f with an empty HOME: 15 passed 0 failed (685 s); lock item not compared (clone where no lock lay as for ci-band-5),,,,,,
+ci-band-3,both,CI from a clean clone of f4e0418 with an empty HOME: 15 passed 0 failed (676 s); lock item not compared (clone where no lock lay as for ci-band-5),,,,,,
+ci-band-4,both,project CI of a5c0ad1: exit 2 after 725 s; 12 passed 3 failed (lock: 2 of 67 locked files changed: tests/cases/gen_blips.py tests/cases/gen_steps.py),,,,,,
+ci-band-5,both,CI from a clean clone of 2debce4 with an empty HOME: 15 passed 0 failed (738 s); lock item N/A (no lock where the clone lay),,,,,,

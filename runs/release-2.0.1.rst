@@ -107,7 +107,9 @@ The clean clones of ci-band-1 to ci-band-3 were made by the same script, in the 
 (2debce4, 15 passed, 0 failed, 738 s), where sign-off finds no lock: ci-band-5's lock items read ``N/A lock there
 is no ... lock, so nothing was compared``, and a lock item that is not compared cannot catch a change such as
 a5c0ad1's (which was not put through that CI before it was submitted). CI runs from ci-band-6 on were made from a clone where the lock is in
-place, so that the lock item is compared as the project's CI compares it.
+place, so that the lock item is compared as the project's CI compares it. ci-band-6, a clean clone of 2debce4 with
+an empty HOME and the lock in place: 15 passed, 0 failed, in 760 s, and the lock item of the lane's early run and of
+both levels' function runs gave ``PASS lock 3 of 3 items passed``.
 
 ci-band-5 also tried the tool: row again: sign-off 1.6d's mutant proof still gives lane mutant 23 of the grade's
 draw ``equivalent`` (``23,all,equivalent,,"rtl/lane/lane_epoch.sv:154: u_epoch.g_sum[0].u_gradient.rst stuck at 0

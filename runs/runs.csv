@@ -109,3 +109,4 @@ ci-band-2,both,CI from a clean clone of 2d6d58f with an empty HOME: 15 passed 0 
 ci-band-3,both,CI from a clean clone of f4e0418 with an empty HOME: 15 passed 0 failed (676 s); lock item not compared (clone where no lock lay as for ci-band-5),,,,,,
 ci-band-4,both,project CI of a5c0ad1: exit 2 after 725 s; 12 passed 3 failed (lock: 2 of 67 locked files changed: tests/cases/gen_blips.py tests/cases/gen_steps.py),,,,,,
 ci-band-5,both,CI from a clean clone of 2debce4 with an empty HOME: 15 passed 0 failed (738 s); lock item N/A (no lock where the clone lay),,,,,,
+ci-band-6,both,CI from a clean clone of 2debce4 with an empty HOME and the lock in place: 15 passed 0 failed (760 s); lock items compared and passed,,,,,,

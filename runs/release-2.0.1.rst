@@ -100,7 +100,7 @@ two locked files, the blips and steps generators. The project's CI on that commi
 725 s, 12 passed and 3 failed): the lock item of the lane's early run and of both levels' function runs gave
 ``fail files: 2 of 67 locked files are missing or changed: tests/cases/gen_blips.py, tests/cases/gen_steps.py``.
 2debce4 restores both files to their locked text; the workload, gaps and band generators keep the shared writer,
-and the blips and steps vectors rebuild byte for byte the same. De233b5, the release, is not touched by this:
+and the blips and steps vectors rebuild byte for byte the same. The release, de233b5, is not touched by this:
 its release runs compared the lock and passed it (0 of 67 locked files missing or changed).
 
 The clean clones of ci-band-1 to ci-band-3 were made by the same script, in the same place, as that of ci-band-5
@@ -108,8 +108,8 @@ The clean clones of ci-band-1 to ci-band-3 were made by the same script, in the 
 is no ... lock, so nothing was compared``, and a lock item that is not compared cannot catch a change such as
 a5c0ad1's (which was not put through that CI before it was submitted). CI runs from ci-band-6 on were made from a clone where the lock is in
 place, so that the lock item is compared as the project's CI compares it. ci-band-6, a clean clone of 2debce4 with
-an empty HOME and the lock in place: 15 passed, 0 failed, in 760 s, and the lock item of the lane's early run and of
-both levels' function runs gave ``PASS lock 3 of 3 items passed``.
+an empty HOME and the lock in place: 15 passed, 0 failed, in 760 s, and the lock items of the early runs and of both
+levels' function runs gave ``PASS lock 3 of 3 items passed``.
 
 ci-band-5 also tried the tool: row again: sign-off 1.6d's mutant proof still gives lane mutant 23 of the grade's
 draw ``equivalent`` (``23,all,equivalent,,"rtl/lane/lane_epoch.sv:154: u_epoch.g_sum[0].u_gradient.rst stuck at 0

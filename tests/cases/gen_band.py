@@ -455,6 +455,20 @@ class Builder:
         while self.position() < (epoch, GUARD):
             self.idle()
 
+    def begin_epoch(self, shift=None):
+        """Idle words up to the first counted word past the guard of the next epoch that has room; with a shift,
+        the epoch is listed as running at it. Returns the epoch."""
+        epoch = self.position()[0] + (self.position()[1] >= GUARD)
+        self.to_epoch_start(epoch)
+        if shift is not None:
+            self.shifts.append((epoch, shift))
+        return epoch
+
+    def feed_filler(self, p_low, p_high, room, pattern=FILLER_PATTERN):
+        """The filler words that choose_filler picks, if any are needed."""
+        for word in choose_filler(self.stream, p_low, p_high, room, pattern) or []:
+            self.stream.feed(word)
+
     def room(self):
         """Counted words left in this epoch before the guard at its end."""
         return EPOCH - GUARD - self.position()[1]
@@ -504,9 +518,7 @@ class Builder:
         """Tasks at this epoch's shift, within the slope power that still lets the next epoch run at this
         shift (for a walk, at the next shift); then filler for the next shift. Returns the tasks left for
         another epoch at this shift and the shift of the next epoch."""
-        epoch = self.position()[0] + (self.position()[1] >= GUARD)
-        self.to_epoch_start(epoch)
-        self.shifts.append((epoch, shift))
+        epoch = self.begin_epoch(shift)
         cap = (power_window(next_shift if walk else shift)[1] * 7) // 8
         self.steer(shift, cap)
         left = []
@@ -519,10 +531,7 @@ class Builder:
             left = []
         if left:
             next_shift = shift
-        p_low, p_high = power_window(next_shift)
-        room = EPOCH - FILLER_END - self.position()[1]
-        for word in choose_filler(self.stream, p_low, p_high, room) or []:
-            self.stream.feed(word)
+        self.feed_filler(*power_window(next_shift), EPOCH - FILLER_END - self.position()[1])
         self.finish_epoch(epoch)
         return left, next_shift
 
@@ -573,21 +582,15 @@ class Builder:
         next sub-ADC's epoch starts from those that its predecessor left."""
         shift = WALK_NEXT
         # The walks leave estimates of several thousand: an epoch of steering products first.
-        epoch = self.position()[0] + (self.position()[1] >= GUARD)
-        self.to_epoch_start(epoch)
-        self.shifts.append((epoch, shift))
+        epoch = self.begin_epoch(shift)
         self.steer(shift, 1 << 40, 48, 1 << 26)
         shift = self.low_shift()
         self.finish_epoch(epoch)
         for k in range(4):
-            epoch = self.position()[0] + (self.position()[1] >= GUARD)
-            self.to_epoch_start(epoch)
-            self.shifts.append((epoch, shift))
+            epoch = self.begin_epoch(shift)
             self.steer(shift, 1 << 40, 12, 1 << 26)
-            p_low, p_high = power_window(-8)
-            room = EPOCH - FILLER_END - self.position()[1] - 60
-            for word in choose_filler(self.stream, p_low, (p_low * 3) // 2, room, STRONG_PATTERN) or []:
-                self.stream.feed(word)
+            p_low = power_window(-8)[0]
+            self.feed_filler(p_low, (p_low * 3) // 2, EPOCH - FILLER_END - self.position()[1] - 60, STRONG_PATTERN)
             while self.room() > SLOT + FILLER_END:
                 est = self.settled()
                 if est[(k - 1) % 4] >= 20000 and est[(k + 1) % 4] <= -20000:
@@ -595,9 +598,7 @@ class Builder:
                 self.spike((k + 2) % 4)
             print(f"bit 28, sub-ADC {k}: estimates {self.settled()}")
             self.finish_epoch(epoch)
-            epoch += 1
-            self.to_epoch_start(epoch)
-            self.shifts.append((epoch, -8))
+            epoch = self.begin_epoch(-8)
             for sign in (1, -1):
                 lo, hi = (1 << 27, (1 << 28) - 1) if sign > 0 else (-(1 << 28), -(1 << 27) - 1)
                 task = Task("bit 28", -8, k, lo, hi, False, "only sign change in the band at bit 28")
@@ -613,18 +614,13 @@ class Builder:
         shift = min(-4, SHIFT_OFFSET + EPOCH_LOG2 - leading_one(max(power, 1)))
         if shift < -5:
             raise RuntimeError(f"slope power {power} leaves shift {shift}, below -5")
-        p_low, p_high = power_window(shift)
-        for word in choose_filler(self.stream, p_low, p_high, EPOCH - FILLER_END - self.position()[1]) or []:
-            self.stream.feed(word)
+        self.feed_filler(*power_window(shift), EPOCH - FILLER_END - self.position()[1])
         return shift
 
     def fix_shift(self, shift):
         """An idle epoch whose slope power sets the shift."""
-        epoch = self.position()[0] + (self.position()[1] >= GUARD)
-        self.to_epoch_start(epoch)
-        p_low, p_high = power_window(shift)
-        for word in choose_filler(self.stream, p_low, p_high, EPOCH - GUARD - FILLER_END) or []:
-            self.stream.feed(word)
+        epoch = self.begin_epoch()
+        self.feed_filler(*power_window(shift), EPOCH - GUARD - FILLER_END)
         self.finish_epoch(epoch)
 
 
@@ -633,9 +629,7 @@ def build(seed):
     b.idle(LEAD_WORDS, valid=0)
     # Epoch 0 is not primed: it only sets the first shift.
     b.idle(GUARD + 4)
-    p_low, p_high = power_window(SHIFT_MAX)
-    for word in choose_filler(b.stream, p_low, p_high, 100) or []:
-        b.stream.feed(word)
+    b.feed_filler(*power_window(SHIFT_MAX), 100)
     b.finish_epoch(0)
     # Phase 1: every shift from 19 down, with the products on both sides of its saturation bound.
     schedule = [(shift, bound_tasks(shift)) for shift in range(SHIFT_MAX, -8, -1)]

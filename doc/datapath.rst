@@ -320,7 +320,7 @@ An update is applied only when all of these hold:
 * ``c(m)`` is set for the word,
 * the lane is primed, which is the case from two clocks after the first epoch
   end with nonzero slope power,
-* ``cfg_freeze`` is low,
+* ``cfg_freeze`` is low at edge 13 of the word, where ``mu`` is read,
 * every ``a_k + u_k`` fits in 33 bits.
 
 If one sum would leave the 33-bit range, the update of all four is dropped.
@@ -445,9 +445,10 @@ accumulators and update the estimates. An epoch is ``L = 2^log2L`` counted
 words.
 
 ``log2L`` is taken from ``cfg_epoch_log2``, limited to 8..16, while the lane is
-in reset and at every epoch end. A change in mid-epoch is therefore applied
-from the next epoch on. The ended epoch's ``log2L`` is kept with its hold
-registers and used, with the ``n`` of the same epoch, for the shift.
+in reset and at edge 10 of the epoch's last counted word. A change in mid-epoch
+is therefore applied from the next epoch on. The ended epoch's ``log2L`` is kept
+with its hold registers and used, with the ``n`` of the same epoch, for the
+shift.
 
 Every counted word adds its four products to the epoch sums at edge 15,
 
@@ -459,16 +460,18 @@ zero. Each sum is added in two 24-bit halves, the lower one at edge 14 and the
 upper one, with the lower half's carry, at edge 15, so neither stage carries
 across 48 bits.
 
-The counter's two low bits give the rotation ``r``, so each sub-ADC gets
-exactly ``L/4`` jitter samples per epoch. At edge 15 of a counted word, the
-squared jitter error and the squared slope of sample ``4m + r`` are added to
-error power ``E_r`` and slope power ``S_r``. The squared slope is the ``s*s``
+The rotation ``r`` is the two low bits of the counter, which holds the count of
+counted words before the word in its epoch. The first counted word of an epoch
+has r = 0, and each sub-ADC gets exactly ``L/4`` jitter samples per epoch. At
+edge 15 of a counted word, the squared jitter error and the squared slope of
+sample ``4m + r`` are added to error power ``E_r`` and slope power ``S_r``. The squared slope is the ``s*s``
 of sub-ADC ``r`` that also goes to ``P_r``. On the epoch's last word, at the
 same edge:
 
 * the hold registers take ``max(0, E_k)``, ``S_k``, ``G_k`` and ``P_k``
   including that word,
-* ``est_skew`` takes the estimates in effect at that edge,
+* ``est_skew`` takes the estimates after the update of the epoch's last word
+  (its edge 14),
 * the 16-bit epoch count (``st_epoch``, and ``fig_epoch`` as its low byte)
   increments,
 * ``S_k``, ``G_k`` and ``P_k`` are cleared and ``E_k`` is set to
@@ -543,7 +546,7 @@ The top's divider computes, for each sub-ADC,
 
 from ``E = fig_err_pow`` and ``S = fig_slope_pow``. ``q`` is the squared effective
 jitter in units of (2^-15 Ts)^2, so ``sigma_eff = 6.36 fs * sqrt(q)`` (7.18 fs at 4.25 GS/s) and the
-top of the range, 0xFFFF, is 1.84 ps.
+top of the range, 0xFFFF, is 1.63 ps (1.84 ps at 4.25 GS/s).
 
 ``sigma_eff`` mixes the sub-ADC's own jitter with that of the neighbours in the
 interpolator: ``sigma_eff_k^2 = sum over j of M[k][j] sigma_j^2`` with the
@@ -666,7 +669,8 @@ Reset and idle
 ``rst_smp`` and ``rst_ring`` each pass a local flop before use. While the local
 copy of ``rst_smp`` is high, the lane input register takes zeros and every
 control register, counter, accumulator, hold register and estimate takes its
-reset value (estimates zero, ``log2L`` from ``cfg_epoch_log2``, not primed). The
+reset value (estimates zero, ``log2L`` from ``cfg_epoch_log2``, ``E_k`` at
+``-JIT_FLOOR * L / 4`` for the epoch length taken in reset, not primed). The
 data pipeline has no reset and is flushed by the zeros, so ``rst_smp`` must be
 held for at least 16 lane clocks. The halves of ``G_k`` and ``P_k`` are cleared
 through their restart path, which needs their gated terms to be zero, and they

@@ -219,7 +219,10 @@ Loop stability). The meaning of the fields, and the epoch end at which a new epo
 given in *Lane datapath*.
 
 NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
-the reload's included, is open. An idle node with valid copies reads 0x0.
+the reload's included, is open. Bit 2 reads 0 while bit 1 is set. Bit 1 clears when the reload loads the
+copies, and bit 0 stays set until the reload's handshake closes. During rst_smp, bit 0 stays set while the
+ring side still sees the acknowledge of a handshake that the reset met. An idle node with valid copies reads 0x0, except node 0's bit 2, which
+stays set from a fetched readback until the next READBACK write or rst_smp.
 
 The gradient sum of sub-ADC k (k = 0 to 3) is the sum of e*s over the counted words of the last ended
 epoch, a 48-bit two's complement value, and its slope power sum the sum of s*s, a 48-bit unsigned value
@@ -310,7 +313,9 @@ Capture and readback
 
 A write of a lane mask to CAPTURE starts a capture of those lanes. For 256 consecutive clk_smp cycles
 each named lane's ``cap_err`` and ``cap_slope`` words are written into its two history buffers, word a
-holding the clock a of the capture. The lanes' clocks run for the whole capture. CAPTURE_STATUS bit 0 is
+holding the clock a of the capture. Word a is taken on clk_smp edge x+2+a, where x is the edge on which the
+CAPTURE write executes (see Pause and wake), or on edge x+3+a where the capture region's clock was stopped
+when the write executed, for every word and lane of one capture alike. The lanes' clocks run for the whole capture. CAPTURE_STATUS bit 0 is
 high while a capture runs. A start written while a capture runs is ignored, and CAPTURE keeps the lanes
 of the running capture.
 
@@ -324,7 +329,9 @@ Buffers are read one 64-bit word at a time:
 The node's handshake stays open until the word has been fetched, so other writes to node 0 answer BUSY
 meanwhile. A fetch from a history buffer waits until a running capture has finished, and a fetch from
 the log waits until the log queue is empty. When neither is pending the ready bit is set within 8
-clk_ring cycles after the OK. The data stays in READBACK_LOW and READBACK_HIGH until the next readback.
+clk_ring cycles after the OK. Node 0 accepts its next write at most 4 clk_ring cycles after the ready bit
+is set. The data stays in READBACK_LOW and READBACK_HIGH until the next readback. A word not written since
+power-up reads an undefined value.
 
 Estimate log
 ~~~~~~~~~~~~
@@ -336,14 +343,17 @@ arrival, and lanes ending an epoch on the same clock are queued in lane order. T
 number. With equal epoch lengths in all lanes, started together, entry 4e + c belongs to lane c.
 
 When the queue is full, the newest word is dropped and the sticky overflow flag is set. It is cleared
-only by rst_smp. The write pointer points at the next entry to be written.
+only by rst_smp. The write pointer points at the next entry to be written. A word not written since
+power-up reads an undefined value.
 
 Jitter figures
 ~~~~~~~~~~~~~~
 
 JITTERi holds the figure of sub-ADC i = 4 * lane + k as computed by the top's divider after that lane's
-epoch end, and the low 8 bits of the lane's epoch count at which its powers were taken. The figure's
-formula and scale are given in *Lane datapath*, section Jitter error and figure.
+epoch end, and the low 8 bits of the lane's epoch count at which its powers were taken. The divider
+writes a lane's new figures within 270 clk_smp cycles after the lane's epoch end, and a snapshot taken
+after that returns them. The figure's formula and scale are given in *Lane datapath*, section Jitter
+error and figure.
 
 Pause and wake
 ~~~~~~~~~~~~~~
@@ -469,9 +479,10 @@ it holds. The clk_smp registers keep their values, and so does a readback that i
   effect. On node 0 the reload also brings back the readback ready bit and data, and it waits for a
   fetch that was still running.
 - Words are taken again from clk_ring edge 5 after ``rst_ring_n`` rises, and a word sent at edge 4 is
-  still dropped. A write whose answer had not reached ``ring_out`` when ``rst_ring_n`` fell has either
-  executed once or not at all, and the host reads the register to know which. A write whose OK had
-  reached ``ring_out`` has executed once.
+  still dropped. Words sent on clk_ring edges 1 to 4 after ``rst_ring_n`` falls can still execute with
+  their answers dropped, and from edge 5 every word is dropped. A write whose answer had not reached
+  ``ring_out`` when ``rst_ring_n`` fell has either executed once or not at all, and the host reads the
+  register to know which. A write whose OK had reached ``ring_out`` has executed once.
 
 Both together
 ~~~~~~~~~~~~~

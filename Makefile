@@ -191,7 +191,11 @@ ci-top-floorplan: build/cal_top/detail_place.def
 # The divider against the model's figures, its saturation edges among them, a smoke run of the top's RTL, and the
 # LMS normalization against the 52-bit shift and saturation that it replaced. The last must also refuse a copy of
 # the LMS whose sign-change band misses bit 20 of sub-ADC 3, the top's mutant 10 of the grade's draw, which the
-# locked testbench leaves alive (release-2.0).
+# locked testbench leaves alive (release-2.0). The log order bench ends the lanes' epochs on the same clock and on
+# clocks one or two apart, and reads the estimate log back over the ring, where the words must stand in order of
+# arrival (Ports and registers, section Estimate log). The copy hold bench sweeps rst_smp_n across a write
+# handshake of every ring node at both clk_smp periods, where no ring copy source may change while the node's
+# acknowledge is high or while its ring side can load (Ports and registers, section Resets).
 UNIT = build/unit
 .PHONY: unit-tests
 unit-tests:
@@ -203,6 +207,10 @@ unit-tests:
 		$(filter rtl/lane/%,$(LANE_RTL)) tests/top/cal_top_smoke_tb.sv > $(UNIT)/smoke.f
 	$(call simulate_rtl,$(UNIT)/smoke.f,cal_top_smoke_tb,$(UNIT)/smoke.log)
 	grep "cal_top_smoke_tb: [0-9]* passed, 0 failed" $(UNIT)/smoke.log
+	printf '%s\n' $(sort $(wildcard sim/cells/*.sv) $(wildcard sim/models/*.sv)) $(filter-out rtl/lane/%,$(TOP_RTL)) \
+		$(filter rtl/lane/%,$(LANE_RTL)) tests/top/log_order_tb.sv > $(UNIT)/log_order.f
+	$(call simulate_rtl,$(UNIT)/log_order.f,log_order_tb,$(UNIT)/log_order.log)
+	grep "log_order_tb: [0-9]* passed, 0 failed" $(UNIT)/log_order.log
 	printf '%s\n' rtl/lane/lane_lms.sv tests/lane/lms_norm_tb.sv > $(UNIT)/lms_norm.f
 	$(call simulate_rtl,$(UNIT)/lms_norm.f,lms_norm_tb,$(UNIT)/lms_norm.log)
 	grep "lms_norm_tb: [0-9]* passed, 0 failed" $(UNIT)/lms_norm.log
@@ -212,6 +220,10 @@ unit-tests:
 	printf '%s\n' $(UNIT)/lane_lms_band_cut.sv tests/lane/lms_norm_tb.sv > $(UNIT)/lms_norm_cut.f
 	! $(call simulate_rtl,$(UNIT)/lms_norm_cut.f,lms_norm_tb,$(UNIT)/lms_norm_cut.log)
 	grep "lms_norm_tb: [0-9]* passed, [1-9][0-9]* failed" $(UNIT)/lms_norm_cut.log
+	printf '%s\n' $(sort $(wildcard sim/cells/*.sv) $(wildcard sim/models/*.sv)) $(filter-out rtl/lane/%,$(TOP_RTL)) \
+		$(filter rtl/lane/%,$(LANE_RTL)) tests/ring/copy_hold_tb.sv > $(UNIT)/copy_hold.f
+	$(call simulate_rtl,$(UNIT)/copy_hold.f,copy_hold_tb,$(UNIT)/copy_hold.log)
+	grep "copy_hold_tb: [0-9]* passed, 0 failed" $(UNIT)/copy_hold.log
 
 # CHECKED LAYOUTS
 # The own checks, the hand-off, the power report and the pictures read the grade's layouts: the routed lane, and the

@@ -281,8 +281,9 @@ in the lane.
 
 A CONFIG write that meets other events is ordered as follows:
 
-- Reset. rst_smp clears bypass with the rest of CONFIG, on the same lane clock edge on which it takes
-  ``out_valid`` low. A word that leaves with ``out_valid`` high before that edge keeps the setting that it
+- Reset. rst_smp clears bypass with the rest of CONFIG, on the lane clock edge on which it takes
+  ``out_valid`` low, or later in the reset where it meets a raised acknowledge of the node (see Resets). A
+  word that leaves with ``out_valid`` high before that edge keeps the setting that it
   was registered with, and every word after the reset is corrected until bypass is written again. A write
   lost to rst_smp (see Resets) leaves bypass clear. rst_ring alone leaves bypass as it was, and after the
   reload a read of CONFIG returns it.
@@ -454,10 +455,12 @@ side of every node keeps running:
 
 - It sees rst_smp through a 2-stage synchroniser, clears any open request and answers BUSY for every
   clk_smp and snapshot register. Its copies are not valid from then on.
-- A handshake that rst_smp cuts loads the copies at most once, when the ring side sees its
-  acknowledge, and the clk_smp registers may hold their reset values by then. Until the node answers
-  BUSY, a read returns the copy from before the write or that one load, and never the written value
-  followed by a reset value.
+- rst_smp cuts a handshake whose acknowledge has not risen, and that handshake loads no copy. An
+  acknowledge that has risen stays high until the ring side has dropped its request, after loading the
+  copies once or after clearing the request on seeing the reset. The node's clk_smp and snapshot
+  registers keep their values while the acknowledge is high and take their reset values after it falls,
+  within the minimum reset. Until the node answers BUSY, a read returns the copy from before the write or
+  that one load, and never a mix of the two or of a value and a reset value.
 - When rst_smp has ended, it reloads its copies through one handshake and answers BUSY until that is
   done. A read then returns the reset value. A word that reaches ``ring_in`` before ``rst_smp_n`` rises,
   and more than 4 clk_ring cycles after it fell, is still answered BUSY for these registers.
@@ -512,17 +515,19 @@ step                                                              clk_smp      c
 ================================================================  ===========  ==========
 rst_smp through the node's 2-stage synchroniser, one for phase                 3
 request cleared                                                                1
-request low at the first clk_smp stage before the release         2
+request low through the clk_smp synchroniser, one for phase       3
+acknowledge low                                                   1
+clk_smp and snapshot registers take their reset values            1
 lane gate opening, which shortens the lane's copy of rst_smp      3
 synchroniser uncertainty at the pin                               1
-total                                                             6 (5.0 ns)   4 (40 ns)
+total                                                             9 (7.5 ns)   4 (40 ns)
 ================================================================  ===========  ==========
 
-The total is 45.0 ns (45.6 ns at 941.18 ps), or 45.4 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The lane
-pipeline (flushed by 16 lane clocks, *Lane datapath*) and the 3-stage clk_smp synchroniser are
-cleared well within this. The trim shadow takes its reset codes one cycle after rst_smp rises, and the
-next clk_trim edge, at most 9 cycles later, copies them to ``trim_data``, so 50 ns also covers the trim
-outputs.
+The total is 47.5 ns (48.5 ns at 941.18 ps), or 48.9 ns with clk_ring at 10.1 ns, and we round it up to 50 ns. The
+same steps keep a stale request from executing after the release. The lane pipeline (flushed by 16 lane clocks,
+*Lane datapath*) and the 3-stage clk_smp synchroniser are cleared well within this. ``trim_data`` takes the
+reset codes on the first clk_trim edge in rst_smp, at most 8 clk_smp cycles after the top's copy of rst_smp
+rises, so 50 ns also covers the trim outputs.
 
 rst_ring_n must stay low for at least 60 ns (6 clk_ring cycles, 72 clk_smp cycles at 833.33 ps, 64 at 941.18 ps):
 

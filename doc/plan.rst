@@ -67,9 +67,9 @@ jitter error power and slope power of one sub-ADC (for the shared divider).
 
 The estimates, the epoch count and the two powers pass a register stage beside their own lane
 (``u_stage0`` to ``u_stage3``) before they cross the die, and the epoch counts pass one more register
-at the centre, from which the log queue and the divider compare them. For an epoch that ends on lane
-edge n, the log SRAM is written on clk_smp edge n+6, or on edge n+5 when the capture gate is already
-open and the queue empty. The divider takes the lane's first figure on edge n+7 when it is free, and
+at the centre, from which the sequencer and the divider compare them on the ungated clock. For an epoch
+that ends on lane edge n, the log SRAM is written on clk_smp edge n+6 when the queue is empty, whether or
+not the capture gate was open. The divider takes the lane's first figure on edge n+7 when it is free, and
 each further figure of that lane at least four clocks after the one before.
 
 Top units

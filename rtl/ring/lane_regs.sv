@@ -16,6 +16,7 @@ module lane_regs (
 
   input  logic         exec,
   input  logic         exec_reload,
+  input  logic         copy_hold,
   input  logic [7:0]   exec_address,
   input  logic [31:0]  exec_data,
   output logic         exec_wait,
@@ -61,12 +62,16 @@ module lane_regs (
   logic [4:0]   write_epoch_log2;
   logic         apply;
   logic         snapshot_take;
+  logic         rst_source;
 
   // SETTINGS
   assign apply = exec && !exec_reload;
 
+  // The ring copies' sources take rst_smp only while the node does not hold them for a load.
+  assign rst_source = rst_smp && !copy_hold;
+
   always_ff @(posedge clk_smp) begin
-    if (rst_smp) begin
+    if (rst_source) begin
       cfg_freeze <= 1'b0;
       cfg_bypass <= 1'b0;
       cfg_mu_shift <= RESET_MU_SHIFT;
@@ -91,7 +96,7 @@ module lane_regs (
   end
 
   always_ff @(posedge clk_smp) begin
-    if (rst_smp) begin
+    if (rst_source) begin
       snapshot_skew <= '0;
       snapshot_epoch <= '0;
       snapshot_gradient <= '0;

@@ -36,6 +36,7 @@ module lane_ring (
   logic [7:0]  exec_address;
   logic [31:0] exec_data;
   logic        exec_wait;
+  logic        copy_hold;
 
   ring_node #(
     .NODE_ID  (3'd1),
@@ -64,7 +65,8 @@ module lane_ring (
     .exec_reload   (exec_reload),
     .exec_address  (exec_address),
     .exec_data     (exec_data),
-    .exec_wait     (exec_wait)
+    .exec_wait     (exec_wait),
+    .copy_hold     (copy_hold)
   );
 
   lane_regs u_regs (
@@ -82,6 +84,7 @@ module lane_ring (
     .status_reload (status_reload),
     .exec          (exec),
     .exec_reload   (exec_reload),
+    .copy_hold     (copy_hold),
     .exec_address  (exec_address),
     .exec_data     (exec_data),
     .exec_wait     (exec_wait),

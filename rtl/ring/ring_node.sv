@@ -27,6 +27,7 @@ module ring_node #(
 
   output logic        exec,
   output logic        exec_reload,
+  output logic        copy_hold,       // the copy sources take rst_smp only while this is low
   output logic [7:0]  exec_address,
   output logic [31:0] exec_data,
   input  logic        exec_wait
@@ -191,17 +192,20 @@ module ring_node #(
   assign status_reload = reload_pending || smp_in_reset;
 
   // CROSSING INTO CLK_SMP
+  // Not cleared by rst_smp, so that an acknowledge raised before the reset falls only once the ring side has
+  // dropped its request.
   sync_bit #(
     .STAGES(2)
   ) u_request_sync (
     .clk(clk_smp),
-    .rst(rst_smp),
+    .rst(1'b0),
     .d  (request),
     .q  (request_seen)
   );
 
   // EXECUTION
-  assign take = request_seen && !active;
+  // Nothing is taken in rst_smp: the ring side clears a request that the reset meets.
+  assign take = request_seen && !active && !rst_smp;
 
   always_ff @(posedge clk_smp) begin
     if (take) begin
@@ -223,10 +227,13 @@ module ring_node #(
     end
   end
 
+  // rst_smp cuts a handshake whose acknowledge has not risen. A raised acknowledge stays high through rst_smp
+  // until the ring side has dropped its request, after loading its copies or after clearing the request on seeing
+  // the reset, because the ring side can load while its request and its view of the acknowledge are both high.
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
-      active <= 1'b0;
-      ack <= 1'b0;
+      active <= ack && request_seen;
+      ack <= ack && request_seen;
     end else if (take) begin
       active <= 1'b1;
     end else if (ack && !request_seen) begin
@@ -236,5 +243,11 @@ module ring_node #(
       ack <= 1'b1;
     end
   end
+
+  // COPY SOURCES
+  // Every clk_smp value that the ring side copies holds still while the acknowledge is high, rst_smp included.
+  // A request falls, and no new one rises until the ring side has seen the acknowledge low, so the copies cannot
+  // load once the acknowledge has fallen.
+  assign copy_hold = ack;
 
 endmodule

@@ -31,7 +31,8 @@ module ring_top (
   input  logic [6:0]   log_pointer,
   input  logic         log_overflow,
   input  logic [255:0] jit_fig,
-  input  logic [127:0] jit_epoch
+  input  logic [127:0] jit_epoch,
+  output logic         rst_source       // rst_smp for node 0's copy sources outside the register block
 );
 
   logic        ring_reset;
@@ -51,6 +52,7 @@ module ring_top (
   logic [7:0]  exec_address;
   logic [31:0] exec_data;
   logic        exec_wait;
+  logic        copy_hold;
 
   // LOCAL RESET COPY
   // One flop, like the lanes' own, so that node 0 never leaves reset before lane 0 and answers a word
@@ -88,7 +90,8 @@ module ring_top (
     .exec_reload   (exec_reload),
     .exec_address  (exec_address),
     .exec_data     (exec_data),
-    .exec_wait     (exec_wait)
+    .exec_wait     (exec_wait),
+    .copy_hold     (copy_hold)
   );
 
   top_regs u_regs (
@@ -111,6 +114,8 @@ module ring_top (
     .exec_address  (exec_address),
     .exec_data     (exec_data),
     .exec_wait     (exec_wait),
+    .copy_hold     (copy_hold),
+    .rst_source    (rst_source),
     .trim_wr       (trim_wr),
     .trim_index    (trim_index),
     .trim_value    (trim_value),

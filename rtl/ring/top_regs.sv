@@ -18,6 +18,8 @@ module top_regs (
 
   input  logic         exec,
   input  logic         exec_reload,
+  input  logic         copy_hold,
+  output logic         rst_source,      // rst_smp for the copy sources, also the trim shadow's and the readback's
   input  logic [7:0]   exec_address,
   input  logic [31:0]  exec_data,
   output logic         exec_wait,
@@ -80,6 +82,9 @@ module top_regs (
 
   assign apply = exec && !exec_reload;
 
+  // The ring copies' sources take rst_smp only while the node does not hold them for a load.
+  assign rst_source = rst_smp && !copy_hold;
+
   // TRIM STROBE
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
@@ -98,7 +103,7 @@ module top_regs (
 
   // RUN
   always_ff @(posedge clk_smp) begin
-    if (rst_smp) begin
+    if (rst_source) begin
       force_run <= '0;
     end else if (apply && (exec_address == ADDRESS_RUN)) begin
       force_run <= exec_data[3:0];
@@ -110,12 +115,16 @@ module top_regs (
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
       cap_start <= 1'b0;
+    end else begin
+      cap_start <= apply && (exec_address == ADDRESS_CAPTURE) && !cap_busy;
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (rst_source) begin
       cap_lanes <= '0;
     end else if (apply && (exec_address == ADDRESS_CAPTURE) && !cap_busy) begin
-      cap_start <= 1'b1;
       cap_lanes <= exec_data[3:0];
-    end else begin
-      cap_start <= 1'b0;
     end
   end
 
@@ -123,14 +132,18 @@ module top_regs (
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
       rdbk_req <= 1'b0;
+    end else begin
+      rdbk_req <= apply && (exec_address == ADDRESS_READBACK);
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (rst_source) begin
       rdbk_sel <= '0;
       rdbk_addr <= '0;
     end else if (apply && (exec_address == ADDRESS_READBACK)) begin
-      rdbk_req <= 1'b1;
       rdbk_sel <= exec_data[11:8];
       rdbk_addr <= exec_data[7:0];
-    end else begin
-      rdbk_req <= 1'b0;
     end
   end
 
@@ -138,12 +151,19 @@ module top_regs (
   always_ff @(posedge clk_smp) begin
     if (rst_smp) begin
       readback_pending <= 1'b0;
-      readback_ready <= 1'b0;
     end else if (apply && (exec_address == ADDRESS_READBACK)) begin
       readback_pending <= 1'b1;
-      readback_ready <= 1'b0;
     end else if (readback_pending && rdbk_done) begin
       readback_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_smp) begin
+    if (rst_source) begin
+      readback_ready <= 1'b0;
+    end else if (apply && (exec_address == ADDRESS_READBACK)) begin
+      readback_ready <= 1'b0;
+    end else if (readback_pending && rdbk_done) begin
       readback_ready <= 1'b1;
     end
   end
@@ -162,7 +182,7 @@ module top_regs (
   end
 
   always_ff @(posedge clk_smp) begin
-    if (rst_smp) begin
+    if (rst_source) begin
       snapshot_fig <= '0;
       snapshot_epoch <= '0;
       snapshot_capture <= '0;

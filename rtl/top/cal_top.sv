@@ -36,6 +36,7 @@ module cal_top (
   logic       rst_ring_top;      // copy for node 0
   logic [3:0] rst_smp_lane;
   logic [3:0] rst_ring_lane;
+  logic       rst_source;        // rst_smp for node 0's copy sources, held off while node 0 holds them
 
   // LANE PORTS
   logic [191:0]     stage_data;
@@ -90,6 +91,7 @@ module cal_top (
   logic       capture_running;
   logic [3:0] capture_lanes;
   logic       capture_work;
+  logic [3:0] log_request;
   logic [3:0] divider_pending;
 
   // CLOCK ROOT AND GATES
@@ -131,7 +133,7 @@ module cal_top (
   end
 
   // EPOCH ENDS
-  // The staged epoch counts are registered once more here, because the capture region's and the divider's
+  // The staged epoch counts are registered once more here, because the sequencer's and the divider's
   // comparisons with them feed the capture and lane gate enables, and the wire from a far lane leaves no time for
   // that logic. The figure powers pass the lane's figure mux and the stage, as many flops as the epoch count
   // here, so the divider sees an epoch and its powers change on the same clock. est_skew is held for a whole
@@ -174,6 +176,8 @@ module cal_top (
     .capture_running    (capture_running),
     .capture_lanes      (capture_lanes),
     .capture_work       (capture_work),
+    .fig_epoch          (fig_epoch_seen),
+    .log_request        (log_request),
     .start_toggle       (start_toggle),
     .start_lanes        (start_lanes),
     .readback_toggle    (readback_toggle),
@@ -204,6 +208,7 @@ module cal_top (
     .clk_trim        (clk_trim),
     .rst_smp         (rst_smp),
     .rst             (rst_smp_top),
+    .rst_shadow      (rst_source),
     .trim_wr         (trim_wr),
     .trim_index      (trim_index),
     .trim_value      (trim_value),
@@ -216,10 +221,11 @@ module cal_top (
   capture u_cap (
     .clk            (clk_capture),
     .rst            (rst_smp_top),
+    .rst_readback   (rst_source),
+    .log_request    (log_request),
     .cap_err        (cap_err),
     .cap_slope      (cap_slope),
     .est_skew       (stage_skew),
-    .fig_epoch      (fig_epoch_seen),
     .start_toggle   (start_toggle),
     .start_lanes    (start_lanes),
     .readback_toggle(readback_toggle),
@@ -269,7 +275,8 @@ module cal_top (
     .log_overflow   (log_overflow),
     .log_pointer    (log_pointer),
     .jit_fig        (jit_fig),
-    .jit_epoch      (jit_epoch)
+    .jit_epoch      (jit_epoch),
+    .rst_source     (rst_source)
   );
 
   // LANES

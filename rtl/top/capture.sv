@@ -2,10 +2,11 @@
 module capture (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_readback,    // rst_smp once node 0 no longer holds the readback word for its copy
   input  logic [3:0][63:0] cap_err,
   input  logic [3:0][63:0] cap_slope,
   input  logic [3:0][63:0] est_skew,
-  input  logic [3:0][7:0]  fig_epoch,
+  input  logic [3:0]       log_request,     // epoch ends, one edge after each, from the ungated clock
   input  logic             start_toggle,
   input  logic [3:0]       start_lanes,
   input  logic             readback_toggle,
@@ -41,8 +42,6 @@ module capture (
   logic [3:0][63:0] hist_read_slope;
 
   // LOG
-  logic [3:0][7:0]  log_seen;
-  logic [3:0]       log_request;
   logic [3:0][63:0] queue_word;
   logic [2:0]       queue_count;
   logic [3:0][63:0] queue_next;
@@ -130,7 +129,7 @@ module capture (
 
   // The memories present a word for one clock after the read, so it is taken here and held.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_readback) begin
       rdbk_data <= '0;
     end else if (read_capture) begin
       if (read_sel[3]) begin
@@ -201,20 +200,9 @@ module capture (
   );
 
   // EPOCH ENDS
-  // An epoch end is seen when a lane's fig_epoch differs from the copy kept here. Lanes seen on the same clock
-  // enter the queue in lane order; a word that finds the queue full is dropped and sets the sticky overflow.
-  for (genvar lane = 0; lane < 4; lane++) begin : epoch_watch
-    assign log_request[lane] = fig_epoch[lane] != log_seen[lane];
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        log_seen[lane] <= '0;
-      end else begin
-        log_seen[lane] <= fig_epoch[lane];
-      end
-    end
-  end
-
+  // The sequencer watches the epoch counts on the ungated clock and opens this region's gate for the edge on which
+  // each end's request arrives. Lanes ending on the same clock enter the queue in lane order; a word that finds
+  // the queue full is dropped and sets the sticky overflow.
   assign log_pop = queue_count != '0;
 
   always_comb begin
@@ -293,14 +281,13 @@ module capture (
   );
 
   // CLOCK DEMAND
-  // Anything that changes a register here on the next edge keeps the capture gate open; the requests themselves
-  // are added in the sequencer.
+  // Anything that changes a register here on the next edge keeps the capture gate open; the requests themselves,
+  // epoch ends among them, are added in the sequencer.
   assign capture_work = capture_active
                       | (|hist_enable_err)
                       | (|hist_enable_slope)
                       | log_enable
                       | (queue_count != '0)
-                      | (|log_request)
                       | read_start
                       | read_capture
                       | rdbk_done;

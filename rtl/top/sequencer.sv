@@ -1,4 +1,4 @@
-// Wake and pause of the four lanes and of the capture region, and the capture and readback requests.
+// Wake and pause of the four lanes and of the capture region, and the capture, readback and log requests.
 module sequencer #(
   parameter int DRAIN_CLOCKS = 24
 ) (
@@ -19,6 +19,8 @@ module sequencer #(
   input  logic       capture_running,
   input  logic [3:0] capture_lanes,
   input  logic       capture_work,
+  input  logic [3:0][7:0] fig_epoch,
+  output logic [3:0] log_request,
   output logic       start_toggle,
   output logic [3:0] start_lanes,
   output logic       readback_toggle,
@@ -35,6 +37,8 @@ module sequencer #(
   logic                       start_pending;
   logic                       readback_pending;
   logic [3:0]                 lane_capture;
+  logic [3:0][7:0]            log_seen;
+  logic [3:0]                 log_event;
 
   // RING BUSY
   for (genvar lane = 0; lane < 4; lane++) begin : busy_sync
@@ -89,6 +93,24 @@ module sequencer #(
     end
   end
 
+  // EPOCH ENDS FOR THE LOG
+  // Watched here on the ungated clock, since the capture region's clock may be stopped when an end arrives. An end
+  // seen at edge m opens the region's gate for edge m+1 and reaches the log queue as log_request on that edge, so
+  // ends on successive edges enter the queue on successive region edges, in the order they came.
+  for (genvar lane = 0; lane < 4; lane++) begin : epoch_watch
+    assign log_event[lane] = fig_epoch[lane] != log_seen[lane];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      log_seen <= '0;
+      log_request <= '0;
+    end else begin
+      log_seen <= fig_epoch;
+      log_request <= log_event;
+    end
+  end
+
   // GATE ENABLES
   assign lane_capture = (start_pending ? start_lanes : 4'b0000) | capture_lanes;
 
@@ -102,6 +124,6 @@ module sequencer #(
                                   | force_run[lane];
   end
 
-  assign capture_enable_next = start_pending | readback_pending | capture_work | rst_smp | rst;
+  assign capture_enable_next = start_pending | readback_pending | (|log_event) | capture_work | rst_smp | rst;
 
 endmodule

@@ -6,6 +6,7 @@ module trim_regs #(
   input  logic         clk_trim,
   input  logic         rst_smp,
   input  logic         rst,
+  input  logic         rst_shadow,      // rst_smp once node 0 no longer holds the shadow for its ring copy
   input  logic         trim_wr,
   input  logic [3:0]   trim_index,
   input  logic [9:0]   trim_value,
@@ -19,7 +20,7 @@ module trim_regs #(
   // SHADOW
   for (genvar code = 0; code < 16; code++) begin : shadow
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_shadow) begin
         trim_shadow[10*code +: 10] <= RESET_CODE;
       end else if (trim_wr && (trim_index == 4'(code))) begin
         trim_shadow[10*code +: 10] <= trim_value;
@@ -28,7 +29,7 @@ module trim_regs #(
   end
 
   // DIVIDER
-  // The count runs through rst_smp, so the trim registers take the reset codes within the reset. It is realigned
+  // The count runs through rst_smp, so the trim outputs take the reset codes within the reset. It is realigned
   // once, in the first cycle after rst_smp falls, and the edge that cycle would have enabled is dropped. A realigned
   // count only stretches the gap between two edges, so the delay lines never see edges less than eight cycles apart.
   logic rst_smp_before;
@@ -52,9 +53,14 @@ module trim_regs #(
   assign trim_enable_next = (divide_count == 3'd6) && !reset_released;
 
   // OUTPUT REGISTERS
-  // No reset of their own: the edges in rst_smp copy the reset codes from the shadow.
+  // Reset with the top's copy of rst_smp, since the shadow can take its codes only late in the reset. The trim
+  // clock runs through rst_smp, so the first edge in it sets the reset codes.
   always_ff @(posedge clk_trim) begin
-    trim_data <= trim_shadow;
+    if (rst) begin
+      trim_data <= {16{RESET_CODE}};
+    end else begin
+      trim_data <= trim_shadow;
+    end
   end
 
 endmodule

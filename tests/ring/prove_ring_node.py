@@ -14,11 +14,14 @@ ACK_LINE = "    end else if (active && !exec && !settle && !exec_wait) begin\n"
 SETTLE_LINE = "      settle <= exec;\n"
 ADDRESS_LINE = "      exec_address <= request_address;\n"
 TAKE_BLOCK = "  always_ff @(posedge clk_smp) begin\n    if (take) begin\n"
+HOLD_LINE = "  assign copy_hold = ack;\n"
 
-# The miter ties exec_wait low and reads exec_address only under apply, which holds while lane_regs has these lines.
+# The miter ties exec_wait low, reads exec_address only under apply and copy_hold only in rst_smp, which holds
+# while lane_regs has these lines.
 REGS_LINES = ["  assign exec_wait = 1'b0;\n", "  assign apply = exec && !exec_reload;\n",
               "    end else if (apply && (exec_address == ADDRESS_CONFIG)) begin\n",
-              "      snapshot_take <= apply && (exec_address == ADDRESS_SNAPSHOT);\n"]
+              "      snapshot_take <= apply && (exec_address == ADDRESS_SNAPSHOT);\n",
+              "  assign rst_source = rst_smp && !copy_hold;\n"]
 
 
 def replace_once(text, old, new):
@@ -42,8 +45,9 @@ def take_inverted(text):
                         "      exec_address <= request_address;\n    end\n  end\n\n" + TAKE_BLOCK)
 
 
-# Controls that the miter must find. With settle stuck high the acknowledge never comes, and an address taken from
-# the passing word instead of the held one is wrong in the executed cycle.
+# Controls that the miter must find. With settle stuck high the acknowledge never comes, an address taken from
+# the passing word instead of the held one is wrong in the executed cycle, and with copy_hold low the copy sources
+# take rst_smp under a raised acknowledge.
 def settle_stuck_high(text):
     return replace_once(text, SETTLE_LINE, "      settle <= 1'b1;\n")
 
@@ -52,14 +56,19 @@ def address_from_ring(text):
     return replace_once(text, ADDRESS_LINE, "      exec_address <= decode_address;\n")
 
 
+def hold_stuck_low(text):
+    return replace_once(text, HOLD_LINE, "  assign copy_hold = 1'b0;\n")
+
+
 def run(folder, name, changed, parameters, engine):
     with open(NODE) as handle:
         text = handle.read()
     with open(REGS) as handle:
         regs = handle.read()
     missing = [line.strip() for line in REGS_LINES if regs.count(line) != 1]
-    if missing or regs.count("exec_address") != 3:
-        print(f"{name}: rtl/ring/lane_regs.sv no longer drives exec_wait low and reads exec_address only under apply")
+    if missing or regs.count("exec_address") != 3 or regs.count("copy_hold") != 2:
+        print(f"{name}: rtl/ring/lane_regs.sv no longer drives exec_wait low, reads exec_address only under apply "
+              "and copy_hold only in rst_smp")
         return "error"
     try:
         changed_text = changed(text).replace("module ring_node", "module ring_node_changed")
@@ -95,11 +104,16 @@ SEARCH = "bmc3 -F 120 -T 300"
 
 # name, change, parameters, engine, verdict wanted
 CASES = [
-    ("settle_term_dropped", settle_term_dropped, {}, PROOF, "proved"),
-    ("settle_stuck_low", settle_stuck_low, {}, PROOF, "proved"),
+    # An acknowledge raised through rst_smp is held until the request falls, so the settle mutants' early
+    # acknowledge can outlive a reset that cuts the original's, and NODE_STATUS bit 0 differs during rst_smp.
+    # Both outcomes keep to the Resets section, so the testbench passes them, and the copy hold bench checks the
+    # settle cycles instead.
+    ("settle_term_dropped", settle_term_dropped, {}, SEARCH, "differs"),
+    ("settle_stuck_low", settle_stuck_low, {}, SEARCH, "differs"),
     ("take_inverted", take_inverted, {}, PROOF, "proved"),
     ("settle_stuck_high", settle_stuck_high, {}, SEARCH, "differs"),
     ("address_from_ring", address_from_ring, {}, SEARCH, "differs"),
+    ("hold_stuck_low", hold_stuck_low, {}, SEARCH, "differs"),
     # With nine clk_smp edges in a clk_ring period, the early acknowledge can reach the ring a cycle early.
     ("settle_stuck_low_gap9", settle_stuck_low, {"RING_GAP": 9}, SEARCH, "differs"),
     # Between executions exec_address follows the held address, which lane_regs does not read.

@@ -70,6 +70,7 @@ module ring_node_miter #(
   logic        gold_reload, changed_reload;
   logic        gold_exec, changed_exec;
   logic        gold_exec_reload, changed_exec_reload;
+  logic        gold_copy_hold, changed_copy_hold;
   logic [7:0]  gold_exec_address, changed_exec_address;
   logic [31:0] gold_exec_data, changed_exec_data;
 
@@ -99,6 +100,7 @@ module ring_node_miter #(
     .status_reload (gold_reload),
     .exec          (gold_exec),
     .exec_reload   (gold_exec_reload),
+    .copy_hold     (gold_copy_hold),
     .exec_address  (gold_exec_address),
     .exec_data     (gold_exec_data),
     .exec_wait     (1'b0)
@@ -129,6 +131,7 @@ module ring_node_miter #(
     .status_reload (changed_reload),
     .exec          (changed_exec),
     .exec_reload   (changed_exec_reload),
+    .copy_hold     (changed_copy_hold),
     .exec_address  (changed_exec_address),
     .exec_data     (changed_exec_data),
     .exec_wait     (1'b0)
@@ -177,7 +180,8 @@ module ring_node_miter #(
                || (rst_smp_before && !rst_smp && smp_reset_rings < SMP_RESET_EDGES);
 
   // OUTPUTS
-  // lane_regs reads exec_address only under apply, that is with exec high and exec_reload low.
+  // lane_regs reads exec_address only under apply, that is with exec high and exec_reload low, and copy_hold
+  // only in rst_smp, where it keeps the copy sources out of the reset.
   logic address_read;
 
   assign address_read = ADDRESS_ALWAYS || (gold_exec && !gold_exec_reload);
@@ -189,6 +193,7 @@ module ring_node_miter #(
                     {changed_out_data, changed_out_valid, changed_busy, changed_decode_address, changed_decode_data,
                      changed_write_accept, changed_copy_load, changed_open, changed_reload, changed_exec,
                      changed_exec_reload, changed_exec_data}
-                    || (address_read && gold_exec_address != changed_exec_address));
+                    || (address_read && gold_exec_address != changed_exec_address)
+                    || (rst_smp && gold_copy_hold != changed_copy_hold));
 
 endmodule

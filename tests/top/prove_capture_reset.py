@@ -100,16 +100,18 @@ def source_fits(text):
     counts = [text.count(SLOPE_RESET), text.count(READ_ADDRESS), text.count(CLOCK_PORT), len(MEMORIES.findall(text)),
               len(LOG_MEMORY.findall(text))]
     readers = [len(re.findall(rf"\b{word}\b", text)) for word in ("hist_read_err", "hist_read_slope", "log_read")]
-    return counts == [1, 1, 1, 1, 1] and text.count(FLOP) == 12 and readers == [3, 3, 3]
+    return counts == [1, 1, 1, 1, 1] and text.count(FLOP) == 11 and readers == [3, 3, 3]
 
 
 # REGION
 # The sequencer, the capture gate's enable flop and the capture unit, with the registered reset copy that the
-# top gives both. Everything else of the top is free inputs.
+# top gives both. Everything else of the top is free inputs. rdbk_data takes rst only while node 0 does not hold
+# its copy sources, so copy_hold is a free input that both copies share.
 def region(name, quiet_clocks):
     return f"""module region_{name} (
   input  logic             clk,
   input  logic             rst_smp,
+  input  logic             copy_hold,
   input  logic [3:0]       in_valid,
   input  logic [3:0]       ring_busy,
   input  logic [3:0]       force_run,
@@ -140,6 +142,8 @@ def region(name, quiet_clocks):
 );
 
   logic             rst;
+  logic             rst_readback;
+  logic [3:0]       log_request;
   logic             start_toggle;
   logic [3:0]       start_lanes;
   logic             start_ack;
@@ -173,6 +177,8 @@ def region(name, quiet_clocks):
   always_ff @(posedge clk) begin
     rst <= rst_smp;
   end
+
+  assign rst_readback = rst && !copy_hold;
 
   // COMMAND-FREE CLOCKS AFTER RESET
   // Ports and registers, section Resets, rst_smp_n alone: node 0 sees the end of rst_smp through its 2-stage
@@ -217,6 +223,8 @@ def region(name, quiet_clocks):
     .capture_running    (capture_running),
     .capture_lanes      (capture_lanes),
     .capture_work       (capture_work),
+    .fig_epoch          (epoch_in),
+    .log_request        (log_request),
     .start_toggle       (start_toggle),
     .start_lanes        (start_lanes),
     .readback_toggle    (readback_toggle),
@@ -234,10 +242,11 @@ def region(name, quiet_clocks):
     .clk             (clk),
     .clock_on        (capture_enable),
     .rst             (rst),
+    .rst_readback    (rst_readback),
+    .log_request     (log_request),
     .cap_err         (cap_err),
     .cap_slope       (cap_slope),
     .est_skew        (est_skew),
-    .fig_epoch       (epoch_in),
     .start_toggle    (start_toggle),
     .start_lanes     (start_lanes),
     .readback_toggle (readback_toggle),

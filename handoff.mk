@@ -157,7 +157,7 @@ handoff-checks: $(HANDOFF_VIEWS) $(handoff_pairs:%=$(H)/compare/flat_%.tsv) $(ha
 # Every check on an input that it must refuse: a LEF with one pin moved by 1 um, a top netlist with one scan input cut,
 # the router's own lane SPEF, the FF model against SS flat timing at both levels, the lane's model against the top's
 # abstract, a shift model with one setup figure raised by 1.5 ps, a GDS that is not there, a trunk table without its
-# sessions and a trunk plan with one figure changed.
+# sessions, a trunk plan with one figure changed, and flat timing with the lanes' skew limit set to 5 ps.
 handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/model_func_FF.tsv \
 		$(H)/compare/cal_lane_flat_func_SS.tsv $(H)/compare/cal_lane_model_func_FF.tsv trunk-sessions
 	@mkdir -p $(H)/negative
@@ -197,6 +197,9 @@ handoff-negative: $(HANDOFF_VIEWS) $(H)/compare/flat_func_SS.tsv $(H)/compare/mo
 		$(TRUNK_PLAN) > $(H)/negative/trunk_plan.rst
 	! $(PYTHON_EXE) scripts/trunk_table.py $(H)/trunk --document $(H)/negative/trunk_plan.rst --check > $(H)/negative/trunk_plan.log
 	grep "TRUNK PLAN DIFFERS in .*row '\* - lane 0'" $(H)/negative/trunk_plan.log
+	! CHECK_LANE_SKEW_LIMIT=5 CHECK_TOP_NETLIST=$(H)/cal_top.v CHECK_TOP_SPEF=$(H)/cal_top.spef \
+		CHECK_LANE_NETLIST=$(H)/cal_lane.v CHECK_LANE_SPEF=$(H)/cal_lane.spef $(call flat_timing,func,SS,$(H)/negative)
+	grep "FLAT CHECK FAILED (func SS): clk_smp skew in lane[0-3] [0-9.]* ps, over 5$$" $(H)/negative/flat_func_SS.log
 	@echo "every hand-off check refused its bad input"
 
 # TRUNK PLAN

@@ -195,10 +195,17 @@ foreach port [get_ports {trim_data[*]}] {
 set phase_low [expr {[tcl::mathfunc::min {*}$trim_early] - $forward_late}]
 set phase_high [expr {[tcl::mathfunc::max {*}$trim_late] - $forward_early}]
 
+# A lane is a partition, whose clk_smp skew may be 80 ps at most. The negative check sets a lower limit.
+set lane_skew_limit 80
+if {[info exists ::env(CHECK_LANE_SKEW_LIMIT)]} {
+    set lane_skew_limit $::env(CHECK_LANE_SKEW_LIMIT)
+}
+
 set table [open $out_dir/trunk_${mode}_$corner.tsv w]
 puts $table "region\tinsertion_min_ps\tinsertion_max_ps\tskew_ps\tenable_setup_ps\tenable_hold_ps\tearliest_sink\tlatest_sink"
 set failures {}
 set all {}
+set lane_skews {0}
 foreach region {lane0 lane1 lane2 lane3 capture trim top} {
     if {![info exists arrivals($region)]} {
         lappend failures "no clock sinks found in region $region"
@@ -225,6 +232,12 @@ foreach region {lane0 lane1 lane2 lane3 capture trim top} {
         lappend failures [format "clk_trim insertion %.1f ps, over 420" $high]
     } elseif {$region ne "trim" && $high > 595} {
         lappend failures [format "clk_smp insertion in %s %.1f ps, over 595" $region $high]
+    }
+    if {[string match lane* $region]} {
+        lappend lane_skews [expr {$high - $low}]
+    }
+    if {[string match lane* $region] && $high - $low > $lane_skew_limit} {
+        lappend failures [format "clk_smp skew in %s %.1f ps, over %s" $region [expr {$high - $low}] $lane_skew_limit]
     }
 }
 set block_skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
@@ -269,4 +282,4 @@ foreach failure $failures {
 if {[llength $failures]} {
     exit 1
 }
-puts "flat timing passed ($mode $corner): setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, block skew [format %.1f $block_skew] ps, trunk spread [format %.1f $trunk_spread] ps"
+puts "flat timing passed ($mode $corner): setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps, block skew [format %.1f $block_skew] ps, lane skew [format %.1f [tcl::mathfunc::max {*}$lane_skews]] ps, trunk spread [format %.1f $trunk_spread] ps"

@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import itertools
 import re
 import sys
 
@@ -174,7 +175,93 @@ failures = []
 named = {}
 worst = (0.0, None)
 compared = 0
+
+# TABLES ON DIFFERENT INDICES
+# The writer may sample one arc at other load or slew points in the two modes. Such a table is compared at the
+# points that both indices hold, which must include both ends of every axis.
+INDEX = re.compile(r"^(.*?)(\(table\))?/index_(\d)$")
+
+
+def axes(entries, base):
+    found = {}
+    for number in (1, 2, 3):
+        for key in (f"{base}/index_{number}", f"{base}(table)/index_{number}"):
+            if isinstance(entries.get(key), list):
+                found[number] = entries[key]
+    return found
+
+
+def at_points(values, own_axes, points):
+    sizes = [len(own_axes[number]) for number in sorted(own_axes)]
+    picked = []
+    for place in itertools.product(*[[own_axes[number].index(point) for point in points[number]]
+                                     for number in sorted(own_axes)]):
+        offset = 0
+        for size, position in zip(sizes, place):
+            offset = offset * size + position
+        picked.append(values[offset])
+    return picked
+
+
+resampled = set()
+for key in sorted(set(first) & set(second)):
+    match = INDEX.match(key)
+    if not match or first[key] == second[key] or match.group(1) in resampled:
+        continue
+    base = match.group(1)
+    resampled.add(base)
+    left_axes, right_axes = axes(first, base), axes(second, base)
+    left_values, right_values = first.get(f"{base}(table)/values"), second.get(f"{base}(table)/values")
+    if not left_axes or sorted(left_axes) != sorted(right_axes) or not isinstance(left_values, list) \
+            or not isinstance(right_values, list):
+        failures.append(f"{base}: tables of different shape")
+        continue
+    points = {number: [point for point in left_axes[number] if point in right_axes[number]] for number in left_axes}
+    ends_shared = all(left_axes[number][0] == right_axes[number][0] and left_axes[number][-1] == right_axes[number][-1]
+                      for number in left_axes)
+    left_size = right_size = 1
+    for number in left_axes:
+        left_size *= len(left_axes[number])
+        right_size *= len(right_axes[number])
+    if not ends_shared or (left_size, right_size) != (len(left_values), len(right_values)):
+        failures.append(f"{base}: indices {left_axes} against {right_axes} do not share their ends")
+        continue
+    left = at_points(left_values, left_axes, points)
+    right = at_points(right_values, right_axes, points)
+    compared += len(left)
+    # A point that one index holds alone must lie within the other model's values at the common points around it.
+    for own_axes, own_values, other_axes, other_values, side in ((left_axes, left_values, right_axes, right_values, "first"),
+                                                                 (right_axes, right_values, left_axes, left_values, "second")):
+        for place in itertools.product(*[range(len(own_axes[number])) for number in sorted(own_axes)]):
+            coordinates = [own_axes[number][position] for number, position in zip(sorted(own_axes), place)]
+            if all(value in points[number] for number, value in zip(sorted(own_axes), coordinates)):
+                continue
+            around = {}
+            for number, value in zip(sorted(own_axes), coordinates):
+                below = max(point for point in points[number] if point <= value)
+                above = min(point for point in points[number] if point >= value)
+                around[number] = sorted({below, above})
+            corners = at_points(other_values, other_axes, around)
+            offset = 0
+            for number, position in zip(sorted(own_axes), place):
+                offset = offset * len(own_axes[number]) + position
+            value = own_values[offset]
+            compared += 1
+            if not min(corners) - args.limit_ps <= value <= max(corners) + args.limit_ps:
+                failures.append(f"{base}(table)/values: the {side} model's {value} at {coordinates} lies outside the "
+                                f"other's {min(corners)} to {max(corners)} around it")
+    difference = max(abs(a - b) for a, b in zip(left, right))
+    print(f"modes {args.name}: {base} sampled at other points, compared at the {len(left)} that both hold, "
+          f"largest difference {difference:.3f}")
+    if difference > worst[0]:
+        worst = (difference, f"{base}(table)/values")
+    if difference > args.limit_ps:
+        failures.append(f"{base}(table)/values differs by {difference:.3f} at the common points, over {args.limit_ps}")
+
 for key in sorted(set(first) | set(second)):
+    match = INDEX.match(key)
+    if (match and match.group(1) in resampled) or (key.endswith("(table)/values") and key[:-len("(table)/values")] in resampled):
+        continue
     reason = next((text for pattern, text in args.expected if fnmatch.fnmatchcase(key, pattern)), None)
     left = first.get(key)
     right = second.get(key)

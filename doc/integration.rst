@@ -40,6 +40,16 @@ where that is cheap.
 ASAP7 has one set of extraction rules, so sign-off's slow, typical and fast parasitics are the same file and one
 SPEF per level serves every corner.
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 mends two faults of the RTL and is laid out again at both levels. The estimate log keeps the order
+of arrival for epoch ends one clk_smp cycle apart, also when the capture region's clock was stopped, and a ring
+node holds every clk_smp value that its copies load still while its acknowledge is high, rst_smp included
+(*Ports and registers*, sections Estimate log and Resets). ``trim_data`` now takes the reset codes on the first
+clk_trim edge in rst_smp. The pins, the outline, the abstracts and the budgets are release 2.0's. The timing
+views, the parasitics and the figures below come from the new layouts (handoff-7, trunk-plan-6).
+
 Release 2.0.1
 -------------
 
@@ -72,8 +82,8 @@ for the chip are these:
   sections Number formats and Jitter error and figure).
 - The scan chains changed length, but the number of chains and the scan pins did not (section Scan).
 
-The figures below are those of release 2.0 (handoff-6, ``make handoff`` and ``make handoff-negative`` on the
-workspace build of commit 7910db7). Every hand-off check passed, and each refused its bad input.
+The figures below are those of release 2.0.2 (handoff-7, ``make handoff`` and ``make handoff-negative`` on the
+workspace build of commit 3ffd3d4). Every hand-off check passed, and each refused its bad input.
 
 Timing models
 -------------
@@ -88,7 +98,7 @@ of the late and early clock-to-output arcs. A positive difference is a model kin
 model may differ from flat timing by 2 ps in either direction, and the top's by 45 ps more pessimism at
 trim_data. The figures are the same in func and shift.
 
-.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-6
+.. list-table:: Model minus flat slack at the ports, least to greatest (ps), run handoff-7
    :header-rows: 1
 
    * - models
@@ -99,27 +109,27 @@ trim_data. The figures are the same in func and shift.
      - result
    * - top, hand-off
      - all but trim_data and the resets
-     - -1.1 to 0.0
-     - -0.7 to 0.0
-     - -0.5 to 0.0
+     - -1.3 to 0.0
+     - -0.9 to 0.0
+     - -0.6 to 0.0
      - pass
    * - top, hand-off
      - trim_data
      - down to -40.3
-     - down to -28.7
-     - down to -22.0
+     - down to -28.9
+     - down to -22.3
      - pass
    * - lane, hand-off
      - all
-     - -1.6 to +0.8
+     - -1.7 to +0.8
      - -1.2 to +0.7
-     - -1.1 to +0.7
+     - -1.1 to +0.8
      - pass
    * - lane, the views of the top's layout stages and sign-off
      - all
-     - -1.6 to +0.8
+     - -1.7 to +0.8
      - -1.2 to +0.7
-     - -1.1 to +0.7
+     - -1.1 to +0.8
      - pass
 
 The resets are bounded without clock latency, which a model's setup check cannot leave out. At trim_data flat
@@ -129,7 +139,7 @@ cannot.
 The lane has one set of timing views, written by the view stage from the extraction with sign-off's rules, one
 corner a session. The top's layout stages, its sign-off and the hand-off compare all read them. They agree with
 the routed lane within -1.6 to +0.8 ps in both modes and every corner, the same figures as the hand-off models
-give (handoff-6). The top's sign-off with them gives +52.5 ps of setup and +10.8 ps of hold (grade-signoff-2).
+give (handoff-7). The top's sign-off with them gives +57.1 ps of setup and +8.4 ps of hold (mend-signoff-1).
 
 The func and shift models of each level are compared figure by figure on the arcs and attributes that both
 modes have, and may differ by 1 ps. In shift the top's model marks clk_trim_out as the same signal as clk_smp,
@@ -137,7 +147,7 @@ because the trim gate is held open, and this is the one difference that the mode
 in either mode, since both hold it by case analysis, and the two clock periods (833.33 ps and 10 ns) do not
 enter the models.
 
-.. list-table:: Largest difference between the func and shift models (ps), run handoff-6
+.. list-table:: Largest difference between the func and shift models (ps), run handoff-7
    :header-rows: 1
 
    * - level
@@ -145,24 +155,25 @@ enter the models.
      - TT
      - FF
    * - top
-     - 0.40
-     - 0.30
-     - 0.24
+     - 0.31
+     - 0.29
+     - 0.22
    * - lane
-     - 0.09
-     - 0.09
-     - 0.04
+     - 0.08
+     - 0.08
+     - 0.06
 
-In the top's models the largest difference is on the falling edge of the late clock tree path of clk_smp
-(max_clock_tree_path) at every corner. In the lane's it is the minimum pulse width of clk_ring at SS, the hold
-check of ``fig_sel[1]`` against clk_smp for a falling data edge at TT, and the late clock tree path of clk_smp at
-FF.
+In the top's models the largest difference is on the falling edge of the arc from clk_smp to clk_trim_out at
+SS, and of the late clock tree path of clk_smp (max_clock_tree_path) at TT and FF. In the lane's it is the late
+clock tree path of clk_smp at every corner. At TT the two top models sample one table of the clk_trim_out arc at
+different loads, four in func and five in shift, and the check compares it at the loads that both hold.
 
 No check covers the functional content of the netlists, the models away from the drivers and loads of the compare
 sessions, or the chip-level budgets against the block's own constraints. The chip-level files count every budget
-from the plain mean latency of the top's own registers, read without the clock port's driving cell. Taken halfway
-between its early and late values, that mean lies 4.6 to 9.7 ps before the one that sign-off counts from on clk_smp
-and 3.8 to 7.9 ps on clk_ring (FF to SS, handoff-6 against grade-signoff-2). Every figure that rests on the SRAMs'
+from the plain mean latency of the top's own registers, read without the clock port's driving cell. On release
+2.0's layouts, taken halfway between its early and late values, that mean lay 4.6 to 9.7 ps before the one that
+sign-off counts from on clk_smp and 3.8 to 7.9 ps on clk_ring (FF to SS), and that offset has not been measured
+again on release 2.0.2's. Every figure that rests on the SRAMs'
 typical-only views (the top's models and constraints, its flat timing and its drop) is an estimate.
 
 Pins
@@ -174,7 +185,7 @@ The supply connects only on the M9 straps.
 
 The ring pins on the west edge and the scan pins on the east edge stand within 55.1 um of the south edge, beside
 the top's band and the channel under the lanes. Every output pin is driven by a port buffer of the top, and
-sign-off found no port that meets logic without one (grade-signoff-2). The buffers of the north pins are placed in
+sign-off found no port that meets logic without one (grade-signoff-2, mend-signoff-1). The buffers of the north pins are placed in
 the north channel.
 
 .. pin map begin
@@ -423,11 +434,11 @@ Clocks
      - 10 ns
      - asynchronous to clk_smp, with no phase relation required
 
-The block's insertion from the clk_smp pin to its sinks is 256.4 to 340.6 ps at SS, and the four lane clock pins
-arrive within 3.8 ps of each other at SS and 2.7 ps at FF (*Clock trunk plan*, run trunk-plan-5). The tree is
+The block's insertion from the clk_smp pin to its sinks is 264.8 to 360.4 ps at SS, and the four lane clock pins
+arrive within 5.1 ps of each other at SS and 3.8 ps at FF (*Clock trunk plan*, run trunk-plan-6). The tree is
 balanced inside the block, so the chip needs to deliver clk_smp only at the pin, with its own insertion counted in
 the chip's own timing. The trim data is launched on the clk_smp edge that clk_trim_out forwards, and trim_data
-changes 40.3 to 234.2 ps after clk_trim_out at the pins at SS (16.1 to 110.6 ps at FF, trunk-plan-5). The delay
+changes 39.9 to 238.1 ps after clk_trim_out at the pins at SS (16.1 to 112.3 ps at FF, trunk-plan-6). The delay
 lines must take trim_data on the next rising edge of clk_trim_out, eight clk_smp periods later. Their hold, plus
 the chip's skew between the two wires, must stay under the earliest change. clk_trim_out runs through rst_smp, and
 its spacing is defined only after the first rst_smp_n after power-up.
@@ -476,7 +487,7 @@ delays, late for the latest input and the hold of an output, early for the earli
 output. trim_data is given against clk_trim_out, and its capture is moved to the next clk_trim_out edge by a
 multicycle path. The latencies below come from the model sessions of ``make handoff``.
 
-.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-6
+.. list-table:: Mean register latency from the clock pin, early / late (ps), run handoff-7
    :header-rows: 1
 
    * - corner
@@ -485,24 +496,24 @@ multicycle path. The latencies below come from the model sessions of ``make hand
      - clk_trim registers
      - clk_trim_out pin
    * - SS
-     - 232.5 / 276.4
-     - 248.8 / 290.7
-     - 267.2 / 306.9
-     - 289.5 / 332.3
+     - 242.5 / 287.2
+     - 220.1 / 258.4
+     - 270.2 / 310.2
+     - 291.3 / 334.1
    * - TT
-     - 173.3 / 204.8
-     - 190.1 / 221.3
-     - 197.2 / 225.5
-     - 213.2 / 243.7
+     - 180.8 / 212.8
+     - 168.9 / 197.6
+     - 200.0 / 228.8
+     - 215.1 / 245.8
    * - FF
-     - 140.1 / 164.9
-     - 157.7 / 183.1
-     - 157.2 / 179.1
-     - 169.6 / 193.1
+     - 146.0 / 171.1
+     - 140.1 / 163.4
+     - 159.9 / 182.3
+     - 171.6 / 195.3
 
 Sign-off counts each budget from the register nearest the mean clock arrival of the top's own registers, since it
-reads the lanes as blocks. Flat timing of the top with its routed lanes takes the same mean to within 0.1 ps on
-every clock at SS and FF (264.2 ps on clk_smp at SS, handoff-6 against grade-signoff-2). At the outputs flat
+reads the lanes as blocks. Flat timing of the top with its routed lanes takes the same mean on every clock at SS
+and FF (275.2 ps on clk_smp at SS, trunk-plan-6 against mend-signoff-1). At the outputs flat
 timing is the stricter of the two, because it reads that register's clock arrival early for an output's setup and
 late for its hold, with the common clock path credited, while sign-off reads it late for setup and early for hold.
 The two were last compared port by port on the layouts of release 1.0, and the comparison has not been repeated
@@ -568,24 +579,24 @@ with the workload case at 833.33 ps (mu shift 8, epochs of 2^8 clocks).
      - top with the lanes
      - run
    * - power at the workload (mW)
-     - 21.2
-     - 110.3, of which 105.2 in the lanes and SRAMs
-     - grade-signoff-2
+     - 21.5
+     - 111.5, of which 106.2 in the lanes and SRAMs
+     - mend-signoff-1
    * - SRAMs, as counted by the limits (mW)
      -
      - 18.0 (9 x 2.0)
      - grade-signoff-2
    * - static drop on VDD (% of the supply)
-     - 0.25
-     - 0.92
-     - grade-signoff-2
+     - 0.26
+     - 0.93
+     - mend-signoff-1
    * - static drop on VSS (% of the supply)
      - 0.25
-     - 0.93
-     - grade-signoff-2
+     - 0.94
+     - mend-signoff-1
 
-The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.25% comes on top of
-it: 1.18% of the 2% in the worst case.
+The top's drop is measured with each lane as a load on its M5 pins, so the lane's own 0.26% comes on top of
+it: 1.20% of the 2% in the worst case.
 
 Scan
 ----
@@ -595,9 +606,8 @@ hold only the top's own flops. Each clk_smp chain of a lane (16c to 16c+13) cont
 through 13 or 14 of the top's flops before it reaches its scan output pin. A chain takes the flops of one clock,
 and a chain that passes from a late to an early branch of its clock has a lockup latch. Every chain holds at most
 500 flops, counted from its scan input pin to its scan output pin. The lengths below are the 4.8 GS/s grade's,
-traced through the final netlists of its layouts (top-scan-1), and the hand-off scan check traces the same 276 to
-463 flops through the hand-off netlists (handoff-6). In release 1.2 chains 0 to 63 held only lane flops and chains
-64 to 69 up to 589 flops.
+traced by the hand-off scan check through the hand-off netlists of release 2.0.2 (handoff-7), 276 to 463 flops.
+In release 1.2 chains 0 to 63 held only lane flops and chains 64 to 69 up to 589 flops.
 
 .. list-table::
    :header-rows: 1
@@ -607,13 +617,13 @@ traced through the final netlists of its layouts (top-scan-1), and the hand-off 
      - flops each, in the lane / at the top
    * - 16c to 16c+13 (lane c)
      - clk_smp
-     - 462, of which 448 / 14 or 449 / 13 (a lockup latch at the top on chain 24)
+     - 462, of which 448 / 14 or 449 / 13 (a lockup latch at the top on chains 13, 23 and 40)
    * - 16c+14 and 16c+15 (lane c)
      - clk_ring
      - 276, all in the lane
    * - 64 to 69 (top, the trim registers and the lane stages included)
      - clk_smp
-     - 462, 463 on chain 67 (lockup latches on chains 67 and 69)
+     - 462 on chain 66, 463 on the others (lockup latches on chains 67 and 69)
    * - 70 and 71 (top)
      - clk_ring
      - 387
@@ -627,6 +637,6 @@ Open items
 ----------
 
 The README's status and ``signoff/pending`` list what is open with its figure. The flat timing of the top
-with its four routed lanes gives a block-wide clk_smp skew of 84.2 ps at SS against the limit of 100 ps, and it
-meets setup by 9.0 ps at func SS (*Clock trunk plan*, trunk-plan-5). The top meets hold at sign-off by +10.8 ps at
-FF (grade-signoff-2). Every figure that rests on the SRAMs' typical-only views is an estimate.
+with its four routed lanes gives a block-wide clk_smp skew of 95.5 ps at SS against the limit of 100 ps, 27.8 ps
+within each lane against 80 ps, and it meets setup by 14.8 ps at func SS (*Clock trunk plan*, trunk-plan-6). The
+top meets hold at sign-off by +8.4 ps at FF (mend-signoff-1). Every figure that rests on the SRAMs' typical-only views is an estimate.

@@ -110,3 +110,7 @@ ci-band-3,both,CI from a clean clone of f4e0418 with an empty HOME: 15 passed 0 
 ci-band-4,both,project CI of a5c0ad1: exit 2 after 725 s; 12 passed 3 failed (lock: 2 of 67 locked files changed: tests/cases/gen_blips.py tests/cases/gen_steps.py),,,,,,
 ci-band-5,both,CI from a clean clone of 2debce4 with an empty HOME: 15 passed 0 failed (738 s); lock item N/A (no lock where the clone lay),,,,,,
 ci-band-6,both,CI from a clean clone of 2debce4 with an empty HOME and the lock in place: 15 passed 0 failed (760 s); lock items compared and passed,,,,,,
+mend-signoff-1,cal_lane,workspace build of a8a3b3a: flow to views then signoff --release (SIGNOFF PASS 28 passed; mutants 96.7% / 85% by the bench alone),11.4,0.0,8.9,0,0,5343
+mend-signoff-1,cal_top,workspace build of a8a3b3a: flow to the ECO round (0 cells moved) then signoff --release (SIGNOFF PASS 30 passed; mutants 86.7% / 95% by the bench alone),57.1,0.0,8.4,0,0,2570
+handoff-7,both,make handoff and make handoff-negative on the layouts of mend-signoff-1 at 3ffd3d4: every check and negative passed after the mode check compared resampled tables at their common points,,,,,,
+trunk-plan-6,cal_top,make trunk-plan-update at 3ffd3d4: flat timing func/shift SS/FF setup +14.8 ps hold +8.4 ps; block skew 95.5 ps SS; lane skew 27.8 ps SS; lane skew negative (limit 5 ps) failed as it must,14.8,0.0,8.4,,,

@@ -218,11 +218,11 @@ ERROR, and CONFIG keeps its value, bypass included. A smaller mu shift would let
 Loop stability). The meaning of the fields, and the epoch end at which a new epoch length is applied, are
 given in *Lane datapath*.
 
-NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake,
-the reload's included, is open. Bit 2 reads 0 while bit 1 is set. Bit 1 clears when the reload loads the
-copies, and bit 0 stays set until the reload's handshake closes. During rst_smp, bit 0 stays set while the
-ring side still sees the acknowledge of a handshake that the reset met. An idle node with valid copies reads 0x0, except node 0's bit 2, which
-stays set from a fetched readback until the next READBACK write or rst_smp.
+NODE_STATUS bit 1 is set from a reset until the reload has finished, and bit 0 while any handshake, the reload's
+included, is open. Bit 2 reads 0 while bit 1 is set. Bit 1 clears when the reload loads the copies, and bit 0
+stays set until the reload's handshake closes. During rst_smp, bit 0 stays set while the ring side still sees the
+acknowledge of a handshake that the reset met. An idle node with valid copies reads 0x0, except node 0's bit 2,
+which stays set from a fetched readback until the next READBACK write or rst_smp.
 
 The gradient sum of sub-ADC k (k = 0 to 3) is the sum of e*s over the counted words of the last ended
 epoch, a 48-bit two's complement value, and its slope power sum the sum of s*s, a 48-bit unsigned value
@@ -312,13 +312,13 @@ spacing is not defined.
 Capture and readback
 ~~~~~~~~~~~~~~~~~~~~
 
-A write of a lane mask to CAPTURE starts a capture of those lanes. For 256 consecutive clk_smp cycles
-each named lane's ``cap_err`` and ``cap_slope`` words are written into its two history buffers, word a
-holding the clock a of the capture. Word a is taken on clk_smp edge x+2+a, where x is the edge on which the
-CAPTURE write executes (see Pause and wake), or on edge x+3+a where the capture region's clock was stopped
-when the write executed, for every word and lane of one capture alike. The lanes' clocks run for the whole capture. CAPTURE_STATUS bit 0 is
-high while a capture runs. A start written while a capture runs is ignored, and CAPTURE keeps the lanes
-of the running capture.
+A write of a lane mask to CAPTURE starts a capture of those lanes. For 256 consecutive clk_smp cycles each named
+lane's ``cap_err`` and ``cap_slope`` words are written into its two history buffers, word a holding the clock a of
+the capture. Word a is taken on clk_smp edge x+2+a, where x is the edge on which the CAPTURE write executes (see
+Pause and wake), or on edge x+3+a where the capture region's clock was stopped when the write executed, for every
+word and lane of one capture alike. The lanes' clocks run for the whole capture. CAPTURE_STATUS bit 0 is high
+while a capture runs. A start written while a capture runs is ignored, and CAPTURE keeps the lanes of the running
+capture.
 
 Buffers are read one 64-bit word at a time:
 

@@ -114,3 +114,7 @@ mend-signoff-1,cal_lane,workspace build of a8a3b3a: flow to views then signoff -
 mend-signoff-1,cal_top,workspace build of a8a3b3a: flow to the ECO round (0 cells moved) then signoff --release (SIGNOFF PASS 30 passed; mutants 86.7% / 95% by the bench alone),57.1,0.0,8.4,0,0,2570
 handoff-7,both,make handoff and make handoff-negative on the layouts of mend-signoff-1 at 3ffd3d4: every check and negative passed after the mode check compared resampled tables at their common points,,,,,,
 trunk-plan-6,cal_top,make trunk-plan-update at 3ffd3d4: flat timing func/shift SS/FF setup +14.8 ps hold +8.4 ps; block skew 95.5 ps SS; lane skew 27.8 ps SS; lane skew negative (limit 5 ps) failed as it must,14.8,0.0,8.4,,,
+release-2.0.2,cal_lane,clean clone of b1632c1: make signoff (SIGNOFF PASS --release 28 passed; mutants 96.7% / 85% by the bench alone),11.4,0.0,8.9,0,0,5343
+release-2.0.2,cal_top,clean clone of b1632c1: make signoff (SIGNOFF PASS --release 30 passed; mutants 86.7% / 95% by the bench alone),57.1,0.0,8.4,0,0,2570
+release-2.0.2,both,clean clone of b1632c1: make signoff exit 0 in 4943 s; every own check passed; layouts byte for byte those of mend-signoff-1,,,,,,
+release-2.0.2,both,clean clone of b1632c1 after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,

@@ -118,3 +118,4 @@ release-2.0.2,cal_lane,clean clone of b1632c1: make signoff (SIGNOFF PASS --rele
 release-2.0.2,cal_top,clean clone of b1632c1: make signoff (SIGNOFF PASS --release 30 passed; mutants 86.7% / 95% by the bench alone),57.1,0.0,8.4,0,0,2570
 release-2.0.2,both,clean clone of b1632c1: make signoff exit 0 in 4943 s; every own check passed; layouts byte for byte those of mend-signoff-1,,,,,,
 release-2.0.2,both,clean clone of b1632c1 after make signoff: make handoff handoff-negative power-report power-report-negative checks-negative pictures each exit 0,,,,,,
+ci-mend-1,both,CI from a clean clone of 08ef8c0 with an empty HOME and the lock in place: 15 passed 0 failed (662 s); lock items compared and passed,,,,,,

@@ -203,6 +203,10 @@ def at_points(values, own_axes, points):
     return picked
 
 
+def at_point(values, own_axes, coordinates):
+    return at_points(values, own_axes, {number: [value] for number, value in zip(sorted(own_axes), coordinates)})[0]
+
+
 resampled = set()
 for key in sorted(set(first) & set(second)):
     match = INDEX.match(key)
@@ -242,10 +246,7 @@ for key in sorted(set(first) & set(second)):
                 above = min(point for point in points[number] if point >= value)
                 around[number] = sorted({below, above})
             corners = at_points(other_values, other_axes, around)
-            offset = 0
-            for number, position in zip(sorted(own_axes), place):
-                offset = offset * len(own_axes[number]) + position
-            value = own_values[offset]
+            value = at_point(own_values, own_axes, coordinates)
             compared += 1
             if not min(corners) - args.limit_ps <= value <= max(corners) + args.limit_ps:
                 failures.append(f"{base}(table)/values: the {side} model's {value} at {coordinates} lies outside the "

@@ -235,9 +235,9 @@ foreach region {lane0 lane1 lane2 lane3 capture trim top} {
     }
     if {[string match lane* $region]} {
         lappend lane_skews [expr {$high - $low}]
-    }
-    if {[string match lane* $region] && $high - $low > $lane_skew_limit} {
-        lappend failures [format "clk_smp skew in %s %.1f ps, over %s" $region [expr {$high - $low}] $lane_skew_limit]
+        if {$high - $low > $lane_skew_limit} {
+            lappend failures [format "clk_smp skew in %s %.1f ps, over %s" $region [expr {$high - $low}] $lane_skew_limit]
+        }
     }
 }
 set block_skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
